@@ -1,0 +1,29 @@
+# Haleakala-TCAM rule bank partition: limits from the specification
+
+kind = "block"
+kit  = "asap7"
+cells = 44000                      # ceiling, twice the planned 22,000 cells of one bank
+
+[limits]
+ir_drop_pct = 0.8                  # the bank's share of the 2% static drop per rail; the top holds 1.2
+
+[routing]
+top_layer        = "M5"            # partitions use M1 to M5
+top_supply_layer = "M5"
+
+[power.macro_mw]
+fakeram_256x128 = 2.0              # address-position table read power at 1.2 GHz, as specified
+fakeram_32x46   = 0.5              # bit-position table read power at 1.2 GHz, as specified
+
+# Clocks: core 1.2 GHz, scan shift 100 MHz
+[[timing.clock]]
+name  = ["clk"]
+modes = ["func"]
+period_ns      = 0.83333
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name  = ["*"]
+modes = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.025]
