@@ -1,0 +1,17 @@
+.. ===========================================================================
+.. index.rst : list of the design documents
+.. ===========================================================================
+
+==============================
+Haleakala-TCAM documents
+==============================
+
+Haleakala-TCAM is the ternary classifier slice of a 51.2 Tb/s switch, built
+in ASAP7 at 1.2 GHz. Its documents are the following.
+
+.. toctree::
+   :maxdepth: 1
+
+   specification
+   interface
+   budgets
