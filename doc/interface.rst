@@ -203,7 +203,7 @@ Offset  Name      Access Reset   Description
 0x008   STAGE2    RW     0       Row data bits 95:64
 0x00C   STAGE3    RW     0       Row data bits 127:96
 0x010   CMD       WO     --      A write issues a table command; reads return 0
-0x014   STATUS    RO     0       Command state
+0x014   STATUS    RO     see 4.1 Command state
 0x018   RDATA     RO     0       Word returned by the last completed read command
 ======= ========= ====== ======= ====================================================
 
@@ -264,6 +264,9 @@ Bits   Field      Description
 31:4   --         0
 ====== ========== ================================================================
 
+An APB reset clears BUSY and OUTCOME. CORE_RESET follows the core domain
+through an APB reset, so it can read 1 right after one.
+
 4.2 Transfers and errors
 ------------------------
 
@@ -275,7 +278,7 @@ table.
 ================================================================ =============
 Case                                                             Transfer
 ================================================================ =============
-Address not in the register map                                  read or write
+Address not in the register map, or ``apb_paddr[1:0]`` not 0     read or write
 Write to STATUS or RDATA                                         write
 Write to CMD without all four strobes                            write
 Write to CMD while BUSY is 1                                     write
@@ -284,6 +287,11 @@ Write to CMD with TABLE 6 or 7, or a used field out of range     write
 ================================================================ =============
 
 ``apb_prdata`` is 0 in every transfer that is not a read without error.
+The response, error and read data alike, is decided from the state in the
+setup phase of the transfer. A CMD write whose setup phase sees BUSY at 1 is
+refused even if BUSY clears at the end of the access phase. A CMD accepted in
+the cycle in which CORE_RESET rises ends without error, and the command is
+dropped with OUTCOME unknown.
 
 4.3 Command sequence
 --------------------
@@ -304,7 +312,7 @@ A command proceeds as follows.
 Software polls STATUS until BUSY is 0 before it reads RDATA or issues the next
 command. The staging registers may be rewritten at any time after CMD has been
 written, because the command register holds its own copy. From CMD write to
-BUSY clear takes about 20 ``clk`` cycles and three ``apb_pclk`` cycles when
+BUSY clear takes about 15 ``clk`` cycles and three ``apb_pclk`` cycles when
 keys leave a free slot, plus the wait for a free slot.
 
 4.4 Ordering against lookups
