@@ -96,8 +96,12 @@ scan_out       out   8      Scan chain outputs, 0 in RTL
 
 A request driven in cycle ``n`` gives its response in cycle ``n + 8``. The
 response ports are 0 in every cycle that does not carry the response of a
-lookup (``rsp_hit``, ``rsp_rule``) or of a table read (``rsp_rdata``). The
-fields that an operation does not use are ignored.
+lookup (``rsp_hit``, ``rsp_rule``) or of a table read (``rsp_rdata``), and
+``rsp_rule`` is 0 whenever ``rsp_hit`` is 0. The fields that an operation does
+not use are ignored. The slice never sends a field out of the ranges of 4.1,
+so the bank decodes only the bits that those ranges need (a BPT read takes
+bit 0 of ``req_word``, and a bank-enable read returns the enable whatever
+``req_word`` holds).
 
 3 Lookup
 ========

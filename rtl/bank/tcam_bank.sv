@@ -65,7 +65,6 @@ module tcam_bank #(
   logic                   stage9_write;
   logic                   stage9_read;
   logic                   stage9_enable;
-  logic [1:0]             stage9_word;
 
   logic [5:0][RULES-1:0]  pair_vector;
   logic [5:0][31:0]       bpt_readback;
@@ -147,8 +146,7 @@ module tcam_bank #(
     .stage9_lookup   (stage9_lookup),
     .stage9_write    (stage9_write),
     .stage9_read     (stage9_read),
-    .stage9_enable   (stage9_enable),
-    .stage9_word     (stage9_word)
+    .stage9_enable   (stage9_enable)
   );
 
   // Channels, each a facing pair of APTs
@@ -231,7 +229,6 @@ module tcam_bank #(
     .stage7_default  (stage7_default),
     .stage9_read     (stage9_read),
     .stage9_enable   (stage9_enable),
-    .stage9_word     (stage9_word),
     .enable_q        (enable_q),
     .bpt_readback    (bpt_readback),
     .vector_readback (vector_readback),

@@ -48,8 +48,7 @@ module tcam_bank_control (
   output logic        stage9_lookup,
   output logic        stage9_write,
   output logic        stage9_read,
-  output logic        stage9_enable,
-  output logic [1:0]  stage9_word
+  output logic        stage9_enable
 );
 
   logic        stage4_write;
@@ -72,7 +71,6 @@ module tcam_bank_control (
   logic        stage8_write;
   logic        stage8_read;
   logic        stage8_enable;
-  logic [1:0]  stage8_word;
   logic        lo_clk;
 
   // Operation, never gated
@@ -149,10 +147,8 @@ module tcam_bank_control (
     stage7_word     <= stage6_word;
 
     stage8_enable   <= stage7_enable;
-    stage8_word     <= stage7_word;
 
     stage9_enable   <= stage8_enable;
-    stage9_word     <= stage8_word;
   end
 
   // Low key bits beside the BPT read

@@ -33,6 +33,7 @@ module tcam_bank_ingress (
   logic read;
   logic key_clk;
   logic hold_clk;
+  logic hold_load;
 
   // Operation codes: 1 lookup, 2 write, 3 read
   assign lookup = req_op == 2'd1;
@@ -78,17 +79,24 @@ module tcam_bank_ingress (
   end
 
   // Write-data hold
+  assign hold_load = write | !rst_n;
+
   tcam_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (write),
+    .enable      (hold_load),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
   // Only one table operation is in flight, so the row stays here until the
-  // last stage that writes a table has taken it.
+  // last stage that writes a table has taken it. The register clears in
+  // reset so that the default vectors can load zeros from it.
   always_ff @(posedge hold_clk) begin
-    write_data_q <= req_data;
+    if (!rst_n) begin
+      write_data_q <= '0;
+    end else begin
+      write_data_q <= req_data;
+    end
   end
 
 endmodule

@@ -12,7 +12,6 @@ module tcam_bank_readback (
   input  logic             stage7_default,
   input  logic             stage9_read,
   input  logic             stage9_enable,
-  input  logic [1:0]       stage9_word,
   input  logic             enable_q,
   input  logic [5:0][31:0] bpt_readback,
   input  logic [5:0][31:0] vector_readback,
@@ -49,7 +48,7 @@ module tcam_bank_readback (
   // Read data port
   always_ff @(posedge clk) begin
     if (stage9_read & stage9_enable) begin
-      rsp_rdata <= {31'd0, enable_q & (stage9_word == 2'd0)};
+      rsp_rdata <= {31'd0, enable_q};
     end else if (stage9_read) begin
       rsp_rdata <= readback_q;
     end else begin

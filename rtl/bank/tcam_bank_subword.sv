@@ -95,13 +95,7 @@ module tcam_bank_subword #(
   );
 
   // BPT readback
-  always_comb begin
-    case (stage4_word)
-      2'd0:    bpt_word = bpt_data[31:0];
-      2'd1:    bpt_word = {18'd0, bpt_data[45:32]};
-      default: bpt_word = '0;
-    endcase
-  end
+  assign bpt_word = stage4_word[0] ? {18'd0, bpt_data[45:32]} : bpt_data[31:0];
 
   assign bpt_readback = (stage4_selected & stage4_bpt & stage4_read) ? bpt_word : '0;
 
@@ -167,8 +161,9 @@ module tcam_bank_subword #(
     select_apt_q <= lookup_present | (apt_access & stage6_read);
   end
 
-  // The default-vector gate is held open through reset, because the register
-  // clears only on an edge that reaches it.
+  // The default vector clears by loading the write-data hold register, which
+  // is zero from the first reset cycle on, so its gate is held open through
+  // reset. The bank reset lasts far longer than the two cycles this takes.
   assign default_load = (stage7_selected & stage7_default & stage7_write) | !rst_n;
 
   tcam_clock_gate u_default_gate (
@@ -179,11 +174,7 @@ module tcam_bank_subword #(
   );
 
   always_ff @(posedge default_clk) begin
-    if (!rst_n) begin
-      default_vector_q <= '0;
-    end else begin
-      default_vector_q <= write_data[RULES-1:0];
-    end
+    default_vector_q <= write_data[RULES-1:0];
   end
 
   // Default select

@@ -231,10 +231,10 @@ module tcam_bank_smoke;
       0: table_op(WRITE, BPT, subword, $urandom_range(0, 31), 0, random_row());
       1: table_op(WRITE, APT, subword, $urandom_range(0, 255), 0, random_vector());
       2: table_op(WRITE, DEFAULT, subword, 0, 0, random_vector());
-      3: table_op(READ, BPT, subword, $urandom_range(0, 31), $urandom_range(0, 3), random_row());
+      3: table_op(READ, BPT, subword, $urandom_range(0, 31), $urandom_range(0, 1), random_row());
       4: table_op(READ, APT, subword, $urandom_range(0, 255), $urandom_range(0, 3), random_row());
       5: table_op(READ, DEFAULT, subword, 0, $urandom_range(0, 3), random_row());
-      6: table_op(READ, ENABLE, 0, 0, $urandom_range(0, 1), random_row());
+      6: table_op(READ, ENABLE, 0, 0, 0, random_row());
       7: table_op(WRITE, ENABLE, 0, 0, 0, (random_row() << 1) | 128'($urandom_range(0, 5) != 0));
       default: table_op(WRITE, APT, subword, $urandom_range(0, 255), 0, random_vector());
     endcase
@@ -295,7 +295,7 @@ module tcam_bank_smoke;
 
     // Reads of every table and word
     for (int w = 0; w < 4; w++) begin
-      table_op(READ, BPT, 5, 17, w, '0);
+      table_op(READ, BPT, 5, 17, w % 2, '0);
       table_op(READ, APT, 11, 200, w, '0);
       table_op(READ, DEFAULT, 0, 0, w, '0);
     end
