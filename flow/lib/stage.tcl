@@ -1,0 +1,89 @@
+# ============================================================================
+# stage.tcl : stage databases and constraint loading
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The timer only warns where an SDC name fits nothing, so the text it prints
+# is held and any such warning stops the stage.
+proc read_flow_sdc {} {
+  utl::teeStringBegin
+  read_sdc $::sdc_file
+  set text [utl::teeStringEnd]
+  set misses [regexp -all -line -inline \
+    {^.*(not found|does nothing|has the other direction).*$} $text]
+  if {[llength $misses] > 0} {
+    error "constraints: [expr {[llength $misses] / 2}] lines of $::sdc_file match nothing"
+  }
+}
+
+proc check_constrained {} {
+  utl::teeStringBegin
+  set clean [check_setup -verbose -unconstrained_endpoints]
+  set text [utl::teeStringEnd]
+  if {!$clean || [regexp {unconstrained endpoints} $text]} {
+    error "constraints: unconstrained endpoints in $::design"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stage databases
+# ----------------------------------------------------------------------------
+proc save_stage {stage} {
+  write_db  $::build_dir/$stage.odb
+  write_def $::build_dir/$stage.def
+  write_verilog -remove_cells $::kit_tap_master $::build_dir/$stage.v
+}
+
+proc load_stage {stage} {
+  read_kit_liberty $::corner $::vts $::macro_libs
+  read_db $::build_dir/$stage.odb
+  read_flow_sdc
+  set_kit_wire_rc
+  set_dont_use $::kit_dont_use
+}
+
+proc load_netlist {netlist} {
+  read_kit_lef $::vts $::macro_lefs
+  read_kit_liberty $::corner $::vts $::macro_libs
+  read_verilog $netlist
+  link_design -hier $::design
+  read_flow_sdc
+  set_kit_wire_rc
+  set_dont_use $::kit_dont_use
+}
+
+# ----------------------------------------------------------------------------
+# Region membership
+# ----------------------------------------------------------------------------
+# Repair and scan buffers join no group, and legalization would throw those
+# that stand in a region out of it, far from their loads. Each is given the
+# group of the region it stands in.
+proc adopt_region_cells {} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} { continue }
+    foreach box [$region getBoundaries] {
+      lappend regions [list [lindex $groups 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach entry $regions {
+      lassign $entry group x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+  puts "regions: $adopted cells joined the region they stand in"
+}

@@ -1,0 +1,255 @@
+# ============================================================================
+# floorplan.tcl : tcam_bank outline, macros, grid, pins and scan swap
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+load_netlist $::env(FLOW_NETLIST)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Macros by sub-word
+# ----------------------------------------------------------------------------
+# Tables are numbered by sub-word in their instance names, so a natural sort
+# gives sub-word order.
+proc insts_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set sorted {}
+  foreach item [lsort -dictionary -index 0 $found] {
+    lappend sorted [lindex $item 1]
+  }
+  return $sorted
+}
+
+set apts [insts_of $apt_master]
+set bpts [insts_of $bpt_master]
+if {[llength $apts] != 12 || [llength $bpts] != 12} {
+  error "floorplan: expected 12 APTs and 12 BPTs, found [llength $apts] and [llength $bpts]"
+}
+set apt [$db findMaster $apt_master]
+set bpt [$db findMaster $bpt_master]
+set apt_width  [expr {double([$apt getWidth]) / $dbu}]
+set apt_height [expr {double([$apt getHeight]) / $dbu}]
+set bpt_width  [expr {double([$bpt getWidth]) / $dbu}]
+set bpt_height [expr {double([$bpt getHeight]) / $dbu}]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Utilization counts standard cells and macros over the core, with every
+# flop already in its scan twin's area, since the swap comes after.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $name -> drive vt]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# The width is six macro pairs, their channels and a margin on each side.
+# The height is set by the start utilization, in whole rows. The tables keep
+# their M4 pins on the 0.048 um track pitch.
+set pair_pitch  [expr {2 * $apt_width + $channel_width}]
+set core_width  [expr {ceil((6 * $pair_pitch + 2 * $side_margin) / $kit_site_width) * $kit_site_width}]
+set wanted      [expr {($cell_area + $macro_area) / ($start_utilization / 100.0) / $core_width}]
+set core_height [expr {$kit_row_height * round($wanted / $kit_row_height)}]
+set apt_y       [expr {floor(($core_height - $north_margin - $apt_height) / 0.048) * 0.048}]
+
+initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height] -site $kit_site
+make_kit_tracks
+set_routing_layers -signal $signal_layers -clock $clock_layers
+puts [format "floorplan: core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, start %.2f%%" \
+  $core_width $core_height $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+
+# ----------------------------------------------------------------------------
+# Address-position tables
+# ----------------------------------------------------------------------------
+# Even sub-words stand mirrored (MY) and odd ones upright, so each pair faces
+# its channel, and pairs meet back to back.
+for {set i 0} {$i < 12} {incr i} {
+  set left [expr {$side_margin + ($i / 2) * $pair_pitch}]
+  if {$i % 2 == 0} {
+    set x $left
+    set orient MY
+  } else {
+    set x [expr {$left + $apt_width + $channel_width}]
+    set orient R0
+  }
+  place_inst -name [[lindex $apts $i] getName] -location [list $x $apt_y] \
+    -orientation $orient -status FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Bit-position tables
+# ----------------------------------------------------------------------------
+# Each stands below its table in the same orientation, its pin edge set back
+# from the channel's line, so the mouth stays clear and its wires run along
+# the strip.
+set bpt_y [expr {floor(($apt_y - $bpt_height - $macro_halo_y) / 0.048) * 0.048}]
+for {set i 0} {$i < 12} {incr i} {
+  set left [expr {$side_margin + ($i / 2) * $pair_pitch}]
+  if {$i % 2 == 0} {
+    set x [expr {$left + $apt_width - $bpt_setback - $bpt_width}]
+    set orient MY
+  } else {
+    set x [expr {$left + $apt_width + $channel_width + $bpt_setback}]
+    set orient R0
+  }
+  place_inst -name [[lindex $bpts $i] getName] -location [list $x $bpt_y] \
+    -orientation $orient -status FIRM
+}
+check_macros $macro_orients
+
+# ----------------------------------------------------------------------------
+# Keep-outs, rows and taps
+# ----------------------------------------------------------------------------
+# The halo is the keep-out around every table: rows stop short of the
+# macros, so that their M4 pins can be reached across the free band.
+tapcell -distance $tap_distance -tapcell_master $kit_tap_master \
+  -endcap_master $kit_tap_master -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# M1 and M2 rails, M5 straps that are also the block's supply pins, and the
+# tables' M4 pins joined to the straps above them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+  -offset 0.3 -extend_to_core_ring
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+define_pdn_grid -name tables -voltage_domains CORE -macro -default \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_connect -grid tables -layers {M4 M5}
+pdngen
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Every port lies on the edge that faces the spine, so the top can mirror
+# the bank into its lower row.
+set edges {top bottom left right}
+set excluded {}
+foreach edge $edges {
+  if {$edge ne $pin_edge} {
+    lappend excluded -exclude $edge:*
+  }
+}
+lappend excluded -exclude $pin_edge:0-[lindex $pin_span 0] \
+  -exclude $pin_edge:[lindex $pin_span 1]-$core_width
+place_pins -hor_layers M4 -ver_layers $pin_layer {*}$excluded -min_distance $pin_pitch
+
+# ----------------------------------------------------------------------------
+# Scan swap
+# ----------------------------------------------------------------------------
+scan_swap $scan_enable $scan_exclude
+global_connect
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+# ----------------------------------------------------------------------------
+# Channel regions
+# ----------------------------------------------------------------------------
+# A pair's sub-word logic is the forward cone of its tables' read data up to
+# the first flops, with the flops that feed that cone (default vectors).
+# Cells that two pairs share stay free, in the strip. Each pair's own cells
+# are held to its channel between the tables, so that only the pair's
+# results cross the mouth; other cells may still use the room there.
+proc is_register {inst} {
+  return [regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]
+}
+
+proc channel_cells {tables} {
+  set members [dict create]
+  set nets {}
+  foreach table $tables {
+    foreach iterm [$table getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set done [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $done $net]} { continue }
+    dict set done $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [dict exists $members $inst]} {
+        continue
+      }
+      dict set members $inst 1
+      if {[is_register $inst]} { continue }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  foreach inst [dict keys $members] {
+    if {[is_register $inst]} { continue }
+    foreach input [$inst getITerms] {
+      if {[$input isOutputSignal] || ![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
+      foreach driver [[$input getNet] getITerms] {
+        if {[$driver isOutputSignal] && [is_register [$driver getInst]]} {
+          dict set members [$driver getInst] 1
+        }
+      }
+    }
+  }
+  return [dict keys $members]
+}
+
+set owners [dict create]
+for {set pair 0} {$pair < 6} {incr pair} {
+  foreach inst [channel_cells [lrange $apts [expr {2 * $pair}] [expr {2 * $pair + 1}]]] {
+    dict lappend owners $inst $pair
+  }
+}
+for {set pair 0} {$pair < 6} {incr pair} {
+  set left [expr {$side_margin + $pair * $pair_pitch + $apt_width + $macro_halo_x}]
+  set right [expr {$side_margin + $pair * $pair_pitch + $apt_width + $channel_width - $macro_halo_x}]
+  set region [odb::dbRegion_create $block channel_$pair]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($apt_y * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round(($apt_y + $apt_height) * $dbu)}]
+  set group [odb::dbGroup_create $region channel_$pair]
+  set count 0
+  dict for {inst pairs} $owners {
+    if {$pairs eq $pair} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "floorplan: channel $pair holds $count cells"
+}
+
+check_supplies -floorplanning
+report_stage floorplan
+save_stage floorplan

@@ -1,0 +1,85 @@
+# ============================================================================
+# place.tcl : tcam_bank placement, scan stitching and repair
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+load_stage floorplan
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# First placement and scan chains
+# ----------------------------------------------------------------------------
+# Chains are ordered by where the flops land, so a plain placement comes
+# first, and the timing-driven one follows on the stitched netlist.
+global_placement -density $place_density
+set chains [build_scan_chains $scan_chains $scan_band $scan_buffer]
+write_scan_chains $build_dir/scan_chains.txt $chains
+
+# ----------------------------------------------------------------------------
+# Channel copies of shared nets
+# ----------------------------------------------------------------------------
+# A net into the tables of several pairs (write data, shared controls) would
+# be joined across the backs of the tables, where M2 to M4 are blocked. Each
+# pair gets a buffer of its own at its channel mouth, so every branch enters
+# its channel from the strip.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set apt [[ord::get_db] findMaster $apt_master]
+set apt_width [expr {double([$apt getWidth]) / $dbu}]
+set pair_pitch [expr {2 * $apt_width + $channel_width}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $apt_master} {
+    set mouth_y [expr {double([[$inst getBBox] yMin]) / $dbu - 1.0}]
+    break
+  }
+}
+set copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} { continue }
+  set by_pair [dict create]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $apt_master} {
+      set pair [expr {int((double([[$inst getBBox] xMin]) / $dbu - $side_margin) / $pair_pitch + 0.001)}]
+      dict lappend by_pair $pair "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[dict size $by_pair] < 2} { continue }
+  dict for {pair pins} $by_pair {
+    set x [expr {$side_margin + $pair * $pair_pitch + $apt_width + $channel_width / 2}]
+    set name [regsub -all {[^A-Za-z0-9_]+} "channel_${pair}_[$net getName]" _]
+    insert_buffer -buffer_cell $channel_buffer -load_pins [get_pins $pins] \
+      -location [list $x $mouth_y] -buffer_name $name -net_name $name
+    incr copies
+  }
+}
+puts "place: $copies channel copies of shared nets"
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -density $place_density -incremental
+estimate_parasitics -placement
+repair_design
+adopt_region_cells
+repair_timing -setup -setup_margin $setup_margin
+adopt_region_cells
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+adopt_region_cells
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Checks and views
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+global_connect
+check_constrained
+check_macros $macro_orients
+check_supplies
+report_stage place
+save_stage place

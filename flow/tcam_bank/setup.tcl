@@ -1,0 +1,68 @@
+# ============================================================================
+# setup.tcl : tcam_bank settings by stage
+# ============================================================================
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+foreach library {kit stage checks report scan} {
+  source $flow_dir/lib/$library.tcl
+}
+
+set design          tcam_bank
+set build_dir       $::env(BUILD_DIR)
+set sdc_file        $::env(FLOW_SDC)
+set corner          SS
+set vts             {LVT RVT}
+set_thread_count    $::env(FLOW_THREADS)
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set apt_master      fakeram_256x128
+set bpt_master      fakeram_32x46
+set macro_lefs      [list [kit_macro_lef $apt_master] [kit_macro_lef $bpt_master]]
+set macro_libs      [list [kit_macro_lib $apt_master] [kit_macro_lib $bpt_master]]
+set macro_orients   [dict create $apt_master {MY R0} $bpt_master {MY R0}]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Sizes and margins are those of the bank floorplan in the specification
+# (section 5.2, channel width 5.3, pins 5.5). The pin group is widened
+# from 49.2 um to 60 um, because the M5 straps take some of its slots.
+set start_utilization 52.0
+set channel_width     15.0
+set side_margin       4.68
+set north_margin      4.68
+set macro_halo_x      1.0
+set macro_halo_y      1.0
+set bpt_setback       1.0
+set tap_distance      25
+set pin_layer         M5
+set pin_edge          bottom
+set pin_span          {120.00 180.00}
+set pin_pitch         0.24
+set strap_pitch       5.4
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set signal_layers   M2-M5
+set clock_layers    M4-M5
+set top_layer       M5
+set route_adjustment 0.25
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_enable       scan_en
+set scan_exclude      {tcam_sync2* tcam_reset_sync*}
+set scan_chains       {{clk 8 0 {scan_out[%d]}}}
+set scan_buffer       BUFx2_ASAP7_75t_L
+set scan_band         5.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density     0.35
+set setup_margin      0
+set channel_buffer    BUFx4f_ASAP7_75t_L

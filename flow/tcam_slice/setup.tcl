@@ -1,0 +1,80 @@
+# ============================================================================
+# setup.tcl : tcam_slice settings by stage
+# ============================================================================
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+foreach library {kit stage checks report scan} {
+  source $flow_dir/lib/$library.tcl
+}
+
+set design          tcam_slice
+set build_dir       $::env(BUILD_DIR)
+set bank_dir        $::env(BANK_DIR)
+set sdc_file        $::env(FLOW_SDC)
+set corner          SS
+set vts             {LVT RVT}
+set_thread_count    $::env(FLOW_THREADS)
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set bank_master     tcam_bank
+set action_master   fakeram_256x64
+set macro_lefs      [list [kit_macro_lef $action_master] $bank_dir/$bank_master.lef]
+set macro_libs      [list [kit_macro_lib $action_master] $bank_dir/${bank_master}_slow.lib]
+set macro_orients   [dict create $bank_master {R0 MX} $action_master {R0 MX}]
+set action_low      *low*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Margins, slots and pin groups are those of the top floorplan in the
+# specification (sections 5.4 and 5.5). Bank origins step by 0.432 um, a
+# whole number of sites (0.054) and of M5 tracks (0.048), so the banks' rows
+# and pins stay on the top's grids.
+set west_margin       5.0
+set column_gap        10.0
+set east_column       25.0
+set east_margin       2.28
+set south_band        8.1
+set spine_height      17.01
+set north_band        5.13
+set bank_step         0.432
+set macro_halo        1.0
+set tap_distance      25
+
+set hv_first_x        60.0
+set hv_pitch          0.896
+set hv_layer          M7
+set south_first_x     3.0
+set south_pitch       0.48
+set south_layer       M5
+set side_pitch        0.256
+set side_layer        M6
+
+
+# ----------------------------------------------------------------------------
+# Routing and power
+# ----------------------------------------------------------------------------
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set top_layer         M7
+set strap_pitch       5.4
+set mesh_pitch        20.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains 0 to 7 run through the top's core flops into bank 0, and on through
+# the banks as the RTL joins them; chain 8 holds the APB domain.
+set scan_enable       scan_en
+set scan_exclude      {tcam_sync2* tcam_reset_sync*}
+set scan_chains       {{clk 8 0 {u_bank0/scan_in[%d]}} {apb_pclk 1 8 {scan_out[%d]}}}
+set scan_buffer       BUFx2_ASAP7_75t_L
+set scan_band         5.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density     0.5
+set setup_margin      0

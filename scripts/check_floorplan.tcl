@@ -1,0 +1,436 @@
+# ============================================================================
+# check_floorplan.tcl : floorplan and scan targets of a placed level
+# ============================================================================
+
+# Reads the level's floorplan and placed DEF, its scan chain file and its
+# flow settings, and fails on the first run that misses any target. The
+# environment gives CHECK_BLOCK, CHECK_DIR (the stage files) and CHECK_LEFS.
+set root [file normalize [file dirname [info script]]/..]
+set block_name $::env(CHECK_BLOCK)
+set check_dir $::env(CHECK_DIR)
+
+# Flow settings, read as the flow reads them
+set ::env(BUILD_DIR) $check_dir
+set ::env(BANK_DIR) [file dirname $check_dir]/tcam_bank
+set ::env(FLOW_SDC) ""
+set ::env(FLOW_THREADS) 1
+source $root/flow/$block_name/setup.tcl
+
+set faults {}
+set passes 0
+proc fault {text} {
+  lappend ::faults $text
+  puts "FAIL  $text"
+}
+proc pass {text} {
+  incr ::passes
+  puts "pass  $text"
+}
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc read_stage {stage} {
+  global check_dir
+  set file $check_dir/$stage.def
+  if {![file exists $file]} {
+    error "check: $file is missing"
+  }
+  ord::clear
+  read_kit_lef {LVT RVT SLVT} $::env(CHECK_LEFS)
+  read_def $file
+}
+
+proc insts_by_master {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_x $found]
+}
+
+proc compare_x {a b} {
+  return [expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}]
+}
+
+# ----------------------------------------------------------------------------
+# Start utilization
+# ----------------------------------------------------------------------------
+# Standard cells and macros over the core, from the scan-inserted netlist of
+# the floorplan stage, before the clock tree and repair.
+read_stage floorplan
+set figures [design_figures]
+set start [dict get $figures utilization]
+if {$block_name eq "tcam_bank"} {
+  if {abs($start - $start_utilization) <= 1.0 && $start_utilization == 52.0} {
+    pass [format "start utilization %.2f%% (target 52%%)" $start]
+  } else {
+    fault [format "start utilization %.2f%%, target 52%% within 1 point" $start]
+  }
+} else {
+  set aspect [expr {[dict get $figures die_width] / [dict get $figures die_height]}]
+  if {$aspect >= 2.0 && $aspect <= 2.3} {
+    pass [format "aspect %.3f (2.0 to 2.3)" $aspect]
+  } else {
+    fault [format "aspect %.3f outside 2.0 to 2.3" $aspect]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Placed design
+# ----------------------------------------------------------------------------
+read_stage place
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+# Routing layers, from the flow settings and the pins
+set top_allowed [dict get {tcam_bank M5 tcam_slice M7} $block_name]
+set top_signal [lindex [split $signal_layers -] 1]
+if {$top_signal eq $top_allowed && $top_layer eq $top_allowed} {
+  pass "signal layers $signal_layers, top $top_layer"
+} else {
+  fault "signal layers $signal_layers reach above $top_allowed"
+}
+set tech [ord::get_db_tech]
+set limit [[$tech findLayer $top_allowed] getRoutingLevel]
+set high_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} { continue }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $limit} { incr high_pins }
+    }
+  }
+}
+if {$high_pins == 0} {
+  pass "every signal pin at or below $top_allowed"
+} else {
+  fault "$high_pins signal pins above $top_allowed"
+}
+
+# Keep-outs: no standard cell within the halo of a macro
+set halo_x [expr {[info exists macro_halo_x] ? $macro_halo_x : $macro_halo}]
+set halo_y [expr {[info exists macro_halo_y] ? $macro_halo_y : $macro_halo}]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo_x * $dbu + 1}] \
+      [expr {[$box yMin] - $halo_y * $dbu + 1}] [expr {[$box xMax] + $halo_x * $dbu - 1}] \
+      [expr {[$box yMax] + $halo_y * $dbu - 1}]]
+  }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] eq $kit_tap_master} { continue }
+  set box [$inst getBBox]
+  foreach keepout $macro_boxes {
+    lassign $keepout x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      incr intruders
+      break
+    }
+  }
+}
+if {$intruders == 0} {
+  pass [format "keep-outs of %.2f x %.2f um around every macro are free of cells" $halo_x $halo_y]
+} else {
+  fault "$intruders cells stand in the keep-out of a macro"
+}
+
+# ----------------------------------------------------------------------------
+# Macros, channels and pins by level
+# ----------------------------------------------------------------------------
+proc pin_edge {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [$bterm getBBox]
+  if {[$box yMin] <= [$die yMin]} { return bottom }
+  if {[$box yMax] >= [$die yMax]} { return top }
+  if {[$box xMin] <= [$die xMin]} { return left }
+  if {[$box xMax] >= [$die xMax]} { return right }
+  return inside
+}
+
+proc bits_of {name} {
+  set bits {}
+  set prefix "$name\["
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set bit [$bterm getName]
+    if {[string first $prefix $bit] == 0 && [regexp {\[([0-9]+)\]$} $bit -> index]} {
+      lappend bits [list $index $bterm]
+    }
+  }
+  set sorted {}
+  foreach bit [lsort -integer -index 0 $bits] {
+    lappend sorted [lindex $bit 1]
+  }
+  return $sorted
+}
+
+if {$block_name eq "tcam_bank"} {
+  set apts [insts_by_master $apt_master]
+  set bpts [insts_by_master $bpt_master]
+  if {[llength $apts] != 12 || [llength $bpts] != 12} {
+    fault "expected 12 APTs and 12 BPTs, found [llength $apts] and [llength $bpts]"
+  } else {
+    set bad_orient 0
+    set widths {}
+    set backs {}
+    for {set pair 0} {$pair < 6} {incr pair} {
+      set west [lindex $apts [expr {2 * $pair}]]
+      set east [lindex $apts [expr {2 * $pair + 1}]]
+      if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} { incr bad_orient }
+      lappend widths [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+      if {$pair < 5} {
+        set next_west [lindex $apts [expr {2 * $pair + 2}]]
+        lappend backs [um [expr {[[$next_west getBBox] xMin] - [[$east getBBox] xMax]}]]
+      }
+    }
+    foreach apt $apts bpt $bpts {
+      if {[$apt getOrient] ne [$bpt getOrient]} { incr bad_orient }
+    }
+    if {$bad_orient == 0} {
+      pass "APT pairs MY and R0, each BPT as its APT"
+    } else {
+      fault "$bad_orient macros or pairs in the wrong orientation"
+    }
+    set narrow [lsort -real $widths]
+    if {[lindex $narrow 0] >= 14.0 && [lindex $narrow end] <= 16.0} {
+      pass [format "channels %.2f to %.2f um (14 to 16)" [lindex $narrow 0] [lindex $narrow end]]
+    } else {
+      fault [format "channels %.2f to %.2f um, outside 14 to 16" [lindex $narrow 0] [lindex $narrow end]]
+    }
+    if {[lsort -unique $backs] eq {0.0}} {
+      pass "pairs abutted back to back"
+    } else {
+      fault "pairs not abutted: gaps $backs um"
+    }
+  }
+
+  set off_edge 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [pin_edge $bterm] ne "bottom"} { incr off_edge }
+  }
+  if {$off_edge == 0} {
+    pass "every signal pin on the spine edge"
+  } else {
+    fault "$off_edge signal pins off the spine edge"
+  }
+} else {
+  set banks [insts_by_master $bank_master]
+  set bad_orient 0
+  set upper {}
+  set lower {}
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  foreach bank $banks {
+    if {[[$bank getBBox] yMin] > $middle} {
+      lappend upper $bank
+      if {[$bank getOrient] ne "R0"} { incr bad_orient }
+    } else {
+      lappend lower $bank
+      if {[$bank getOrient] ne "MX"} { incr bad_orient }
+    }
+  }
+  if {[llength $banks] == 4 && [llength $upper] == 2 && $bad_orient == 0} {
+    pass "banks: upper row R0, lower row MX"
+  } else {
+    fault "banks: [llength $banks] found, $bad_orient in the wrong orientation"
+  }
+  set gaps {}
+  foreach row [list $upper $lower] {
+    if {[llength $row] == 2} {
+      lassign $row west east
+      lappend gaps [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    }
+  }
+  if {[llength $gaps] == 2 && [lindex [lsort -real $gaps] end] <= 10.0} {
+    pass [format "column gaps %s um (at most 10)" $gaps]
+  } else {
+    fault "column gaps $gaps um, over 10 or missing"
+  }
+
+  set hv_in [bits_of hv_in]
+  set hv_out [bits_of hv_out]
+  set disorder 0
+  set last_x -1
+  foreach in $hv_in out $hv_out {
+    set x [[$in getBBox] xMin]
+    if {[pin_edge $in] ne "top" || [pin_edge $out] ne "bottom" || [[$out getBBox] xMin] != $x
+        || $x <= $last_x} {
+      incr disorder
+    }
+    set last_x $x
+  }
+  if {[llength $hv_in] == 640 && $disorder == 0} {
+    pass "hv_in on the north edge from bit 0 at the west, each hv_out below its hv_in"
+  } else {
+    fault "$disorder header-vector pins out of side or order"
+  }
+  set misplaced 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} { continue }
+    set name [$bterm getName]
+    set edge [pin_edge $bterm]
+    if {[string match key_* $name]} {
+      if {$edge ne "left"} { incr misplaced }
+    } elseif {[string match res_* $name]} {
+      if {$edge ne "right"} { incr misplaced }
+    } elseif {[regexp {^(apb_|scan_|clk$|rst_n$)} $name]} {
+      if {$edge ne "bottom" || [um [[$bterm getBBox] xMax]] > $hv_first_x} { incr misplaced }
+    }
+  }
+  if {$misplaced == 0} {
+    pass "key pins west, result pins east, APB, clock, reset and scan at the south-west"
+  } else {
+    fault "$misplaced key, result, APB, clock or scan pins off their edge"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Each chain is traced in the placed netlist from its scan_in port, SI to QN
+# flop by flop, and must match the chain file, end where the file says and
+# stay within one clock domain.
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set next ""
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} { set next $input }
+    }
+    if {$next eq ""} { return "" }
+    set iterm $next
+  }
+  return ""
+}
+
+# Repair may put buffers and inverters into a chain link, so a link is
+# followed through them to the next SI pin.
+proc single_input {inst} {
+  set inputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr inputs }
+  }
+  return [expr {$inputs == 1}]
+}
+
+proc next_scan_flop {net} {
+  set reach [list $net]
+  for {set depth 0} {$depth < 24 && [llength $reach] > 0} {incr depth} {
+    set further {}
+    foreach net $reach {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $inst
+        }
+        if {[$iterm isInputSignal] && [single_input $inst]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend further [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set reach $further
+  }
+  return ""
+}
+
+set chain_file $check_dir/scan_chains.txt
+set expected [dict get {tcam_bank {clk 8} tcam_slice {clk 8 apb_pclk 1}} $block_name]
+if {![file exists $chain_file]} {
+  fault "scan chain file $chain_file is missing"
+} else {
+  set chains {}
+  set handle [open $chain_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^chain (\S+) (\S+) ([0-9]+)$} $line -> chain_in chain_end count]} {
+      lappend chains [list $chain_in $chain_end $count]
+    }
+  }
+  close $handle
+  set domains [dict create]
+  set broken 0
+  foreach chain $chains {
+    lassign $chain chain_in chain_end count
+    set bterm [$block findBTerm $chain_in]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      fault "chain $chain_in has no port"
+      incr broken
+      continue
+    }
+    set net [$bterm getNet]
+    set flops 0
+    set clocks {}
+    set end ""
+    while {1} {
+      set next [next_scan_flop $net]
+      if {$next eq "" || $flops > 100000} { break }
+      incr flops
+      lappend clocks [clock_root [$next findITerm CLK]]
+      set net [[$next findITerm QN] getNet]
+      if {$net eq "NULL"} { break }
+    }
+    set reach [list $net]
+    for {set depth 0} {$depth < 24 && $end eq "" && [llength $reach] > 0} {incr depth} {
+      set further {}
+      foreach net $reach {
+        if {$net eq "NULL"} { continue }
+        foreach bt [$net getBTerms] {
+          if {[$bt getName] eq $chain_end} { set end $chain_end }
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} { continue }
+          set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          if {$pin eq $chain_end} { set end $chain_end }
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal]} { lappend further [$output getNet] }
+          }
+        }
+      }
+      set reach $further
+    }
+    set domain [lsort -unique $clocks]
+    if {$flops != $count || $end ne $chain_end || [llength $domain] != 1} {
+      fault "chain $chain_in: $flops flops traced for $count, end '$end', clocks {$domain}"
+      incr broken
+    } else {
+      dict incr domains $domain
+    }
+  }
+  set counted {}
+  foreach {clock count} $expected {
+    set found [expr {[dict exists $domains $clock] ? [dict get $domains $clock] : 0}]
+    lappend counted "$clock $found"
+    if {$found != $count} {
+      fault "$found chains on $clock, $count expected"
+      incr broken
+    }
+  }
+  if {$broken == 0} {
+    pass "scan chains traced: [join $counted {, }]"
+  }
+}
+
+puts "check_floorplan: $passes passed, [llength $faults] failed"
+if {[llength $faults] > 0} {
+  error "check_floorplan: $block_name misses [llength $faults] targets"
+}
