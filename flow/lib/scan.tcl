@@ -55,8 +55,9 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Flops are cut into slices along x, one slice a chain, and each slice is
-# walked up and down in bands so that neighbours in the chain stand close.
+# Flops are cut into slices along x, one slice a chain. Each slice is walked
+# up its west half and down its east half, in bands, so that neighbours in
+# the chain stand close and both ends lie at the edge of the scan ports.
 proc scan_slices {insts count band} {
   set keyed {}
   foreach inst $insts {
@@ -68,24 +69,32 @@ proc scan_slices {insts count band} {
   for {set k 0} {$k < $count} {incr k} {
     set first [expr {$k * $total / $count}]
     set last [expr {($k + 1) * $total / $count - 1}]
-    set slice [lsort -integer -index 1 [lrange $keyed $first $last]]
-    set ordered {}
-    set row {}
-    set row_index 0
-    set row_top [expr {[lindex $slice 0 1] + $band}]
-    foreach item $slice {
-      if {[lindex $item 1] >= $row_top} {
-        lappend ordered {*}[scan_band $row $row_index]
-        set row {}
-        incr row_index
-        set row_top [expr {[lindex $item 1] + $band}]
-      }
-      lappend row $item
-    }
-    lappend ordered {*}[scan_band $row $row_index]
-    lappend slices $ordered
+    set slice [lrange $keyed $first $last]
+    set half [expr {[llength $slice] / 2}]
+    set up [scan_walk [lrange $slice 0 [expr {$half - 1}]] $band -increasing]
+    set down [scan_walk [lrange $slice $half end] $band -decreasing]
+    lappend slices [concat $up $down]
   }
   return $slices
+}
+
+proc scan_walk {items band order} {
+  set items [lsort -integer $order -index 1 $items]
+  set ordered {}
+  set row {}
+  set row_index 0
+  set edge [lindex $items 0 1]
+  foreach item $items {
+    if {abs([lindex $item 1] - $edge) >= $band} {
+      lappend ordered {*}[scan_band $row $row_index]
+      set row {}
+      incr row_index
+      set edge [lindex $item 1]
+    }
+    lappend row $item
+  }
+  lappend ordered {*}[scan_band $row $row_index]
+  return $ordered
 }
 
 proc scan_band {row index} {
@@ -229,4 +238,56 @@ proc build_scan_chains {spec band buffer_master} {
   }
   puts "scan: [llength $chains] chains stitched"
   return $chains
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+# Repair grows the scan enable into a long chain of repeaters across the
+# die. Each tile of the die (and each region within it) gets a buffer of its
+# own at the middle of the SE pins it holds, kept from removal, so that
+# repair only drives a short trunk to the tiles and each tile's pins
+# locally.
+proc scan_enable_tree {scan_enable tile buffer_master} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set step [expr {int($tile * $dbu)}]
+  set net [[$block findBTerm $scan_enable] getNet]
+  set tiles [dict create]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "SE" || ![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [inst_center $inst] x y
+    set group [$inst getGroup]
+    set name [expr {$group eq "NULL" ? "free" : [$group getName]}]
+    dict lappend tiles "$name [expr {$x / $step}] [expr {$y / $step}]" [list $iterm $x $y]
+  }
+  set count 0
+  dict for {key pins} $tiles {
+    lassign $key name column row
+    set x 0
+    set y 0
+    set loads {}
+    foreach pin $pins {
+      lassign $pin iterm px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+      lappend loads "[[$iterm getInst] getName]/SE"
+    }
+    set x [expr {double($x) / [llength $pins] / $dbu}]
+    set y [expr {double($y) / [llength $pins] / $dbu}]
+    set buffer_name [scan_net_name "scan_enable_${name}_${column}_$row"]
+    insert_buffer -buffer_cell $buffer_master -load_pins [get_pins $loads] \
+      -location [list $x $y] -buffer_name $buffer_name -net_name $buffer_name
+    incr count
+  }
+  foreach inst [$block getInsts] {
+    if {![regexp {^scan_enable_(.*)_[0-9]+_[0-9]+} [$inst getName] -> name]} { continue }
+    $inst setDoNotTouch 1
+    set group [$block findGroup $name]
+    if {$group ne "NULL"} { $group addInst $inst }
+  }
+  puts "scan: $count scan enable buffers, one a tile"
 }

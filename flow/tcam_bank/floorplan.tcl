@@ -174,7 +174,8 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # Channel regions
 # ----------------------------------------------------------------------------
 # A pair's sub-word logic is the forward cone of its tables' read data up to
-# the first flops, with the flops that feed that cone (default vectors).
+# the first flops, with the logic and flops that feed that cone within four
+# gates (the default vectors and their selects).
 # Cells that two pairs share stay free, in the strip. Each pair's own cells
 # are held to its channel between the tables, so that only the pair's
 # results cross the mouth; other cells may still use the room there.
@@ -182,7 +183,7 @@ proc is_register {inst} {
   return [regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]
 }
 
-proc channel_cells {tables} {
+proc channel_cone {tables} {
   set members [dict create]
   set nets {}
   foreach table $tables {
@@ -212,26 +213,66 @@ proc channel_cells {tables} {
       }
     }
   }
-  foreach inst [dict keys $members] {
-    if {[is_register $inst]} { continue }
-    foreach input [$inst getITerms] {
-      if {[$input isOutputSignal] || ![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
-      foreach driver [[$input getNet] getITerms] {
-        if {[$driver isOutputSignal] && [is_register [$driver getInst]]} {
-          dict set members [$driver getInst] 1
-        }
-      }
-    }
-  }
   return [dict keys $members]
 }
 
+proc reads_macro {inst} {
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
+    foreach driver [[$input getNet] getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc fan_in {cells depth} {
+  set found [dict create]
+  set frontier $cells
+  for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
+        foreach driver [[$input getNet] getITerms] {
+          set source [$driver getInst]
+          if {![$driver isOutputSignal] || [[$source getMaster] isBlock]
+              || [dict exists $found $source] || [reads_macro $source]} { continue }
+          dict set found $source 1
+          if {![is_register $source]} { lappend next $source }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict keys $found]
+}
+
+# Forward cones first; then the logic that feeds the part of a cone that is
+# the pair's alone, but for logic that reads a bit-position table, which
+# stays beside that table in the strip.
 set owners [dict create]
 for {set pair 0} {$pair < 6} {incr pair} {
-  foreach inst [channel_cells [lrange $apts [expr {2 * $pair}] [expr {2 * $pair + 1}]]] {
+  foreach inst [channel_cone [lrange $apts [expr {2 * $pair}] [expr {2 * $pair + 1}]]] {
     dict lappend owners $inst $pair
   }
 }
+set own_logic [dict create]
+dict for {inst pairs} $owners {
+  if {[llength $pairs] == 1 && ![is_register $inst]} {
+    dict lappend own_logic $pairs $inst
+  }
+}
+dict for {pair cells} $own_logic {
+  foreach inst [fan_in $cells 4] {
+    if {![dict exists $owners $inst] || [lsearch -exact [dict get $owners $inst] $pair] < 0} {
+      dict lappend owners $inst $pair
+    }
+  }
+}
+
 for {set pair 0} {$pair < 6} {incr pair} {
   set left [expr {$side_margin + $pair * $pair_pitch + $apt_width + $macro_halo_x}]
   set right [expr {$side_margin + $pair * $pair_pitch + $apt_width + $channel_width - $macro_halo_x}]
@@ -249,6 +290,26 @@ for {set pair 0} {$pair < 6} {incr pair} {
   }
   puts "floorplan: channel $pair holds $count cells"
 }
+
+# Every other cell belongs to the strip below the tables, so that no logic
+# settles above them and joins channels across their backs. The margin above
+# the tables is kept for the straps' ends.
+set strip_top [expr {$bpt_y + $bpt_height + $macro_halo_y}]
+set region [odb::dbRegion_create $block strip]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region 0 0 [expr {round($core_width * $dbu)}] [expr {round($strip_top * $dbu)}]
+set group [odb::dbGroup_create $region strip]
+set count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getName] eq $kit_tap_master} {
+    continue
+  }
+  $group addInst $inst
+  incr count
+}
+puts "floorplan: the strip holds $count cells"
+create_blockage -soft -region [list 0 [expr {$apt_y + $apt_height}] $core_width $core_height]
 
 check_supplies -floorplanning
 report_stage floorplan

@@ -15,6 +15,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density
 set chains [build_scan_chains $scan_chains $scan_band $scan_buffer]
 write_scan_chains $build_dir/scan_chains.txt $chains
+scan_enable_tree $scan_enable $scan_tile $scan_enable_buffer
 
 # ----------------------------------------------------------------------------
 # Channel copies of shared nets
@@ -52,6 +53,21 @@ foreach net [$block getNets] {
     insert_buffer -buffer_cell $channel_buffer -load_pins [get_pins $pins] \
       -location [list $x $mouth_y] -buffer_name $name -net_name $name
     incr copies
+  }
+}
+
+# Repair would merge the branches again across the tables, so the channel
+# buffers and the nets they drive are kept as they are, and each buffer
+# stays in its channel's region.
+foreach inst [$block getInsts] {
+  if {[regexp {^channel_([0-9]+)_} [$inst getName] -> pair]} {
+    [$block findGroup channel_$pair] addInst $inst
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
   }
 }
 puts "place: $copies channel copies of shared nets"

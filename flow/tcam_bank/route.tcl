@@ -19,9 +19,6 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt \
 set route_text [utl::teeStringEnd]
 
 set overflow [route_overflow $route_text]
-set out [open $build_dir/reports/route.rpt w]
-puts $out [format "%-14s %s" overflow $overflow]
-close $out
 puts "route: total overflow $overflow"
 
 # ----------------------------------------------------------------------------
@@ -29,4 +26,7 @@ puts "route: total overflow $overflow"
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
 report_stage route
+set out [open $build_dir/reports/route.rpt a]
+puts $out [format "%-14s %s" overflow $overflow]
+close $out
 save_stage route

@@ -12,7 +12,7 @@ set build_dir       $::env(BUILD_DIR)
 set bank_dir        $::env(BANK_DIR)
 set sdc_file        $::env(FLOW_SDC)
 set corner          SS
-set vts             {LVT RVT}
+set vts             {LVT RVT SLVT}
 set_thread_count    $::env(FLOW_THREADS)
 
 # ----------------------------------------------------------------------------
@@ -72,6 +72,8 @@ set scan_exclude      {tcam_sync2* tcam_reset_sync*}
 set scan_chains       {{clk 8 0 {u_bank0/scan_in[%d]}} {apb_pclk 1 8 {scan_out[%d]}}}
 set scan_buffer       BUFx2_ASAP7_75t_L
 set scan_band         5.0
+set scan_tile         40.0
+set scan_enable_buffer BUFx12f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Placement
