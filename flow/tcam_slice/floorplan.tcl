@@ -96,30 +96,37 @@ foreach inst $actions {
 check_macros $macro_orients
 
 # ----------------------------------------------------------------------------
-# Rows, taps and plain channels
+# Plain channels, rows and taps
 # ----------------------------------------------------------------------------
+# The column gap is a plain channel, wires and no cells, in both bank rows,
+# so its rows are cut out before the taps go in.
+set gap_x0 [expr {round(($west_x + $bank_width) * $dbu)}]
+set gap_x1 [expr {round($east_x * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  set bottom [expr {double($y) / $dbu}]
+  if {!(($bottom >= $lower_y && $bottom < $lower_y + $bank_height) ||
+        ($bottom >= $upper_y && $bottom < $upper_y + $bank_height))} {
+    continue
+  }
+  set site [$row getSite]
+  set pitch [$row getSpacing]
+  set sites [$row getSiteCount]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($gap_x0 - $x) / $pitch}]
+  set east_x0 [expr {$x + (($gap_x1 - $x + $pitch - 1) / $pitch) * $pitch}]
+  set east_sites [expr {$sites - ($east_x0 - $x) / $pitch}]
+  odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $pitch
+  odb::dbRow_create $block ${name}_east $site $east_x0 $y $orient HORIZONTAL $east_sites $pitch
+  incr cut
+}
+puts "floorplan: $cut rows cut at the column gap"
+
 tapcell -distance $tap_distance -tapcell_master $kit_tap_master \
   -endcap_master $kit_tap_master -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# The column gap is a plain channel: wires and no cells, in both rows. The
-# taps that fell into it go too, since nothing there needs them.
-set gap_x0 [expr {$west_x + $bank_width}]
-set removed 0
-foreach y [list $lower_y $upper_y] {
-  create_blockage -region [list $gap_x0 $y $east_x [expr {$y + $bank_height}]]
-  set box [list [expr {round($gap_x0 * $dbu)}] [expr {round($y * $dbu)}] \
-    [expr {round($east_x * $dbu)}] [expr {round(($y + $bank_height) * $dbu)}]]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $kit_tap_master} { continue }
-    set bbox [$inst getBBox]
-    if {[$bbox xMin] >= [lindex $box 0] && [$bbox xMax] <= [lindex $box 2] &&
-        [$bbox yMin] >= [lindex $box 1] && [$bbox yMax] <= [lindex $box 3]} {
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-  }
-}
-puts "floorplan: $removed taps removed from the column gap"
 
 # ----------------------------------------------------------------------------
 # Power grid
