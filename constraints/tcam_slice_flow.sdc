@@ -1,0 +1,37 @@
+# ============================================================================
+# tcam_slice_flow.sdc : functional constraints of the top for layout
+# ============================================================================
+
+set constraints [file dirname [info script]]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk      -period   833.33 [get_ports clk]
+create_clock -name apb_pclk -period 10000.00 [get_ports apb_pclk]
+
+set_clock_uncertainty -setup 25 [get_clocks {clk apb_pclk}]
+set_clock_uncertainty -hold  10 [get_clocks {clk apb_pclk}]
+
+source [file join $constraints tcam_slice_environment.sdc]
+source [file join $constraints tcam_slice_budgets.sdc]
+
+# ----------------------------------------------------------------------------
+# Reset pins
+# ----------------------------------------------------------------------------
+
+# scan_en and scan_mode are left free, so that shift paths get hold repair.
+# With scan_mode free the reset pins also bypass their synchronizers, and
+# they are timed like the other test controls to repair that path too.
+set_input_delay {*}$core -max 417 [get_ports rst_n]
+set_input_delay {*}$core -min   0 [get_ports rst_n]
+set_input_delay {*}$apb  -max 417 [get_ports apb_presetn]
+set_input_delay {*}$apb  -min   0 [get_ports apb_presetn]
+
+# The reset synchronizers hold the only flops with an asynchronous reset.
+# Their release is retimed, so no removal check applies at them.
+set reset_synchronizers [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
+set_false_path -hold -from [get_ports {rst_n apb_presetn}] -to $reset_synchronizers
+
+source [file join $constraints tcam_slice_crossings.sdc]

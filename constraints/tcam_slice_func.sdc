@@ -1,0 +1,42 @@
+# ============================================================================
+# tcam_slice_func.sdc : functional sign-off mode of the top
+# ============================================================================
+
+set constraints [file dirname [info script]]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk      -period   833.33 [get_ports clk]
+create_clock -name apb_pclk -period 10000.00 [get_ports apb_pclk]
+
+set_clock_uncertainty -setup 25 [get_clocks {clk apb_pclk}]
+set_clock_uncertainty -hold  10 [get_clocks {clk apb_pclk}]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# Scan shift and the reset bypass are off in functional operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join $constraints tcam_slice_environment.sdc]
+source [file join $constraints tcam_slice_budgets.sdc]
+
+# ----------------------------------------------------------------------------
+# Reset pins
+# ----------------------------------------------------------------------------
+
+# Both resets are asserted asynchronously and released through reset
+# synchronizers beside their pins. One core period bounds each pin's paths,
+# and no removal check applies because release is retimed.
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+set_false_path -hold -from [get_ports {rst_n apb_presetn}]
+
+# With scan_mode at 0, apb_pready follows the APB reset synchronizer alone.
+# The bypass multiplexer keeps an arc from the pin that no value sensitizes.
+set_false_path -from [get_ports apb_presetn] -to [get_ports apb_pready]
+
+source [file join $constraints tcam_slice_crossings.sdc]

@@ -1,0 +1,190 @@
+.. ===========================================================================
+.. budgets.rst : port budgets and asynchronous bounds of both levels
+.. ===========================================================================
+
+==================================
+Haleakala-TCAM timing budgets
+==================================
+
+1 Timing model
+==============
+
+``tcam_slice`` runs its lookup pipeline on ``clk`` at 1.2 GHz (833.33 ps) and
+its APB completer on ``apb_pclk`` at 100 MHz. The four ``tcam_bank``
+partitions run on ``clk`` alone. Every register is timed at the slow corner
+(SS, 0.63 V, 100 C) for setup and at the slow and fast corners for hold, with
+the clock uncertainty and on-chip variation given in the following table.
+
+============================== ============== ==============================
+Item                           Value          Applies to
+============================== ============== ==============================
+Setup uncertainty              25 ps          every clock, both modes
+Hold uncertainty               10 ps          every clock, both modes
+Derate, early and late         0.95 and 1.05  cells and nets
+Derate, early and late         0.90 and 1.10  SRAM macros (typical view only)
+============================== ============== ==============================
+
+A port budget is the part of the clock period that lies outside the level. It
+counts from the mean clock arrival at the level's own registers, so that the
+clock tree's insertion delay cancels between the two sides of a boundary. A
+bank's clock latency is counted into the top's tree, and the top's registers
+and the banks' registers share one mean arrival. Every minimum input and
+output delay is 0, which leaves hold at a port to the level that owns the
+port register.
+
+Times in the constraints are in ps and loads in fF, the units of the kit's
+Liberty files.
+
+2 Top-level ports
+=================
+
+Each port register of the top lies within a few microns of its pin, so the
+top's budgets are taken from the specification as they stand. They are given
+in the following table, for the functional mode.
+
+=================================== ======== ======== ============ ============
+Ports                               Input    Output   Clock        Load
+=================================== ======== ======== ============ ============
+``key_*``                           333 ps   --       ``clk``      5 fF
+``res_*``                           --       417 ps   ``clk``      10 fF
+``hv_in``, ``hv_out``               375 ps   375 ps   ``clk``      5 fF, 10 fF
+``apb_*``                           4 ns     4 ns     ``apb_pclk`` 5 fF
+``scan_en``, chains 0 to 7          417 ps   417 ps   ``clk``      5 fF
+``scan_mode``, chain 8              417 ps   417 ps   ``apb_pclk`` 5 fF
+=================================== ======== ======== ============ ============
+
+Every input is driven by ``BUFx4f_ASAP7_75t_R``. Chain 8 runs through the
+APB domain, so its scan ports are timed against ``apb_pclk``. ``scan_mode``
+selects the reset bypass, which drives ``apb_pready`` directly, so it is
+timed against ``apb_pclk`` as well. ``scan_en`` and ``scan_mode`` are held at
+0 in functional sign-off, and their budgets apply only in the layout flow,
+which leaves them free.
+
+3 Bank ports
+============
+
+3.1 Derivation
+--------------
+
+A bank's request ports are driven from the broadcast station, a row of
+registers at the centre of the spine. The response ports are captured by the
+merge, which sits beside it. With the banks in two rows of two and their
+ports facing the spine, every bank's ports lie about 155 um from the spine
+centre, and all four slots see the same distance. One set of budgets
+therefore serves every slot.
+
+The plan gives the top's side 55% of the period on a bank input (458.3 ps)
+and 45% on a bank output (375 ps). The pieces on each side are estimated in
+the following table from the kit's LVT Liberty at the slow corner, with the
+5% derate, and from the platform's wire figures of 32 ohm and 0.17 fF per
+micron. The run is taken as three segments of about 50 um, each driven by a
+``BUFx4f`` repeater at about 40 ps and 7 ps of wire.
+
+================================== ============== =============== ==========
+Piece                              Input, top     Input, bank     Output, bank
+================================== ============== =============== ==========
+Register clock to output           110 ps         --              110 ps
+Wire and repeaters, 155 um         140 ps         --              --
+Fan-out to four banks              30 ps          --              --
+Pin to port register               --             50 ps           45 ps
+Setup and uncertainty              --             50 ps           --
+Total needed                       280 ps         100 ps          155 ps
+Budget                             458 ps         375 ps          458 ps
+Margin                             178 ps         275 ps          303 ps
+================================== ============== =============== ==========
+
+On an output the top's side holds the same 155 um of wire and repeaters
+(140 ps), the bank-priority logic ahead of the merge register (about four
+gate levels, 80 ps) and setup with uncertainty (50 ps). That is 270 ps of the
+375 ps, which leaves 105 ps.
+
+The top's side holds the longest single piece on every boundary path, the
+run between the spine centre and the pin. It also cannot be placed until the
+banks are hardened, so the split favours it on inputs, where the top launches
+from a register, and leaves it less on outputs, where the bank launches and
+the top only adds the merge logic. The figures above are estimates from the
+Liberty tables and wire figures, not from a placed design. The budgets are
+rebalanced once flat timing with extracted parasitics of both levels is
+available, and the bank is then hardened again with the new set.
+
+3.2 Budgets
+-----------
+
+The budgets of ``tcam_bank`` are given in the following table. They hold in
+all four slots.
+
+=============================================================== ======== ======== =====
+Ports                                                           Input    Output   Load
+=============================================================== ======== ======== =====
+``req_*``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``   458.3 ps --       10 fF
+``rsp_*``, ``scan_out``                                         --       375 ps   10 fF
+=============================================================== ======== ======== =====
+
+``rst_n`` of the bank is synchronous. It comes from the last stage of the
+top's reset pipeline, a register at the spine, so it takes the same budget as
+the request. The scan ports take it too, because the top's scan controls and
+chains reach the bank along the same spine.
+
+Each input is driven by ``BUFx4f_ASAP7_75t_R``, which stands for the top's
+repeater nearest the pin. It is the mid-size buffer of the top's own ports,
+and its RVT flavour is the slower one. Each port carries 10 fF, which is
+about 50 um of the top's wire (8.7 fF) and one repeater input between the pin
+and the top's nearest repeater. The timing views of the bank are written
+without the drivers, because the view writer would add the clock driver's
+delay to every arc.
+
+4 Scan shift
+============
+
+In scan shift both clocks run at 100 MHz, and ``scan_en`` and ``scan_mode``
+are held at 1. Every port of both levels has a budget of 4 ns in and out,
+against ``clk`` or, for the APB ports and chain 8, against ``apb_pclk``. The
+drivers, loads, uncertainty and derates are those of the functional mode.
+
+The layout flow reads one constraint set at both levels, with the functional
+clocks and budgets and with ``scan_en`` and ``scan_mode`` free. The kit's
+clock gate passes no edge in the timer while its test enable is held at 1, so
+a flow that held it would leave shift hold into gated registers unrepaired.
+The functional and shift sign-off modes add the case analysis to that set.
+
+5 Asynchronous paths
+====================
+
+``clk`` and ``apb_pclk`` are asynchronous in both modes. Every path between
+them is bounded by a maximum delay that ignores clock latency and has no hold
+check. The bounds are given in the following table.
+
+======================================= ========= ===========================
+Paths                                   Bound     Structure at the capture
+======================================= ========= ===========================
+``apb_pclk`` to ``clk``                 833 ps    two-flop synchronizer, or
+                                                  held command register
+``clk`` to ``apb_pclk``                 833 ps    two-flop synchronizer, or
+                                                  held readback register
+Reset pins, functional mode             833 ps    reset synchronizer and the
+                                                  other domain's copy
+======================================= ========= ===========================
+
+The bound is one period of the faster clock. A command toggle that leaves
+the APB domain is seen by the core no earlier than the second ``clk`` edge
+after it reaches the first synchronizer stage, so a command register that
+settles within 833 ps of its own launch is stable for at least one full
+period before the core selects it. The readback word and the acknowledge
+toggle face the same bound on a 10 ns capture clock. A longer bound would
+let the layout stretch these wires without limit, and a shorter one would buy
+nothing.
+
+Both resets are asserted asynchronously and released through two-flop reset
+synchronizers beside their pins, so release needs no removal check. In the
+functional mode the same 833 ps keeps each reset pin close to its
+synchronizers and to the other domain's copy. The reset bypass multiplexer
+keeps a timing arc from ``apb_presetn`` to ``apb_pready`` that no value
+sensitizes while ``scan_mode`` is 0, and that arc is cut.
+
+With ``scan_mode`` at 1 the reset pins bypass their synchronizers and act as
+synchronous resets controlled by the tester. The shift mode times them with
+the 4 ns budget of every port, and the layout flow, which leaves
+``scan_mode`` free, times them with the 417 ps of the other test controls, so
+that hold on the bypass is repaired. In both, hold is not checked at the
+synchronizer flops, which are off the chains and have no effect on the
+bypass.
