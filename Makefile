@@ -23,8 +23,9 @@ SLICE_LEFS       := $(ASAP7)/lef/fakeram_256x64.lef $(BANK)/tcam_bank.lef
 
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: all bank slice bank-synth bank-floorplan bank-place bank-grt bank-abstract \
-        bank-pictures slice-synth slice-floorplan slice-place slice-pictures \
+.PHONY: all bank slice bank-synth bank-floorplan bank-place bank-grt bank-clock bank-abstract \
+        bank-pictures bank-eco slice-synth slice-floorplan slice-place slice-clock \
+        slice-pictures slice-eco \
         ci ci-flow ci-eqcheck ci-floorplan-check ci-early-bank ci-early-slice \
         check-floorplan clean FORCE
 
@@ -56,6 +57,7 @@ bank-synth:     $(BANK)/synth/tcam_bank.v
 bank-floorplan: $(BANK)/floorplan.odb
 bank-place:     $(BANK)/place.odb
 bank-grt:       $(BANK)/route.odb
+bank-clock:     $(BANK)/clock.odb
 bank-abstract:  $(BANK)/tcam_bank.lef $(BANK)/tcam_bank_slow.lib $(BANK)/tcam_bank_typical.lib \
                 $(BANK)/tcam_bank_fast.lib
 bank-pictures:  $(BANK)/place.png $(BANK)/congestion.png
@@ -90,6 +92,12 @@ $(BANK)/route.sum: $(BANK)/place.odb flow/tcam_bank/route.tcl $(BANK_TCL) FORCE
 $(BANK)/route.odb: $(BANK)/route.sum
 	$(BANK_ENV) $(call layout,flow/tcam_bank/route.tcl,$(BANK)/route.log)
 
+$(BANK)/clock.sum: $(BANK)/place.odb flow/tcam_bank/clock.tcl $(BANK_TCL) FORCE
+	$(stamp)
+
+$(BANK)/clock.odb: $(BANK)/clock.sum
+	$(BANK_ENV) $(call layout,flow/tcam_bank/clock.tcl,$(BANK)/clock.log)
+
 $(BANK)/abstract.sum: $(BANK)/place.odb flow/tcam_bank/abstract.tcl $(BANK_TCL) FORCE
 	$(stamp)
 
@@ -105,6 +113,7 @@ $(BANK)/tcam_bank_%.lib: $(BANK)/abstract.sum
 slice-synth:     $(SLICE)/synth/tcam_slice.v
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-place:     $(SLICE)/place.odb
+slice-clock:     $(SLICE)/clock.odb
 slice-pictures:  $(SLICE)/place.png
 
 SLICE_ENV = BUILD_DIR=$(SLICE) FLOW_SDC=$(SLICE_SDC) FLOW_NETLIST=$(SLICE)/synth/tcam_slice.v \
@@ -133,6 +142,23 @@ $(SLICE)/place.sum: $(SLICE)/floorplan.odb flow/tcam_slice/place.tcl $(SLICE_TCL
 
 $(SLICE)/place.odb: $(SLICE)/place.sum
 	$(SLICE_ENV) $(call layout,flow/tcam_slice/place.tcl,$(SLICE)/place.log)
+
+$(SLICE)/clock.sum: $(SLICE)/place.odb flow/tcam_slice/clock.tcl $(SLICE_TCL) FORCE
+	$(stamp)
+
+$(SLICE)/clock.odb: $(SLICE)/clock.sum
+	$(SLICE_ENV) $(call layout,flow/tcam_slice/clock.tcl,$(SLICE)/clock.log)
+
+# An ECO is applied by hand to a stage: make bank-eco ECO_SCRIPT=FILE [ECO_FROM=STAGE]
+ECO_FROM ?= clock
+
+bank-eco: $(BANK)/$(ECO_FROM).odb
+	ECO_FROM=$(ECO_FROM) ECO_SCRIPT=$(abspath $(ECO_SCRIPT)) $(BANK_ENV) \
+	  $(call layout,flow/tcam_bank/eco.tcl,$(BANK)/eco.log)
+
+slice-eco: $(SLICE)/$(ECO_FROM).odb
+	ECO_FROM=$(ECO_FROM) ECO_SCRIPT=$(abspath $(ECO_SCRIPT)) $(SLICE_ENV) \
+	  $(call layout,flow/tcam_slice/eco.tcl,$(SLICE)/eco.log)
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -23,7 +23,7 @@ scan_enable_tree $scan_enable $scan_tile $scan_enable_buffer
 # A net into the tables of several pairs (write data, shared controls) would
 # be joined across the backs of the tables, where M2 to M4 are blocked. Each
 # pair gets a buffer of its own at its channel mouth, so every branch enters
-# its channel from the strip.
+# its channel from the strip. The clock is left to the tree builder.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set apt [[ord::get_db] findMaster $apt_master]
@@ -41,7 +41,8 @@ foreach net [$block getNets] {
   set by_pair [dict create]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $apt_master} {
+    if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $apt_master
+        && [[$iterm getMTerm] getName] ne $apt_clock_pin} {
       set pair [expr {int((double([[$inst getBBox] xMin]) / $dbu - $side_margin) / $pair_pitch + 0.001)}]
       dict lappend by_pair $pair "[$inst getName]/[[$iterm getMTerm] getName]"
     }

@@ -19,6 +19,7 @@ set_thread_count    $::env(FLOW_THREADS)
 # ----------------------------------------------------------------------------
 set apt_master      fakeram_256x128
 set bpt_master      fakeram_32x46
+set apt_clock_pin   clk
 set macro_lefs      [list [kit_macro_lef $apt_master] [kit_macro_lef $bpt_master]]
 set macro_libs      [list [kit_macro_lib $apt_master] [kit_macro_lib $bpt_master]]
 set macro_orients   [dict create $apt_master {MY R0} $bpt_master {MY R0}]
@@ -60,11 +61,19 @@ set scan_chains       {{clk 8 0 {scan_out[%d]}}}
 set scan_buffer       BUFx2_ASAP7_75t_L
 set scan_band         5.0
 set scan_tile         40.0
-set scan_enable_buffer BUFx12f_ASAP7_75t_L
+set scan_enable_buffer BUFx12f_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place_density     0.35
-set setup_margin      0
+set setup_margin      20
 set channel_buffer    BUFx4f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew    30
+set hold_margin       0

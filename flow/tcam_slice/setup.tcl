@@ -24,6 +24,7 @@ set macro_lefs      [list [kit_macro_lef $action_master] $bank_dir/$bank_master.
 set macro_libs      [list [kit_macro_lib $action_master] $bank_dir/${bank_master}_slow.lib]
 set macro_orients   [dict create $bank_master {R0 MX} $action_master {R0 MX}]
 set action_low      *low*
+set sram_clock_pin  clk
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -79,4 +80,12 @@ set scan_enable_buffer BUFx12f_ASAP7_75t_L
 # Placement
 # ----------------------------------------------------------------------------
 set place_density     0.5
-set setup_margin      0
+set setup_margin      20
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew    30
+set hold_margin       0
