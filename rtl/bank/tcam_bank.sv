@@ -67,8 +67,7 @@ module tcam_bank #(
   logic                   stage9_enable;
 
   logic [5:0][RULES-1:0]  pair_vector;
-  logic [5:0][31:0]       bpt_readback;
-  logic [5:0][31:0]       vector_readback;
+  logic [5:0][31:0]       channel_readback;
   logic [RULES-1:0]       match_q;
   logic                   enable_q;
 
@@ -186,8 +185,7 @@ module tcam_bank #(
       .stage7_selected (stage7_selected[2*c +: 2]),
       .stage7_word     (stage7_word),
       .pair_vector_q   (pair_vector[c]),
-      .bpt_readback    (bpt_readback[c]),
-      .vector_readback (vector_readback[c])
+      .readback_q      (channel_readback[c])
     );
   end
 
@@ -221,6 +219,7 @@ module tcam_bank #(
   // Readback
   tcam_bank_readback u_readback (
     .clk             (clk),
+    .rst_n           (rst_n),
     .scan_en         (scan_en),
     .stage4_read     (stage4_read),
     .stage4_bpt      (stage4_bpt),
@@ -230,8 +229,7 @@ module tcam_bank #(
     .stage9_read     (stage9_read),
     .stage9_enable   (stage9_enable),
     .enable_q        (enable_q),
-    .bpt_readback    (bpt_readback),
-    .vector_readback (vector_readback),
+    .channel_readback (channel_readback),
     .rsp_rdata       (rsp_rdata)
   );
 

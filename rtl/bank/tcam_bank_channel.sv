@@ -43,14 +43,15 @@ module tcam_bank_channel #(
   input  logic [1:0]       stage7_word,
 
   output logic [RULES-1:0] pair_vector_q,
-  output logic [31:0]      bpt_readback,
-  output logic [31:0]      vector_readback
+  output logic [31:0]      readback_q
 );
 
   logic [RULES-1:0] vector         [2];
   logic [31:0]      subword_bpt    [2];
   logic [31:0]      subword_vector [2];
   logic             pair_clk;
+  logic             readback_load;
+  logic             readback_clk;
 
   // Sub-words 2c and 2c+1
   for (genvar s = 0; s < 2; s++) begin : gen_subword
@@ -93,9 +94,21 @@ module tcam_bank_channel #(
     );
   end
 
-  // Readback words of the pair
-  assign bpt_readback    = subword_bpt[0] | subword_bpt[1];
-  assign vector_readback = subword_vector[0] | subword_vector[1];
+  // Readback word of the pair, registered here so that the word select and
+  // the return to the strip fall in separate cycles. Every channel loads, and
+  // those that do not hold the row load zero.
+  assign readback_load = (stage4_read & stage4_bpt) | (stage7_read & (stage7_apt | stage7_default));
+
+  tcam_clock_gate u_readback_gate (
+    .clk         (clk),
+    .enable      (readback_load),
+    .test_enable (scan_en),
+    .gated_clk   (readback_clk)
+  );
+
+  always_ff @(posedge readback_clk) begin
+    readback_q <= subword_bpt[0] | subword_bpt[1] | subword_vector[0] | subword_vector[1];
+  end
 
   // Pair AND
   tcam_clock_gate u_pair_gate (
