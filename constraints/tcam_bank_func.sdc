@@ -2,10 +2,24 @@
 # tcam_bank_func.sdc : functional sign-off mode of the bank
 # ============================================================================
 
+set constraints [file dirname [info script]]
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 833.33 [get_ports clk]
+
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+# ----------------------------------------------------------------------------
 # Test controls
-# Scan shift and test mode are off in functional operation. The layout flow
-# leaves both free, so that shift hold is repaired.
+# ----------------------------------------------------------------------------
+
+# Scan shift and test mode are off in functional operation
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
-source [file join [file dirname [info script]] tcam_bank_flow.sdc]
+source [file join $constraints tcam_bank_environment.sdc]
+source [file join $constraints tcam_bank_budgets.sdc]

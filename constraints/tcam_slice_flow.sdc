@@ -34,4 +34,14 @@ set_input_delay {*}$apb  -min   0 [get_ports apb_presetn]
 set reset_synchronizers [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}] -to $reset_synchronizers
 
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# scan_en is constant in functional operation and switches only between shift
+# and capture, on the 10 ns test clock. A second core cycle for setup keeps
+# its tree from being sized as a 1.2 GHz path, and hold stays on one edge.
+set_multicycle_path 2 -setup -from [get_ports scan_en]
+set_multicycle_path 1 -hold  -from [get_ports scan_en]
+
 source [file join $constraints tcam_slice_crossings.sdc]

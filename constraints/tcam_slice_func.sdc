@@ -30,13 +30,13 @@ source [file join $constraints tcam_slice_budgets.sdc]
 # ----------------------------------------------------------------------------
 
 # Both resets are asserted asynchronously and released through reset
-# synchronizers beside their pins. One core period bounds each pin's paths,
-# and no removal check applies because release is retimed.
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
-set_false_path -hold -from [get_ports {rst_n apb_presetn}]
-
-# With scan_mode at 0, apb_pready follows the APB reset synchronizer alone.
-# The bypass multiplexer keeps an arc from the pin that no value sensitizes.
-set_false_path -from [get_ports apb_presetn] -to [get_ports apb_pready]
+# synchronizers beside their pins, which hold the only flops with an
+# asynchronous reset. One core period bounds each pin's path to them, and no
+# removal check applies because release is retimed. The bypass multiplexers
+# keep arcs from the pins that no value sensitizes while scan_mode is 0, and
+# those stay untimed.
+set reset_synchronizers [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}] -to $reset_synchronizers
+set_false_path -hold -from [get_ports {rst_n apb_presetn}] -to $reset_synchronizers
 
 source [file join $constraints tcam_slice_crossings.sdc]

@@ -145,7 +145,15 @@ The layout flow reads one constraint set at both levels, with the functional
 clocks and budgets and with ``scan_en`` and ``scan_mode`` free. The kit's
 clock gate passes no edge in the timer while its test enable is held at 1, so
 a flow that held it would leave shift hold into gated registers unrepaired.
-The functional and shift sign-off modes add the case analysis to that set.
+The functional and shift sign-off modes hold both pins by case analysis
+instead.
+
+In the flow, paths from ``scan_en`` get two core cycles for setup and keep
+their hold check on one edge. ``scan_en`` is constant in functional
+operation and switches only between shift and capture, on the 10 ns test
+clock, so a single core cycle would size its tree of several thousand loads
+as a 1.2 GHz path for no gain. On the placed bank that single cycle missed
+by 23 ps at placement.
 
 5 Asynchronous paths
 ====================
@@ -176,10 +184,11 @@ nothing.
 
 Both resets are asserted asynchronously and released through two-flop reset
 synchronizers beside their pins, so release needs no removal check. In the
-functional mode the same 833 ps keeps each reset pin close to its
-synchronizers and to the other domain's copy. The reset bypass multiplexer
-keeps a timing arc from ``apb_presetn`` to ``apb_pready`` that no value
-sensitizes while ``scan_mode`` is 0, and that arc is cut.
+functional mode the same 833 ps bounds the path from each reset pin to the
+flops of its synchronizer, which are the only flops with an asynchronous
+reset. The bypass multiplexers keep timing arcs from the pins into the reset
+logic that no value sensitizes while ``scan_mode`` is 0, and those arcs stay
+untimed.
 
 With ``scan_mode`` at 1 the reset pins bypass their synchronizers and act as
 synchronous resets controlled by the tester. The shift mode times them with
