@@ -15,3 +15,4 @@ in ASAP7 at 1.2 GHz. Its documents are the following.
    specification
    interface
    budgets
+   design_review

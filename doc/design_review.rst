@@ -1,0 +1,107 @@
+.. ===========================================================================
+.. design_review.rst : review findings and the tests that cover them
+.. ===========================================================================
+
+===================================
+Haleakala-TCAM design review record
+===================================
+
+1 Plan review
+=============
+
+The implementation plan was reviewed against the requirements in three
+parts: ordinary operation, limits and error cases, and budgets. Each finding
+below gives the failing case that was shown, its severity, the fix now in the
+design and the test or run that covers it. Bench runs are named by their
+plusargs in the top-level testbench (``tb/tcam_tb.sv``), and flow runs by
+their make target.
+
+The findings on ordinary operation are listed in the following table.
+
+===== ======== ================================================ =============================================== ==========================================
+ID    Severity Failing case                                     Fix                                             Test or run
+===== ======== ================================================ =============================================== ==========================================
+O1    serious  Staging words rewritten while a command waits    Accepting a command copies the fields and the   ``+test=apb``: staging writes while a
+               for a free slot give a row of mixed old and new  staging words into a command register, which    command waits at line rate, then the row
+               words, or a torn word                            alone crosses and is held until acknowledged    is read back
+O2    minor    After a hit, an idle slot shows the old rule,    ``res_*`` registers are never gated and load    Every run: the scoreboard checks every
+               action and tag, as the result registers          zero in idle slots                              result port in every cycle
+               are gated
+O3    minor    A miss reads action row 0, which may be          A miss returns the miss-action register and     ``+test=ecc``: misses with row 0 unwritten
+               unwritten, and raises ``res_error``              never uses SRAM data; ``res_error`` only on a   and with row 0 corrupted
+                                                                hit
+O4    minor    The kit's SRAM models OR a write into the old    The project's own behavioural models write      ``+test=tables``: rows rewritten from all
+               row                                              whole rows and are used in every simulation     ones to all zeros and read back
+                                                                and as the sign-off macro model
+O5    minor    A figure of the largest latency alone passes a   Minimum and maximum latency are both printed    Locked goals on the FIGURE lines; the
+               design that returns some results early, and a    and held to one value; the rate is results      ``+test=workload`` scoreboard fails on a
+               rate of last minus first hides a lost result     over last minus first plus one, and a missing   missing result
+                                                                result fails the bench
+===== ======== ================================================ =============================================== ==========================================
+
+The findings on limits, errors and mode changes are listed in the following
+table.
+
+===== ======== ================================================ =============================================== ==========================================
+ID    Severity Failing case                                     Fix                                             Test or run
+===== ======== ================================================ =============================================== ==========================================
+E1    serious  A key in the first cycle after the core reset    The key port and the top's controls are         ``+test=core_reset`` and
+               releases reaches banks still in reset; an APB    released from the last stage of the reset       ``+test=apb_reset``: an access in the first
+               write right after ``apb_presetn`` rises is lost  pipeline; ``apb_pready`` is low until the APB   cycle after each reset ends
+                                                                reset synchronizer releases
+E2    serious  Undefined SRAM contents after power-up give      A bank enable bit per bank, cleared by reset    ``+test=tables``: lookups before and after
+               random hits with ``res_valid`` at 1              and set by a table command; a disabled bank     enabling; four-state simulation after
+                                                                never hits                                      reset, a project script (first full pass)
+E3    serious  A reset register behind a clock gate that is     Every reset register behind a gate has the      ``+test=reset_random``: reset from a random
+               closed in reset is never cleared                 gate forced open while its reset is asserted;   start state, then outputs and tables are
+                                                                operation and valid fields are never gated      checked
+E4    serious  A one-sided reset replays an old command or      Either reset, own or synchronized from the      ``+test=core_reset``, ``+test=apb_reset``,
+               sends one made of reset values                   other domain, clears that side's toggles and    ``+test=both_reset``: each reset at its
+                                                                synchronizers; minimum reset lengths; an        minimum length, swept over a command's
+                                                                overlapped command reports outcome unknown      handshake, and both together
+E5    serious  A shift-mode SDC with ``scan_en`` held at 1      One flow SDC with ``scan_en`` and ``scan_mode`` Sign-off in ``shift`` at the fast corner
+               passes no edge through the kit's clock gate, so  free; per-mode SDCs only for sign-off and flat  at both levels, and flat timing in
+               shift hold is never repaired                     timing                                          ``shift`` (first full pass)
+E6    minor    With check bits always computed on write, no     An action write with RAW set stores all 64      ``+test=ecc``: single and double errors in
+               port can plant an error                          bits as given                                   data and check bits
+===== ======== ================================================ =============================================== ==========================================
+
+The findings on budgets and the floorplan are listed in the following table.
+
+===== ======== ================================================ =============================================== ==========================================
+ID    Severity Failing case                                     Fix                                             Test or run
+===== ======== ================================================ =============================================== ==========================================
+B1    serious  Banks of 260 x 100 um make a top of 2.5 to 1     Banks are sized by the 52% start; the top is    ``make check-floorplan`` reports the
+                                                                about 640 x 290 um, 2.0 to 2.3 to 1             aspect of the placed top
+B2    serious  At 52% of the area left free by macros the       Utilization is counted with macros, at          Synthesis cell counts and
+               channels are too narrow to route                 floorplan initialization, from the              ``make check-floorplan``
+                                                                scan-inserted netlist
+B3    serious  A 10 um channel mouth and the strip cut beside   Channels of 14 to 16 um sized from the mouth's  ``make bank-grt``: trial global route
+               the encoder carry more wires than tracks         wire count; the AND runs from channel to        with its congestion map
+                                                                channel, so no strip cut carries more than one
+                                                                vector
+B4    minor    Two BPTs do not fit beyond the APT write pins    BPTs sit in the strip beside each channel's     ``make check-floorplan``: macro keep-outs
+                                                                mouth                                           and positions
+===== ======== ================================================ =============================================== ==========================================
+
+2 Second review
+===============
+
+A second reading of the plan found the cases in the following table. Each
+held for the plan as it then stood.
+
+===== ======== ================================================ =============================================== ==========================================
+ID    Severity Failing case                                     Fix                                             Test or run
+===== ======== ================================================ =============================================== ==========================================
+R1    serious  An APB reset clears the command register while   The command register has no reset and is        ``+test=apb_reset``: APB reset swept over
+               the core side is about to launch its write, so   loaded only when a command is accepted, so the  the life of a waiting command, then every
+               a row is written with cleared fields             core writes the row whole or drops it           row is read back
+R2    serious  A core reset of one APB period plus three clock  Both reset copies are two-flop synchronized for ``+test=core_reset``: core reset at
+               cycles ends before the APB side has cleared its  assertion and release; ``rst_n`` lasts at       exactly its minimum length after a
+               request toggle, and the last command replays     least four ``apb_pclk`` periods and four        completed command; no command may replay
+                                                                ``clk`` periods
+R3    serious  The top's drop analysis carries no load for the  Each bank instance is loaded in the top's       Not built yet: the top's sign-off run
+               four banks, so each level meets its share while  analysis with the bank's whole power from its   takes the bank's own run power (the
+               the sum can exceed 2%                            own sign-off run, at its supply pins; a top     default for a hardened block), and the
+                                                                analysis without it is not valid                record shows the bank load used
+===== ======== ================================================ =============================================== ==========================================
