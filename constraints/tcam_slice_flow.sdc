@@ -44,4 +44,10 @@ set_false_path -hold -from [get_ports {rst_n apb_presetn}] -to $reset_synchroniz
 set_multicycle_path 2 -setup -from [get_ports scan_en]
 set_multicycle_path 1 -hold  -from [get_ports scan_en]
 
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# One period of the faster clock bounds every crossing
+set crossing_bound 833
 source [file join $constraints tcam_slice_crossings.sdc]

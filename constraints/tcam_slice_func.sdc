@@ -39,4 +39,10 @@ set reset_synchronizers [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*
 set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}] -to $reset_synchronizers
 set_false_path -hold -from [get_ports {rst_n apb_presetn}] -to $reset_synchronizers
 
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# One period of the faster clock bounds every crossing
+set crossing_bound 833
 source [file join $constraints tcam_slice_crossings.sdc]

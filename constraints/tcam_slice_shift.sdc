@@ -60,4 +60,12 @@ set_output_delay {*}$apb  -min    0 $apb_outputs
 set reset_synchronizers [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}] -to $reset_synchronizers
 
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# One period of the faster clock bounds every crossing. Both clocks run at
+# 10 ns here, and the 4 ns input delay of apb_presetn, which reaches the
+# core's copy of the APB reset through the bypass, counts inside the bound.
+set crossing_bound 10000
 source [file join $constraints tcam_slice_crossings.sdc]

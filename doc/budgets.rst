@@ -160,7 +160,8 @@ by 23 ps at placement.
 
 ``clk`` and ``apb_pclk`` are asynchronous in both modes. Every path between
 them is bounded by a maximum delay that ignores clock latency and has no hold
-check. The bounds are given in the following table.
+check. The bounds of the functional mode and the layout flow are given in the
+following table.
 
 ======================================= ========= ===========================
 Paths                                   Bound     Structure at the capture
@@ -181,6 +182,11 @@ period before the core selects it. The readback word and the acknowledge
 toggle face the same bound on a 10 ns capture clock. A longer bound would
 let the layout stretch these wires without limit, and a shorter one would buy
 nothing.
+
+In scan shift both clocks run at 10 ns, and the crossings are bounded by
+10 ns. The bound counts from the launch, so it must hold the 4 ns input delay
+of ``apb_presetn``, which reaches the core's copy of the APB reset through
+the bypass in that mode.
 
 Both resets are asserted asynchronously and released through two-flop reset
 synchronizers beside their pins, so release needs no removal check. In the
