@@ -76,7 +76,7 @@
       "+test=reset_random"
     ]
   },
-  "spec": "doc/interface.rst",
+  "spec": "doc/specification.rst",
   "model": null,
   "macros": [
     "fakeram_256x64",

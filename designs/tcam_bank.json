@@ -65,7 +65,7 @@
     ],
     "instance": "dut.u_bank0"
   },
-  "spec": "doc/interface.rst",
+  "spec": "doc/specification.rst",
   "model": null,
   "macros": [
     "fakeram_256x128",
