@@ -252,7 +252,7 @@ APT            0-3   0-11    0-255    0-3       --
 Default vector 0-3   0-11    --       0-3       --
 Action         --    --      0-511    0-1       write
 Miss action    --    --      --       0-1       --
-Bank enable    0-3   --      --       0        --
+Bank enable    0-3   --      --       0         --
 ============== ===== ======= ======== ========= =========
 
 WORD is checked only for a read.

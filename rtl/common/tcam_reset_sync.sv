@@ -22,7 +22,9 @@ module tcam_reset_sync (
     end
   end
 
-  // In scan mode the reset follows its pin, so that test controls it
-  assign rst_sync_n = scan_mode ? rst_n : held;
+  // In scan mode the reset follows its pin, so that test controls it. The
+  // OR form equals a multiplexer here, because held is low whenever rst_n
+  // is, and it gives the raw pin no timing arc with scan_mode at 0.
+  assign rst_sync_n = held | (scan_mode & rst_n);
 
 endmodule
