@@ -1,0 +1,1938 @@
+// ============================================================================
+// tcam_tb.sv : self-checking testbench of the classifier slice
+// ============================================================================
+
+module tcam_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tcam_model_pkg::*;
+  import tcam_stimulus_pkg::*;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         clk         = 1'b0;
+  logic         rst_n       = 1'b0;
+  logic         key_valid   = 1'b0;
+  logic [119:0] key_data    = '0;
+  logic [15:0]  key_tag     = '0;
+  logic         res_valid;
+  logic         res_hit;
+  logic [8:0]   res_rule;
+  logic [55:0]  res_action;
+  logic [15:0]  res_tag;
+  logic         res_error;
+  logic [639:0] hv_in       = '0;
+  logic [639:0] hv_out;
+  logic         apb_pclk    = 1'b0;
+  logic         apb_presetn = 1'b0;
+  logic         apb_psel    = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite  = 1'b0;
+  logic [11:0]  apb_paddr   = '0;
+  logic [31:0]  apb_pwdata  = '0;
+  logic [3:0]   apb_pstrb   = '0;
+  logic [2:0]   apb_pprot   = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en     = 1'b0;
+  logic         scan_mode   = 1'b0;
+  logic [8:0]   scan_in     = '0;
+  logic [8:0]   scan_out;
+
+  tcam_slice dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .key_valid   (key_valid),
+    .key_data    (key_data),
+    .key_tag     (key_tag),
+    .res_valid   (res_valid),
+    .res_hit     (res_hit),
+    .res_rule    (res_rule),
+    .res_action  (res_action),
+    .res_tag     (res_tag),
+    .res_error   (res_error),
+    .hv_in       (hv_in),
+    .hv_out      (hv_out),
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_pprot   (apb_pprot),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Run configuration
+  // ==========================================================================
+
+  string test_name         = "workload";
+  real   clk_period_ns     = 0.83333;
+  real   apb_period_ns     = 10.0;
+  real   apb_phase_ns      = 0.0;
+  real   watchdog_us       = 150.0;
+  int    core_reset_cycles = 0;
+  int    apb_reset_cycles  = 0;
+  int    sweep_step        = 1;
+  int    rules_per_bank    = 4;
+  bit    configured        = 1'b0;
+
+  tcam_model    model    = new();
+  tcam_stimulus stimulus = new();
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // Edges are placed from an absolute count, so that the period does not
+  // drift with the picosecond rounding of each half cycle.
+  initial begin : core_clock
+    realtime edge_at;
+    wait (configured);
+    edge_at = $realtime;
+    forever begin
+      edge_at = edge_at + clk_period_ns / 2.0;
+      #(edge_at - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  initial begin : apb_clock
+    realtime edge_at;
+    wait (configured);
+    edge_at = $realtime + apb_phase_ns;
+    forever begin
+      edge_at = edge_at + apb_period_ns / 2.0;
+      #(edge_at - $realtime);
+      apb_pclk = ~apb_pclk;
+    end
+  end
+
+  // ==========================================================================
+  // Errors and figures
+  // ==========================================================================
+
+  longint cycle       = 0;
+  int     error_count = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH FAIL at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+    $error("%s", message);
+    if (error_count >= 8) $finish;
+  endfunction
+
+  int     latency_min    = 1000;
+  int     latency_max    = -1;
+  int     hv_latency_min = 1000;
+  int     hv_latency_max = -1;
+  longint keys_offered   = 0;
+  longint results_seen   = 0;
+  longint commands_done  = 0;
+  longint hits_in_bank [BANKS] = '{0, 0, 0, 0};
+  longint misses_seen    = 0;
+  longint errors_seen    = 0;
+  longint caught_done    = 0;
+  longint caught_unknown = 0;
+  longint settled_old    = 0;
+  longint settled_new    = 0;
+  longint switches_seen  = 0;
+
+  // ==========================================================================
+  // Core side: resets, keys, results and the header vector
+  // ==========================================================================
+
+  localparam int TRAFFIC_OFF      = 0;
+  localparam int TRAFFIC_RANDOM   = 1;
+  localparam int TRAFFIC_PERIODIC = 2;
+
+  // Results may still leave the pipeline in the first cycles after rst_n
+  // falls, before the reset pipeline reaches the result registers.
+  localparam int RESET_REACH = 3;
+
+  typedef struct {
+    longint      cycle;
+    logic [15:0] tag;
+    result_t     expect_old;
+    result_t     expect_new;
+    bit          dual;
+    int          serial;
+    longint      free_before;
+    bit          droppable;
+    bit          burst;
+  } expectation_t;
+
+  longint       core_release_cycle = 0;
+  int           core_reset_left    = 0;
+  int           apb_reset_left     = 0;
+  int           core_reset_request = 0;
+  int           apb_reset_request  = 0;
+  realtime      core_fall_time     = 0.0;
+  realtime      core_rise_time     = 0.0;
+  realtime      apb_rise_time      = 0.0;
+  int           traffic_mode       = TRAFFIC_OFF;
+  int           key_percent        = 50;
+  int           free_period        = 0;
+  longint       key_serial         = 0;
+  logic [15:0]  tag_offset         = '0;
+  longint       free_slots         = 0;
+  int           command_serial     = 0;
+  expectation_t expected [$];
+  logic [639:0] hv_history [8];
+
+  // Burst of consecutive keys
+  int           burst_left         = 0;
+  longint       burst_keys         = 0;
+  longint       burst_results      = 0;
+  longint       burst_first        = -1;
+  longint       burst_last         = -1;
+
+  // Old and new contents while a write looks for its slot
+  int           switch_serial      = -1;
+  bit           switch_seen        = 1'b0;
+  bit           old_seen           = 1'b0;
+  longint       old_free           = 0;
+
+  always @(negedge clk) begin
+    cycle++;
+    observe_results();
+    observe_header();
+    drive_resets();
+    drive_key();
+    drive_header();
+  end
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  function automatic void drive_resets();
+    if (rst_n !== 1'b1) begin
+      if (core_reset_left > 0) core_reset_left--;
+      if (core_reset_left == 0) begin
+        rst_n = 1'b1;
+        core_release_cycle = cycle;
+        core_rise_time = $realtime;
+      end
+    end else if (core_reset_request > 0) begin
+      rst_n = 1'b0;
+      core_reset_left = core_reset_request;
+      core_reset_request = 0;
+      core_fall_time = $realtime;
+      drop_in_flight();
+      model.core_reset();
+    end
+
+    if (apb_presetn !== 1'b1) begin
+      if (apb_reset_left > 0) apb_reset_left--;
+      if (apb_reset_left == 0) begin
+        apb_presetn = 1'b1;
+        apb_rise_time = $realtime;
+      end
+    end else if (apb_reset_request > 0) begin
+      apb_presetn = 1'b0;
+      apb_reset_left = apb_reset_request;
+      apb_reset_request = 0;
+      model.apb_reset();
+    end
+  endfunction
+
+  // Keys whose results are due after the reset reaches the result registers
+  // must never return
+  function automatic void drop_in_flight();
+    expectation_t kept [$];
+    foreach (expected[n]) begin
+      if (expected[n].cycle + LATENCY <= cycle + RESET_REACH) begin
+        expected[n].droppable = 1'b1;
+        kept.push_back(expected[n]);
+      end
+    end
+    expected = kept;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Keys
+  // --------------------------------------------------------------------------
+
+  function automatic slot_t traffic_slot();
+    slot_t slot;
+    slot.commit = 1'b0;
+    slot.key = stimulus.pool_key();
+    case (traffic_mode)
+      TRAFFIC_RANDOM:   slot.valid = $urandom_range(99) < key_percent;
+      TRAFFIC_PERIODIC: slot.valid = free_period == 0 || (cycle % free_period) != 0;
+      default:          slot.valid = 1'b0;
+    endcase
+    return slot;
+  endfunction
+
+  function automatic void drive_key();
+    slot_t       slot;
+    bit          accepting;
+    bit          burst;
+    logic [15:0] tag;
+    accepting = rst_n === 1'b1 && cycle >= core_release_cycle + 4;
+    burst = 1'b0;
+    if (stimulus.script.size() > 0) begin
+      slot = stimulus.script.pop_front();
+    end else begin
+      slot = traffic_slot();
+      if (burst_left > 0 && accepting) begin
+        slot.valid = 1'b1;
+        burst = 1'b1;
+        burst_left--;
+      end
+    end
+
+    // The write that was held back takes this free slot
+    if (slot.commit) model.apply_held();
+
+    tag = 16'(key_serial * 40503) + tag_offset;
+    key_valid = slot.valid;
+    key_data = slot.valid ? slot.key : stimulus.random_key();
+    key_tag = slot.valid ? tag : 16'($urandom());
+    if (!slot.valid) begin
+      if (accepting) free_slots++;
+      return;
+    end
+    key_serial++;
+    keys_offered++;
+    if (accepting) expect_key(slot.key, tag, burst);
+  endfunction
+
+  function automatic void expect_key(logic [119:0] key, logic [15:0] tag, bit burst);
+    expectation_t entry;
+    entry.cycle = cycle;
+    entry.tag = tag;
+    entry.expect_old = model.lookup(key, 1'b0);
+    entry.expect_new = entry.expect_old;
+    entry.dual = 1'b0;
+    if (model.pending) begin
+      entry.expect_new = model.lookup(key, 1'b1);
+      entry.dual = entry.expect_new != entry.expect_old;
+    end
+    if (!entry.expect_old.known || !entry.expect_new.known) begin
+      fail($sformatf("bench offered key %h, whose result depends on unwritten rows", key));
+    end
+    entry.serial = command_serial;
+    entry.free_before = free_slots;
+    entry.droppable = 1'b0;
+    entry.burst = burst;
+    if (burst) burst_keys++;
+    expected.push_back(entry);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Results
+  // --------------------------------------------------------------------------
+
+  function automatic string describe(result_t result);
+    if (!result.action_known) return $sformatf("hit %0d rule %0d", result.hit, result.rule);
+    return $sformatf("hit %0d rule %0d action %h error %0d", result.hit, result.rule, result.action, result.error);
+  endfunction
+
+  function automatic string describe_seen();
+    return $sformatf("hit %0d rule %0d action %h error %0d", res_hit, res_rule, res_action, res_error);
+  endfunction
+
+  function automatic bit result_matches(result_t result);
+    if (res_hit !== result.hit || res_rule !== result.rule) return 1'b0;
+    if (result.action_known && (res_action !== result.action || res_error !== result.error)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void observe_results();
+    expectation_t entry;
+    int           index;
+    int           latency;
+    if (cycle < 8) return;
+
+    // Keys that never returned
+    while (expected.size() > 0 && expected[0].cycle + LATENCY + 6 < cycle) begin
+      if (!expected[0].droppable) begin
+        fail($sformatf("no result for the key of cycle %0d (tag %h)", expected[0].cycle, expected[0].tag));
+      end
+      void'(expected.pop_front());
+    end
+
+    if (res_valid !== 1'b1) begin
+      if (res_valid !== 1'b0) fail("res_valid is unknown");
+      if ({res_hit, res_rule, res_action, res_tag, res_error} !== '0) begin
+        fail($sformatf("result ports not zero while res_valid is 0: %s tag %h", describe_seen(), res_tag));
+      end
+      return;
+    end
+
+    index = -1;
+    foreach (expected[n]) begin
+      if (expected[n].tag === res_tag) begin
+        index = n;
+        break;
+      end
+    end
+    if (index < 0) begin
+      fail($sformatf("result with tag %h matches no accepted key", res_tag));
+      return;
+    end
+    entry = expected[index];
+    for (int n = 0; n < index; n++) begin
+      if (!expected[n].droppable) begin
+        fail($sformatf("no result for the key of cycle %0d (tag %h)", expected[n].cycle, expected[n].tag));
+      end
+    end
+    repeat (index + 1) void'(expected.pop_front());
+
+    latency = int'(cycle - entry.cycle);
+    if (latency < latency_min) latency_min = latency;
+    if (latency > latency_max) latency_max = latency;
+    if (latency != LATENCY) fail($sformatf("result of the key of cycle %0d after %0d cycles", entry.cycle, latency));
+    results_seen++;
+    if (res_hit === 1'b1) hits_in_bank[res_rule[8:7]]++;
+    else misses_seen++;
+    if (res_error === 1'b1) errors_seen++;
+    if (entry.burst) begin
+      burst_results++;
+      if (burst_first < 0) burst_first = cycle;
+      burst_last = cycle;
+    end
+    judge(entry);
+  endfunction
+
+  // A pending write may show up between two lookups only across a free slot,
+  // and once a lookup has seen the new row no later lookup sees the old one.
+  function automatic void judge(expectation_t entry);
+    bit old_match;
+    bit new_match;
+    if (!entry.dual) begin
+      if (!result_matches(entry.expect_old)) begin
+        fail($sformatf("key of cycle %0d: expected %s, seen %s", entry.cycle, describe(entry.expect_old), describe_seen()));
+      end
+      return;
+    end
+    if (entry.serial != switch_serial) begin
+      switch_serial = entry.serial;
+      switch_seen = 1'b0;
+      old_seen = 1'b0;
+    end
+    old_match = result_matches(entry.expect_old);
+    new_match = result_matches(entry.expect_new);
+    if (!old_match && !new_match) begin
+      fail($sformatf("key of cycle %0d: expected %s (old row) or %s (new row), seen %s", entry.cycle,
+                     describe(entry.expect_old), describe(entry.expect_new), describe_seen()));
+    end else if (!new_match) begin
+      if (switch_seen) fail($sformatf("key of cycle %0d saw the old row after an earlier key saw the new one", entry.cycle));
+      old_seen = 1'b1;
+      old_free = entry.free_before;
+    end else if (!old_match && !switch_seen) begin
+      if (old_seen && entry.free_before == old_free) begin
+        fail($sformatf("key of cycle %0d saw the new row, with no free slot after a key that saw the old one", entry.cycle));
+      end
+      switch_seen = 1'b1;
+      switches_seen++;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Header vector
+  // --------------------------------------------------------------------------
+
+  function automatic void observe_header();
+    int found;
+    if (cycle < 5) return;
+    found = -1;
+    for (int delay = 1; delay <= 5; delay++) begin
+      if (hv_out === hv_history[(cycle - delay) % 8]) begin
+        found = delay;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail("hv_out matches none of the last five header vectors");
+      return;
+    end
+    if (found < hv_latency_min) hv_latency_min = found;
+    if (found > hv_latency_max) hv_latency_max = found;
+    if (found != 2) fail($sformatf("header vector took %0d cycles", found));
+  endfunction
+
+  function automatic void drive_header();
+    logic [639:0] value;
+    value = stimulus.random_header();
+    hv_in = value;
+    hv_history[cycle % 8] = value;
+    scan_in = 9'($urandom());
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Script and traffic helpers
+  // --------------------------------------------------------------------------
+
+  task automatic wait_script();
+    while (stimulus.script.size() != 0) @(negedge clk);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic push_and_wait(input int count);
+    stimulus.push_pool(count);
+    wait_script();
+  endtask
+
+  task automatic set_traffic(input int mode, input int value);
+    traffic_mode = mode;
+    if (mode == TRAFFIC_RANDOM) key_percent = value;
+    if (mode == TRAFFIC_PERIODIC) free_period = value;
+  endtask
+
+  // ==========================================================================
+  // APB requester
+  // ==========================================================================
+
+  bit apb_active = 1'b0;
+
+  always @(negedge apb_pclk) begin
+    if (!apb_active) begin
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite  = 1'($urandom());
+      apb_paddr   = 12'($urandom());
+      apb_pwdata  = $urandom();
+      apb_pstrb   = 4'($urandom());
+      apb_pprot   = 3'($urandom());
+    end
+  end
+
+  // Outputs come from registers, so they are read a quarter period before
+  // the edge that ends the access phase.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [3:0] strobes, input bit start_now,
+                              input int min_waits, input int max_waits,
+                              output logic [31:0] read_data, output logic error);
+    logic ready;
+    int   waits;
+    apb_active = 1'b1;
+    if (!start_now) @(negedge apb_pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = write ? data : $urandom();
+    apb_pstrb   = write ? strobes : 4'h0;
+    apb_pprot   = 3'($urandom());
+    @(posedge apb_pclk);
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      #(apb_period_ns / 4.0);
+      ready = apb_pready;
+      read_data = apb_prdata;
+      error = apb_pslverr;
+      @(posedge apb_pclk);
+      if (ready === 1'b1) break;
+      waits++;
+      if (waits > 16) begin
+        fail($sformatf("apb_pready stays low in a transfer to %h", address));
+        break;
+      end
+      @(negedge apb_pclk);
+    end
+    if (waits < min_waits || waits > max_waits) begin
+      fail($sformatf("transfer to %h took %0d wait states, expected %0d to %0d", address, waits, min_waits, max_waits));
+    end
+    if (error !== 1'b0 && error !== 1'b1) fail("apb_pslverr is unknown");
+    apb_active = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+
+  bit last_refused = 1'b0;
+
+  // CORE_RESET as the completer must show it: 1, 0, or 2 where either is
+  // allowed because a synchronizer is still passing an edge
+  function automatic int core_reset_seen();
+    realtime now;
+    now = $realtime;
+    if (now - apb_rise_time < 6.0 * apb_period_ns) return 2;
+    if (rst_n !== 1'b1) return (now - core_fall_time >= 6.0 * apb_period_ns) ? 1 : 2;
+    if (now - core_rise_time >= 8.0 * apb_period_ns + 8.0 * clk_period_ns) return 0;
+    return 2;
+  endfunction
+
+  task automatic register_write_body(input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobes = 4'hF, input bit dual = 1'b1,
+                                input bit start_now = 1'b0, input int min_waits = 0, input int max_waits = 0);
+    logic [31:0] read_data;
+    logic        error;
+    bit          expect_error;
+    bit          either;
+    int          seen_before;
+    int          seen_after;
+    command_t    command;
+    expect_error = model.write_refused(address, data, strobes);
+    either = 1'b0;
+    seen_before = core_reset_seen();
+    if (address == ADDR_CMD && !expect_error && model.busy) expect_error = 1'b1;
+    apb_transfer(1'b1, address, data, strobes, start_now, min_waits, max_waits, read_data, error);
+    seen_after = core_reset_seen();
+    if (address == ADDR_CMD && !expect_error) begin
+      if (seen_before == 1 && seen_after == 1) expect_error = 1'b1;
+      else if (seen_before != 0 || seen_after != 0) either = 1'b1;
+    end
+    if (read_data !== '0) fail($sformatf("apb_prdata is %h in a write to %h", read_data, address));
+    if (!either && error !== expect_error) begin
+      fail($sformatf("write of %h to %h strobes %b: apb_pslverr %b, expected %b", data, address, strobes, error, expect_error));
+    end
+    last_refused = error === 1'b1;
+    if (last_refused) return;
+
+    case (address)
+      ADDR_STAGE0: model.write_stage(0, data, strobes);
+      ADDR_STAGE1: model.write_stage(1, data, strobes);
+      ADDR_STAGE2: model.write_stage(2, data, strobes);
+      ADDR_STAGE3: model.write_stage(3, data, strobes);
+      ADDR_CMD: begin
+        command = command_t'(data);
+        if (!command.read && model.pending) fail("bench issued a write before the last caught write was settled");
+        model.accept(command, dual);
+        command_serial++;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic register_read_body(input logic [11:0] address, output logic [31:0] data, input bit check = 1'b1,
+                               input bit start_now = 1'b0, input int min_waits = 0, input int max_waits = 0);
+    logic        error;
+    logic [31:0] expected_data;
+    bit          expect_error;
+    expect_error = model.read_refused(address);
+    apb_transfer(1'b0, address, '0, 4'h0, start_now, min_waits, max_waits, data, error);
+    if (error !== expect_error) fail($sformatf("read of %h: apb_pslverr %b, expected %b", address, error, expect_error));
+    if (error === 1'b1) begin
+      if (data !== '0) fail($sformatf("apb_prdata is %h in a refused read of %h", data, address));
+      return;
+    end
+    if (!check || address == ADDR_STATUS) return;
+    if (address == ADDR_RDATA && !model.rdata_known) return;
+    expected_data = model.read_register(address);
+    if (data !== expected_data) fail($sformatf("read of %h returned %h, expected %h", address, data, expected_data));
+  endtask
+
+  // OUTCOME is judged only while no command is in flight, because BUSY may
+  // clear at any poll
+  task automatic status_read_body(output logic [31:0] status, input bit start_now = 1'b0,
+                             input int min_waits = 0, input int max_waits = 0);
+    int seen_before;
+    int seen_after;
+    seen_before = core_reset_seen();
+    register_read_body(ADDR_STATUS, status, 1'b1, start_now, min_waits, max_waits);
+    seen_after = core_reset_seen();
+    if (status[31:4] !== '0) fail($sformatf("STATUS reads %h, bits 31:4 set", status));
+    if (seen_before == seen_after && seen_before != 2 && status[3] !== 1'(seen_before)) begin
+      fail($sformatf("STATUS CORE_RESET is %b, expected %0d", status[3], seen_before));
+    end
+    if (!model.busy) begin
+      if (status[0] !== 1'b0) fail("STATUS shows BUSY with no command in flight");
+      if (status[2:1] !== model.outcome) fail($sformatf("STATUS OUTCOME is %0d, expected %0d", status[2:1], model.outcome));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Table commands
+  // --------------------------------------------------------------------------
+
+  task automatic stage_data_body(input logic [127:0] data, input int words);
+    for (int k = 0; k < words; k++) begin
+      if (model.stage[k] !== data[32*k +: 32]) register_write_body(ADDR_STAGE0 + 12'(4 * k), data[32*k +: 32]);
+    end
+  endtask
+
+  task automatic command_issue_body(input command_t command, input bit dual, output bit accepted);
+    register_write_body(ADDR_CMD, command, 4'hF, dual);
+    accepted = !last_refused;
+  endtask
+
+  task automatic command_wait_body();
+    logic [31:0] status;
+    for (int poll = 0; poll < 4000; poll++) begin
+      status_read_body(status);
+      if (status[0] === 1'b0) begin
+        if (status[2:1] !== OUTCOME_DONE) fail($sformatf("command ended with OUTCOME %0d", status[2:1]));
+        model.complete();
+        commands_done++;
+        return;
+      end
+    end
+    fail("a command stayed busy");
+  endtask
+
+  task automatic table_write_body(input logic [2:0] table_id, input int bank, input int subword, input int row,
+                             input logic [127:0] data, input bit raw = 1'b0);
+    bit accepted;
+    stage_data_body(data, row_words(table_id));
+    command_issue_body(stimulus.make_command(1'b0, table_id, bank, subword, row, 0, raw), 1'b1, accepted);
+    if (!accepted) begin
+      fail("a table write was refused");
+      return;
+    end
+    command_wait_body();
+  endtask
+
+  task automatic table_read_body(input logic [2:0] table_id, input int bank, input int subword, input int row,
+                            input int word, output logic [31:0] data, input bit check = 1'b1);
+    bit accepted;
+    data = '0;
+    command_issue_body(stimulus.make_command(1'b1, table_id, bank, subword, row, word, 1'b0), 1'b1, accepted);
+    if (!accepted) begin
+      fail("a table read was refused");
+      return;
+    end
+    command_wait_body();
+    if (!check) model.rdata_known = 1'b0;
+    register_read_body(ADDR_RDATA, data);
+    if (!check) begin
+      model.rdata = data;
+      model.rdata_known = 1'b1;
+    end
+  endtask
+
+  task automatic table_check_body(input logic [2:0] table_id, input int bank, input int subword, input int row);
+    logic [31:0] word;
+    for (int w = 0; w < row_words(table_id); w++) table_read_body(table_id, bank, subword, row, w, word);
+  endtask
+
+  task automatic read_row_body(input command_t target, output logic [127:0] row);
+    logic [31:0] word;
+    row = '0;
+    for (int w = 0; w < row_words(target.table_id); w++) begin
+      table_read_body(target.table_id, target.bank, target.subword, target.row, w, word, 1'b0);
+      row[32*w +: 32] = word;
+    end
+  endtask
+
+  // A write caught by a reset is found whole, old or new
+  task automatic settle_pending_body();
+    logic [127:0] seen;
+    logic [127:0] old_row;
+    logic [127:0] new_row;
+    bit           known;
+    if (!model.pending) return;
+    old_row = model.row_of(model.pending_command, known);
+    new_row = model.pending_row();
+    read_row_body(model.pending_command, seen);
+    if (seen === new_row) begin
+      model.settle(1'b1);
+      settled_new++;
+    end else if (known && seen === old_row) begin
+      model.settle(1'b0);
+      settled_old++;
+    end
+    else fail($sformatf("row of a caught write reads %h, neither old %h nor new %h", seen, old_row, new_row));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Operation server
+  // --------------------------------------------------------------------------
+
+  // The tests post each APB operation to this one process and wait for it.
+  // The simulator copies a task into every place that calls it, so calling
+  // the operations directly from hundreds of places would multiply them.
+  localparam int OP_REGISTER_WRITE = 1;
+  localparam int OP_REGISTER_READ  = 2;
+  localparam int OP_STATUS_READ    = 3;
+  localparam int OP_STAGE_DATA     = 4;
+  localparam int OP_COMMAND_ISSUE  = 5;
+  localparam int OP_COMMAND_WAIT   = 6;
+  localparam int OP_TABLE_WRITE    = 7;
+  localparam int OP_TABLE_READ     = 8;
+  localparam int OP_SETTLE         = 9;
+  localparam int OP_RECOVER        = 10;
+  localparam int OP_TABLE_CHECK    = 11;
+
+  bit           op_busy      = 1'b0;
+  int           op_code      = 0;
+  logic [11:0]  op_address   = '0;
+  logic [31:0]  op_word      = '0;
+  logic [3:0]   op_strobes   = '0;
+  bit           op_dual      = 1'b0;
+  bit           op_start_now = 1'b0;
+  bit           op_check     = 1'b0;
+  bit           op_raw       = 1'b0;
+  bit           op_accepted  = 1'b0;
+  int           op_min_waits = 0;
+  int           op_max_waits = 0;
+  logic [2:0]   op_table     = '0;
+  int           op_bank      = 0;
+  int           op_subword   = 0;
+  int           op_row       = 0;
+  int           op_index     = 0;
+  logic [127:0] op_data      = '0;
+  command_t     op_command   = '0;
+
+  initial begin : operation_server
+    forever begin
+      wait (op_busy);
+      case (op_code)
+        OP_REGISTER_WRITE: register_write_body(op_address, op_word, op_strobes, op_dual, op_start_now, op_min_waits, op_max_waits);
+        OP_REGISTER_READ:  register_read_body(op_address, op_word, op_check, op_start_now, op_min_waits, op_max_waits);
+        OP_STATUS_READ:    status_read_body(op_word, op_start_now, op_min_waits, op_max_waits);
+        OP_STAGE_DATA:     stage_data_body(op_data, op_index);
+        OP_COMMAND_ISSUE:  command_issue_body(op_command, op_dual, op_accepted);
+        OP_COMMAND_WAIT:   command_wait_body();
+        OP_TABLE_WRITE:    table_write_body(op_table, op_bank, op_subword, op_row, op_data, op_raw);
+        OP_TABLE_READ:     table_read_body(op_table, op_bank, op_subword, op_row, op_index, op_word, op_check);
+        OP_SETTLE:         settle_pending_body();
+        OP_RECOVER:        recover_core_body();
+        OP_TABLE_CHECK:    table_check_body(op_table, op_bank, op_subword, op_row);
+        default:           fail($sformatf("unknown operation %0d", op_code));
+      endcase
+      op_busy = 1'b0;
+    end
+  end
+
+  task automatic run_op(input int code);
+    op_code = code;
+    op_busy = 1'b1;
+    wait (!op_busy);
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobes = 4'hF, input bit dual = 1'b1,
+                                input bit start_now = 1'b0, input int min_waits = 0, input int max_waits = 0);
+    op_address = address;
+    op_word = data;
+    op_strobes = strobes;
+    op_dual = dual;
+    op_start_now = start_now;
+    op_min_waits = min_waits;
+    op_max_waits = max_waits;
+    run_op(OP_REGISTER_WRITE);
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data, input bit check = 1'b1,
+                               input bit start_now = 1'b0, input int min_waits = 0, input int max_waits = 0);
+    op_address = address;
+    op_check = check;
+    op_start_now = start_now;
+    op_min_waits = min_waits;
+    op_max_waits = max_waits;
+    run_op(OP_REGISTER_READ);
+    data = op_word;
+  endtask
+
+  task automatic status_read(output logic [31:0] status, input bit start_now = 1'b0,
+                             input int min_waits = 0, input int max_waits = 0);
+    op_start_now = start_now;
+    op_min_waits = min_waits;
+    op_max_waits = max_waits;
+    run_op(OP_STATUS_READ);
+    status = op_word;
+  endtask
+
+  task automatic stage_data(input logic [127:0] data, input int words);
+    op_data = data;
+    op_index = words;
+    run_op(OP_STAGE_DATA);
+  endtask
+
+  task automatic command_issue(input command_t command, input bit dual, output bit accepted);
+    op_command = command;
+    op_dual = dual;
+    run_op(OP_COMMAND_ISSUE);
+    accepted = op_accepted;
+  endtask
+
+  task automatic command_wait();
+    run_op(OP_COMMAND_WAIT);
+  endtask
+
+  task automatic table_write(input logic [2:0] table_id, input int bank, input int subword, input int row,
+                             input logic [127:0] data, input bit raw = 1'b0);
+    op_table = table_id;
+    op_bank = bank;
+    op_subword = subword;
+    op_row = row;
+    op_data = data;
+    op_raw = raw;
+    run_op(OP_TABLE_WRITE);
+  endtask
+
+  task automatic table_read(input logic [2:0] table_id, input int bank, input int subword, input int row,
+                            input int word, output logic [31:0] data, input bit check = 1'b1);
+    op_table = table_id;
+    op_bank = bank;
+    op_subword = subword;
+    op_row = row;
+    op_index = word;
+    op_check = check;
+    run_op(OP_TABLE_READ);
+    data = op_word;
+  endtask
+
+  task automatic table_check(input logic [2:0] table_id, input int bank, input int subword, input int row);
+    op_table = table_id;
+    op_bank = bank;
+    op_subword = subword;
+    op_row = row;
+    run_op(OP_TABLE_CHECK);
+  endtask
+
+  task automatic settle_pending();
+    run_op(OP_SETTLE);
+  endtask
+
+  task automatic recover_core();
+    run_op(OP_RECOVER);
+  endtask
+
+  // ==========================================================================
+  // Reset helpers
+  // ==========================================================================
+
+  task automatic core_reset_pulse(input int cycles);
+    core_reset_request = cycles;
+    while (rst_n === 1'b1) @(negedge clk);
+    while (rst_n !== 1'b1) @(negedge clk);
+  endtask
+
+  // The first transfer starts in the cycle in which apb_presetn rises and
+  // is held until the reset synchronizer releases
+  task automatic apb_reset_pulse(input int cycles, input int first_access);
+    apb_reset_request = cycles;
+    @(negedge apb_presetn);
+    apb_access_after_release(first_access);
+  endtask
+
+  task automatic apb_access_after_release(input int first_access);
+    logic [31:0] value;
+    logic [31:0] data;
+    @(posedge apb_presetn);
+    if (first_access % 2 == 0) begin
+      status_read(value, 1'b1, 1, 3);
+    end else begin
+      data = $urandom();
+      register_write(ADDR_STAGE1, data, 4'hF, 1'b1, 1'b1, 1, 3);
+      register_read(ADDR_STAGE1, value);
+    end
+  endtask
+
+  // Poll until the core is out of reset and the command caught by it, if
+  // any, has been reported
+  task automatic recover_core_body();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    forever begin
+      status_read_body(status);
+      polls++;
+      if (model.busy && status[0] === 1'b0) begin
+        case (status[2:1])
+          OUTCOME_DONE: begin
+            model.complete();
+            commands_done++;
+            caught_done++;
+          end
+          OUTCOME_UNKNOWN: begin
+            model.abandon(OUTCOME_UNKNOWN);
+            caught_unknown++;
+          end
+          default: begin
+            fail($sformatf("command caught by a core reset ended with OUTCOME %0d", status[2:1]));
+            model.abandon(status[2:1]);
+          end
+        endcase
+      end
+      if (!model.busy && status[3] === 1'b0 && core_reset_seen() != 1) break;
+      if (polls > 60) begin
+        fail("STATUS still shows the core reset or a busy command");
+        break;
+      end
+    end
+  endtask
+
+  // Staging, command and what a reset must clear or keep, by kind
+  localparam int SWEEP_KINDS = 7;
+
+  function automatic command_t sweep_command(int kind, output logic [127:0] data);
+    data = stimulus.random_vector();
+    case (kind)
+      0: begin
+        data = stimulus.basic_bpt(0, 0);
+        data[0] = 1'($urandom());
+        return stimulus.make_command(1'b0, TABLE_BPT, 0, 0, stimulus.basic_hi[0], 0, 1'b0);
+      end
+      1: return stimulus.make_command(1'b0, TABLE_MISS, 0, 0, 0, 0, 1'b0);
+      2: return stimulus.make_command(1'b0, TABLE_ACTION, 0, 0, 3, 0, 1'b0);
+      3: return stimulus.make_command(1'b1, TABLE_APT, 0, 0, stimulus.basic_row(0, 0, 1), $urandom_range(3), 1'b0);
+      4: begin
+        data[0] = 1'b1;
+        return stimulus.make_command(1'b0, TABLE_ENABLE, 0, 0, 0, 0, 1'b0);
+      end
+      5: return stimulus.make_command(1'b0, TABLE_DEFAULT, 0, 4, 0, 0, 1'b0);
+      default: return stimulus.make_command(1'b0, TABLE_APT, 0, 0, stimulus.basic_row(0, 0, 0), 0, 1'b0);
+    endcase
+  endfunction
+
+  // Register targets are read back, SRAM rows are settled
+  task automatic check_sweep_target(input command_t command);
+    logic [31:0] word;
+    settle_pending();
+    if (command.read) return;
+    if (command.table_id == TABLE_ENABLE) begin
+      table_read(TABLE_ENABLE, command.bank, 0, 0, 0, word);
+    end else if (command.table_id == TABLE_DEFAULT) begin
+      table_read(TABLE_DEFAULT, command.bank, command.subword, 0, $urandom_range(3), word);
+    end else if (command.table_id == TABLE_MISS) begin
+      table_read(TABLE_MISS, 0, 0, 0, $urandom_range(1), word);
+    end
+  endtask
+
+  // ==========================================================================
+  // Common set-ups
+  // ==========================================================================
+
+  task automatic apply_writes();
+    table_write_t entry;
+    while (stimulus.writes.size() > 0) begin
+      entry = stimulus.writes.pop_front();
+      table_write(entry.table_id, entry.bank, entry.subword, entry.row, entry.data, entry.raw);
+    end
+  endtask
+
+  task automatic load_basic_bank(input int bank, input logic [127:0] default_vector = '1);
+    stimulus.basic_bank_writes(bank, default_vector);
+    apply_writes();
+  endtask
+
+  // Bank 0 with hits through APT rows, a missing row, actions and a miss
+  // action; keys: rule 0 by defaults, rule 5, a miss, rule 40
+  logic [119:0] key_default;
+  logic [119:0] key_rule5;
+  logic [119:0] key_miss;
+  logic [119:0] key_rule40;
+
+  task automatic setup_small_bank0();
+    int small_actions [6];
+    small_actions = '{0, 3, 5, 9, 17, 40};
+    stimulus.plan_basic(8);
+    table_write(TABLE_MISS, 0, 0, 0, stimulus.random_vector());
+    load_basic_bank(0);
+    table_write(TABLE_APT, 0, 0, stimulus.basic_row(0, 0, 0), stimulus.vector_from(5));
+    table_write(TABLE_APT, 0, 0, stimulus.basic_row(0, 0, 1), stimulus.vector_from(9));
+    table_write(TABLE_APT, 0, 1, stimulus.basic_row(0, 1, 1), '0);
+    table_write(TABLE_APT, 0, 2, stimulus.basic_row(0, 2, 2), stimulus.vector_from(40));
+    foreach (small_actions[n]) table_write(TABLE_ACTION, 0, 0, small_actions[n], stimulus.random_vector());
+    key_default = stimulus.basic_key();
+    key_rule5 = stimulus.with_present(stimulus.basic_key(), 0, 0);
+    key_miss = stimulus.with_present(stimulus.basic_key(), 1, 1);
+    key_rule40 = stimulus.with_present(stimulus.basic_key(), 2, 2);
+    stimulus.pool = '{key_default, key_rule5, key_miss, key_rule40};
+    table_write(TABLE_ENABLE, 0, 0, 0, 128'd1);
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Every table written and read back
+  // --------------------------------------------------------------------------
+
+  task automatic test_tables();
+    int bpt_rows [SUBWORDS];
+    int apt_rows [SUBWORDS];
+    int action_rows [$];
+    logic [31:0] word;
+
+    set_traffic(TRAFFIC_RANDOM, 60);
+    table_write(TABLE_MISS, 0, 0, 0, stimulus.random_vector());
+    table_check(TABLE_MISS, 0, 0, 0);
+
+    // Bank 0, every sub-word and word
+    for (int i = 0; i < SUBWORDS; i++) begin
+      bpt_rows[i] = i == 0 ? 0 : i == 1 ? 31 : $urandom_range(BPT_ROWS - 1);
+      apt_rows[i] = i == 0 ? 255 : i == 1 ? 0 : $urandom_range(APT_ROWS - 1);
+      table_write(TABLE_BPT, 0, i, bpt_rows[i], stimulus.random_vector());
+      table_check(TABLE_BPT, 0, i, bpt_rows[i]);
+      table_write(TABLE_APT, 0, i, apt_rows[i], stimulus.random_vector());
+      table_check(TABLE_APT, 0, i, apt_rows[i]);
+      table_write(TABLE_DEFAULT, 0, i, 0, stimulus.random_vector());
+      table_check(TABLE_DEFAULT, 0, i, 0);
+    end
+
+    // Other banks on the rows of bank 0, which must keep its own
+    for (int b = 1; b < BANKS; b++) begin
+      for (int n = 0; n < 3; n++) begin
+        int i;
+        i = (4 * n + b) % SUBWORDS;
+        table_write(TABLE_BPT, b, i, bpt_rows[i], stimulus.random_vector());
+        table_read(TABLE_BPT, b, i, bpt_rows[i], (n + b) % 2, word);
+        table_write(TABLE_APT, b, i, apt_rows[i], stimulus.random_vector());
+        table_read(TABLE_APT, b, i, apt_rows[i], (n + b) % 4, word);
+        table_write(TABLE_DEFAULT, b, i, 0, stimulus.random_vector());
+        table_read(TABLE_DEFAULT, b, i, 0, (n + 2 * b) % 4, word);
+      end
+    end
+    for (int i = 0; i < SUBWORDS; i++) begin
+      table_read(TABLE_BPT, 0, i, bpt_rows[i], i % 2, word);
+      table_read(TABLE_APT, 0, i, apt_rows[i], i % 4, word);
+      table_read(TABLE_DEFAULT, 0, i, 0, (i + 1) % 4, word);
+    end
+
+    // Action rows in both SRAMs, with computed and with given check bits
+    action_rows = '{0, 255, 256, 511};
+    repeat (6) action_rows.push_back($urandom_range(ACTION_ROWS - 1));
+    foreach (action_rows[n]) begin
+      table_write(TABLE_ACTION, 0, 0, action_rows[n], stimulus.random_vector());
+      table_check(TABLE_ACTION, 0, 0, action_rows[n]);
+    end
+    foreach (action_rows[n]) begin
+      table_write(TABLE_ACTION, 0, 0, action_rows[n], stimulus.random_vector(), 1'b1);
+      table_check(TABLE_ACTION, 0, 0, action_rows[n]);
+    end
+
+    // Rows rewritten from all ones to all zeros
+    table_write(TABLE_BPT, 2, 7, 13, '1);
+    table_check(TABLE_BPT, 2, 7, 13);
+    table_write(TABLE_BPT, 2, 7, 13, '0);
+    table_check(TABLE_BPT, 2, 7, 13);
+    table_write(TABLE_APT, 1, 3, 77, '1);
+    table_check(TABLE_APT, 1, 3, 77);
+    table_write(TABLE_APT, 1, 3, 77, '0);
+    table_check(TABLE_APT, 1, 3, 77);
+    table_write(TABLE_DEFAULT, 3, 11, 0, '1);
+    table_check(TABLE_DEFAULT, 3, 11, 0);
+    table_write(TABLE_DEFAULT, 3, 11, 0, '0);
+    table_check(TABLE_DEFAULT, 3, 11, 0);
+    table_write(TABLE_ACTION, 0, 0, 300, '1, 1'b1);
+    table_check(TABLE_ACTION, 0, 0, 300);
+    table_write(TABLE_ACTION, 0, 0, 300, '0, 1'b1);
+    table_check(TABLE_ACTION, 0, 0, 300);
+    table_write(TABLE_MISS, 0, 0, 0, '1);
+    table_check(TABLE_MISS, 0, 0, 0);
+    table_write(TABLE_MISS, 0, 0, 0, stimulus.random_vector());
+    table_check(TABLE_MISS, 0, 0, 0);
+
+    // Bank enables, each reaching only its bank; no keys while a bank
+    // with random tables is enabled
+    set_traffic(TRAFFIC_OFF, 0);
+    wait_cycles(LATENCY + 4);
+    for (int b = 0; b < BANKS; b++) begin
+      logic [127:0] data;
+      data = stimulus.random_vector();
+      data[0] = 1'b1;
+      table_write(TABLE_ENABLE, b, 0, 0, data);
+      for (int other = 0; other < BANKS; other++) table_read(TABLE_ENABLE, other, 0, 0, 0, word);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      logic [127:0] data;
+      data = stimulus.random_vector();
+      data[0] = 1'b0;
+      table_write(TABLE_ENABLE, b, 0, 0, data);
+      for (int other = b; other < BANKS; other++) table_read(TABLE_ENABLE, other, 0, 0, 0, word);
+    end
+    set_traffic(TRAFFIC_RANDOM, 60);
+
+    // Staging and RDATA as last left
+    for (int k = 0; k < 4; k++) register_read(ADDR_STAGE0 + 12'(4 * k), word);
+    register_read(ADDR_RDATA, word);
+    register_read(ADDR_RDATA, word);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lowest-rule encoder, bank priority and bank enables
+  // --------------------------------------------------------------------------
+
+  task automatic push_selectors();
+    for (int k = 0; k < stimulus.basic_present; k++) stimulus.push_key(stimulus.present_key(SUBWORDS - 1, k));
+    for (int n = 0; n < 8; n++) stimulus.push_key(stimulus.pool_key());
+    wait_script();
+  endtask
+
+  task automatic test_priority();
+    logic [119:0] keys [$];
+
+    set_traffic(TRAFFIC_RANDOM, 70);
+    stimulus.plan_basic(11);
+    for (int b = 1; b < BANKS; b++) begin
+      for (int i = 0; i < SUBWORDS - 1; i++) stimulus.basic_map[b][i] = '0;
+    end
+    table_write(TABLE_MISS, 0, 0, 0, stimulus.random_vector());
+
+    // Bank 0: a row for every rule position, random bits above it
+    stimulus.basic_bank_writes(0, '1);
+    for (int r = 0; r < RULES; r++) begin
+      stimulus.add_write(TABLE_APT, 0, r % SUBWORDS, stimulus.basic_row(0, r % SUBWORDS, r / SUBWORDS), stimulus.vector_from(r), 1'b0);
+    end
+    for (int i = RULES % SUBWORDS; i < SUBWORDS; i++) stimulus.add_write(TABLE_APT, 0, i, stimulus.basic_row(0, i, RULES / SUBWORDS), '0, 1'b0);
+    for (int r = 0; r < RULES; r += 8) stimulus.add_write(TABLE_ACTION, 0, 0, r, stimulus.random_vector(), 1'b0);
+    apply_writes();
+
+    // Before and after enabling bank 0
+    for (int r = 0; r < RULES; r++) stimulus.push_key(stimulus.position_key(r));
+    wait_script();
+    for (int r = 0; r < RULES; r++) keys.push_back(stimulus.position_key(r));
+    repeat (40) keys.push_back(stimulus.and_key());
+    stimulus.pool = keys;
+    table_write(TABLE_ENABLE, 0, 0, 0, 128'd1);
+    for (int r = 0; r < RULES; r++) stimulus.push_key(stimulus.position_key(r));
+    repeat (150) stimulus.push_key(stimulus.and_key());
+    wait_script();
+
+    // Banks 1 to 3
+    for (int b = 1; b < BANKS; b++) begin
+      stimulus.basic_bank_writes(b, '1);
+      for (int k = 0; k < stimulus.basic_present; k++) begin
+        logic [127:0] vector;
+        vector = '0;
+        if ((k % 8) & (1 << (b - 1))) begin
+          int lowest;
+          lowest = $urandom_range(RULES - 1);
+          vector = stimulus.vector_from(lowest);
+          stimulus.add_write(TABLE_ACTION, 0, 0, b * RULES + lowest, stimulus.random_vector(), 1'b0);
+        end
+        stimulus.add_write(TABLE_APT, b, SUBWORDS - 1, stimulus.basic_row(b, SUBWORDS - 1, k), vector, 1'b0);
+      end
+      stimulus.add_write(TABLE_ACTION, 0, 0, b * RULES, stimulus.random_vector(), 1'b0);
+    end
+    apply_writes();
+    for (int k = 0; k < stimulus.basic_present; k++) stimulus.pool.push_back(stimulus.present_key(SUBWORDS - 1, k));
+
+    // Enables in turn; bank 0 off lets the others decide
+    for (int b = 1; b < BANKS; b++) begin
+      table_write(TABLE_ENABLE, b, 0, 0, 128'd1);
+      push_selectors();
+    end
+    table_write(TABLE_ENABLE, 0, 0, 0, 128'd0);
+    push_selectors();
+    repeat (60) stimulus.push_key(stimulus.and_key());
+    wait_script();
+    table_write(TABLE_ENABLE, 1, 0, 0, 128'd0);
+    push_selectors();
+    table_write(TABLE_ENABLE, 2, 0, 0, 128'd0);
+    push_selectors();
+    table_write(TABLE_ENABLE, 0, 0, 0, 128'd1);
+    push_selectors();
+    table_write(TABLE_ENABLE, 1, 0, 0, 128'd1);
+    for (int r = RULES - 1; r >= 0; r -= 5) stimulus.push_key(stimulus.position_key(r));
+    push_selectors();
+    for (int b = 0; b < BANKS; b++) table_write(TABLE_ENABLE, b, 0, 0, 128'd0);
+    push_selectors();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Table writes against lookups in neighbouring slots
+  // --------------------------------------------------------------------------
+
+  // Keys fill every cycle until the command waits in the core, then one free
+  // slot with the probe key just before and just after it
+  task automatic ordering_case(input logic [2:0] table_id, input int bank, input int subword, input int row,
+                               input logic [127:0] data, input logic [119:0] probe);
+    bit accepted;
+    stage_data(data, row_words(table_id));
+    set_traffic(TRAFFIC_PERIODIC, 0);
+    wait_cycles(2);
+    command_issue(stimulus.make_command(1'b0, table_id, bank, subword, row, 0, 1'b0), 1'b0, accepted);
+    if (!accepted) fail("an ordering command was refused");
+    wait_cycles(48);
+    stimulus.push_key(probe);
+    stimulus.push_key(probe);
+    stimulus.push_free(1'b1);
+    stimulus.push_key(probe);
+    stimulus.push_key(probe);
+    repeat (12) stimulus.push_key(stimulus.pool_key());
+    wait_script();
+    set_traffic(TRAFFIC_RANDOM, 80);
+    command_wait();
+  endtask
+
+  task automatic test_ordering();
+    logic [127:0] row;
+
+    set_traffic(TRAFFIC_RANDOM, 80);
+    setup_small_bank0();
+    table_write(TABLE_ACTION, 0, 0, 90, stimulus.random_vector());
+
+    // APT, action, BPT, default vector, miss action, enable
+    ordering_case(TABLE_APT, 0, 0, stimulus.basic_row(0, 0, 0), stimulus.vector_from(17), key_rule5);
+    ordering_case(TABLE_ACTION, 0, 0, 17, stimulus.random_vector(), key_rule5);
+    row = stimulus.basic_bpt(0, 0);
+    row[0] = 1'b0;
+    ordering_case(TABLE_BPT, 0, 0, stimulus.basic_hi[0], row, key_rule5);
+    ordering_case(TABLE_DEFAULT, 0, 3, 0, stimulus.vector_from(3), key_default);
+    ordering_case(TABLE_ACTION, 0, 0, 3, stimulus.random_vector(), key_default);
+    ordering_case(TABLE_MISS, 0, 0, 0, stimulus.random_vector(), key_miss);
+    ordering_case(TABLE_ENABLE, 0, 0, 0, 128'd0, key_default);
+    ordering_case(TABLE_MISS, 0, 0, 0, stimulus.random_vector(), key_default);
+    ordering_case(TABLE_ENABLE, 0, 0, 0, 128'd1, key_default);
+    ordering_case(TABLE_BPT, 0, 0, stimulus.basic_hi[0], stimulus.basic_bpt(0, 0), key_rule5);
+    ordering_case(TABLE_APT, 0, 2, stimulus.basic_row(0, 2, 2), stimulus.vector_from(90), key_rule40);
+    ordering_case(TABLE_DEFAULT, 0, 3, 0, '1, key_rule5);
+
+    // Later commands read the new rows
+    table_check(TABLE_APT, 0, 2, stimulus.basic_row(0, 2, 2));
+    table_check(TABLE_BPT, 0, 0, stimulus.basic_hi[0]);
+    table_check(TABLE_ACTION, 0, 0, 17);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // SEC-DED on the action rows
+  // --------------------------------------------------------------------------
+
+  task automatic ecc_case(input int row, input logic [119:0] key, input logic [63:0] flips);
+    table_write(TABLE_ACTION, 0, 0, row, stimulus.corrupted_action(flips), 1'b1);
+    stimulus.push_key(key);
+    stimulus.push_key(key);
+    wait_script();
+  endtask
+
+  task automatic test_ecc();
+    int           rows [6];
+    logic [119:0] keys [6];
+    logic [63:0]  flips;
+    logic [31:0]  word;
+
+    set_traffic(TRAFFIC_RANDOM, 60);
+    stimulus.plan_basic(8);
+    table_write(TABLE_MISS, 0, 0, 0, stimulus.random_vector());
+
+    // Bank 0 reaches stimulus.rules 0, 37, 100 and 127 through sub-word 0, bank 3
+    // stimulus.rules 2 and 90 through values that miss in bank 0
+    rows = '{0, 37, 100, 127, 3 * RULES + 2, 3 * RULES + 90};
+    load_basic_bank(0);
+    load_basic_bank(3);
+    for (int k = 0; k < 8; k++) begin
+      table_write(TABLE_APT, 0, 0, stimulus.basic_row(0, 0, k), k < 4 ? stimulus.vector_from(rows[k]) : '0);
+      table_write(TABLE_APT, 3, 0, stimulus.basic_row(3, 0, k), k == 4 ? stimulus.vector_from(2) : k == 5 ? stimulus.vector_from(90) : '0);
+    end
+    table_write(TABLE_APT, 0, 1, stimulus.basic_row(0, 1, 1), '0);
+    table_write(TABLE_APT, 3, 1, stimulus.basic_row(3, 1, 1), '0);
+    for (int n = 0; n < 6; n++) keys[n] = stimulus.with_present(stimulus.basic_key(), 0, n);
+    key_miss = stimulus.with_present(stimulus.basic_key(), 1, 1);
+
+    // Misses with action row 0 unwritten, then corrupted
+    stimulus.pool = '{key_miss};
+    table_write(TABLE_ENABLE, 0, 0, 0, 128'd1);
+    table_write(TABLE_ENABLE, 3, 0, 0, 128'd1);
+    repeat (8) stimulus.push_key(key_miss);
+    wait_script();
+    table_write(TABLE_ACTION, 0, 0, 0, stimulus.corrupted_action(64'h0000_0000_0000_0011), 1'b1);
+    repeat (8) stimulus.push_key(key_miss);
+    wait_script();
+    stimulus.pool.push_back(keys[0]);
+    repeat (4) stimulus.push_key(keys[0]);
+    wait_script();
+    for (int n = 1; n < 6; n++) table_write(TABLE_ACTION, 0, 0, rows[n], stimulus.random_vector());
+    stimulus.pool = '{key_miss, keys[0], keys[1], keys[2], keys[3], keys[4], keys[5]};
+
+    // Every single-bit error
+    for (int j = 0; j < 64; j++) ecc_case(rows[j % 6], keys[j % 6], 64'd1 << j);
+
+    // Double errors: data pairs, check pairs, mixed, then random
+    for (int n = 0; n < 40; n++) begin
+      int first;
+      int second;
+      case (n / 8)
+        0:       begin first = $urandom_range(55); second = $urandom_range(55); end
+        1:       begin first = $urandom_range(63, 56); second = $urandom_range(63, 56); end
+        2:       begin first = $urandom_range(55); second = $urandom_range(63, 56); end
+        default: begin first = $urandom_range(63); second = $urandom_range(63); end
+      endcase
+      if (first == second) second = (first + 1) % 64;
+      ecc_case(rows[n % 6], keys[n % 6], (64'd1 << first) | (64'd1 << second));
+    end
+
+    // Wider patterns, decoded as the code does
+    for (int n = 0; n < 8; n++) begin
+      flips = '0;
+      repeat ($urandom_range(5, 3)) flips[$urandom_range(63)] = 1'b1;
+      ecc_case(rows[n % 6], keys[n % 6], flips);
+    end
+
+    // Stored rows read back uncorrected, then clean rows
+    for (int n = 0; n < 6; n++) begin
+      table_check(TABLE_ACTION, 0, 0, rows[n]);
+      table_write(TABLE_ACTION, 0, 0, rows[n], stimulus.random_vector());
+      stimulus.push_key(keys[n]);
+    end
+    repeat (8) stimulus.push_key(key_miss);
+    wait_script();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // APB transfers and errors
+  // --------------------------------------------------------------------------
+
+  task automatic refused_command(input command_t command);
+    logic [31:0] status;
+    bit accepted;
+    command_issue(command, 1'b1, accepted);
+    if (accepted) begin
+      fail($sformatf("command %h was accepted", command));
+      command_wait();
+    end
+    status_read(status);
+  endtask
+
+  task automatic test_apb();
+    logic [31:0]  word;
+    logic [31:0]  data;
+    logic [127:0] vector;
+    logic [127:0] late;
+    logic [11:0]  unmapped [$];
+    int           bpt_bad_rows [4];
+    int           apt_bad_rows [3];
+    command_t     command;
+    bit           accepted;
+
+    // Reset values
+    for (int k = 0; k < 4; k++) register_read(ADDR_STAGE0 + 12'(4 * k), word);
+    status_read(word);
+    register_read(ADDR_RDATA, word);
+    register_read(ADDR_CMD, word);
+
+    set_traffic(TRAFFIC_RANDOM, 80);
+    setup_small_bank0();
+
+    // Byte strobes on the staging registers
+    for (int strobes = 0; strobes < 16; strobes++) begin
+      int k;
+      k = strobes % 4;
+      register_write(ADDR_STAGE0 + 12'(4 * k), $urandom(), 4'(strobes));
+      register_read(ADDR_STAGE0 + 12'(4 * k), word);
+    end
+
+    // Addresses outside the map, read and write
+    unmapped = '{12'h01C, 12'h020, 12'h024, 12'h030, 12'h040, 12'h100, 12'h7FC, 12'h800, 12'hFFC,
+                 12'h001, 12'h006, 12'h00B, 12'h011, 12'h016, 12'h01A};
+    repeat (4) unmapped.push_back({10'($urandom_range(1023, 7)), 2'b00});
+    foreach (unmapped[n]) begin
+      register_write(unmapped[n], $urandom());
+      register_read(unmapped[n], word);
+    end
+
+    // Read-only registers
+    register_write(ADDR_STATUS, $urandom());
+    register_write(ADDR_RDATA, $urandom());
+    for (int k = 0; k < 4; k++) register_read(ADDR_STAGE0 + 12'(4 * k), word);
+    status_read(word);
+    register_read(ADDR_RDATA, word);
+
+    // CMD without all strobes; a miss-action write that lookups would show
+    vector = stimulus.random_vector();
+    stage_data(vector, 2);
+    for (int strobes = 0; strobes < 15; strobes++) begin
+      register_write(ADDR_CMD, stimulus.make_command(1'b0, TABLE_MISS, 0, 0, 0, 0, 1'b0), 4'(strobes));
+      register_read(ADDR_CMD, word);
+    end
+    status_read(word);
+    repeat (20) stimulus.push_key(key_miss);
+    wait_script();
+
+    // Tables 6 and 7 and used fields out of range
+    for (int t = 6; t < 8; t++) begin
+      refused_command(stimulus.make_command(1'b0, 3'(t), 0, 0, 0, 0, 1'b0));
+      refused_command(stimulus.make_command(1'b1, 3'(t), 0, 0, 0, 0, 1'b0));
+    end
+    for (int s = 12; s < 16; s++) begin
+      refused_command(stimulus.make_command(1'b0, TABLE_BPT, 0, s, 0, 0, 1'b0));
+      refused_command(stimulus.make_command(1'b1, TABLE_APT, 1, s, 0, 0, 1'b0));
+      refused_command(stimulus.make_command(1'b0, TABLE_DEFAULT, 2, s, 0, 0, 1'b0));
+    end
+    bpt_bad_rows = '{32, 33, 100, 511};
+    apt_bad_rows = '{256, 300, 511};
+    foreach (bpt_bad_rows[n]) refused_command(stimulus.make_command(1'b0, TABLE_BPT, 0, 0, bpt_bad_rows[n], 0, 1'b0));
+    foreach (apt_bad_rows[n]) refused_command(stimulus.make_command(1'b0, TABLE_APT, 0, 0, apt_bad_rows[n], 0, 1'b0));
+    for (int w = 2; w < 4; w++) begin
+      refused_command(stimulus.make_command(1'b1, TABLE_BPT, 0, 0, 0, w, 1'b0));
+      refused_command(stimulus.make_command(1'b1, TABLE_ACTION, 0, 0, 0, w, 1'b0));
+      refused_command(stimulus.make_command(1'b1, TABLE_MISS, 0, 0, 0, w, 1'b0));
+    end
+    for (int w = 1; w < 4; w++) refused_command(stimulus.make_command(1'b1, TABLE_ENABLE, 0, 0, 0, w, 1'b0));
+    repeat (20) stimulus.push_key(key_miss);
+    wait_script();
+
+    // WORD is not checked on writes
+    command = stimulus.make_command(1'b0, TABLE_ENABLE, 0, 0, 0, 0, 1'b0);
+    command.word = 2'd3;
+    stage_data(128'd1, 1);
+    command_issue(command, 1'b1, accepted);
+    if (!accepted) fail("a bank-enable write with WORD 3 was refused");
+    command_wait();
+    command = stimulus.make_command(1'b0, TABLE_BPT, 0, 5, stimulus.basic_hi[5], 0, 1'b0);
+    command.word = 2'd2;
+    stage_data(stimulus.basic_bpt(0, 5), 2);
+    command_issue(command, 1'b1, accepted);
+    if (!accepted) fail("a BPT write with WORD 2 was refused");
+    command_wait();
+
+    // A command waits at line rate while software rewrites the staging
+    // registers; CMD is refused meanwhile and reads return 0
+    vector = stimulus.vector_from(21);
+    late = stimulus.random_vector();
+    table_write(TABLE_ACTION, 0, 0, 21, stimulus.random_vector());
+    stage_data(vector, 4);
+    set_traffic(TRAFFIC_PERIODIC, 0);
+    wait_cycles(4);
+    command_issue(stimulus.make_command(1'b0, TABLE_APT, 0, 0, stimulus.basic_row(0, 0, 0), 0, 1'b0), 1'b1, accepted);
+    if (!accepted) fail("the line-rate command was refused");
+    register_write(ADDR_STAGE2, late[95:64]);
+    register_write(ADDR_STAGE0, late[31:0], 4'b0101);
+    register_write(ADDR_CMD, stimulus.make_command(1'b0, TABLE_MISS, 0, 0, 0, 0, 1'b0));
+    register_write(ADDR_STAGE3, late[127:96]);
+    register_write(ADDR_STAGE1, late[63:32], 4'b1110);
+    register_read(ADDR_CMD, word);
+    register_write(ADDR_STAGE0, late[31:0]);
+    register_write(ADDR_CMD, stimulus.make_command(1'b1, TABLE_APT, 0, 0, 0, 0, 1'b0));
+    status_read(word);
+    if (word[0] !== 1'b1) fail("STATUS BUSY is 0 while a command waits for a free slot");
+    set_traffic(TRAFFIC_PERIODIC, 120);
+    command_wait();
+    table_check(TABLE_APT, 0, 0, stimulus.basic_row(0, 0, 0));
+    for (int k = 0; k < 4; k++) register_read(ADDR_STAGE0 + 12'(4 * k), word);
+    repeat (8) stimulus.push_key(key_rule5);
+    wait_script();
+    set_traffic(TRAFFIC_RANDOM, 80);
+
+    // CMD refused while the core is in reset, accepted after
+    core_reset_request = 16 * int'(apb_period_ns / clk_period_ns);
+    while (rst_n === 1'b1) @(negedge clk);
+    wait_cycles(int'(7.0 * apb_period_ns / clk_period_ns));
+    status_read(word);
+    refused_command(stimulus.make_command(1'b0, TABLE_ENABLE, 0, 0, 0, 0, 1'b0));
+    data = $urandom();
+    register_write(ADDR_STAGE3, data);
+    register_read(ADDR_STAGE3, word);
+    while (rst_n !== 1'b1) @(negedge clk);
+    recover_core();
+    table_check(TABLE_ENABLE, 0, 0, 0);
+    table_check(TABLE_MISS, 0, 0, 0);
+    repeat (8) stimulus.push_key(key_rule5);
+    wait_script();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset
+  // --------------------------------------------------------------------------
+
+  task automatic reload_after_core_reset();
+    for (int i = 0; i < SUBWORDS; i++) table_write(TABLE_DEFAULT, 0, i, 0, '1);
+    table_write(TABLE_MISS, 0, 0, 0, stimulus.random_vector());
+    table_write(TABLE_ENABLE, 0, 0, 0, 128'd1);
+  endtask
+
+  task automatic core_sweep_step(input int offset, input int kind);
+    command_t     command;
+    logic [127:0] data;
+    bit           accepted;
+    command = sweep_command(kind, data);
+    if (!command.read) stage_data(data, row_words(command.table_id));
+    accepted = 1'b0;
+    if (offset >= 0) begin
+      command_issue(command, 1'b1, accepted);
+      if (!accepted) fail("a sweep command was refused");
+      wait_cycles(offset);
+      core_reset_pulse(core_reset_cycles);
+    end else begin
+      core_reset_request = core_reset_cycles;
+      while (rst_n === 1'b1) @(negedge clk);
+      wait_cycles(-offset);
+      command_issue(command, 1'b1, accepted);
+      while (rst_n !== 1'b1) @(negedge clk);
+    end
+    recover_core();
+    if (accepted) check_sweep_target(command);
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] word;
+    logic [31:0] stage_values [4];
+
+    set_traffic(TRAFFIC_RANDOM, 85);
+    setup_small_bank0();
+
+    // Mid-traffic at the minimum length, no command in flight
+    table_read(TABLE_APT, 0, 0, stimulus.basic_row(0, 0, 0), 2, word);
+    for (int k = 0; k < 4; k++) register_write(ADDR_STAGE0 + 12'(4 * k), $urandom());
+    core_reset_pulse(core_reset_cycles);
+    recover_core();
+    for (int k = 0; k < 4; k++) register_read(ADDR_STAGE0 + 12'(4 * k), word);
+    register_read(ADDR_RDATA, word);
+    table_check(TABLE_ENABLE, 0, 0, 0);
+    table_check(TABLE_MISS, 0, 0, 0);
+    table_check(TABLE_DEFAULT, 0, 5, 0);
+    table_check(TABLE_APT, 0, 0, stimulus.basic_row(0, 0, 0));
+    table_check(TABLE_ACTION, 0, 0, 5);
+    table_check(TABLE_BPT, 0, 0, stimulus.basic_hi[0]);
+    reload_after_core_reset();
+    repeat (6) stimulus.push_key(key_rule5);
+    wait_script();
+
+    // A long reset: CORE_RESET shows, CMD is refused, staging still works
+    core_reset_request = 20 * int'(apb_period_ns / clk_period_ns);
+    while (rst_n === 1'b1) @(negedge clk);
+    for (int poll = 0; poll < 6; poll++) status_read(word);
+    refused_command(stimulus.make_command(1'b0, TABLE_MISS, 0, 0, 0, 0, 1'b0));
+    register_write(ADDR_STAGE2, $urandom());
+    register_read(ADDR_STAGE2, word);
+    while (rst_n !== 1'b1) @(negedge clk);
+    recover_core();
+    reload_after_core_reset();
+
+    // Reset asserted at every cycle of a command's life
+    for (int offset = -40; offset < -2; offset += 6) core_sweep_step(offset, (offset + 40) % SWEEP_KINDS);
+    for (int offset = -2; offset <= 64; offset += sweep_step) core_sweep_step(offset, (offset + 2) % SWEEP_KINDS);
+
+    // SRAM contents kept through all of them
+    reload_after_core_reset();
+    table_check(TABLE_APT, 0, 0, stimulus.basic_row(0, 0, 0));
+    stimulus.pool = '{key_default, key_rule5, key_miss, key_rule40};
+    repeat (40) stimulus.push_key(stimulus.pool_key());
+    wait_script();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // APB reset
+  // --------------------------------------------------------------------------
+
+  task automatic apb_sweep_step(input int offset, input int kind);
+    command_t     command;
+    logic [127:0] data;
+    logic [31:0]  word;
+    bit           accepted;
+    command = sweep_command(kind, data);
+    if (kind == 4) data[0] = offset % 2;
+    if (!command.read) stage_data(data, row_words(command.table_id));
+    command_issue(command, 1'b1, accepted);
+    if (!accepted) fail("a sweep command was refused");
+    wait_cycles(offset);
+    apb_reset_pulse(apb_reset_cycles, offset);
+
+    // Nothing is reported after the reset, nor replayed
+    wait_cycles(60);
+    status_read(word);
+    register_read(ADDR_RDATA, word);
+    for (int k = 0; k < 4; k++) register_read(ADDR_STAGE0 + 12'(4 * k), word);
+    check_sweep_target(command);
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] word;
+
+    set_traffic(TRAFFIC_RANDOM, 85);
+    setup_small_bank0();
+
+    // Mid-traffic at the minimum length, no command in flight
+    table_read(TABLE_APT, 0, 0, stimulus.basic_row(0, 0, 0), 1, word);
+    for (int k = 0; k < 4; k++) register_write(ADDR_STAGE0 + 12'(4 * k), $urandom());
+    apb_reset_pulse(apb_reset_cycles, 0);
+    for (int k = 0; k < 4; k++) register_read(ADDR_STAGE0 + 12'(4 * k), word);
+    register_read(ADDR_RDATA, word);
+    apb_reset_pulse(apb_reset_cycles, 1);
+    status_read(word);
+    table_check(TABLE_ENABLE, 0, 0, 0);
+    table_check(TABLE_MISS, 0, 0, 0);
+    table_check(TABLE_DEFAULT, 0, 7, 0);
+
+    // Reset asserted at every cycle of a command's life
+    for (int offset = 0; offset <= 64; offset += sweep_step) apb_sweep_step(offset, offset % SWEEP_KINDS);
+    repeat (40) stimulus.push_key(stimulus.pool_key());
+    wait_script();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Both resets
+  // --------------------------------------------------------------------------
+
+  task automatic both_sweep_step(input int offset, input int skew, input int kind);
+    command_t     command;
+    logic [127:0] data;
+    logic [31:0]  word;
+    bit           accepted;
+    command = sweep_command(kind, data);
+    if (!command.read) stage_data(data, row_words(command.table_id));
+    command_issue(command, 1'b1, accepted);
+    if (!accepted) fail("a sweep command was refused");
+    wait_cycles(offset);
+    if (skew > 0) begin
+      core_reset_request = core_reset_cycles;
+      wait_cycles(skew);
+      apb_reset_request = apb_reset_cycles;
+    end else if (skew == 0) begin
+      core_reset_request = core_reset_cycles;
+      apb_reset_request = apb_reset_cycles;
+    end else begin
+      apb_reset_request = apb_reset_cycles;
+      wait_cycles(-skew);
+      core_reset_request = core_reset_cycles;
+    end
+    if (apb_presetn === 1'b1) @(negedge apb_presetn);
+    apb_access_after_release(offset);
+    while (rst_n !== 1'b1) @(negedge clk);
+    recover_core();
+    for (int k = 0; k < 4; k++) register_read(ADDR_STAGE0 + 12'(4 * k), word);
+    register_read(ADDR_RDATA, word);
+    check_sweep_target(command);
+  endtask
+
+  task automatic test_both_reset();
+    logic [31:0] word;
+
+    set_traffic(TRAFFIC_RANDOM, 85);
+    setup_small_bank0();
+
+    // Together, mid-traffic, at the minimum lengths
+    table_read(TABLE_BPT, 0, 3, stimulus.basic_hi[3], 1, word);
+    core_reset_request = core_reset_cycles;
+    apb_reset_pulse(apb_reset_cycles, 0);
+    while (rst_n !== 1'b1) @(negedge clk);
+    recover_core();
+    for (int k = 0; k < 4; k++) register_read(ADDR_STAGE0 + 12'(4 * k), word);
+    register_read(ADDR_RDATA, word);
+    table_check(TABLE_ENABLE, 0, 0, 0);
+    table_check(TABLE_MISS, 0, 0, 0);
+    table_check(TABLE_APT, 0, 0, stimulus.basic_row(0, 0, 1));
+
+    // Over a command's life, with either reset first
+    for (int offset = 0; offset <= 60; offset += 3 * sweep_step) begin
+      both_sweep_step(offset, ((offset / 3) % 5 - 2) * 10, offset % SWEEP_KINDS);
+    end
+    reload_after_core_reset();
+    table_check(TABLE_ACTION, 0, 0, 3);
+    repeat (40) stimulus.push_key(stimulus.pool_key());
+    wait_script();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset from a random start state
+  // --------------------------------------------------------------------------
+
+  task automatic check_cleared();
+    logic [31:0] word;
+    for (int k = 0; k < 4; k++) register_read(ADDR_STAGE0 + 12'(4 * k), word);
+    register_read(ADDR_RDATA, word);
+    register_read(ADDR_CMD, word);
+    for (int b = 0; b < BANKS; b++) table_check(TABLE_ENABLE, b, 0, 0);
+    table_check(TABLE_MISS, 0, 0, 0);
+  endtask
+
+  task automatic test_reset_random();
+    logic [31:0] word;
+
+    // The power-on reset had the minimum lengths; the first transfer starts
+    // as apb_presetn rises
+    status_read(word, 1'b1, 1, 3);
+    set_traffic(TRAFFIC_RANDOM, 60);
+    check_cleared();
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < SUBWORDS; i++) table_read(TABLE_DEFAULT, b, i, 0, (b + i) % 4, word);
+    end
+    status_read(word);
+
+    // Loaded and running, then both resets again
+    stimulus.plan_basic(8);
+    load_basic_bank(1);
+    table_write(TABLE_APT, 1, 0, stimulus.basic_row(1, 0, 0), stimulus.vector_from(77));
+    table_write(TABLE_ACTION, 0, 0, RULES + 77, stimulus.random_vector());
+    table_write(TABLE_ACTION, 0, 0, RULES, stimulus.random_vector());
+    table_write(TABLE_MISS, 0, 0, 0, stimulus.random_vector());
+    stimulus.pool = '{stimulus.basic_key(), stimulus.with_present(stimulus.basic_key(), 0, 0)};
+    table_write(TABLE_ENABLE, 1, 0, 0, 128'd1);
+    repeat (20) stimulus.push_key(stimulus.pool_key());
+    wait_script();
+    core_reset_request = core_reset_cycles;
+    apb_reset_pulse(apb_reset_cycles, 1);
+    while (rst_n !== 1'b1) @(negedge clk);
+    recover_core();
+    check_cleared();
+    table_check(TABLE_DEFAULT, 1, 0, 0);
+    table_check(TABLE_APT, 1, 0, stimulus.basic_row(1, 0, 0));
+    status_read(word);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sustained workload
+  // --------------------------------------------------------------------------
+
+  task automatic workload_rewrite();
+    rule_t rule;
+    rule = stimulus.rules[$urandom_range(stimulus.rules.size() - 1)];
+    case ($urandom_range(3))
+      0: table_write(TABLE_ACTION, 0, 0, rule.bank * RULES + rule.index, stimulus.random_vector());
+      1: table_write(TABLE_MISS, 0, 0, 0, stimulus.random_vector());
+      2: begin
+        int i;
+        int bit_index;
+        logic [127:0] vector;
+        i = $urandom_range(SUBWORDS - 1);
+        bit_index = $urandom_range(RULES - 1);
+        vector = model.default_vector[rule.bank][i];
+        vector[bit_index] = ~vector[bit_index];
+        table_write(TABLE_DEFAULT, rule.bank, i, 0, vector);
+      end
+      default: begin
+        logic [31:0] word;
+        int i;
+        i = $urandom_range(SUBWORDS - 1);
+        table_read(TABLE_BPT, rule.bank, i, stimulus.rule_hi[i][0], $urandom_range(1), word);
+      end
+    endcase
+  endtask
+
+  task automatic test_workload();
+    bit accepted;
+
+    // Line rate from the start; banks are loaded and enabled in turn
+    stimulus.plan_rules(rules_per_bank);
+    stimulus.rule_pool(0);
+    set_traffic(TRAFFIC_PERIODIC, 120);
+    table_write(TABLE_MISS, 0, 0, 0, stimulus.random_vector());
+    for (int b = 0; b < BANKS; b++) begin
+      stimulus.rule_bank_writes(b);
+      apply_writes();
+      stimulus.rule_pool(b + 1);
+      table_write(TABLE_ENABLE, b, 0, 0, 128'd1);
+    end
+
+    // Table rewrites in the free slots
+    repeat (12) workload_rewrite();
+
+    // Burst of consecutive keys, with a command waiting through it
+    burst_left = 4200;
+    wait_cycles(8);
+    stage_data(stimulus.random_vector(), 2);
+    command_issue(stimulus.make_command(1'b0, TABLE_ACTION, 0, 0, stimulus.rules[0].bank * RULES + stimulus.rules[0].index, 0, 1'b0), 1'b1, accepted);
+    while (burst_left > 0) @(negedge clk);
+    command_wait();
+    repeat (4) workload_rewrite();
+    wait_cycles(LATENCY + 8);
+
+    if (burst_results != burst_keys || burst_keys < 4096) begin
+      fail($sformatf("burst of %0d keys returned %0d results", burst_keys, burst_results));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (hits_in_bank[b] == 0) fail($sformatf("the workload had no hit in bank %0d", b));
+    end
+    if (misses_seen == 0) fail("the workload had no miss");
+    $display("FIGURE lookup_rate %0.4f", real'(burst_results) / real'(burst_last - burst_first + 1));
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  task automatic finish_run();
+    set_traffic(TRAFFIC_OFF, 0);
+    wait_script();
+    wait_cycles(LATENCY + 10);
+    foreach (expected[n]) begin
+      if (!expected[n].droppable) fail($sformatf("no result for the key of cycle %0d", expected[n].cycle));
+    end
+    if (results_seen > 0) begin
+      $display("FIGURE latency_min_cycles %0d", latency_min);
+      $display("FIGURE latency_max_cycles %0d", latency_max);
+    end
+    if (hv_latency_max >= 0) begin
+      $display("FIGURE hv_latency_min_cycles %0d", hv_latency_min);
+      $display("FIGURE hv_latency_max_cycles %0d", hv_latency_max);
+    end
+    $display("run %s: %0d cycles, %0d keys, %0d results, hits by bank %0d %0d %0d %0d, %0d misses, %0d errors flagged, %0d commands",
+             test_name, cycle, keys_offered, results_seen, hits_in_bank[0], hits_in_bank[1], hits_in_bank[2],
+             hits_in_bank[3], misses_seen, errors_seen, commands_done);
+    if (caught_done + caught_unknown + settled_old + settled_new > 0) begin
+      $display("run %s: caught commands %0d done, %0d unknown; caught rows %0d old, %0d new; %0d rows seen changing between lookups",
+               test_name, caught_done, caught_unknown, settled_old, settled_new, switches_seen);
+    end
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    wait (configured);
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run %s did not finish within %0.1f us", test_name, watchdog_us));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  initial begin : main
+    real minimum_ns;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+
+    // Runs that only load and read tables use a faster APB clock, whose
+    // period is no multiple of the core clock's; the reset runs keep 10 ns
+    if (test_name inside {"tables", "priority", "ecc", "ordering"}) apb_period_ns = 3.1;
+    void'($value$plusargs("apb_period_ns=%f", apb_period_ns));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("sweep_step=%d", sweep_step));
+    void'($value$plusargs("rules_per_bank=%d", rules_per_bank));
+
+    // The APB clock is placed a quarter of a core cycle from the core edges,
+    // so that the two clocks never share a time step at the nominal periods.
+    apb_phase_ns = clk_period_ns / 4.0;
+    if (!$value$plusargs("apb_phase_ns=%f", apb_phase_ns)) apb_phase_ns = clk_period_ns / 4.0;
+
+    // Minimum reset lengths in core cycles
+    minimum_ns = 4.0 * apb_period_ns + 4.0 * clk_period_ns;
+    core_reset_cycles = int'($ceil(minimum_ns / clk_period_ns - 0.001));
+    minimum_ns = 2.0 * apb_period_ns + 4.0 * clk_period_ns;
+    apb_reset_cycles = int'($ceil(minimum_ns / clk_period_ns - 0.001));
+
+    // Power-on reset of both domains; the random-start run keeps it at the
+    // minimum lengths
+    if (test_name == "reset_random") begin
+      core_reset_left = core_reset_cycles;
+      apb_reset_left = apb_reset_cycles;
+    end else begin
+      core_reset_left = core_reset_cycles + 12;
+      apb_reset_left = core_reset_cycles + 12;
+    end
+    for (int n = 0; n < 8; n++) hv_history[n] = '0;
+    tag_offset = 16'($urandom());
+    configured = 1'b1;
+
+    @(posedge apb_presetn);
+    if (test_name != "reset_random") begin
+      while (rst_n !== 1'b1) @(negedge clk);
+      repeat (8) @(negedge apb_pclk);
+    end
+
+    case (test_name)
+      "workload":     test_workload();
+      "tables":       test_tables();
+      "ordering":     test_ordering();
+      "priority":     test_priority();
+      "ecc":          test_ecc();
+      "apb":          test_apb();
+      "core_reset":   test_core_reset();
+      "apb_reset":    test_apb_reset();
+      "both_reset":   test_both_reset();
+      "reset_random": test_reset_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
