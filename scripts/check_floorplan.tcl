@@ -40,6 +40,11 @@ proc read_stage {stage} {
   ord::clear
   read_kit_lef {LVT RVT SLVT} $::env(CHECK_LEFS)
   read_def $file
+  # A DEF keeps no core box, and the core read back is the span of the
+  # rows, which stop short of the margins. Both levels make the core the
+  # whole die.
+  set block [ord::get_db_block]
+  $block setCoreArea [$block getDieArea]
 }
 
 proc insts_by_master {master} {
@@ -199,6 +204,23 @@ if {$block_name eq "tcam_bank"} {
     } else {
       fault "$bad_orient macros or pairs in the wrong orientation"
     }
+    set gutter [expr {round($gutter_height * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set misplaced 0
+    foreach apt $apts bpt $bpts {
+      set apt_box [$apt getBBox]
+      set bpt_box [$bpt getBBox]
+      if {[$apt getOrient] eq "MY"} {
+        set flush [expr {[$bpt_box xMin] == [$apt_box xMin]}]
+      } else {
+        set flush [expr {[$bpt_box xMax] == [$apt_box xMax]}]
+      }
+      if {!$flush || [$bpt_box yMax] > [$apt_box yMin] - $gutter} { incr misplaced }
+    }
+    if {$misplaced == 0} {
+      pass [format "each BPT under the back of its APT, below a %.1f um gutter" $gutter_height]
+    } else {
+      fault "$misplaced BPTs off the backs of their APTs or in the gutter"
+    }
     set narrow [lsort -real $widths]
     if {[lindex $narrow 0] >= 14.0 && [lindex $narrow end] <= 16.0} {
       pass [format "channels %.2f to %.2f um (14 to 16)" [lindex $narrow 0] [lindex $narrow end]]
@@ -295,8 +317,10 @@ if {$block_name eq "tcam_bank"} {
 # Scan chains
 # ----------------------------------------------------------------------------
 # Each chain is traced in the placed netlist from its scan_in port, SI to QN
-# flop by flop, and must match the chain file, end where the file says and
-# stay within one clock domain.
+# flop by flop and through the blocks that the chain file names, and must
+# match the file, end where it says and stay within one clock domain. The
+# chains of a domain are one flop apart in length at most, and each ends at
+# a flop beside its scan output.
 proc clock_root {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
@@ -321,7 +345,7 @@ proc clock_root {iterm} {
 }
 
 # Repair may put buffers and inverters into a chain link, so a link is
-# followed through them to the next SI pin.
+# followed through them.
 proc single_input {inst} {
   set inputs 0
   foreach mterm [[$inst getMaster] getMTerms] {
@@ -330,17 +354,27 @@ proc single_input {inst} {
   return [expr {$inputs == 1}]
 }
 
-proc next_scan_flop {net} {
+# The first SI pin that the net reaches, or else the named pin (a port or
+# INST/PIN), as {flop INST} or {pin NAME}; empty where it reaches neither.
+proc next_link {net target} {
   set reach [list $net]
+  set found ""
   for {set depth 0} {$depth < 24 && [llength $reach] > 0} {incr depth} {
     set further {}
     foreach net $reach {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $target} { set found [list pin $target] }
+      }
       foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          return $inst
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+          return [list flop $inst]
         }
-        if {[$iterm isInputSignal] && [single_input $inst]} {
+        if {"[$inst getName]/$pin" eq $target} {
+          set found [list pin $target]
+        } elseif {[single_input $inst]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend further [$output getNet]
@@ -351,11 +385,20 @@ proc next_scan_flop {net} {
     }
     set reach $further
   }
-  return ""
+  return $found
+}
+
+proc port_distance {inst port} {
+  set box [$inst getBBox]
+  set pin [[[ord::get_db_block] findBTerm $port] getBBox]
+  set dx [expr {abs(([$box xMin] + [$box xMax]) - ([$pin xMin] + [$pin xMax])) / 2}]
+  set dy [expr {abs(([$box yMin] + [$box yMax]) - ([$pin yMin] + [$pin yMax])) / 2}]
+  return [um [expr {$dx + $dy}]]
 }
 
 set chain_file $check_dir/scan_chains.txt
 set expected [dict get {tcam_bank {clk 8} tcam_slice {clk 8 apb_pclk 1}} $block_name]
+set end_reach 25.0
 if {![file exists $chain_file]} {
   fault "scan chain file $chain_file is missing"
 } else {
@@ -363,14 +406,18 @@ if {![file exists $chain_file]} {
   set handle [open $chain_file]
   foreach line [split [read $handle] "\n"] {
     if {[regexp {^chain (\S+) (\S+) ([0-9]+)$} $line -> chain_in chain_end count]} {
-      lappend chains [list $chain_in $chain_end $count]
+      lappend chains [list $chain_in $chain_end $count {}]
+    } elseif {[regexp {^\s+through (\S+) (\S+) (\S+)$} $line -> inst pin_in pin_out]} {
+      lset chains end 3 end+1 [list $inst $pin_in $pin_out]
     }
   }
   close $handle
   set domains [dict create]
+  set lengths [dict create]
   set broken 0
+  set far 0
   foreach chain $chains {
-    lassign $chain chain_in chain_end count
+    lassign $chain chain_in chain_end count passages
     set bterm [$block findBTerm $chain_in]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       fault "chain $chain_in has no port"
@@ -380,40 +427,43 @@ if {![file exists $chain_file]} {
     set net [$bterm getNet]
     set flops 0
     set clocks {}
+    set last ""
+    set passed {}
     set end ""
-    while {1} {
-      set next [next_scan_flop $net]
-      if {$next eq "" || $flops > 100000} { break }
-      incr flops
-      lappend clocks [clock_root [$next findITerm CLK]]
-      set net [[$next findITerm QN] getNet]
-      if {$net eq "NULL"} { break }
-    }
-    set reach [list $net]
-    for {set depth 0} {$depth < 24 && $end eq "" && [llength $reach] > 0} {incr depth} {
-      set further {}
-      foreach net $reach {
-        if {$net eq "NULL"} { continue }
-        foreach bt [$net getBTerms] {
-          if {[$bt getName] eq $chain_end} { set end $chain_end }
-        }
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} { continue }
-          set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-          if {$pin eq $chain_end} { set end $chain_end }
-          foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal]} { lappend further [$output getNet] }
-          }
-        }
+    while {$net ne "NULL" && $flops <= 100000} {
+      if {[llength $passed] < [llength $passages]} {
+        lassign [lindex $passages [llength $passed]] inst pin_in pin_out
+        set target "$inst/$pin_in"
+      } else {
+        set target $chain_end
       }
-      set reach $further
+      set link [next_link $net $target]
+      if {[lindex $link 0] eq "flop"} {
+        set last [lindex $link 1]
+        incr flops
+        lappend clocks [clock_root [$last findITerm CLK]]
+        set net [[$last findITerm QN] getNet]
+      } elseif {[lindex $link 0] eq "pin" && $target ne $chain_end} {
+        lappend passed $inst
+        set net [[$block findInst $inst] findITerm $pin_out]
+        set net [expr {$net eq "NULL" ? "NULL" : [$net getNet]}]
+        set last ""
+      } else {
+        if {[lindex $link 0] eq "pin"} { set end $chain_end }
+        break
+      }
     }
     set domain [lsort -unique $clocks]
-    if {$flops != $count || $end ne $chain_end || [llength $domain] != 1} {
-      fault "chain $chain_in: $flops flops traced for $count, end '$end', clocks {$domain}"
+    set wanted [lmap passage $passages {lindex $passage 0}]
+    if {$flops != $count || $end ne $chain_end || [llength $domain] != 1 || $passed ne $wanted} {
+      fault "chain $chain_in: $flops flops traced for $count, through {$passed}, end '$end', clocks {$domain}"
       incr broken
-    } else {
-      dict incr domains $domain
+      continue
+    }
+    dict incr domains $domain
+    dict lappend lengths $domain $count
+    if {$last eq "" || [string first / $chain_end] > 0 || [port_distance $last $chain_end] > $end_reach} {
+      incr far
     }
   }
   set counted {}
@@ -427,6 +477,21 @@ if {![file exists $chain_file]} {
   }
   if {$broken == 0} {
     pass "scan chains traced: [join $counted {, }]"
+  }
+  set uneven {}
+  dict for {clock counts} $lengths {
+    set counts [lsort -integer $counts]
+    if {[lindex $counts end] - [lindex $counts 0] > 1} { lappend uneven "$clock [lindex $counts 0] to [lindex $counts end]" }
+  }
+  if {[llength $uneven] == 0 && $broken == 0} {
+    pass "chains of each clock within one flop of each other in length"
+  } elseif {[llength $uneven] > 0} {
+    fault "chains uneven: [join $uneven {, }]"
+  }
+  if {$far == 0 && $broken == 0} {
+    pass [format "every chain ends at a flop within %.0f um of its scan output" $end_reach]
+  } elseif {$far > 0} {
+    fault [format "%d chains end further than %.0f um from their scan output" $far $end_reach]
   }
 }
 

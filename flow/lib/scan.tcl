@@ -48,78 +48,303 @@ proc scan_swap {scan_enable exclude_modules} {
 }
 
 # ----------------------------------------------------------------------------
-# Chain order
+# Locations
 # ----------------------------------------------------------------------------
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Flops are cut into slices along x, one slice a chain. Each slice is walked
-# up its west half and down its east half, in bands, so that neighbours in
-# the chain stand close and both ends lie at the edge of the scan ports.
-proc scan_slices {insts count band} {
-  set keyed {}
-  foreach inst $insts {
-    lappend keyed [list {*}[inst_center $inst] $inst]
+# A pin is a port (NAME) or a pin of an instance (INST/PIN).
+proc scan_pin_term {name} {
+  set block [ord::get_db_block]
+  if {[string first / $name] > 0} {
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL"} {
+      error "scan: no instance [file dirname $name]"
+    }
+    set term [$inst findITerm [file tail $name]]
+  } else {
+    set term [$block findBTerm $name]
   }
-  set keyed [lsort -integer -index 0 $keyed]
-  set total [llength $keyed]
-  set slices {}
-  for {set k 0} {$k < $count} {incr k} {
-    set first [expr {$k * $total / $count}]
-    set last [expr {($k + 1) * $total / $count - 1}]
-    set slice [lrange $keyed $first $last]
-    set half [expr {[llength $slice] / 2}]
-    set up [scan_walk [lrange $slice 0 [expr {$half - 1}]] $band -increasing]
-    set down [scan_walk [lrange $slice $half end] $band -decreasing]
-    lappend slices [concat $up $down]
+  if {$term eq "NULL"} {
+    error "scan: no pin $name"
   }
-  return $slices
+  return $term
 }
 
-proc scan_walk {items band order} {
-  set items [lsort -integer $order -index 1 $items]
+proc scan_pin_center {name} {
+  set box [[scan_pin_term $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc scan_items {insts} {
+  set items {}
+  foreach inst $insts {
+    lappend items [list {*}[inst_center $inst] $inst]
+  }
+  return $items
+}
+
+proc scan_insts {items} {
+  return [lmap item $items {lindex $item 2}]
+}
+
+# ----------------------------------------------------------------------------
+# Walks
+# ----------------------------------------------------------------------------
+# Items {x y inst} are taken in bands across the axis of travel (y for a
+# walk up or down, x for a walk along), and each band is crossed the other
+# way from the one before, so that neighbours in the chain stand close.
+proc scan_walk {items band order {axis 1}} {
+  set across [expr {1 - $axis}]
+  set items [lsort -integer $order -index $axis $items]
   set ordered {}
   set row {}
   set row_index 0
-  set edge [lindex $items 0 1]
+  set edge [lindex $items 0 $axis]
   foreach item $items {
-    if {abs([lindex $item 1] - $edge) >= $band} {
-      lappend ordered {*}[scan_band $row $row_index]
+    if {abs([lindex $item $axis] - $edge) >= $band} {
+      lappend ordered {*}[scan_band $row $row_index $across]
       set row {}
       incr row_index
-      set edge [lindex $item 1]
+      set edge [lindex $item $axis]
     }
     lappend row $item
   }
-  lappend ordered {*}[scan_band $row $row_index]
+  lappend ordered {*}[scan_band $row $row_index $across]
   return $ordered
 }
 
-proc scan_band {row index} {
+proc scan_band {row index axis} {
   set order [expr {$index % 2 ? "-decreasing" : "-increasing"}]
-  set insts {}
-  foreach item [lsort -integer $order -index 0 $row] {
-    lappend insts [lindex $item 2]
+  return [lsort -integer $order -index $axis $row]
+}
+
+# Up the west half and down the east half, so that the walk starts and ends
+# at the bottom of the items.
+proc scan_loop {items band split} {
+  set west {}
+  set east {}
+  foreach item $items {
+    if {[lindex $item 0] < $split} {
+      lappend west $item
+    } else {
+      lappend east $item
+    }
   }
-  return $insts
+  return [concat [scan_walk $west $band -increasing] [scan_walk $east $band -decreasing]]
+}
+
+# The input port that feeds a flop's D pin, directly or through one buffer
+# or inverter, or empty.
+proc scan_port_of {inst} {
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} { continue }
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { continue }
+        set driver [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+          lappend next [[$driver findITerm A] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return ""
+}
+
+# The item nearest a point. Port registers are judged by their port, which
+# is fixed, since the flops still move in the placement that follows; other
+# flops count only where no port register is left.
+proc scan_nearest {items point} {
+  lassign $point px py
+  set best -1
+  set best_distance 0
+  set best_port 0
+  set index 0
+  foreach item $items {
+    set port [scan_port_of [lindex $item 2]]
+    if {$port ne ""} {
+      lassign [scan_pin_center $port] x y
+    } else {
+      lassign $item x y
+    }
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    set is_port [expr {$port ne ""}]
+    if {$best < 0 || $is_port > $best_port || ($is_port == $best_port && $distance < $best_distance)} {
+      set best $index
+      set best_distance $distance
+      set best_port $is_port
+    }
+    incr index
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------------
+# Loops from the scan ports
+# ----------------------------------------------------------------------------
+# Each channel (a region whose group name fits the pattern) makes one chain
+# with strip flops to fill it, so a chain climbs and leaves a channel
+# through its mouth and never joins two channels across the tables. The
+# chains left over take the strip in the middle. A chain starts at the
+# register of the port nearest its scan input and ends at the register of
+# the port nearest its scan output, and all chains are one flop apart in
+# length at most.
+proc scan_order_loops {flops count inputs outputs pattern band} {
+  set channels [dict create]
+  set strip {}
+  foreach item [scan_items $flops] {
+    set group [[lindex $item 2] getGroup]
+    if {$group ne "NULL" && [string match $pattern [$group getName]]} {
+      dict lappend channels [$group getName] $item
+    } else {
+      lappend strip $item
+    }
+  }
+  if {[dict size $channels] > $count} {
+    error "scan: [dict size $channels] channels for $count chains"
+  }
+
+  set total [llength $flops]
+  set lengths {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend lengths [expr {$total / $count + ($k < $total % $count)}]
+  }
+
+  # Ends first, each from the strip flops that are still free
+  set starts {}
+  set ends {}
+  for {set k 0} {$k < $count} {incr k} {
+    set index [scan_nearest $strip [scan_pin_center [lindex $outputs $k]]]
+    lappend ends [lindex $strip $index]
+    set strip [lreplace $strip $index $index]
+    set index [scan_nearest $strip [scan_pin_center [lindex $inputs $k]]]
+    lappend starts [lindex $strip $index]
+    set strip [lreplace $strip $index $index]
+  }
+
+  # Slots along x: the west channels, the strip-only chains, the east
+  # channels. Chains take them in the order of their output pins.
+  set by_x {}
+  dict for {name items} $channels {
+    set sum 0
+    foreach item $items { incr sum [lindex $item 0] }
+    lappend by_x [list [expr {$sum / [llength $items]}] $name]
+  }
+  set names [lmap entry [lsort -integer -index 0 $by_x] {lindex $entry 1}]
+  set west_count [expr {[llength $names] / 2}]
+  set slots [concat [lrange $names 0 [expr {$west_count - 1}]] \
+    [lrepeat [expr {$count - [llength $names]}] ""] [lrange $names $west_count end]]
+  set pin_x {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend pin_x [list [lindex [scan_pin_center [lindex $outputs $k]] 0] $k]
+  }
+  set chain_of_slot [lmap entry [lsort -integer -index 0 $pin_x] {lindex $entry 1}]
+
+  # Strip flops are dealt out along x in runs, one run a slot
+  set strip [lsort -integer -index 0 $strip]
+  set orders [lrepeat $count {}]
+  set first 0
+  foreach slot $slots k $chain_of_slot {
+    set column [expr {$slot eq "" ? {} : [dict get $channels $slot]}]
+    set need [expr {[lindex $lengths $k] - 2 - [llength $column]}]
+    if {$need < 0} {
+      error "scan: $slot holds more flops than a chain"
+    }
+    set run [lrange $strip $first [expr {$first + $need - 1}]]
+    incr first $need
+    set items [concat $run $column]
+    if {[llength $items] == 0} {
+      set order {}
+    } elseif {[llength $column] > 0} {
+      set xs [lsort -integer [lmap item $column {lindex $item 0}]]
+      set split [lindex $xs [expr {[llength $xs] / 2}]]
+      set west {}
+      set east {}
+      foreach item $run {
+        if {[lindex $item 0] < $split} { lappend west $item } else { lappend east $item }
+      }
+      set order [concat [scan_walk $west $band -increasing] [scan_loop $column $band $split] \
+        [scan_walk $east $band -decreasing]]
+    } else {
+      set xs [lsort -integer [lmap item $run {lindex $item 0}]]
+      set order [scan_loop $run $band [lindex $xs [expr {[llength $xs] / 2}]]]
+    }
+    lset orders $k [scan_insts [concat [list [lindex $starts $k]] $order [list [lindex $ends $k]]]]
+  }
+  return $orders
+}
+
+# ----------------------------------------------------------------------------
+# Heads and tails through the stations
+# ----------------------------------------------------------------------------
+# The fixed flops of the header-vector stations run along the north and
+# south edges. Chain k takes every count-th of them, and of the other flops,
+# so that all chains run side by side. Its head leaves its scan input along
+# the spine west of the first block, runs the north station west to east
+# and comes back along the spine from the east, to end beside the first
+# block's scan input. Its tail takes the south station from east to west,
+# so it ends at the south-west corner beside the scan outputs.
+proc scan_order_stations {flops count split_x band} {
+  set block [ord::get_db_block]
+  set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+  set north {}
+  set south {}
+  set west {}
+  set east {}
+  foreach item [scan_items $flops] {
+    set inst [lindex $item 2]
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      if {[lindex $item 1] > $middle} { lappend north $item } else { lappend south $item }
+    } elseif {[lindex $item 0] < $split_x} {
+      lappend west $item
+    } else {
+      lappend east $item
+    }
+  }
+  set head [concat [scan_walk $west $band -increasing 0] [lsort -integer -index 0 $north] \
+    [scan_walk $east $band -decreasing 0]]
+  set south [lsort -integer -decreasing -index 0 $south]
+  set heads [lrepeat $count {}]
+  set tails [lrepeat $count {}]
+  set index 0
+  foreach item $head {
+    lset heads [expr {$index % $count}] end+1 [lindex $item 2]
+    incr index
+  }
+  foreach item $south {
+    lset tails [expr {$index % $count}] end+1 [lindex $item 2]
+    incr index
+  }
+  return [list $heads $tails]
 }
 
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
-# A chain enters each flop at SI and leaves at QN, so it inverts there. It ends at an output port, whose tie cell from the
-# RTL is removed and replaced by a buffer from the last link, or at an input
-# pin of a hardened block (INST/PIN), where the RTL's own chain through the
-# blocks goes on.
-proc scan_stitch {chain_in chain_out flops buffer_master} {
+# A chain enters each flop at SI and leaves at QN, so it inverts there. It
+# starts at an input port or at an output pin of a block, and ends at an
+# output port or at an input pin of a block. An output port loses what the
+# RTL drove it with (a tie, or a block pin that the chain now passes) and is
+# driven by a buffer from the last link.
+proc scan_stitch {source sink flops buffer_master} {
   set block [ord::get_db_block]
-  set in_bterm [$block findBTerm $chain_in]
-  set net [$in_bterm getNet]
+  if {[string first / $sink] < 0} {
+    scan_release_port $sink
+  }
+  set source_term [scan_pin_term $source]
+  set net [$source_term getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block [scan_net_name $chain_in]]
-    $in_bterm connect $net
+    set net [odb::dbNet_create $block [scan_net_name $source]]
+    $source_term connect $net
   }
   foreach inst $flops {
     set in_pin [$inst findITerm SI]
@@ -133,33 +358,23 @@ proc scan_stitch {chain_in chain_out flops buffer_master} {
     }
   }
 
-  if {[string first / $chain_out] > 0} {
-    set end_pin [[$block findInst [file dirname $chain_out]] findITerm [file tail $chain_out]]
+  if {[string first / $sink] > 0} {
+    set end_pin [scan_pin_term $sink]
     scan_disconnect $end_pin
     $end_pin connect $net
     return
   }
-
-  set out_bterm [$block findBTerm $chain_out]
-  set out_net [$out_bterm getNet]
-  set readers [llength [$out_net getBTerms]]
-  foreach iterm [$out_net getITerms] {
-    if {![$iterm isOutputSignal]} { incr readers }
-  }
-  if {$readers > 1} {
-    $out_bterm disconnect
-    set out_net [odb::dbNet_create $block [scan_net_name "scan_port_$chain_out"]]
-    $out_bterm connect $out_net
-  } else {
-    foreach iterm [$out_net getITerms] {
-      odb::dbInst_destroy [$iterm getInst]
-    }
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] [scan_net_name "scan_buffer_$chain_out"]]
+  set out_net [odb::dbNet_create $block $sink]
+  [$block findBTerm $sink] connect $out_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] \
+    [scan_net_name "scan_buffer_$sink"]]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out_net
-  set last [lindex $flops end]
-  $buffer setLocation {*}[inst_center $last]
+  if {[llength $flops] > 0} {
+    $buffer setLocation {*}[inst_center [lindex $flops end]]
+  } else {
+    $buffer setLocation {*}[scan_pin_center $source]
+  }
   $buffer setPlacementStatus PLACED
 }
 
@@ -167,39 +382,79 @@ proc scan_net_name {text} {
   return [regsub -all {[^A-Za-z0-9_]+} $text _]
 }
 
+# Buffers, inverters and ties left with no load are removed back to the
+# first cell that still drives something else.
+proc scan_prune {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { return }
+      set driver $iterm
+    }
+    if {[llength [$net getBTerms]] > 0} { return }
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} { return }
+    set next "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set next [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# A net that keeps its driver (a block pin) also loses the port's name,
+# which the port's new net takes.
+proc scan_release_port {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  set name [$net getName]
+  $bterm disconnect
+  scan_prune $net
+  set kept [$block findNet $name]
+  if {$kept ne "NULL" && $name eq $port} {
+    $kept rename [scan_net_name "scan_from_$port"]
+  }
+}
+
 # A pin tied in the RTL (a bank's scan_in) leaves its tie cell when the tie
 # drives nothing else.
 proc scan_disconnect {iterm} {
   set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return
-  }
-  $iterm disconnect
-  set readers 0
-  set ties {}
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      if {[string match TIE* [[[$other getInst] getMaster] getName]]} {
-        lappend ties [$other getInst]
-      }
-    } else {
-      incr readers
-    }
-  }
-  if {$readers == 0 && [llength [$net getBTerms]] == 0} {
-    foreach tie $ties { odb::dbInst_destroy $tie }
-    odb::dbNet_destroy $net
+  if {$net ne "NULL"} {
+    $iterm disconnect
+    scan_prune $net
   }
 }
 
+# Each chain is {SCAN_IN SCAN_OUT LINKS}, where a link is a flop of this
+# level or a block that the chain passes, {through INST IN OUT}.
 proc write_scan_chains {file chains} {
   set out [open $file w]
-  puts $out "# chain SCAN_IN END FLOPS, then the flops from scan_in on; each inverts"
+  puts $out "# chain SCAN_IN SCAN_OUT FLOPS, then its links from SCAN_IN on: a flop of this"
+  puts $out "# level, which inverts, or 'through INST IN OUT' for a block that it passes"
   foreach chain $chains {
-    lassign $chain chain_in chain_out flops
-    puts $out "chain $chain_in $chain_out [llength $flops]"
-    foreach inst $flops {
-      puts $out "  [$inst getName]"
+    lassign $chain chain_in chain_out links
+    set flops 0
+    foreach link $links {
+      if {[lindex $link 0] ne "through"} { incr flops }
+    }
+    puts $out "chain $chain_in $chain_out $flops"
+    foreach link $links {
+      if {[lindex $link 0] eq "through"} {
+        puts $out "  [join $link]"
+      } else {
+        puts $out "  [$link getName]"
+      }
     }
   }
   close $out
@@ -208,33 +463,62 @@ proc write_scan_chains {file chains} {
 # ----------------------------------------------------------------------------
 # Chains by clock domain
 # ----------------------------------------------------------------------------
-# Each entry of the spec is {clock count first end}: the scan flops of that
-# clock make count chains, numbered from first, and chain k ends at the port
-# or block pin that the format end gives for k.
-proc build_scan_chains {spec band buffer_master} {
+proc scan_flops {clock} {
   set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set chains {}
-  foreach entry $spec {
-    lassign $entry clock count first end
-    set flops {}
-    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
-      set inst [$block findInst [get_full_name $cell]]
-      if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
-        lappend flops $inst
-      }
-    }
-    if {[llength $flops] < $count} {
-      error "scan: $clock has [llength $flops] scan flops for $count chains"
-    }
-    set slices [scan_slices $flops $count [expr {int($band * $dbu)}]]
-    for {set k 0} {$k < $count} {incr k} {
-      set index [expr {$first + $k}]
-      lappend chains [list "scan_in\[$index\]" [format $end $index] [lindex $slices $k]]
+  set flops {}
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
     }
   }
-  foreach chain $chains {
-    scan_stitch {*}$chain $buffer_master
+  return $flops
+}
+
+# Each entry of the spec is {clock count first style argument}: the scan
+# flops of that clock make count chains, numbered from first, between
+# scan_in[k] and scan_out[k]. Style loops takes the pattern of the channel
+# groups as its argument, empty where there are none. Style stations takes
+# the blocks that every chain passes, in order, joined to each other by the
+# RTL.
+proc build_scan_chains {spec band buffer_master} {
+  set chains {}
+  foreach entry $spec {
+    lassign $entry clock count first style argument
+    set flops [scan_flops $clock]
+    if {[llength $flops] < 2 * $count} {
+      error "scan: $clock has [llength $flops] scan flops for $count chains"
+    }
+    set inputs {}
+    set outputs {}
+    for {set k $first} {$k < $first + $count} {incr k} {
+      lappend inputs "scan_in\[$k\]"
+      lappend outputs "scan_out\[$k\]"
+    }
+    switch $style {
+      loops {
+        set orders [scan_order_loops $flops $count $inputs $outputs $argument $band]
+        foreach chain_in $inputs chain_out $outputs order $orders {
+          scan_stitch $chain_in $chain_out $order $buffer_master
+          lappend chains [list $chain_in $chain_out $order]
+        }
+      }
+      stations {
+        set entry_pin [scan_pin_center "[lindex $argument 0]/[lindex $inputs 0]"]
+        lassign [scan_order_stations $flops $count [lindex $entry_pin 0] $band] heads tails
+        foreach chain_in $inputs chain_out $outputs head $heads tail $tails {
+          set head_end "[lindex $argument 0]/$chain_in"
+          set tail_start "[lindex $argument end]/$chain_out"
+          scan_stitch $chain_in $head_end $head $buffer_master
+          scan_stitch $tail_start $chain_out $tail $buffer_master
+          set passages [lmap name $argument {list through $name $chain_in $chain_out}]
+          lappend chains [list $chain_in $chain_out [concat $head $passages $tail]]
+        }
+      }
+      default {
+        error "scan: unknown chain style $style"
+      }
+    }
   }
   puts "scan: [llength $chains] chains stitched"
   return $chains
@@ -290,4 +574,36 @@ proc scan_enable_tree {scan_enable tile buffer_master} {
     if {$group ne "NULL"} { $group addInst $inst }
   }
   puts "scan: $count scan enable buffers, one a tile"
+}
+
+# ----------------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------------
+# The last flop of a chain that ends at a port is moved beside that port
+# and fixed there, since the timing-driven placement that follows would
+# otherwise pull it towards its functional loads. Flops that are fixed
+# already (the stations) stay where they are.
+proc scan_fix_ends {chains} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach chain $chains {
+    lassign $chain chain_in chain_out links
+    set last [lindex $links end]
+    if {[string first / $chain_out] > 0 || [lindex $last 0] eq "through" || [$last isFixed]} {
+      continue
+    }
+    lassign [scan_pin_center $chain_out] x y
+    $last setLocation $x $y
+    set buffer [$block findInst [scan_net_name "scan_buffer_$chain_out"]]
+    if {$buffer ne "NULL"} {
+      $buffer setLocation $x $y
+    }
+    lappend moved $last
+  }
+  adopt_region_cells
+  detailed_placement
+  foreach inst $moved {
+    $inst setPlacementStatus FIRM
+  }
+  puts "scan: [llength $moved] chain ends fixed beside their ports"
 }

@@ -57,9 +57,10 @@ proc load_netlist {netlist} {
 # ----------------------------------------------------------------------------
 # Region membership
 # ----------------------------------------------------------------------------
-# Repair and scan buffers join no group, and legalization would throw those
-# that stand in a region out of it, far from their loads. Each is given the
-# group of the region it stands in.
+# Repair and scan buffers join no group, and legalization would throw them
+# out of every region, into whatever room is left, far from their loads.
+# Each is given the group of the region it stands in, or else of the
+# nearest one.
 proc adopt_region_cells {} {
   set block [ord::get_db_block]
   set regions {}
@@ -70,20 +71,28 @@ proc adopt_region_cells {} {
       lappend regions [list [lindex $groups 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  if {[llength $regions] == 0} {
+    return
+  }
   set adopted 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
       continue
     }
     lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
     foreach entry $regions {
       lassign $entry group x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr adopted
-        break
+      set dx [expr {$x < $x0 ? $x0 - $x : ($x >= $x1 ? $x - $x1 + 1 : 0)}]
+      set dy [expr {$y < $y0 ? $y0 - $y : ($y >= $y1 ? $y - $y1 + 1 : 0)}]
+      if {$best eq "" || $dx + $dy < $best_distance} {
+        set best $group
+        set best_distance [expr {$dx + $dy}]
       }
     }
+    $best addInst $inst
+    incr adopted
   }
-  puts "regions: $adopted cells joined the region they stand in"
+  puts "regions: $adopted cells joined the region they stand in or the nearest"
 }

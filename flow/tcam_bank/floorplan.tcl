@@ -100,17 +100,19 @@ for {set i 0} {$i < 12} {incr i} {
 # ----------------------------------------------------------------------------
 # Bit-position tables
 # ----------------------------------------------------------------------------
-# Each stands below its table in the same orientation, its pin edge set back
-# from the channel's line, so the mouth stays clear and its wires run along
-# the strip.
-set bpt_y [expr {floor(($apt_y - $bpt_height - $macro_halo_y) / 0.048) * 0.048}]
+# Two tables stand side by side under the abutted backs of two pairs, each
+# in the orientation of its own table so that its pins face its channel.
+# The mouths therefore open into the strip with no macro beside them. The
+# row of tables stays below the gutter, which runs unbroken under the
+# address-position tables.
+set bpt_y [expr {floor(($apt_y - $gutter_height - $bpt_height) / 0.048) * 0.048}]
 for {set i 0} {$i < 12} {incr i} {
   set left [expr {$side_margin + ($i / 2) * $pair_pitch}]
   if {$i % 2 == 0} {
-    set x [expr {$left + $apt_width - $bpt_setback - $bpt_width}]
+    set x $left
     set orient MY
   } else {
-    set x [expr {$left + $apt_width + $channel_width + $bpt_setback}]
+    set x [expr {$left + $pair_pitch - $bpt_width}]
     set orient R0
   }
   place_inst -name [[lindex $bpts $i] getName] -location [list $x $bpt_y] \
@@ -122,7 +124,18 @@ check_macros $macro_orients
 # Keep-outs, rows and taps
 # ----------------------------------------------------------------------------
 # The halo is the keep-out around every table: rows stop short of the
-# macros, so that their M4 pins can be reached across the free band.
+# macros, so that their M4 pins can be reached across the free band. The
+# gutter under the address-position tables holds no rows, so that the wires
+# of a mouth can turn along the strip there.
+set gutter_y [expr {round(($apt_y - $gutter_height) * $dbu)}]
+set mouth_y [expr {round($apt_y * $dbu)}]
+set row_height [expr {round($kit_row_height * $dbu)}]
+foreach row [$block getRows] {
+  set y [lindex [$row getOrigin] 1]
+  if {$y + $row_height > $gutter_y && $y < $mouth_y} {
+    odb::dbRow_destroy $row
+  }
+}
 tapcell -distance $tap_distance -tapcell_master $kit_tap_master \
   -endcap_master $kit_tap_master -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
@@ -291,10 +304,11 @@ for {set pair 0} {$pair < 6} {incr pair} {
   puts "floorplan: channel $pair holds $count cells"
 }
 
-# Every other cell belongs to the strip below the tables, so that no logic
-# settles above them and joins channels across their backs. The margin above
-# the tables is kept for the straps' ends.
-set strip_top [expr {$bpt_y + $bpt_height + $macro_halo_y}]
+# Every other cell belongs to the strip below the gutter, so that no logic
+# settles in the margins beside and above the tables and joins channels
+# around them. The margins keep their rows all the same, because hold repair
+# looks for room outside the regions before its buffers join one.
+set strip_top [expr {$apt_y - $gutter_height}]
 set region [odb::dbRegion_create $block strip]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region 0 0 [expr {round($core_width * $dbu)}] [expr {round($strip_top * $dbu)}]
@@ -309,7 +323,20 @@ foreach inst [$block getInsts] {
   incr count
 }
 puts "floorplan: the strip holds $count cells"
-create_blockage -soft -region [list 0 [expr {$apt_y + $apt_height}] $core_width $core_height]
+
+# A bit-position table's 100 pins leave it along M2 and M4 on its pin side,
+# so cells are kept a little further from that side.
+foreach bpt $bpts {
+  set box [$bpt getBBox]
+  if {[$bpt getOrient] eq "R0"} {
+    set x1 [expr {[$box xMin] / $dbu - $macro_halo_x}]
+    set x0 [expr {$x1 - $bpt_pin_keepout}]
+  } else {
+    set x0 [expr {[$box xMax] / $dbu + $macro_halo_x}]
+    set x1 [expr {$x0 + $bpt_pin_keepout}]
+  }
+  create_blockage -soft -region [list $x0 [expr {[$box yMin] / $dbu - $macro_halo_y}] $x1 $strip_top]
+}
 
 check_supplies -floorplanning
 report_stage floorplan

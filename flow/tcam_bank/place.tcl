@@ -15,6 +15,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density
 set chains [build_scan_chains $scan_chains $scan_band $scan_buffer]
 write_scan_chains $build_dir/scan_chains.txt $chains
+scan_fix_ends $chains
 scan_enable_tree $scan_enable $scan_tile $scan_enable_buffer
 
 # ----------------------------------------------------------------------------
@@ -72,11 +73,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "place: $copies channel copies of shared nets"
+adopt_region_cells
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density $place_density -incremental
+# The placer adds no buffers of its own here, since they would join no
+# region and be legalized away from their loads. Repair follows at once.
+global_placement -timing_driven -density $place_density -incremental -keep_resize_below_overflow 0
 estimate_parasitics -placement
 repair_design
 adopt_region_cells

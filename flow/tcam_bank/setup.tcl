@@ -34,9 +34,10 @@ set start_utilization 52.0
 set channel_width     15.0
 set side_margin       4.68
 set north_margin      4.68
+set gutter_height     3.0
 set macro_halo_x      1.0
 set macro_halo_y      1.0
-set bpt_setback       1.0
+set bpt_pin_keepout   3.0
 set tap_distance      25
 set pin_layer         M5
 set pin_edge          bottom
@@ -57,7 +58,7 @@ set route_adjustment 0.25
 # ----------------------------------------------------------------------------
 set scan_enable       scan_en
 set scan_exclude      {tcam_sync2* tcam_reset_sync*}
-set scan_chains       {{clk 8 0 {scan_out[%d]}}}
+set scan_chains       {{clk 8 0 loops channel_*}}
 set scan_buffer       BUFx2_ASAP7_75t_L
 set scan_band         5.0
 set scan_tile         40.0
@@ -66,7 +67,7 @@ set scan_enable_buffer BUFx12f_ASAP7_75t_SL
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density     0.35
+set place_density     0.30
 set setup_margin      20
 set channel_buffer    BUFx4f_ASAP7_75t_L
 

@@ -13,6 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density
 set chains [build_scan_chains $scan_chains $scan_band $scan_buffer]
 write_scan_chains $build_dir/scan_chains.txt $chains
+scan_fix_ends $chains
 scan_enable_tree $scan_enable $scan_tile $scan_enable_buffer
 
 # ----------------------------------------------------------------------------

@@ -66,11 +66,13 @@ set mesh_pitch        20.0
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# Chains 0 to 7 run through the top's core flops into bank 0, and on through
-# the banks as the RTL joins them; chain 8 holds the APB domain.
+# Chains 0 to 7 run through the top's core flops into bank 0, on through
+# the banks as the RTL joins them, and from bank 3 through the south
+# station to their ports. Chain 8 holds the APB domain.
 set scan_enable       scan_en
 set scan_exclude      {tcam_sync2* tcam_reset_sync*}
-set scan_chains       {{clk 8 0 {u_bank0/scan_in[%d]}} {apb_pclk 1 8 {scan_out[%d]}}}
+set scan_chains       {{clk 8 0 stations {u_bank0 u_bank1 u_bank2 u_bank3}}
+                       {apb_pclk 1 8 loops {}}}
 set scan_buffer       BUFx2_ASAP7_75t_L
 set scan_band         5.0
 set scan_tile         40.0
