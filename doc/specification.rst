@@ -326,10 +326,16 @@ Every register is a scan flop except the stages of the synchronizers and of
 the reset synchronizers. Chains never mix clocks. Each bank has eight chains
 on ``scan_in[7:0]`` and ``scan_out[7:0]``, which the bank's RTL declares with
 the outputs tied low. The top has nine. Chain ``k`` of chains 0 to 7 runs
-through its share of the top's core-domain flops and then through chain ``k``
-of ``u_bank0``, ``u_bank1``, ``u_bank2`` and ``u_bank3``, in that order.
-Chain 8 holds the APB domain. Scan insertion shares the flops of each level
-evenly among its chains, and the chain lengths come from that run. In
+through its share of the top's core-domain flops, then through chain ``k``
+of ``u_bank0``, ``u_bank1``, ``u_bank2`` and ``u_bank3``, in that order, and
+last through every eighth flop of the south header-vector station, from east
+to west. It therefore ends beside its ``scan_out`` pin at the south-west
+corner, which the 417 ps output budget requires. Chain 8 holds the APB
+domain. In a bank, each of six chains climbs one channel and leaves it
+through its mouth, the other two take the middle of the strip, and every
+chain ends at a flop fixed beside its ``scan_out`` pin. Scan insertion
+shares the flops of each level evenly among its chains, and the chain
+lengths come from that run. In
 ``shift``, ``scan_mode`` makes each reset synchronizer follow its reset pin,
 so the resets are controlled from the pins.
 
@@ -394,10 +400,14 @@ pins, and the address drivers beside the address pins.
 The logic strip runs along the south edge. It holds the ports, grouped at the
 middle of the edge, the ingress registers, the twelve BPTs, the rank logic,
 the AND chain, the encoder, the readback multiplexer and the egress
-registers. Each BPT stands in the strip directly below its APT, in the
-same orientation, with its pin edge 1 um short of the channel's line. The
-mouth therefore stays clear, and the BPT's wires run along the strip on M2
-and M4.
+registers. Each BPT stands in the strip below the back of its APT, in the
+same orientation, so that two BPTs stand side by side under the abutted
+backs of two pairs and each faces its own channel. The mouth therefore opens
+into the strip with no macro beside it. A gutter of 3 um under the APT row
+holds no cell rows, so that the wires leaving a mouth can turn along the
+strip, and the BPT row stands below it. Cells keep 3 um further from a
+BPT's pin side, where its 100 pins leave on M2 and M4. The side and north
+margins hold no logic.
 
 The macro positions in the bank's frame are given in the following table,
 for pair ``k`` from 0 (west) to 5 (east). Positions are lower-left corners in
@@ -408,8 +418,8 @@ Macro                           Orientation x                  y
 =============================== =========== ================== ========
 APT of sub-word ``2k``          MY          4.68 + 48.44 k     41.32
 APT of sub-word ``2k + 1``      R0          36.40 + 48.44 k    41.32
-BPT of sub-word ``2k``          MY          14.32 + 48.44 k    29.12
-BPT of sub-word ``2k + 1``      R0          37.40 + 48.44 k    29.12
+BPT of sub-word ``2k``          MY          4.68 + 48.44 k     27.12
+BPT of sub-word ``2k + 1``      R0          47.04 + 48.44 k    27.12
 =============================== =========== ================== ========
 
 The bank outline is derived in the following table.
@@ -423,8 +433,8 @@ Side margins        2 x 4.68, the outer keep-outs and strap ends  9.36
 **Width**                                                         **300.00**
 North margin        as the side margins                           4.68
 APT row             fakeram_256x128 height                        84.00
-Logic strip         BPT row with keep-outs (13.20) and 104 cell   41.32
-                    rows (28.12)
+Logic strip         gutter (3.00), BPT row with its keep-out      41.32
+                    (12.20) and cell rows (26.12)
 **Height**                                                        **130.00**
 =================== ============================================= =========
 
@@ -506,8 +516,11 @@ so the channel is sized by its wires.
 Along the strip, the cut beside the encoder carries one 128-bit product, the
 128-bit write-data trunk, six sub-words of the key (60 bits), the 32-bit
 readback chain and about 50 control, scan and clock wires, about 400 in all.
-Below the BPT row the strip is 28.12 um high and offers about 950 usable M2
-and M4 tracks at 70%.
+Under a pair of BPTs the strip keeps 26.12 um below them and the gutter
+above, about 990 usable M2 and M4 tracks at 70%. The placed bank shows more
+than this estimate, because the branches of the key and write data leave the
+ports in the middle of the edge. About 800 nets cross the middle of the
+strip and about 600 the cut between pairs 1 and 2.
 
 5.4 Top
 -------
@@ -788,7 +801,7 @@ given in the following table.
        stations take tracks in the same channels and over the banks.
      - The APTs stand in facing pairs whose channels are sized from the
        wires of the mouth (section 5.3), and the BPTs stand in the strip
-       below their APTs. The key enters each bank once, at the middle of the
+       under the backs of their APTs. The key enters each bank once, at the middle of the
        spine edge. The bus runs on M7, which the banks do not use, its
        stations are in the top's north and south bands, and the column gaps
        hold no logic.
