@@ -1,0 +1,40 @@
+.. ===========================================================================
+.. index.rst : table of layout and sign-off runs
+.. ===========================================================================
+
+=====================
+Haleakala-TCAM runs
+=====================
+
+1 Run table
+===========
+
+Every layout run that decided something is listed in the following table,
+with the commit of the scripts it ran. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty, with ideal clocks
+before the clock tree. Hold is not judged before the clock tree, and no run
+has reached detailed routing, so no DRC count exists yet. Area is the die.
+
+====== ========== ============ ======= ========= ======== ========== ======= ============
+Run    Level      Stage        WNS ps  TNS ps    Hold ps  Overflow   DRC     Area um2
+====== ========== ============ ======= ========= ======== ========== ======= ============
+P01    tcam_bank  global route -27.4   -3,800    --       5,328      --      38,073
+P02    tcam_bank  global route -204    --        --       7,186      --      --
+P03    tcam_slice placement    -435.2  -264,676  --       --         --      181,771
+P04    tcam_bank  global route +25.9   0         --       10         --      38,235
+P05    tcam_slice placement    +81.7   0         --       --         --      182,464
+====== ========== ============ ======= ========= ======== ========== ======= ============
+
+The WNS of P04 is the placed figure. The same database reads -115.5 ps
+(TNS -546 ps) with the global-route parasitics estimate.
+
+The runs are described in the following records.
+
+* P01 to P04: bank channel congestion (``bank_congestion.rst``).
+* P03 and P05: top scan chain order (``slice_scan_order.rst``).
+
+2 RTL freeze
+============
+
+The RTL is not frozen. The outline of each level is fixed only once the
+first full pass to GDS has run.
