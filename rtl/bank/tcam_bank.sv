@@ -71,13 +71,23 @@ module tcam_bank #(
   logic [RULES-1:0]       match_q;
   logic                   enable_q;
 
+  logic                   bank_rst_n;
+
   // Chains are stitched in the layout
   assign scan_out = '0;
+
+  // The reset is registered at the port, so that it reaches the channels'
+  // clock-gate enables in a cycle of its own. The slice drives its first
+  // request in the cycle after the port releases, when this register has
+  // released too, so the extra stage costs nothing.
+  always_ff @(posedge clk) begin
+    bank_rst_n <= rst_n;
+  end
 
   // Ingress
   tcam_bank_ingress u_ingress (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (bank_rst_n),
     .scan_en         (scan_en),
     .req_op          (req_op),
     .req_data        (req_data),
@@ -108,7 +118,7 @@ module tcam_bank #(
   // Operation pipeline
   tcam_bank_control u_control (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (bank_rst_n),
     .scan_en         (scan_en),
     .stage3_lookup   (stage3_lookup),
     .stage3_write    (stage3_write),
@@ -154,7 +164,7 @@ module tcam_bank #(
       .RULES (RULES)
     ) u_channel (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (bank_rst_n),
       .scan_en         (scan_en),
       .write_data      (write_data_q),
       .stage3_lookup   (stage3_lookup),
@@ -205,7 +215,7 @@ module tcam_bank #(
     .RULES (RULES)
   ) u_encoder (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (bank_rst_n),
     .match         (match_q),
     .stage9_lookup (stage9_lookup),
     .stage9_write  (stage9_write),
@@ -219,7 +229,7 @@ module tcam_bank #(
   // Readback
   tcam_bank_readback u_readback (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (bank_rst_n),
     .scan_en         (scan_en),
     .stage4_read     (stage4_read),
     .stage4_bpt      (stage4_bpt),
