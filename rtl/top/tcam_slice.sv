@@ -166,8 +166,8 @@ module tcam_slice (
   // Rule banks
   // --------------------------------------------------------------------------
 
-  // The layout stitches the top's own core flops in front of bank 0 and the
-  // APB chain on scan_in[8].
+  // The layout stitches the top's own core flops in front of bank 0 and
+  // after bank 3, and the APB chain on scan_in[8].
   assign chain[0]    = scan_in[7:0];
   assign scan_out    = {1'b0, chain[4]};
 
