@@ -36,8 +36,9 @@ package tcam_stimulus_pkg;
   // functions of the bench module are copied into every caller
   class tcam_stimulus;
 
-    // Writes that a layout needs, in order
+    // Writes that a layout needs, and reads that check rows, in order
     table_write_t writes [$];
+    table_write_t reads [$];
 
     // Keys offered in order, and keys drawn at random
     slot_t        script [$];
@@ -103,6 +104,18 @@ package tcam_stimulus_pkg;
       entry.data = data;
       entry.raw = raw;
       writes.push_back(entry);
+    endfunction
+
+    // The row field of a read entry carries the word in data[1:0]
+    function void add_read(logic [2:0] table_id, int bank, int subword, int row, int word);
+      table_write_t entry;
+      entry.table_id = table_id;
+      entry.bank = bank;
+      entry.subword = subword;
+      entry.row = row;
+      entry.data = 128'(word);
+      entry.raw = 1'b0;
+      reads.push_back(entry);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -316,6 +329,126 @@ package tcam_stimulus_pkg;
           repeat (30) pool.push_back(rule_key(n));
         end
       end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Position layout: in each bank, sub-word column_subword(b) value j holds
+    // the rules r with r % 16 = j, and sub-word group_subword(b) value k the
+    // rules r >= 16 k, so that the pair reaches rule 16 k + j
+    // ------------------------------------------------------------------------
+
+    function int column_subword(int bank);
+      return (3 * bank + 1) % SUBWORDS;
+    endfunction
+
+    function int group_subword(int bank);
+      return (5 * bank + 2) % SUBWORDS;
+    endfunction
+
+    function void position_bank_writes(int bank);
+      for (int i = 0; i < SUBWORDS; i++) basic_map[bank][i] = '0;
+      basic_map[bank][column_subword(bank)] = 32'h0000_FFFF;
+      basic_map[bank][group_subword(bank)] = 32'h0000_00FF;
+      basic_bank_writes(bank, '1);
+      for (int j = 0; j < 16; j++) begin
+        logic [127:0] column;
+        column = '0;
+        for (int r = j; r < RULES; r += 16) column[r] = 1'b1;
+        add_write(TABLE_APT, bank, column_subword(bank), basic_row(bank, column_subword(bank), j), column, 1'b0);
+      end
+      for (int k = 0; k < 8; k++) begin
+        logic [127:0] group;
+        group = '1;
+        group = group << (16 * k);
+        add_write(TABLE_APT, bank, group_subword(bank), basic_row(bank, group_subword(bank), k), group, 1'b0);
+      end
+    endfunction
+
+    function logic [119:0] position_pair_key(int bank, int rule);
+      return with_present(present_key(column_subword(bank), rule % 16), group_subword(bank), rule / 16);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Random layout: three BPT rows per sub-word, with at most eight
+    // present values sharing eight APT rows
+    // ------------------------------------------------------------------------
+
+    // The third row differs from the first in one address bit
+    logic [4:0]  dense_hi  [SUBWORDS][3];
+    logic [31:0] dense_map [BANKS][SUBWORDS][3];
+
+    function void plan_dense();
+      for (int i = 0; i < SUBWORDS; i++) begin
+        dense_hi[i][0] = 5'($urandom());
+        dense_hi[i][1] = ~dense_hi[i][0];
+        dense_hi[i][2] = dense_hi[i][0] ^ (5'd1 << (i % 5));
+      end
+    endfunction
+
+    // Zero below a threshold, and bits set at the given density above it
+    function logic [127:0] threshold_vector(int threshold, int percent);
+      logic [127:0] vector;
+      vector = '0;
+      for (int p = threshold; p < RULES; p++) vector[p] = $urandom_range(99) < percent;
+      return vector;
+    endfunction
+
+    // Row k of a sub-word starts in its own band of 16 rules, so that a rank
+    // off by one moves the lowest match. The default vector comes first,
+    // so that a row write that reached it by mistake shows.
+    function void dense_bank_writes(int bank);
+      for (int i = 0; i < SUBWORDS; i++) begin
+        logic [7:0] base;
+        add_write(TABLE_DEFAULT, bank, i, 0, threshold_vector($urandom_range(16), 97), 1'b0);
+        base = 8'($urandom());
+        for (int k = 0; k < 8; k++) begin
+          logic [127:0] vector;
+          vector = threshold_vector(16 * ((k + i + bank) % 8) + $urandom_range(15), 90);
+          if ($urandom_range(9) == 0) vector = '0;
+          add_write(TABLE_APT, bank, i, (int'(base) + k) % APT_ROWS, vector, 1'b0);
+        end
+        for (int h = 0; h < 3; h++) begin
+          logic [127:0] row;
+          row = random_vector();
+          row[31:0] = '0;
+          repeat (8) row[$urandom_range(31)] = 1'b1;
+          row[39:32] = base;
+          dense_map[bank][i][h] = row[31:0];
+          add_write(TABLE_BPT, bank, i, dense_hi[i][h], row, 1'b0);
+        end
+      end
+    endfunction
+
+    // Values present in one or two sub-words of the given bank and absent
+    // in the rest, so that those sub-words decide its match
+    function logic [119:0] dense_key(int bank);
+      logic [119:0] key;
+      logic [11:0]  chosen;
+      chosen = '0;
+      repeat ($urandom_range(2, 1)) chosen[$urandom_range(SUBWORDS - 1)] = 1'b1;
+      for (int i = 0; i < SUBWORDS; i++) begin
+        int          h;
+        logic [31:0] map;
+        logic [4:0]  low;
+        h = $urandom_range(2);
+        map = dense_map[bank][i][h];
+        do low = 5'($urandom()); while (map[low] != chosen[i] && map != '0 && map != '1);
+        key[10*i +: 10] = {dense_hi[i][h], low};
+      end
+      return key;
+    endfunction
+
+    function void push_dense(int count, logic [3:0] banks);
+      repeat (count) begin
+        int bank;
+        do bank = $urandom_range(BANKS - 1); while (!banks[bank] && banks != '0);
+        push_key(dense_key(bank));
+      end
+    endfunction
+
+    function void dense_pool();
+      pool.delete();
+      repeat (200) pool.push_back(dense_key($urandom_range(BANKS - 1)));
     endfunction
 
   endclass

@@ -291,6 +291,10 @@ module tcam_tb;
       slot = stimulus.script.pop_front();
     end else begin
       slot = traffic_slot();
+
+      // Keys at the first edges after a core reset: ignored up to edge 4,
+      // accepted from edge 5
+      if (traffic_mode != TRAFFIC_OFF && rst_n === 1'b1 && cycle < core_release_cycle + 6) slot.valid = 1'b1;
       if (burst_left > 0 && accepting) begin
         slot.valid = 1'b1;
         burst = 1'b1;
@@ -1018,6 +1022,15 @@ module tcam_tb;
     end
   endtask
 
+  task automatic apply_reads();
+    table_write_t entry;
+    logic [31:0]  word;
+    while (stimulus.reads.size() > 0) begin
+      entry = stimulus.reads.pop_front();
+      table_read(entry.table_id, entry.bank, entry.subword, entry.row, int'(entry.data[1:0]), word);
+    end
+  endtask
+
   task automatic load_basic_bank(input int bank, input logic [127:0] default_vector = '1);
     stimulus.basic_bank_writes(bank, default_vector);
     apply_writes();
@@ -1071,32 +1084,40 @@ module tcam_tb;
     for (int i = 0; i < SUBWORDS; i++) begin
       bpt_rows[i] = i == 0 ? 0 : i == 1 ? 31 : $urandom_range(BPT_ROWS - 1);
       apt_rows[i] = i == 0 ? 255 : i == 1 ? 0 : $urandom_range(APT_ROWS - 1);
-      table_write(TABLE_BPT, 0, i, bpt_rows[i], stimulus.random_vector());
-      table_check(TABLE_BPT, 0, i, bpt_rows[i]);
-      table_write(TABLE_APT, 0, i, apt_rows[i], stimulus.random_vector());
-      table_check(TABLE_APT, 0, i, apt_rows[i]);
       table_write(TABLE_DEFAULT, 0, i, 0, stimulus.random_vector());
+      table_write(TABLE_BPT, 0, i, bpt_rows[i], stimulus.random_vector());
+      table_write(TABLE_APT, 0, i, apt_rows[i], stimulus.random_vector());
+      table_check(TABLE_BPT, 0, i, bpt_rows[i]);
+      table_check(TABLE_APT, 0, i, apt_rows[i]);
       table_check(TABLE_DEFAULT, 0, i, 0);
     end
 
     // Other banks on the rows of bank 0, which must keep its own
     for (int b = 1; b < BANKS; b++) begin
-      for (int n = 0; n < 3; n++) begin
-        int i;
-        i = (4 * n + b) % SUBWORDS;
-        table_write(TABLE_BPT, b, i, bpt_rows[i], stimulus.random_vector());
-        table_read(TABLE_BPT, b, i, bpt_rows[i], (n + b) % 2, word);
-        table_write(TABLE_APT, b, i, apt_rows[i], stimulus.random_vector());
-        table_read(TABLE_APT, b, i, apt_rows[i], (n + b) % 4, word);
-        table_write(TABLE_DEFAULT, b, i, 0, stimulus.random_vector());
-        table_read(TABLE_DEFAULT, b, i, 0, (n + 2 * b) % 4, word);
+      // Three orders of the tables, so that a write reaching the wrong
+      // table of its sub-word is not overwritten before it is read
+      for (int i = 0; i < SUBWORDS; i++) begin
+        for (int n = 0; n < 3; n++) begin
+          case ((i + n) % 3)
+            0:       stimulus.add_write(TABLE_BPT, b, i, bpt_rows[i], stimulus.random_vector(), 1'b0);
+            1:       stimulus.add_write(TABLE_APT, b, i, apt_rows[i], stimulus.random_vector(), 1'b0);
+            default: stimulus.add_write(TABLE_DEFAULT, b, i, 0, stimulus.random_vector(), 1'b0);
+          endcase
+        end
+        for (int w = 0; w < 4; w++) begin
+          if (w < 2) stimulus.add_read(TABLE_BPT, b, i, bpt_rows[i], w);
+          stimulus.add_read(TABLE_APT, b, i, apt_rows[i], w);
+          stimulus.add_read(TABLE_DEFAULT, b, i, 0, w);
+        end
       end
     end
     for (int i = 0; i < SUBWORDS; i++) begin
-      table_read(TABLE_BPT, 0, i, bpt_rows[i], i % 2, word);
-      table_read(TABLE_APT, 0, i, apt_rows[i], i % 4, word);
-      table_read(TABLE_DEFAULT, 0, i, 0, (i + 1) % 4, word);
+      stimulus.add_read(TABLE_BPT, 0, i, bpt_rows[i], i % 2);
+      stimulus.add_read(TABLE_APT, 0, i, apt_rows[i], i % 4);
+      stimulus.add_read(TABLE_DEFAULT, 0, i, 0, (i + 1) % 4);
     end
+    apply_writes();
+    apply_reads();
 
     // Action rows in both SRAMs, with computed and with given check bits
     action_rows = '{0, 255, 256, 511};
@@ -1109,6 +1130,22 @@ module tcam_tb;
       table_write(TABLE_ACTION, 0, 0, action_rows[n], stimulus.random_vector(), 1'b1);
       table_check(TABLE_ACTION, 0, 0, action_rows[n]);
     end
+
+    // Rows that differ from one row in a single address bit, in both
+    // SRAMs, all written before any is read
+    for (int half = 0; half < 2; half++) begin
+      int base;
+      base = half * 256 + $urandom_range(255);
+      for (int a = -1; a < 8; a++) begin
+        int row;
+        row = a < 0 ? base : base ^ (1 << a);
+        stimulus.add_write(TABLE_ACTION, 0, 0, row, stimulus.random_vector(), 1'b1);
+        stimulus.add_read(TABLE_ACTION, 0, 0, row, 0);
+        stimulus.add_read(TABLE_ACTION, 0, 0, row, 1);
+      end
+    end
+    apply_writes();
+    apply_reads();
 
     // Rows rewritten from all ones to all zeros
     table_write(TABLE_BPT, 2, 7, 13, '1);
@@ -1170,12 +1207,10 @@ module tcam_tb;
 
   task automatic test_priority();
     logic [119:0] keys [$];
+    logic [3:0]   enable_phases [9];
 
     set_traffic(TRAFFIC_RANDOM, 70);
     stimulus.plan_basic(11);
-    for (int b = 1; b < BANKS; b++) begin
-      for (int i = 0; i < SUBWORDS - 1; i++) stimulus.basic_map[b][i] = '0;
-    end
     table_write(TABLE_MISS, 0, 0, 0, stimulus.random_vector());
 
     // Bank 0: a row for every rule position, random bits above it
@@ -1198,45 +1233,36 @@ module tcam_tb;
     repeat (150) stimulus.push_key(stimulus.and_key());
     wait_script();
 
-    // Banks 1 to 3
-    for (int b = 1; b < BANKS; b++) begin
-      stimulus.basic_bank_writes(b, '1);
-      for (int k = 0; k < stimulus.basic_present; k++) begin
-        logic [127:0] vector;
-        vector = '0;
-        if ((k % 8) & (1 << (b - 1))) begin
-          int lowest;
-          lowest = $urandom_range(RULES - 1);
-          vector = stimulus.vector_from(lowest);
-          stimulus.add_write(TABLE_ACTION, 0, 0, b * RULES + lowest, stimulus.random_vector(), 1'b0);
-        end
-        stimulus.add_write(TABLE_APT, b, SUBWORDS - 1, stimulus.basic_row(b, SUBWORDS - 1, k), vector, 1'b0);
-      end
-      stimulus.add_write(TABLE_ACTION, 0, 0, b * RULES, stimulus.random_vector(), 1'b0);
-    end
-    apply_writes();
-    for (int k = 0; k < stimulus.basic_present; k++) stimulus.pool.push_back(stimulus.present_key(SUBWORDS - 1, k));
-
-    // Enables in turn; bank 0 off lets the others decide
-    for (int b = 1; b < BANKS; b++) begin
-      table_write(TABLE_ENABLE, b, 0, 0, 128'd1);
-      push_selectors();
-    end
+    // Every rule position in every bank, one bank enabled at a time
     table_write(TABLE_ENABLE, 0, 0, 0, 128'd0);
-    push_selectors();
-    repeat (60) stimulus.push_key(stimulus.and_key());
-    wait_script();
-    table_write(TABLE_ENABLE, 1, 0, 0, 128'd0);
-    push_selectors();
-    table_write(TABLE_ENABLE, 2, 0, 0, 128'd0);
-    push_selectors();
-    table_write(TABLE_ENABLE, 0, 0, 0, 128'd1);
-    push_selectors();
-    table_write(TABLE_ENABLE, 1, 0, 0, 128'd1);
-    for (int r = RULES - 1; r >= 0; r -= 5) stimulus.push_key(stimulus.position_key(r));
-    push_selectors();
-    for (int b = 0; b < BANKS; b++) table_write(TABLE_ENABLE, b, 0, 0, 128'd0);
-    push_selectors();
+    stimulus.pool.delete();
+    stimulus.plan_basic(16);
+    for (int b = 0; b < BANKS; b++) stimulus.position_bank_writes(b);
+    apply_writes();
+    for (int b = 0; b < BANKS; b++) begin
+      stimulus.pool.delete();
+      for (int r = 0; r < RULES; r++) stimulus.pool.push_back(stimulus.position_pair_key(b, r));
+      table_write(TABLE_ENABLE, b, 0, 0, 128'd1);
+      for (int r = 0; r < RULES; r++) stimulus.push_key(stimulus.position_pair_key(b, r));
+      wait_script();
+      table_write(TABLE_ENABLE, b, 0, 0, 128'd0);
+    end
+
+    // Random tables in every bank; enables in turn let each bank decide,
+    // alone and behind the banks ahead of it
+    stimulus.pool.delete();
+    stimulus.plan_dense();
+    for (int b = 0; b < BANKS; b++) stimulus.dense_bank_writes(b);
+    apply_writes();
+    stimulus.dense_pool();
+    enable_phases = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b1111, 4'b1110, 4'b1100, 4'b1010, 4'b0000};
+    foreach (enable_phases[n]) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (model.enable[b] !== enable_phases[n][b]) table_write(TABLE_ENABLE, b, 0, 0, {127'b0, enable_phases[n][b]});
+      end
+      stimulus.push_dense($countones(enable_phases[n]) == 1 ? 1500 : 800, enable_phases[n]);
+      wait_script();
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1347,17 +1373,21 @@ module tcam_tb;
     // Every single-bit error
     for (int j = 0; j < 64; j++) ecc_case(rows[j % 6], keys[j % 6], 64'd1 << j);
 
-    // Double errors: data pairs, check pairs, mixed, then random
-    for (int n = 0; n < 40; n++) begin
+    // Double errors: each data bit with each check bit outside its column,
+    // every pair of check bits, then random pairs
+    for (int j = 0; j < 56; j++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (!CODE_COLUMNS[j][k]) ecc_case(rows[(j + k) % 6], keys[(j + k) % 6], (64'd1 << j) | (64'd1 << (56 + k)));
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      for (int m = k + 1; m < 8; m++) ecc_case(rows[(k + m) % 6], keys[(k + m) % 6], (64'd1 << (56 + k)) | (64'd1 << (56 + m)));
+    end
+    for (int n = 0; n < 24; n++) begin
       int first;
       int second;
-      case (n / 8)
-        0:       begin first = $urandom_range(55); second = $urandom_range(55); end
-        1:       begin first = $urandom_range(63, 56); second = $urandom_range(63, 56); end
-        2:       begin first = $urandom_range(55); second = $urandom_range(63, 56); end
-        default: begin first = $urandom_range(63); second = $urandom_range(63); end
-      endcase
-      if (first == second) second = (first + 1) % 64;
+      first = $urandom_range(63);
+      second = (first + $urandom_range(63, 1)) % 64;
       ecc_case(rows[n % 6], keys[n % 6], (64'd1 << first) | (64'd1 << second));
     end
 
@@ -1652,6 +1682,25 @@ module tcam_tb;
     table_check(TABLE_ENABLE, 0, 0, 0);
     table_check(TABLE_MISS, 0, 0, 0);
     table_check(TABLE_DEFAULT, 0, 7, 0);
+
+    // A completed command, then an APB reset while no slot is free, at both
+    // parities of the toggles: a core that missed the reset would take the
+    // next command's toggle for the old one and never run it
+    for (int n = 0; n < 2; n++) begin
+      logic [127:0] data;
+      bit           accepted;
+      repeat (n + 1) table_write(TABLE_MISS, 0, 0, 0, stimulus.random_vector());
+      set_traffic(TRAFFIC_PERIODIC, 0);
+      apb_reset_pulse(apb_reset_cycles, n);
+      data = stimulus.random_vector();
+      stage_data(data, 2);
+      command_issue(stimulus.make_command(1'b0, TABLE_MISS, 0, 0, 0, 0, 1'b0), 1'b1, accepted);
+      if (!accepted) fail("the first command after an APB reset was refused");
+      wait_cycles(40);
+      set_traffic(TRAFFIC_RANDOM, 85);
+      command_wait();
+      table_check(TABLE_MISS, 0, 0, 0);
+    end
 
     // Reset asserted at every cycle of a command's life
     for (int offset = 0; offset <= 64; offset += sweep_step) apb_sweep_step(offset, offset % SWEEP_KINDS);
