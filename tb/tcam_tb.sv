@@ -493,11 +493,6 @@ module tcam_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  task automatic push_and_wait(input int count);
-    stimulus.push_pool(count);
-    wait_script();
-  endtask
-
   task automatic set_traffic(input int mode, input int value);
     traffic_mode = mode;
     if (mode == TRAFFIC_RANDOM) key_percent = value;
@@ -1199,12 +1194,6 @@ module tcam_tb;
   // Lowest-rule encoder, bank priority and bank enables
   // --------------------------------------------------------------------------
 
-  task automatic push_selectors();
-    for (int k = 0; k < stimulus.basic_present; k++) stimulus.push_key(stimulus.present_key(SUBWORDS - 1, k));
-    for (int n = 0; n < 8; n++) stimulus.push_key(stimulus.pool_key());
-    wait_script();
-  endtask
-
   task automatic test_priority();
     logic [119:0] keys [$];
     logic [3:0]   enable_phases [9];
@@ -1285,7 +1274,7 @@ module tcam_tb;
     stimulus.push_free(1'b1);
     stimulus.push_key(probe);
     stimulus.push_key(probe);
-    repeat (12) stimulus.push_key(stimulus.pool_key());
+    stimulus.push_pool(12);
     wait_script();
     set_traffic(TRAFFIC_RANDOM, 80);
     command_wait();
@@ -1636,7 +1625,7 @@ module tcam_tb;
     reload_after_core_reset();
     table_check(TABLE_APT, 0, 0, stimulus.basic_row(0, 0, 0));
     stimulus.pool = '{key_default, key_rule5, key_miss, key_rule40};
-    repeat (40) stimulus.push_key(stimulus.pool_key());
+    stimulus.push_pool(40);
     wait_script();
   endtask
 
@@ -1704,7 +1693,7 @@ module tcam_tb;
 
     // Reset asserted at every cycle of a command's life
     for (int offset = 0; offset <= 64; offset += sweep_step) apb_sweep_step(offset, offset % SWEEP_KINDS);
-    repeat (40) stimulus.push_key(stimulus.pool_key());
+    stimulus.push_pool(40);
     wait_script();
   endtask
 
@@ -1767,7 +1756,7 @@ module tcam_tb;
     end
     reload_after_core_reset();
     table_check(TABLE_ACTION, 0, 0, 3);
-    repeat (40) stimulus.push_key(stimulus.pool_key());
+    stimulus.push_pool(40);
     wait_script();
   endtask
 
@@ -1806,7 +1795,7 @@ module tcam_tb;
     table_write(TABLE_MISS, 0, 0, 0, stimulus.random_vector());
     stimulus.pool = '{stimulus.basic_key(), stimulus.with_present(stimulus.basic_key(), 0, 0)};
     table_write(TABLE_ENABLE, 1, 0, 0, 128'd1);
-    repeat (20) stimulus.push_key(stimulus.pool_key());
+    stimulus.push_pool(20);
     wait_script();
     core_reset_request = core_reset_cycles;
     apb_reset_pulse(apb_reset_cycles, 1);
