@@ -58,6 +58,7 @@
     "top": "tcam_tb",
     "files": [
       "tb/tcam_model_pkg.sv",
+      "tb/tcam_stimulus_pkg.sv",
       "tb/tcam_tb.sv"
     ],
     "inc": [],
@@ -73,11 +74,11 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_reset",
-      "+test=reset_random"
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/tcam_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128",

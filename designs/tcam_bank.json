@@ -46,6 +46,7 @@
       "rtl/top/tcam_header_stations.sv",
       "rtl/top/tcam_slice.sv",
       "tb/tcam_model_pkg.sv",
+      "tb/tcam_stimulus_pkg.sv",
       "tb/tcam_tb.sv"
     ],
     "inc": [],
@@ -61,7 +62,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_reset",
-      "+test=reset_random"
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "instance": "dut.u_bank0"
   },
