@@ -268,8 +268,9 @@ Bits   Field      Description
 31:4   --         0
 ====== ========== ================================================================
 
-An APB reset clears BUSY and OUTCOME. CORE_RESET follows the core domain
-through an APB reset, so it can read 1 right after one.
+OUTCOME keeps the outcome of the previous command while BUSY is 1. An APB
+reset clears BUSY and OUTCOME. CORE_RESET follows the core domain through an
+APB reset, so it can read 1 right after one.
 
 4.2 Transfers and errors
 ------------------------
@@ -420,12 +421,21 @@ After a core reset every bank is disabled, so the first keys return misses
 with the miss action 0 until software reloads the tables and enables the
 banks.
 
+When ``rst_n`` falls, the reset reaches the result registers through the
+synchronizer and the reset pipeline, so results due in the first three
+cycles after the fall may still be returned, and are then correct. From the
+fourth cycle on, every result port is 0 until the result of the first key
+accepted after the release.
+
 After ``apb_presetn`` rises, ``apb_pready`` stays 0 until the APB reset
 synchronizer has released, which takes two rising edges of ``apb_pclk``. A
 transfer that starts in the first cycle after ``apb_presetn`` rises is held
-in its access phase until then and completes normally. STATUS shows
-CORE_RESET at 1 from about three ``apb_pclk`` cycles after ``rst_n`` falls to
-about three after the core is released.
+in its access phase for one to three cycles and then completes normally.
+
+STATUS shows CORE_RESET at 1 at the latest six ``apb_pclk`` cycles after
+``rst_n`` falls, and at 0 at the latest eight ``apb_pclk`` cycles and eight
+``clk`` cycles after ``rst_n`` rises. In between, either value can be read,
+because the reset crosses through a two-flop synchronizer.
 
 6 Header vector
 ===============
