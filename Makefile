@@ -16,6 +16,8 @@ LIB_TCL    := $(sort $(wildcard flow/lib/*.tcl))
 BANK_TCL   := flow/tcam_bank/setup.tcl $(LIB_TCL)
 SLICE_TCL  := flow/tcam_slice/setup.tcl $(LIB_TCL)
 
+GDS_MERGE        := klayout -zz
+
 BANK_MACRO_LIBS  := $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram_32x46.lib
 SLICE_MACRO_LIBS := $(ASAP7_LIB)/fakeram_256x64.lib $(BANK)/tcam_bank_slow.lib
 BANK_LEFS        := $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_32x46.lef
@@ -23,14 +25,14 @@ SLICE_LEFS       := $(ASAP7)/lef/fakeram_256x64.lef $(BANK)/tcam_bank.lef
 
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: all bank slice bank-synth bank-floorplan bank-place bank-grt bank-clock bank-abstract \
-        bank-pictures bank-eco slice-synth slice-floorplan slice-place slice-clock \
-        slice-pictures slice-eco \
+.PHONY: all bank slice bank-synth bank-floorplan bank-place bank-grt bank-clock bank-groute \
+        bank-route bank-final bank-gds bank-eqcheck bank-abstract bank-pictures bank-eco \
+        slice-synth slice-floorplan slice-place slice-clock slice-pictures slice-eco \
         ci ci-flow ci-eqcheck ci-floorplan-check ci-early-bank ci-early-slice \
         check-floorplan clean FORCE
 
 all: bank slice
-bank: bank-grt bank-abstract bank-pictures
+bank: bank-grt bank-gds bank-abstract bank-pictures
 slice: slice-place slice-pictures
 
 # ----------------------------------------------------------------------------
@@ -58,11 +60,24 @@ bank-floorplan: $(BANK)/floorplan.odb
 bank-place:     $(BANK)/place.odb
 bank-grt:       $(BANK)/route.odb
 bank-clock:     $(BANK)/clock.odb
+bank-groute:    $(BANK)/groute.odb
+bank-route:     $(BANK)/droute.odb
+bank-final:     $(BANK)/final.odb
+bank-gds:       $(BANK)/final.gds
 bank-abstract:  $(BANK)/tcam_bank.lef $(BANK)/tcam_bank_slow.lib $(BANK)/tcam_bank_typical.lib \
                 $(BANK)/tcam_bank_fast.lib
 bank-pictures:  $(BANK)/place.png $(BANK)/congestion.png
 
 BANK_ENV = BUILD_DIR=$(BANK) FLOW_SDC=$(BANK_SDC) FLOW_NETLIST=$(BANK)/synth/tcam_bank.v
+
+# Each stage from the clock tree on is timed at both corners, in a session
+# for each: $(call bank_timing,STAGE)
+define bank_timing
+	TIMING_STAGE=$(1) VIEW_CORNER=slow $(BANK_ENV) \
+	  $(call layout,flow/tcam_bank/timing.tcl,$(BANK)/timing_$(1)_slow.log)
+	TIMING_STAGE=$(1) VIEW_CORNER=fast $(BANK_ENV) \
+	  $(call layout,flow/tcam_bank/timing.tcl,$(BANK)/timing_$(1)_fast.log)
+endef
 
 $(BANK)/rtl.f: FORCE
 	$(call file_list,$(BANK_RTL))
@@ -92,20 +107,69 @@ $(BANK)/route.sum: $(BANK)/place.odb flow/tcam_bank/route.tcl $(BANK_TCL) FORCE
 $(BANK)/route.odb: $(BANK)/route.sum
 	$(BANK_ENV) $(call layout,flow/tcam_bank/route.tcl,$(BANK)/route.log)
 
-$(BANK)/clock.sum: $(BANK)/place.odb flow/tcam_bank/clock.tcl $(BANK_TCL) FORCE
+$(BANK)/clock.sum: $(BANK)/place.odb flow/tcam_bank/clock.tcl flow/tcam_bank/timing.tcl $(BANK_TCL) FORCE
 	$(stamp)
 
 $(BANK)/clock.odb: $(BANK)/clock.sum
 	$(BANK_ENV) $(call layout,flow/tcam_bank/clock.tcl,$(BANK)/clock.log)
+	$(call bank_timing,clock)
 
-$(BANK)/abstract.sum: $(BANK)/place.odb flow/tcam_bank/abstract.tcl $(BANK_TCL) FORCE
+$(BANK)/groute.sum: $(BANK)/clock.odb flow/tcam_bank/groute.tcl flow/tcam_bank/timing.tcl $(BANK_TCL) FORCE
+	$(stamp)
+
+$(BANK)/groute.odb: $(BANK)/groute.sum
+	$(BANK_ENV) $(call layout,flow/tcam_bank/groute.tcl,$(BANK)/groute.log)
+	$(call bank_timing,groute)
+
+$(BANK)/droute.sum: $(BANK)/groute.odb flow/tcam_bank/droute.tcl flow/tcam_bank/timing.tcl $(BANK_TCL) FORCE
+	$(stamp)
+
+$(BANK)/droute.odb: $(BANK)/droute.sum
+	$(BANK_ENV) $(call layout,flow/tcam_bank/droute.tcl,$(BANK)/droute.log)
+	$(call bank_timing,droute)
+
+$(BANK)/final.sum: $(BANK)/droute.odb flow/tcam_bank/final.tcl flow/tcam_bank/timing.tcl $(BANK_TCL) FORCE
+	$(stamp)
+
+$(BANK)/final.odb $(BANK)/final.def $(BANK)/final.v &: $(BANK)/final.sum
+	$(BANK_ENV) $(call layout,flow/tcam_bank/final.tcl,$(BANK)/final.log)
+	$(call bank_timing,final)
+
+# The views are written from the routed bank. BANK_VIEW_STAGE=place gives
+# views of the placed bank instead, for a first look at the top.
+BANK_VIEW_STAGE ?= final
+
+$(BANK)/abstract.sum: $(BANK)/$(BANK_VIEW_STAGE).odb flow/tcam_bank/abstract.tcl $(BANK_TCL) FORCE
 	$(stamp)
 
 $(BANK)/tcam_bank.lef $(BANK)/tcam_bank_slow.lib &: $(BANK)/abstract.sum
-	VIEW_CORNER=slow $(BANK_ENV) $(call layout,flow/tcam_bank/abstract.tcl,$(BANK)/abstract_slow.log)
+	VIEW_CORNER=slow VIEW_STAGE=$(BANK_VIEW_STAGE) $(BANK_ENV) \
+	  $(call layout,flow/tcam_bank/abstract.tcl,$(BANK)/abstract_slow.log)
 
 $(BANK)/tcam_bank_%.lib: $(BANK)/abstract.sum
-	VIEW_CORNER=$* $(BANK_ENV) $(call layout,flow/tcam_bank/abstract.tcl,$(BANK)/abstract_$*.log)
+	VIEW_CORNER=$* VIEW_STAGE=$(BANK_VIEW_STAGE) $(BANK_ENV) \
+	  $(call layout,flow/tcam_bank/abstract.tcl,$(BANK)/abstract_$*.log)
+
+# ----------------------------------------------------------------------------
+# tcam_bank GDS
+# ----------------------------------------------------------------------------
+# The final DEF is streamed by the platform's KLayout merge, with the cells'
+# GDS and the platform's KLayout technology and layer map. The tables have no
+# GDS of their own and stay empty cells.
+BANK_CELL_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+BANK_CELL_GDS  := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BANK)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(BANK_CELL_LEFS) $(BANK_LEFS) --reference-dir $(BANK)
+
+$(BANK)/final.gds: $(BANK)/final.def $(BANK)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' $(GDS_MERGE) -rd design_name=tcam_bank \
+	  -rd in_def=$(BANK)/final.def -rd in_files="$(BANK_CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(BANK)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BANK)/gds.log 2>&1 || { tail -20 $(BANK)/gds.log; exit 1; }
+	@if grep -q '^\[ERROR\]' $(BANK)/gds.log; then grep '^\[ERROR\]' $(BANK)/gds.log | head; rm -f $@; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # tcam_slice
@@ -223,6 +287,11 @@ ci-early-slice: $(SLICE)/place.odb bank-abstract
 
 ci-eqcheck: $(BANK)/place.odb
 	$(call equivalence,tcam_bank,$(BANK)/rtl.f,$(BANK)/place.v,$(BANK)/synth/stages,$(BANK)/eqcheck,$(BANK_MACRO_LIBS),clk)
+
+# The routed netlist against the RTL, which also holds the tables' clock
+# buffers to the ungated clock
+bank-eqcheck: $(BANK)/final.odb
+	$(call equivalence,tcam_bank,$(BANK)/rtl.f,$(BANK)/final.v,$(BANK)/synth/stages,$(BANK)/eqcheck_final,$(BANK_MACRO_LIBS),clk)
 
 clean:
 	rm -rf $(BANK) $(SLICE)

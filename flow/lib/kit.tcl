@@ -12,6 +12,7 @@ set kit_dir $::env(FLOW_HOME)/platforms/asap7
 # DFFHQx4 has no scan twin.
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 set kit_tap_master      TAPCELL_ASAP7_75t_L
+set kit_fill_masters    {FILLER* DECAP*}
 set kit_site            asap7sc7p5t
 set kit_row_height      0.270
 set kit_site_width      0.054
@@ -30,6 +31,13 @@ proc kit_lib_files {corner vts} {
     }
   }
   return $files
+}
+
+proc is_fill_master {name} {
+  foreach pattern $::kit_fill_masters {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
 }
 
 proc kit_vt_suffix {vt} {
@@ -56,6 +64,20 @@ proc read_kit_liberty {corner vts macro_libs} {
   }
   foreach lib $macro_libs {
     read_liberty $lib
+  }
+}
+
+# Each named corner (slow, fast) gets the cell libraries of its kit corner
+# (SS, FF) and the macros' one view.
+proc read_kit_corners {corners vts macro_libs} {
+  define_corners {*}[dict keys $corners]
+  dict for {name corner} $corners {
+    foreach lib [kit_lib_files $corner $vts] {
+      read_liberty -corner $name $lib
+    }
+    foreach lib $macro_libs {
+      read_liberty -corner $name $lib
+    }
   }
 }
 

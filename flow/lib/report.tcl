@@ -7,7 +7,8 @@ proc dbu_area {box} {
   return [expr {double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
 }
 
-# Standard cells exclude taps, which the kit places at fixed spacing.
+# Standard cells exclude taps, which the kit places at fixed spacing, and
+# the fill and decap cells that close the rows.
 proc design_figures {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -18,7 +19,7 @@ proc design_figures {} {
     core_area   [dbu_area $core] \
     die_width   [expr {double([[$block getDieArea] getDX]) / $dbu}] \
     die_height  [expr {double([[$block getDieArea] getDY]) / $dbu}] \
-    cells 0 cell_area 0.0 macros 0 macro_area 0.0 taps 0 \
+    cells 0 cell_area 0.0 macros 0 macro_area 0.0 taps 0 fills 0 \
     cells_L 0 cells_R 0 cells_SL 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -28,6 +29,8 @@ proc design_figures {} {
       dict set figures macro_area [expr {[dict get $figures macro_area] + $area}]
     } elseif {[$master getName] eq $::kit_tap_master} {
       dict incr figures taps
+    } elseif {[is_fill_master [$master getName]]} {
+      dict incr figures fills
     } else {
       dict incr figures cells
       dict set figures cell_area [expr {[dict get $figures cell_area] + $area}]
@@ -44,7 +47,7 @@ proc design_figures {} {
 proc report_figures {figures} {
   set lines {}
   foreach key {die_width die_height core_width core_height core_area cells cell_area \
-      macros macro_area taps utilization cells_L cells_R cells_SL} {
+      macros macro_area taps fills utilization cells_L cells_R cells_SL} {
     set value [dict get $figures $key]
     if {[string is double -strict $value] && ![string is integer -strict $value]} {
       set value [format %.2f $value]
@@ -93,4 +96,35 @@ proc route_overflow {text} {
     }
   }
   error "route: no overflow total in the router's summary"
+}
+
+# ----------------------------------------------------------------------------
+# One corner's timing and clock tree
+# ----------------------------------------------------------------------------
+# Written in a session with that corner alone, as sign-off times it.
+proc report_corner {stage view} {
+  set file $::build_dir/reports/$stage.$view.rpt
+  set out [open $file w]
+  puts $out [format "%-22s %s" stage $stage]
+  puts $out [format "%-22s %s" corner $view]
+  close $out
+  report_worst_slack -max -digits 1 >> $file
+  report_tns -max -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  report_tns -min -digits 1 >> $file
+  set out [open $file a]
+  puts $out [format "%-22s %.1f" "mean clock arrival" [mean_clock_arrival [lindex [all_clocks] 0]]]
+  close $out
+  report_clock_latency -digits 1 >> $file
+  report_clock_skew -digits 1 >> $file
+  report_clock_skew -hold -digits 1 >> $file
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 \
+    > $::build_dir/reports/$stage.$view.setup.rpt
+  report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 \
+    > $::build_dir/reports/$stage.$view.hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::build_dir/reports/$stage.$view.limits.rpt
+  set in [open $file]
+  puts [read $in]
+  close $in
 }

@@ -33,11 +33,19 @@ proc check_constrained {} {
 proc save_stage {stage} {
   write_db  $::build_dir/$stage.odb
   write_def $::build_dir/$stage.def
-  write_verilog -remove_cells $::kit_tap_master $::build_dir/$stage.v
+  write_verilog -remove_cells [list $::kit_tap_master {*}$::kit_fill_masters] $::build_dir/$stage.v
 }
 
 proc load_stage {stage} {
   read_kit_liberty $::corner $::vts $::macro_libs
+  read_db $::build_dir/$stage.odb
+  read_flow_sdc
+  set_kit_wire_rc
+  set_dont_use $::kit_dont_use
+}
+
+proc load_stage_corners {stage corners} {
+  read_kit_corners $corners $::vts $::macro_libs
   read_db $::build_dir/$stage.odb
   read_flow_sdc
   set_kit_wire_rc
@@ -52,6 +60,15 @@ proc load_netlist {netlist} {
   read_flow_sdc
   set_kit_wire_rc
   set_dont_use $::kit_dont_use
+}
+
+# Routed wires are extracted with the platform's rules and handed to the
+# timer through a SPEF file, which is kept beside the stage.
+proc read_extracted_parasitics {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
 }
 
 # ----------------------------------------------------------------------------

@@ -11,6 +11,7 @@ set design          tcam_bank
 set build_dir       $::env(BUILD_DIR)
 set sdc_file        $::env(FLOW_SDC)
 set corner          SS
+set timing_corners  {slow SS fast FF}
 set vts             {LVT RVT SLVT}
 set_thread_count    $::env(FLOW_THREADS)
 
@@ -70,11 +71,31 @@ set scan_enable_buffer BUFx12f_ASAP7_75t_SL
 set place_density     0.30
 set setup_margin      20
 set channel_buffer    BUFx4f_ASAP7_75t_L
+set port_buffer       BUFx4f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+set clock_port        clk
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew    30
-set hold_margin       0
+set table_clock_buffer BUFx4_ASAP7_75t_L
+set table_candidates  6
+set hold_margin       5
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+set route_overflow_limit 50
+set route_setup_margin 0
+set route_slew_margin 5
+set route_hold_margin 10
+set route_iterations  64
+set route_threads     8
+set fill_cells        {}
+foreach vt {L R SL} {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${fill}_ASAP7_75t_$vt
+  }
+}

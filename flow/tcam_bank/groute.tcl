@@ -1,0 +1,111 @@
+# ============================================================================
+# groute.tcl : tcam_bank global route, repair and fill
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+load_stage_corners clock $timing_corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Repair on a first global route
+# ----------------------------------------------------------------------------
+# Routes around the tables are much longer than placement foretold, so
+# repair on the first route adds some hundreds of buffers, which an
+# incremental update leaves congested. The nets are routed again from the
+# start once repair is done. Setup is repaired without the placement's
+# margin, because extracted wires read better than global routes, and slew
+# with a small margin, which extraction ate on one net. Hold is repaired
+# with twice the clock stage's margin, because the second route takes a
+# few picoseconds from the fast corner. Hold repair also pads ends that
+# already meet the margin, so it runs only while some end misses.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_iterations 100 -allow_congestion
+estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin
+repair_timing -setup -setup_margin $route_setup_margin
+if {[worst_slack -min] < $route_hold_margin} {
+  repair_timing -hold -hold_margin $route_hold_margin
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# An input that still reaches logic straight from its pin after repair gets
+# a buffer beside the pin, so that every port drives a buffer, an inverter
+# or a flop. Buffering every input before the tree crowded the pin group.
+set port_buffers 0
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq $clock_port
+      || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|SDFH|DFFH)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} { continue }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set y [expr {[$box yMax] / double([[ord::get_db_tech] getDbUnitsPerMicron]) + 1.0}]
+  set name [regsub -all {[^A-Za-z0-9_]+} "port_[$bterm getName]" _]
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+    -location [list $x $y] -buffer_name $name -net_name $name
+  incr port_buffers
+}
+foreach inst [$block getInsts] {
+  if {[string match port_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "groute: $port_buffers input ports buffered"
+
+adopt_region_cells
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The route keeps the platform's 25% reserve. A few gcell edges at the
+# mouth corners and the bit-position table corners stay one track over that
+# derated capacity, with free tracks left on each, and a smaller reserve
+# only moves them while it crowds the strip for detailed routing. Overflow
+# beyond the limit stops the stage.
+utl::teeStringBegin
+global_route -congestion_report_file $build_dir/reports/groute_congestion.rpt \
+  -congestion_iterations 100 -allow_congestion -verbose
+set route_text [utl::teeStringEnd]
+set overflow [route_overflow $route_text]
+puts "groute: total overflow $overflow"
+if {$overflow > $route_overflow_limit} {
+  error "groute: $overflow tracks of overflow, over the limit of $route_overflow_limit"
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Every row is filled ahead of detailed routing, so that the router sees
+# the decap cells' metal.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Checks and views
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+check_constrained
+check_supplies
+report_stage groute
+set out [open $build_dir/reports/groute.rpt a]
+puts $out [format "%-14s %s" overflow $overflow]
+close $out
+save_stage groute
