@@ -12,14 +12,15 @@ set block [ord::get_db_block]
 # SRAMs off the tree builder
 # ----------------------------------------------------------------------------
 # The tree builder would put the action SRAMs on a macro tree of their own,
-# clocked well before the flops, so their clock pins are taken off before
-# the tree and joined afterwards to the leaf net of the nearest flop.
-set tables {}
+# so their clock pins are taken off before the tree. The banks stay on it,
+# and the tree balances the top's registers against each bank pin plus the
+# insertion delay of the bank's view.
+set sinks {}
 foreach inst [macro_insts] {
   if {[[$inst getMaster] getName] ne $action_master} { continue }
   set pin [$inst findITerm $sram_clock_pin]
   if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-    lappend tables $inst
+    lappend sinks $inst
     $pin disconnect
   }
 }
@@ -27,33 +28,181 @@ foreach inst [macro_insts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew
 
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops [list {*}[inst_center $inst] $inst]
+# ----------------------------------------------------------------------------
+# Banks and SRAMs at the mean arrival
+# ----------------------------------------------------------------------------
+# The registers of both levels are to share one mean arrival. A bank's own
+# mean register latency is taken as the middle of the minimum and maximum
+# clock tree paths of its slow view at a 20 ps edge. The tree balances the
+# banks by the view's extremes, not by that mean, so each bank pin that
+# still arrives early gets delay buffers until it is within half a buffer
+# of the mean less that latency.
+proc rise_arrival {pin} {
+  with_output_to_variable text { report_arrival -digits 3 $pin }
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock: no rising arrival at [get_full_name $pin]"
   }
+  return [expr {($early + $late) / 2.0}]
 }
-foreach table $tables {
-  lassign [inst_center $table] x y
-  set best ""
-  set best_distance 0
-  foreach flop $flops {
-    lassign $flop fx fy inst
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+
+proc iterm_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc view_tree_latency {lib edge} {
+  set in [open $lib]
+  set text [read $in]
+  close $in
+  regexp {lu_table_template\(template_2\)\s*\{[^\}]*index_1\s*\("([^"]*)"\)} $text -> index
+  set column 0
+  set best 0
+  foreach value [split $index ,] {
+    if {abs($value - $edge) < abs([lindex [split $index ,] $best] - $edge)} { set best $column }
+    incr column
+  }
+  set times {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] \
+      {timing_type : KIND_clock_tree_path;\s*cell_rise\(template_2\)\s*\{\s*values\("([^"]*)"}]
+    if {![regexp $pattern $text -> values]} {
+      error "clock: no ${kind}_clock_tree_path in $lib"
+    }
+    lappend times [lindex [split $values ,] $best]
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set target [mean_clock_arrival $clock_port]
+set bank_latency [view_tree_latency $bank_dir/${bank_master}_slow.lib $view_edge]
+
+set root [[$block findBTerm $clock_port] getNet]
+set ungated {}
+set pending [list $root]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+    set inst [$iterm getInst]
+    if {[string match BUFx* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
     }
   }
-  [$table findITerm $sram_clock_pin] connect [[$best findITerm CLK] getNet]
+  if {$driver ne ""} {
+    set arrival [rise_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    lappend ungated [list $net {*}[iterm_point $driver] $arrival]
+  }
 }
-puts "clock: [llength $tables] SRAMs joined to the register tree"
+puts [format "clock: %d ungated tree nets, mean register arrival %.1f ps, bank latency %.1f ps" \
+  [llength $ungated] $target $bank_latency]
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [macro_insts] {
+  if {[[$inst getMaster] getName] ne $bank_master} { continue }
+  set pin [get_pins [$inst getName]/$sram_clock_pin]
+  lassign [iterm_point [$inst findITerm $sram_clock_pin]] px py
+  set goal [expr {$target - $bank_latency}]
+  set before [rise_arrival $pin]
+  for {set count 0} {$count < $bank_delay_limit} {incr count} {
+    set arrival [rise_arrival $pin]
+    if {$goal - $arrival < $bank_delay_step / 2} { break }
+    set name "clock_delay_[regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]_$count"
+    insert_buffer -buffer_cell $bank_delay_buffer -load_pins $pin \
+      -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+      -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+  }
+  puts [format "clock: %s pin from %.1f to %.1f ps with %d delay buffers, target %.1f ps" \
+    [$inst getName] $before [rise_arrival $pin] $count $goal]
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_delay_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the
+# ungated net of the tree that brings the pin closest to the mean register
+# arrival. The nearest few nets that arrive early enough are tried in turn.
+set offset [expr {round(($macro_halo + 0.5) * $dbu)}]
+set sink_buffers {}
+foreach sink $sinks {
+  set pin [$sink findITerm $sram_clock_pin]
+  lassign [iterm_point $pin] px py
+  set box [$sink getBBox]
+  set buffer_master [[ord::get_db] findMaster $sink_clock_buffer]
+  set width [$buffer_master getWidth]
+  set height [$buffer_master getHeight]
+  set distances [list [expr {$py - [$box yMin]}] [expr {[$box yMax] - $py}] \
+    [expr {$px - [$box xMin]}] [expr {[$box xMax] - $px}]]
+  switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
+    0 { set x $px; set y [expr {[$box yMin] - $offset - $height}] }
+    1 { set x $px; set y [expr {[$box yMax] + $offset}] }
+    2 { set x [expr {[$box xMin] - $offset - $width}]; set y $py }
+    3 { set x [expr {[$box xMax] + $offset}]; set y $py }
+  }
+  set name "clock_[regsub -all {[^A-Za-z0-9_]+} [$sink getName] _]"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lappend sink_buffers $sink $buffer
+}
+
+# The buffers are legalized and then held, so that the arrivals measured
+# here stand through repair.
+adopt_region_cells
+detailed_placement
+foreach {sink buffer} $sink_buffers {
+  $buffer setPlacementStatus FIRM
+}
+
+foreach {sink buffer} $sink_buffers {
+  set goal $target
+  lassign [inst_center $buffer] px py
+  set nearest {}
+  foreach entry $ungated {
+    lassign $entry source dx dy arrival
+    if {$arrival < $goal - 20} {
+      lappend nearest [list [expr {abs($dx - $px) + abs($dy - $py)}] $source]
+    }
+  }
+  set best ""
+  set best_error 0
+  set sink_pin [get_pins [$sink getName]/$sram_clock_pin]
+  foreach entry [lrange [lsort -integer -index 0 $nearest] 0 [expr {$sink_candidates - 1}]] {
+    set source [lindex $entry 1]
+    [$buffer findITerm A] connect $source
+    estimate_parasitics -placement
+    set error [expr {abs([rise_arrival $sink_pin] - $goal)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $source
+      set best_error $error
+    }
+    [$buffer findITerm A] disconnect
+  }
+  if {$best eq ""} {
+    error "clock: no ungated tree net arrives early enough for [$sink getName]"
+  }
+  [$buffer findITerm A] connect $best
+  $buffer setDoNotTouch 1
+  puts [format "clock: %s from %s, target %.1f ps, %.1f ps off" [$sink getName] [$best getName] $goal $best_error]
+}
+puts "clock: [llength $sinks] SRAMs joined to the register tree"
 
 # ----------------------------------------------------------------------------
 # Constraints behind the tree
 # ----------------------------------------------------------------------------
 # Port budgets follow the built tree, so the constraints are read again.
-set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
 

@@ -90,4 +90,11 @@ set setup_margin      20
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew    30
+set clock_port        clk
+set sink_clock_buffer BUFx4_ASAP7_75t_L
+set sink_candidates   6
+set bank_delay_buffer BUFx4_ASAP7_75t_L
+set bank_delay_step   20
+set bank_delay_limit  6
+set view_edge         20
 set hold_margin       0
