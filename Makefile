@@ -28,7 +28,7 @@ export FLOW_THREADS := $(THREADS)
 .PHONY: all bank slice bank-synth bank-floorplan bank-place bank-grt bank-clock bank-groute \
         bank-route bank-final bank-gds bank-eqcheck bank-abstract bank-pictures bank-eco \
         slice-synth slice-floorplan slice-place slice-clock slice-pictures slice-eco \
-        ci ci-flow ci-eqcheck ci-floorplan-check ci-early-bank ci-early-slice \
+        ci ci-flow ci-equivalence ci-floorplan-check ci-early-bank ci-early-slice \
         check-floorplan clean FORCE
 
 all: bank slice
@@ -285,13 +285,13 @@ ci-early-bank: $(BANK)/place.odb
 ci-early-slice: $(SLICE)/place.odb bank-abstract
 	signoff run signoff/tcam_slice.toml --early $(SLICE)/place.def
 
-ci-eqcheck: $(BANK)/place.odb
-	$(call equivalence,tcam_bank,$(BANK)/rtl.f,$(BANK)/place.v,$(BANK)/synth/stages,$(BANK)/eqcheck,$(BANK_MACRO_LIBS),clk)
+ci-equivalence: $(BANK)/place.odb
+	$(call equivalence,tcam_bank,$(BANK)/rtl.f,$(BANK)/place.v,$(BANK)/synth/stages,$(BANK)/equivalence,$(BANK_MACRO_LIBS),clk)
 
 # The routed netlist against the RTL, which also holds the tables' clock
 # buffers to the ungated clock
 bank-eqcheck: $(BANK)/final.odb
-	$(call equivalence,tcam_bank,$(BANK)/rtl.f,$(BANK)/final.v,$(BANK)/synth/stages,$(BANK)/eqcheck_final,$(BANK_MACRO_LIBS),clk)
+	$(call equivalence,tcam_bank,$(BANK)/rtl.f,$(BANK)/final.v,$(BANK)/synth/stages,$(BANK)/equivalence_final,$(BANK_MACRO_LIBS),clk)
 
 clean:
 	rm -rf $(BANK) $(SLICE)

@@ -40,7 +40,7 @@ step lock           signoff lock
 step function-slice signoff_step build/ci/function-slice.out run signoff/tcam_slice.toml --only lock,design,bench,mutants,goals --out build/ci/so-slice
 step function-bank  signoff_step build/ci/function-bank.out  run signoff/tcam_bank.toml  --only lock,design,bench,mutants --out build/ci/so-bank
 step flow-bank      make ci-flow
-step eqcheck-bank   make ci-eqcheck
+step equivalence    make ci-equivalence
 step floorplan-bank make ci-floorplan-check
 step early-bank     make ci-early-bank
 step early-slice    make ci-early-slice
