@@ -67,6 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=tables",
+      "+test=subwords",
       "+test=ordering",
       "+test=priority",
       "+test=ecc",

@@ -55,6 +55,7 @@
     "plusargs": [
       "+test=workload",
       "+test=tables",
+      "+test=subwords",
       "+test=ordering",
       "+test=priority",
       "+test=ecc",

@@ -6,6 +6,10 @@ package tcam_stimulus_pkg;
 
   import tcam_model_pkg::*;
 
+  // Instance layout sizes
+  localparam int INSTANCE_BPT_ROWS = 6;
+  localparam int INSTANCE_STEP     = 6;
+
   typedef struct {
     bit           valid;
     logic [119:0] key;
@@ -449,6 +453,79 @@ package tcam_stimulus_pkg;
     function void dense_pool();
       pool.delete();
       repeat (200) pool.push_back(dense_key($urandom_range(BANKS - 1)));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Instance layout: in every sub-word, a BPT row and its five neighbours
+    // in one address bit, with bases six rows apart, so that ranks 0 to 31
+    // land on a dozen APT rows near the bank's base
+    // ------------------------------------------------------------------------
+
+    // APT rows by distance from the base. Rows 1, 2, 4, 8, 16, 32, 64 and
+    // 128 differ from the base in one address bit, and row -1 in all eight.
+    // Row k holds rules k + 1 and up, so that an unwritten row, all zeros or
+    // all ones, shows as a miss or as rule 0.
+    int         instance_offsets [12] = '{0, 1, 2, 3, 4, 5, -1, 8, 16, 32, 64, 128};
+    logic [4:0] instance_hi [SUBWORDS];
+
+    function void plan_instances();
+      for (int i = 0; i < SUBWORDS; i++) instance_hi[i] = 5'($urandom());
+    endfunction
+
+    // Ranks wrap past row 255 in banks 0 and 2
+    function logic [7:0] instance_base(int bank);
+      return bank % 2 == 0 ? 8'd0 : 8'd128;
+    endfunction
+
+    function int instance_bpt_row(int subword, int index);
+      if (index == 0) return instance_hi[subword];
+      return instance_hi[subword] ^ (5'd1 << (index - 1));
+    endfunction
+
+    function int instance_apt_index(int offset);
+      foreach (instance_offsets[k]) begin
+        if ((instance_offsets[k] - offset) % APT_ROWS == 0) return k;
+      end
+      return -1;
+    endfunction
+
+    // The first row of each table is written first, so that a later write
+    // that reaches it through a stuck address bit leaves it wrong. Maps are
+    // full but for value 31 of the first BPT row, which the sub-words not
+    // under test take to reach their default vectors.
+    function void instance_bank_writes(int bank);
+      for (int i = 0; i < SUBWORDS; i++) add_write(TABLE_DEFAULT, bank, i, 0, '1, 1'b0);
+      for (int n = 0; n < INSTANCE_BPT_ROWS; n++) begin
+        logic [127:0] row;
+        row = '1;
+        row[31] = n != 0;
+        row[39:32] = instance_base(bank) - 8'(INSTANCE_STEP * n);
+        for (int i = 0; i < SUBWORDS; i++) add_write(TABLE_BPT, bank, i, instance_bpt_row(i, n), row, 1'b0);
+      end
+      foreach (instance_offsets[k]) begin
+        for (int i = 0; i < SUBWORDS; i++) begin
+          add_write(TABLE_APT, bank, i, (int'(instance_base(bank)) + instance_offsets[k] + APT_ROWS) % APT_ROWS,
+                    {128{1'b1}} << (k + 1), 1'b0);
+        end
+      end
+    endfunction
+
+    function logic [119:0] instance_key(int subword, int index, int low);
+      logic [119:0] key;
+      for (int i = 0; i < SUBWORDS; i++) key[10*i +: 10] = {instance_hi[i], 5'd31};
+      key[10*subword +: 10] = {5'(instance_bpt_row(subword, index)), 5'(low)};
+      return key;
+    endfunction
+
+    // Every value of every sub-word whose rank lands on a written row
+    function void push_instance_keys();
+      for (int i = 0; i < SUBWORDS; i++) begin
+        for (int n = 0; n < INSTANCE_BPT_ROWS; n++) begin
+          for (int low = 0; low < 32; low++) begin
+            if (instance_apt_index(low - INSTANCE_STEP * n) >= 0) push_key(instance_key(i, n, low));
+          end
+        end
+      end
     endfunction
 
   endclass

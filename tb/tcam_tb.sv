@@ -1191,6 +1191,25 @@ module tcam_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Rank, addresses and rows of every sub-word instance
+  // --------------------------------------------------------------------------
+
+  // Each bank alone, with every rank from 0 to 31 and every address bit of
+  // both tables set and clear in each of its sub-words
+  task automatic test_subwords();
+    set_traffic(TRAFFIC_OFF, 0);
+    stimulus.plan_instances();
+    for (int b = 0; b < BANKS; b++) begin
+      stimulus.instance_bank_writes(b);
+      apply_writes();
+      table_write(TABLE_ENABLE, b, 0, 0, 128'd1);
+      stimulus.push_instance_keys();
+      wait_script();
+      table_write(TABLE_ENABLE, b, 0, 0, 128'd0);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Lowest-rule encoder, bank priority and bank enables
   // --------------------------------------------------------------------------
 
@@ -1921,7 +1940,7 @@ module tcam_tb;
 
     // Runs that only load and read tables use a faster APB clock, whose
     // period is no multiple of the core clock's; the reset runs keep 10 ns
-    if (test_name inside {"tables", "priority", "ecc", "ordering"}) apb_period_ns = 3.1;
+    if (test_name inside {"tables", "subwords", "priority", "ecc", "ordering"}) apb_period_ns = 3.1;
     void'($value$plusargs("apb_period_ns=%f", apb_period_ns));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     void'($value$plusargs("sweep_step=%d", sweep_step));
@@ -1960,6 +1979,7 @@ module tcam_tb;
     case (test_name)
       "workload":     test_workload();
       "tables":       test_tables();
+      "subwords":     test_subwords();
       "ordering":     test_ordering();
       "priority":     test_priority();
       "ecc":          test_ecc();
