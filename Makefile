@@ -26,7 +26,7 @@ SLICE_LEFS       := $(ASAP7)/lef/fakeram_256x64.lef $(BANK)/tcam_bank.lef
 export FLOW_THREADS := $(THREADS)
 
 .PHONY: all bank slice bank-synth bank-floorplan bank-place bank-grt bank-clock bank-groute \
-        bank-route bank-final bank-gds bank-eqcheck bank-abstract bank-pictures bank-eco \
+        bank-route bank-final bank-gds bank-equivalence bank-abstract bank-pictures bank-eco \
         slice-synth slice-floorplan slice-place slice-clock slice-pictures slice-eco \
         ci ci-flow ci-equivalence ci-floorplan-check ci-early-bank ci-early-slice \
         check-floorplan clean FORCE
@@ -290,7 +290,7 @@ ci-equivalence: $(BANK)/place.odb
 
 # The routed netlist against the RTL, which also holds the tables' clock
 # buffers to the ungated clock
-bank-eqcheck: $(BANK)/final.odb
+bank-equivalence: $(BANK)/final.odb
 	$(call equivalence,tcam_bank,$(BANK)/rtl.f,$(BANK)/final.v,$(BANK)/synth/stages,$(BANK)/equivalence_final,$(BANK_MACRO_LIBS),clk)
 
 clean:
