@@ -463,8 +463,6 @@ package tcam_stimulus_pkg;
 
     // APT rows by distance from the base. Rows 1, 2, 4, 8, 16, 32, 64 and
     // 128 differ from the base in one address bit, and row -1 in all eight.
-    // Row k holds rules k + 1 and up, so that an unwritten row, all zeros or
-    // all ones, shows as a miss or as rule 0.
     int         instance_offsets [12] = '{0, 1, 2, 3, 4, 5, -1, 8, 16, 32, 64, 128};
     logic [4:0] instance_hi [SUBWORDS];
 
@@ -480,6 +478,19 @@ package tcam_stimulus_pkg;
     function int instance_bpt_row(int subword, int index);
       if (index == 0) return instance_hi[subword];
       return instance_hi[subword] ^ (5'd1 << (index - 1));
+    endfunction
+
+    function int instance_apt_row(int bank, int k);
+      return (int'(instance_base(bank)) + instance_offsets[k] + APT_ROWS) % APT_ROWS;
+    endfunction
+
+    // Row k holds rules k + 1 and up, so that an unwritten row, all zeros or
+    // all ones, shows as a miss or as rule 0. The two rows that no rank
+    // reaches hold all ones and all zeros, for the read path.
+    function logic [127:0] instance_apt_data(int k);
+      if (instance_offsets[k] == 64) return '1;
+      if (instance_offsets[k] == 128) return '0;
+      return {128{1'b1}} << (k + 1);
     endfunction
 
     function int instance_apt_index(int offset);
@@ -504,8 +515,18 @@ package tcam_stimulus_pkg;
       end
       foreach (instance_offsets[k]) begin
         for (int i = 0; i < SUBWORDS; i++) begin
-          add_write(TABLE_APT, bank, i, (int'(instance_base(bank)) + instance_offsets[k] + APT_ROWS) % APT_ROWS,
-                    {128{1'b1}} << (k + 1), 1'b0);
+          add_write(TABLE_APT, bank, i, instance_apt_row(bank, k), instance_apt_data(k), 1'b0);
+        end
+      end
+    endfunction
+
+    // Every word of the default vectors and of the two constant APT rows
+    function void instance_bank_reads(int bank);
+      for (int i = 0; i < SUBWORDS; i++) begin
+        for (int w = 0; w < 4; w++) begin
+          add_read(TABLE_DEFAULT, bank, i, 0, w);
+          add_read(TABLE_APT, bank, i, instance_apt_row(bank, 10), w);
+          add_read(TABLE_APT, bank, i, instance_apt_row(bank, 11), w);
         end
       end
     endfunction

@@ -1195,13 +1195,17 @@ module tcam_tb;
   // --------------------------------------------------------------------------
 
   // Each bank alone, with every rank from 0 to 31 and every address bit of
-  // both tables set and clear in each of its sub-words
+  // both tables set and clear in each of its sub-words, and every bit of
+  // the vector read as 0 and as 1
   task automatic test_subwords();
     set_traffic(TRAFFIC_OFF, 0);
     stimulus.plan_instances();
     for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < SUBWORDS; i++) table_check(TABLE_DEFAULT, b, i, 0);
       stimulus.instance_bank_writes(b);
       apply_writes();
+      stimulus.instance_bank_reads(b);
+      apply_reads();
       table_write(TABLE_ENABLE, b, 0, 0, 128'd1);
       stimulus.push_instance_keys();
       wait_script();
