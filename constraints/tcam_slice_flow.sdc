@@ -51,3 +51,14 @@ set_multicycle_path 1 -hold  -from [get_ports scan_en]
 # One period of the faster clock bounds every crossing
 set crossing_bound 833
 source [file join $constraints tcam_slice_crossings.sdc]
+
+# scan_en reaches the APB flops' scan enables as a core-clock input, which the
+# crossing bound above would hold to one core period. It switches only in
+# test, where both clocks run at 10 ns, so it gets the shift-mode bound here.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_pclk]
+
+# The raw APB reset and scan_mode reach the core domain only through the
+# reset synchronizers' scan bypass, which opens only in test, at 10 ns on
+# both clocks. The flow leaves scan_mode free, so it holds those paths to the
+# shift-mode bound.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_mode apb_presetn}] -to [get_clocks clk]
