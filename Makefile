@@ -13,8 +13,9 @@ BANK_SDC   ?= constraints/tcam_bank_flow.sdc
 SLICE_SDC  ?= constraints/tcam_slice_flow.sdc
 
 LIB_TCL    := $(sort $(wildcard flow/lib/*.tcl))
-BANK_TCL   := flow/tcam_bank/setup.tcl $(LIB_TCL)
-SLICE_TCL  := flow/tcam_slice/setup.tcl $(LIB_TCL)
+# Every stage rereads the constraints, so their text is part of each stamp
+BANK_TCL   := flow/tcam_bank/setup.tcl $(LIB_TCL) $(sort $(wildcard constraints/tcam_bank_*.sdc))
+SLICE_TCL  := flow/tcam_slice/setup.tcl $(LIB_TCL) $(sort $(wildcard constraints/tcam_slice_*.sdc))
 
 GDS_MERGE        := klayout -zz
 

@@ -564,7 +564,7 @@ proc scan_enable_tree {scan_enable tile buffer_master} {
     set y [expr {double($y) / [llength $pins] / $dbu}]
     set buffer_name [scan_net_name "scan_enable_${name}_${column}_$row"]
     insert_buffer -buffer_cell $buffer_master -load_pins [get_pins $loads] \
-      -location [list $x $y] -buffer_name $buffer_name -net_name $buffer_name
+      -location [list $x $y] -buffer_name "${buffer_name}_buffer" -net_name $buffer_name
     incr count
   }
   foreach inst [$block getInsts] {

@@ -92,7 +92,7 @@ foreach table $tables {
   set side [expr {$px < $cx ? -1 : 1}]
   set x [expr {$px + $side * round(($macro_halo_x + 0.5) * $dbu) - ($side < 0 ? [$buffer_master getWidth] : 0)}]
   set name "clock_[regsub -all {[^A-Za-z0-9_]+} [$table getName] _]"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
   $buffer setLocation $x [expr {$py - [$buffer_master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]

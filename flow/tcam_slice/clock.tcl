@@ -115,7 +115,7 @@ foreach inst [macro_insts] {
     set name "clock_delay_[regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]_$count"
     insert_buffer -buffer_cell $bank_delay_buffer -load_pins $pin \
       -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
-      -buffer_name $name -net_name $name
+      -buffer_name "${name}_buffer" -net_name $name
     estimate_parasitics -placement
   }
   puts [format "clock: %s pin from %.1f to %.1f ps with %d delay buffers, target %.1f ps" \
@@ -148,7 +148,7 @@ foreach sink $sinks {
     3 { set x [expr {[$box xMax] + $offset}]; set y $py }
   }
   set name "clock_[regsub -all {[^A-Za-z0-9_]+} [$sink getName] _]"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
