@@ -26,6 +26,7 @@ P05    tcam_slice placement    +81.7   0         --       --         --      182
 P06    tcam_bank  detail route +11.8   0         +9.6     15         0       38,235
 P07    tcam_slice clock tree   -689.0  -249,172  +12.5    --         --      182,464
 P08    tcam_slice clock tree   +53.3   0         +23.1    --         --      182,464
+S01    tcam_bank  sign-off     +7.4    0         +6.8     --         0       38,235
 ====== ========== ============ ======= ========= ======== ========== ======= ============
 
 The WNS of P04 is the placed figure. The same database reads -115.5 ps
@@ -40,6 +41,7 @@ The runs are described in the following records.
 * P03 and P05: top scan chain order (``slice_scan_order.rst``).
 * P06: bank clock tree and routing (``bank_route.rst``).
 * P07 and P08: top clock tree (``slice_clock.rst``).
+* S01: the bank's first whole sign-off run (``bank_signoff.rst``).
 
 2 RTL freeze
 ============
