@@ -125,15 +125,24 @@ check_macros $macro_orients
 # ----------------------------------------------------------------------------
 # The halo is the keep-out around every table: rows stop short of the
 # macros, so that their M4 pins can be reached across the free band. The
-# gutter under the address-position tables holds no rows, so that the wires
-# of a mouth can turn along the strip there.
-set gutter_y [expr {round(($apt_y - $gutter_height) * $dbu)}]
-set mouth_y [expr {round($apt_y * $dbu)}]
-set row_height [expr {round($kit_row_height * $dbu)}]
+# rows of the gutter under the address-position tables keep only their
+# piece in the side margin, so that the wires of a mouth can turn along the
+# strip there. The pieces are kept, with their taps, because the placement
+# checker maps the rows above a gap in the row pattern onto the wrong
+# regions.
+set gutter_low  [expr {round(floor(($apt_y - $gutter_height) / $kit_row_height) * $kit_row_height * $dbu)}]
+set gutter_high [expr {round(ceil($apt_y / $kit_row_height) * $kit_row_height * $dbu)}]
+set margin_sites [expr {int(floor(($side_margin - $macro_halo_x) / $kit_site_width + 1e-6))}]
 foreach row [$block getRows] {
   set y [lindex [$row getOrigin] 1]
-  if {$y + $row_height > $gutter_y && $y < $mouth_y} {
+  if {$y >= $gutter_low && $y < $gutter_high} {
+    set name [$row getName]
+    set site [$row getSite]
+    set x [lindex [$row getOrigin] 0]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
     odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $margin_sites $spacing
   }
 }
 tapcell -distance $tap_distance -tapcell_master $kit_tap_master \
@@ -159,6 +168,63 @@ define_pdn_grid -name tables -voltage_domains CORE -macro -default \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 add_pdn_connect -grid tables -layers {M4 M5}
 pdngen
+
+# Every other strap pair stops above the gutter. The strip, where the clock
+# buffers draw their current, keeps the full pitch, and the channels get
+# twice the pitch, so that their vertical tracks stay free.
+set strap_top [expr {$gutter_low + round(0.1 * $dbu)}]
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  set straps [dict create]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M5"
+          && [$sbox yMax] - [$sbox yMin] > [$sbox xMax] - [$sbox xMin]} {
+        dict lappend straps [$sbox xMin] [list $sbox $swire]
+      }
+    }
+  }
+  set index 0
+  foreach x0 [lsort -integer [dict keys $straps]] {
+    if {[incr index] % 2 == 1} { continue }
+    foreach piece [dict get $straps $x0] {
+      lassign $piece strap swire
+      set layer [$strap getTechLayer]
+      set x1 [$strap xMax]
+      set y0 [$strap yMin]
+      odb::dbSBox_destroy $strap
+      if {$y0 < $strap_top} {
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $strap_top STRIPE
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          lassign [$sbox getViaXY] vx vy
+          set under [expr {$vx >= $x0 && $vx <= $x1}]
+        } else {
+          set vy [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+          set under [expr {[$sbox xMin] >= $x0 && [$sbox xMax] <= $x1}]
+        }
+        if {$under && $vy > $strap_top} {
+          odb::dbSBox_destroy $sbox
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M5" && [$box xMin] == $x0 && [$box xMax] == $x1} {
+            set bottom [$box yMin]
+            odb::dbBox_destroy $box
+            if {$bottom < $strap_top} {
+              odb::dbBox_create $bpin $layer $x0 $bottom $x1 $strap_top
+            }
+          }
+        }
+      }
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Pins

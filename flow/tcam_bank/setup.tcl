@@ -31,6 +31,9 @@ set macro_orients   [dict create $apt_master {MY R0} $bpt_master {MY R0}]
 # Sizes and margins are those of the bank floorplan in the specification
 # (section 5.2, channel width 5.3, pins 5.5). The pin group is widened
 # from 49.2 um to 60 um, because the M5 straps take some of its slots.
+# The M5 straps stand 2.7 um apart over the strip and 5.4 um over the
+# channels, because the clock buffers in the strip dropped 1% of the supply
+# through the thin rails at 5.4 um, against a limit of 0.8%.
 set start_utilization 52.0
 set channel_width     15.0
 set side_margin       4.68
@@ -44,7 +47,7 @@ set pin_layer         M5
 set pin_edge          bottom
 set pin_span          {120.00 180.00}
 set pin_pitch         0.24
-set strap_pitch       5.4
+set strap_pitch       2.7
 
 # ----------------------------------------------------------------------------
 # Routing
