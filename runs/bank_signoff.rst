@@ -47,3 +47,31 @@ routing, antennas, DRC, LVS, corners, parasitics, electrical, SDC, constraint
 and exception checks passed. The power and drop figures rest on the typical
 SRAM views and the specification's estimated read power, so they are
 estimates.
+
+2 Follow-up
+===========
+
+Commit 35ed215 answers two of the misses. The 12 rows under the band are now
+kept in the west margin only, where taps hold them, so the checker's row map
+stays aligned, and the strap pitch over the logic strip is halved to 2.7 um,
+because the worst cells drew their current about 4.5 um along the rails from
+a strap over a table's halo. On a build that also held a trial clock change
+(not committed), the checks read as in the following table.
+
+=================================== =========== =============
+Figure                              S01         Follow-up
+=================================== =========== =============
+Placement legality                  440 cells   clean
+Static drop, VDD / VSS              0.98% / 1.02% 0.44% / 0.41%
+Setup slack, slow                   +7.4 ps     +54.6 ps
+Hold slack, fast                    +6.8 ps     +0.7 ps
+Port register skew, slow            53.9 ps     42.2 ps
+Global-route overflow               15          48
+=================================== =========== =============
+
+The trial clock change moved port registers that lie more than 15 ps from
+the mean onto the leaf of their own branch that brings them closest, within
+20 um. Without a distance cap the skew fell to 26.5 ps but two clock pins
+exceeded the 60 ps slew limit, and with the 20 um cap one register stayed
+0.5 ps over, so the change was not committed. A whole sign-off run of the
+committed state has not been made.
