@@ -58,16 +58,16 @@ because the worst cells drew their current about 4.5 um along the rails from
 a strap over a table's halo. On a build that also held a trial clock change
 (not committed), the checks read as in the following table.
 
-=================================== =========== =============
-Figure                              S01         Follow-up
-=================================== =========== =============
-Placement legality                  440 cells   clean
-Static drop, VDD / VSS              0.98% / 1.02% 0.44% / 0.41%
-Setup slack, slow                   +7.4 ps     +54.6 ps
-Hold slack, fast                    +6.8 ps     +0.7 ps
-Port register skew, slow            53.9 ps     42.2 ps
-Global-route overflow               15          48
-=================================== =========== =============
+=================================== =============== ===============
+Figure                              S01             Follow-up
+=================================== =============== ===============
+Placement legality                  440 cells       clean
+Static drop, VDD / VSS              0.98% / 1.02%   0.44% / 0.41%
+Setup slack, slow                   +7.4 ps         +54.6 ps
+Hold slack, fast                    +6.8 ps         +0.7 ps
+Port register skew, slow            53.9 ps         42.2 ps
+Global-route overflow               15              48
+=================================== =============== ===============
 
 The trial clock change moved port registers that lie more than 15 ps from
 the mean onto the leaf of their own branch that brings them closest, within
