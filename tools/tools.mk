@@ -49,6 +49,26 @@ define layout
 endef
 
 # ----------------------------------------------------------------------------
+# Simulation of netlists
+# ----------------------------------------------------------------------------
+# The kit has behavioural models of its RVT cells only, and
+# scripts/sim_cells.py writes them out again under the LVT and SLVT names.
+SIM_THREADS     ?= 4
+SIM_CELL_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 \
+                     SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,\
+                     $(ASAP7)/verilog/stdcell/asap7sc7p5t_$(group).v)
+SIM_GATE_FLAGS  := -nospecify --timescale 1ns/1ps \
+                   --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# Four states from X, no start values and no timing. The exit status is the
+# run's, so that a bad case can require a failure.
+# $(call simulate_gates,TOP,SOURCES,LOG,INCLUDE_DIRS,DEFINES)
+define simulate_gates
+$(SIM) $(SIM_FLAGS) $(SIM_GATE_FLAGS) --top $(1) $(addprefix -I,$(4)) $(addprefix -D,$(5)) \
+  $(2) > $(3) 2>&1
+endef
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 # The checker refuses inputs in its working folder and paths through links,
