@@ -1,13 +1,18 @@
 # ============================================================================
-# check_floorplan.tcl : floorplan and scan targets of a placed level
+# check_floorplan.tcl : floorplan, scan and Vt targets of a level
 # ============================================================================
 
-# Reads the level's floorplan and placed DEF, its scan chain file and its
-# flow settings, and fails on the first run that misses any target. The
-# environment gives CHECK_BLOCK, CHECK_DIR (the stage files) and CHECK_LEFS.
+# Reads the level's floorplan DEF, the DEF of the stage checked, its scan
+# chain file and its flow settings, and fails on the first run that misses
+# any target. The environment gives CHECK_BLOCK, CHECK_DIR (the stage files)
+# and CHECK_LEFS, and CHECK_STAGE names the stage (place or final).
 set root [file normalize [file dirname [info script]]/..]
 set block_name $::env(CHECK_BLOCK)
 set check_dir $::env(CHECK_DIR)
+set check_stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+if {$check_stage ni {place final}} {
+  error "check: stage $check_stage is neither place nor final"
+}
 
 # Flow settings, read as the flow reads them
 set ::env(BUILD_DIR) $check_dir
@@ -85,9 +90,10 @@ if {$block_name eq "tcam_bank"} {
 }
 
 # ----------------------------------------------------------------------------
-# Placed design
+# Placed or routed design
 # ----------------------------------------------------------------------------
-read_stage place
+read_stage $check_stage
+puts "stage $check_stage"
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
@@ -146,6 +152,74 @@ if {$intruders == 0} {
   pass [format "keep-outs of %.2f x %.2f um around every macro are free of cells" $halo_x $halo_y]
 } else {
   fault "$intruders cells stand in the keep-out of a macro"
+}
+
+# Routed signal wires, read from the NETS section of the DEF, since the
+# settings alone do not show where the router went
+if {$check_stage eq "final"} {
+  set wire_layers [dict create]
+  set handle [open $check_dir/$check_stage.def]
+  set in_nets 0
+  while {[gets $handle row] >= 0} {
+    if {[regexp {^NETS } $row]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $row]} {
+      break
+    } elseif {$in_nets} {
+      foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)} $row] {
+        dict incr wire_layers $layer
+      }
+    }
+  }
+  close $handle
+  set high_wires 0
+  set used {}
+  dict for {layer count} $wire_layers {
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+      fault "routed wires on $layer, which the technology lacks"
+      continue
+    }
+    lappend used [list [$tech_layer getRoutingLevel] $layer]
+    if {[$tech_layer getRoutingLevel] > $limit} { incr high_wires $count }
+  }
+  set used [lmap entry [lsort -integer -index 0 $used] {lindex $entry 1}]
+  if {[dict size $wire_layers] == 0} {
+    fault "no routed signal wire in $check_stage.def"
+  } elseif {$high_wires == 0} {
+    pass "routed signal wires on [join $used {, }], none above $top_allowed"
+  } else {
+    fault "$high_wires routed signal wire segments above $top_allowed"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Vt mix
+# ----------------------------------------------------------------------------
+# Standard cells are counted as in the stage reports, without the taps and
+# the fill and decap cells, which do no logic.
+set slvt_limit 25.0
+set figures [design_figures]
+set cells [dict get $figures cells]
+set flavours [expr {[dict get $figures cells_L] + [dict get $figures cells_R] + [dict get $figures cells_SL]}]
+if {$cells == 0 || $flavours != $cells} {
+  fault "Vt mix: [expr {$cells - $flavours}] of $cells standard cells have no Vt suffix"
+} else {
+  set shares {}
+  foreach {vt suffix} {LVT L RVT R SLVT SL} {
+    set share [expr {100.0 * [dict get $figures cells_$suffix] / $cells}]
+    dict set shares $vt $share
+    puts [format "vt    %-5s %7d cells %6.1f%%" $vt [dict get $figures cells_$suffix] $share]
+  }
+  puts [format "vt    %d standard cells, %d taps and %d fill and decap cells left out" \
+    $cells [dict get $figures taps] [dict get $figures fills]]
+  set slvt [dict get $shares SLVT]
+  set mix [format "LVT %.1f%%, RVT %.1f%%" [dict get $shares LVT] [dict get $shares RVT]]
+  if {$slvt <= $slvt_limit} {
+    pass [format "SLVT share %.1f%% of %d standard cells (at most %.0f%%), %s" $slvt $cells $slvt_limit $mix]
+  } else {
+    fault [format "SLVT share %.1f%% of %d standard cells, over %.0f%%, %s" $slvt $cells $slvt_limit $mix]
+  }
 }
 
 # ----------------------------------------------------------------------------
