@@ -303,6 +303,9 @@ set_timing_derate -cell_delay -early 0.90 $table_cells
 set_timing_derate -cell_delay -late  1.10 $table_cells
 set derated [slack_figures]
 check_slack "bank tables derated by 10%" $derated
+if {[dict get $derated setup_from] != [dict get $figures setup_from]} {
+  line "note  the SDC leaves the bank tables at the derate of the cells"
+}
 set_timing_derate -cell_delay -early 0.95 $table_cells
 set_timing_derate -cell_delay -late  1.05 $table_cells
 
@@ -393,7 +396,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     [expr {($early + $late) / 2.0}] [get_full_name $pin]]
 }
 if {$unclocked > 0} {
-  line "$unclocked register clock pins carry no single clock ($mode mode)"
+  fault "$unclocked register clock pins carry no single clock"
 }
 
 proc arrival_stats {times} {
