@@ -43,35 +43,44 @@ define scan_shift
 	    || { echo "$@: the scan shift failed, see $(1)/sim.log"; exit 1; }
 endef
 
-# The bad case bypasses a flop of chain 2 and cuts chain 5, and the check
-# must fail on exactly those two chains.
+# $(call scan_shift_bad,RUN_DIR,DUT_SOURCES,DEFINES,CHAINS): one run on a
+# netlist from break_chains.py, which must fail on chains 2 and 5 alone
+define scan_shift_bad
+	@$(call simulate_gates,scan_shift_tb,$(SIM_CELLS) $(2) tb/gate/scan_shift_tb.sv,$(1)/sim.log,$(1),$(3)); \
+	  if [ $$? -eq 0 ]; then echo "$@: the bad case passed"; exit 1; fi; \
+	  grep -E '^chain (2|5) ' $(1)/sim.log; \
+	  grep -Eq '^chain 2  length [0-9]+ .* FAIL$$' $(1)/sim.log \
+	    && grep -Eq '^chain 5  no match.* FAIL$$' $(1)/sim.log \
+	    && grep -q 'SCAN FAIL  2 of $(4) chains' $(1)/sim.log \
+	    || { echo "$@: the bad case did not fail as it must"; tail -5 $(1)/sim.log; exit 1; }; \
+	  echo "$@: the bad case fails as it must"
+endef
+
+BREAK_CHAINS := python3 tests/cases/scan_shift_bad/break_chains.py
+
 scan-shift-bank: $(SIM_CELLS)
 	$(call sim_need,$(SIM_BANK_NETLIST) $(SIM_BANK_CHAINS))
 	@mkdir -p $(SIM_DIR)/scan_bank $(SIM_DIR)/scan_bank_bad
 	@echo "scan-shift-bank: $(SIM_BANK_NETLIST)"
 	python3 scripts/scan_chains.py --output $(SIM_DIR)/scan_bank/scan_chains.svh \
-	  $(SIM_BANK_CHAINS) > $(SIM_DIR)/scan_bank/chains.log
+	  --flops $(SIM_DIR)/scan_bank/scan_flops.svh $(SIM_BANK_CHAINS) > $(SIM_DIR)/scan_bank/chains.log
 	$(call scan_shift,$(SIM_DIR)/scan_bank,$(SIM_BANK_MODELS) $(SIM_BANK_NETLIST),)
-	python3 tests/cases/scan_shift_bad/break_chains.py $(SIM_BANK_NETLIST) $(SIM_BANK_CHAINS) \
-	  $(SIM_DIR)/scan_bank_bad/tcam_bank.v
-	@cp $(SIM_DIR)/scan_bank/scan_chains.svh $(SIM_DIR)/scan_bank_bad/
-	@log=$(SIM_DIR)/scan_bank_bad/sim.log; \
-	  $(call simulate_gates,scan_shift_tb,$(SIM_CELLS) $(SIM_BANK_MODELS) \
-	    $(SIM_DIR)/scan_bank_bad/tcam_bank.v tb/gate/scan_shift_tb.sv,$$log,$(SIM_DIR)/scan_bank_bad,); \
-	  if [ $$? -eq 0 ]; then echo "$@: the bad case passed"; exit 1; fi; \
-	  grep -E '^chain (2|5) ' $$log; \
-	  grep -Eq '^chain 2  length [0-9]+ .* FAIL$$' $$log && grep -Eq '^chain 5  no match.* FAIL$$' $$log \
-	    && grep -q 'SCAN FAIL  2 of 8 chains' $$log \
-	    || { echo "$@: the bad case did not fail as it must"; tail -5 $$log; exit 1; }; \
-	  echo "$@: the bad case fails as it must"
+	$(BREAK_CHAINS) $(SIM_BANK_NETLIST) $(SIM_BANK_CHAINS) $(SIM_DIR)/scan_bank_bad/tcam_bank.v
+	@cp $(SIM_DIR)/scan_bank/scan_*.svh $(SIM_DIR)/scan_bank_bad/
+	$(call scan_shift_bad,$(SIM_DIR)/scan_bank_bad,$(SIM_BANK_MODELS) $(SIM_DIR)/scan_bank_bad/tcam_bank.v,,8)
 
 scan-shift-slice: $(SIM_CELLS)
 	$(call sim_need,$(SIM_SLICE_NETLIST) $(SIM_BANK_NETLIST) $(SIM_SLICE_CHAINS) $(SIM_BANK_CHAINS))
-	@mkdir -p $(SIM_DIR)/scan_slice
+	@mkdir -p $(SIM_DIR)/scan_slice $(SIM_DIR)/scan_slice_bad
 	@echo "scan-shift-slice: $(SIM_SLICE_NETLIST) with $(SIM_BANK_NETLIST)"
 	python3 scripts/scan_chains.py --output $(SIM_DIR)/scan_slice/scan_chains.svh \
-	  --block 'u_bank*=$(SIM_BANK_CHAINS)' $(SIM_SLICE_CHAINS) > $(SIM_DIR)/scan_slice/chains.log
+	  --flops $(SIM_DIR)/scan_slice/scan_flops.svh --block 'u_bank*=$(SIM_BANK_CHAINS)' \
+	  $(SIM_SLICE_CHAINS) > $(SIM_DIR)/scan_slice/chains.log
 	$(call scan_shift,$(SIM_DIR)/scan_slice,$(SIM_SLICE_MODELS) $(SIM_BANK_NETLIST) $(SIM_SLICE_NETLIST),SCAN_SLICE)
+	$(BREAK_CHAINS) $(SIM_SLICE_NETLIST) $(SIM_SLICE_CHAINS) $(SIM_DIR)/scan_slice_bad/tcam_slice.v
+	@cp $(SIM_DIR)/scan_slice/scan_*.svh $(SIM_DIR)/scan_slice_bad/
+	$(call scan_shift_bad,$(SIM_DIR)/scan_slice_bad,\
+	  $(SIM_SLICE_MODELS) $(SIM_BANK_NETLIST) $(SIM_DIR)/scan_slice_bad/tcam_slice.v,SCAN_SLICE,9)
 
 # ----------------------------------------------------------------------------
 # Reset state

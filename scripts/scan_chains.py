@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# scan_chains.py : expected scan chain lengths as a testbench include
+# scan_chains.py : expected scan chains as testbench includes
 # ============================================================================
 
 import argparse
@@ -8,13 +8,13 @@ import fnmatch
 import re
 import sys
 
-HEADER = re.compile(r"^chain (scan_in)\[(\d+)\] (scan_out)\[(\d+)\] (\d+)$")
+HEADER = re.compile(r"^chain scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+)$")
 THROUGH = re.compile(r"^  through (\S+) scan_in\[(\d+)\] scan_out\[(\d+)\]$")
 FLOP = re.compile(r"^  (\S+)$")
 
 
 def read_chains(path):
-    """Chains of one level by scan_in index"""
+    """Chains of one level by scan_in index, each with its links in order"""
     chains = {}
     current = None
     with open(path) as handle:
@@ -26,33 +26,57 @@ def read_chains(path):
         through = THROUGH.match(line)
         flop = FLOP.match(line)
         if header:
-            index, out, count = int(header[2]), int(header[4]), int(header[5])
+            index = int(header[1])
             if index in chains:
                 sys.exit(f"{path}:{number}: chain {index} listed twice")
-            current = {"out": out, "count": count, "flops": 0, "through": []}
+            current = {"out": int(header[2]), "count": int(header[3]), "links": []}
             chains[index] = current
         elif current is None:
             sys.exit(f"{path}:{number}: link before the first chain")
         elif through:
-            current["through"].append((through[1], int(through[2]), int(through[3])))
+            current["links"].append(("through", through[1], int(through[2]), int(through[3])))
         elif flop:
-            current["flops"] += 1
+            current["links"].append(("flop", flop[1].replace("\\", "")))
         else:
             sys.exit(f"{path}:{number}: unparsed line: {line}")
     if not chains:
         sys.exit(f"{path}: no chain")
     for index, chain in chains.items():
-        if chain["flops"] != chain["count"]:
-            sys.exit(f"{path}: chain {index} lists {chain['flops']} flops, "
-                     f"its header {chain['count']}")
+        flops = sum(1 for link in chain["links"] if link[0] == "flop")
+        if flops != chain["count"]:
+            sys.exit(f"{path}: chain {index} lists {flops} flops, its header {chain['count']}")
+        if chain["out"] != index:
+            sys.exit(f"{path}: chain {index} ends at scan_out[{chain['out']}]")
     if sorted(chains) != list(range(len(chains))):
         sys.exit(f"{path}: chains {sorted(chains)} are not numbered from 0")
     return chains
 
 
+def expand(path, chains, blocks, index):
+    """Every flop of a chain from scan_in on, as its block instance and name"""
+    names = []
+    for link in chains[index]["links"]:
+        if link[0] == "flop":
+            names.append(("", link[1]))
+            continue
+        _, instance, block_in, block_out = link
+        found = [block for pattern, block in blocks if fnmatch.fnmatchcase(instance, pattern)]
+        if not found:
+            sys.exit(f"{path}: chain {index} passes {instance}, which has no chain file")
+        if block_in not in found[0] or block_in != block_out:
+            sys.exit(f"{path}: chain {index} passes {instance} from scan_in[{block_in}] "
+                     f"to scan_out[{block_out}], which is no chain of that block")
+        for inner in found[0][block_in]["links"]:
+            if inner[0] != "flop":
+                sys.exit(f"{path}: {instance} passes a further block")
+            names.append((instance, inner[1]))
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--output", required=True)
+    parser.add_argument("--output", required=True, help="include of the chain lengths")
+    parser.add_argument("--flops", required=True, help="include of every flop's output")
     parser.add_argument("--block", action="append", default=[],
                         help="INSTANCE_PATTERN=CHAIN_FILE of a block that chains pass")
     parser.add_argument("chains")
@@ -63,36 +87,34 @@ def main():
     for entry in args.block:
         pattern, _, path = entry.partition("=")
         blocks.append((pattern, read_chains(path)))
-
-    lengths = []
-    for index in range(len(chains)):
-        chain = chains[index]
-        if chain["out"] != index:
-            sys.exit(f"{args.chains}: chain {index} ends at scan_out[{chain['out']}]")
-        length = chain["count"]
-        for instance, block_in, block_out in chain["through"]:
-            found = [chained for pattern, chained in blocks
-                     if fnmatch.fnmatchcase(instance, pattern)]
-            if not found:
-                sys.exit(f"{args.chains}: chain {index} passes {instance}, "
-                         f"which has no chain file")
-            if block_in not in found[0] or found[0][block_in]["out"] != block_out:
-                sys.exit(f"{args.chains}: chain {index} passes {instance} "
-                         f"from scan_in[{block_in}] to scan_out[{block_out}], "
-                         f"which is no chain of that block")
-            inner = found[0][block_in]
-            if inner["through"]:
-                sys.exit(f"{args.chains}: {instance} passes a further block")
-            length += inner["count"]
-        lengths.append(length)
+    flops = [expand(args.chains, chains, blocks, index) for index in range(len(chains))]
 
     with open(args.output, "w") as handle:
         handle.write(f"// Generated by scripts/scan_chains.py from {args.chains}\n")
-        handle.write(f"localparam int CHAINS = {len(lengths)};\n")
+        handle.write(f"localparam int CHAINS = {len(flops)};\n")
         handle.write("localparam int CHAIN_LENGTH [CHAINS] = '{"
-                     + ", ".join(str(length) for length in lengths) + "};\n")
-    for index, length in enumerate(lengths):
-        print(f"scan_chains: chain {index}: {length} flops")
+                     + ", ".join(str(len(names)) for names in flops) + "};\n")
+
+    # Each flop's output by its chain and its place in it, counted from 1 at
+    # scan_in. Escaped names keep the brackets of the netlist's names.
+    every = [(index, place, name) for index, names in enumerate(flops)
+             for place, name in enumerate(names, 1)]
+    with open(args.flops, "w") as handle:
+        handle.write(f"// Generated by scripts/scan_chains.py from {args.chains}\n")
+        handle.write(f"localparam int FLOPS = {len(every)};\n")
+        handle.write("localparam int FLOP_CHAIN [FLOPS] = '{"
+                     + ", ".join(str(index) for index, _, _ in every) + "};\n")
+        handle.write("localparam int FLOP_PLACE [FLOPS] = '{"
+                     + ", ".join(str(place) for _, place, _ in every) + "};\n")
+        handle.write("localparam string FLOP_NAME [FLOPS] = '{\n"
+                     + ",\n".join(f'  "{instance + "/" if instance else ""}{name}"'
+                                   for _, _, (instance, name) in every) + "};\n")
+        handle.write("wire [FLOPS-1:0] flop_qn;\n")
+        for number, (_, _, (instance, name)) in enumerate(every):
+            scope = f"{instance}." if instance else ""
+            handle.write(f"assign flop_qn[{number}] = dut.{scope}\\{name} .QN;\n")
+    for index, names in enumerate(flops):
+        print(f"scan_chains: chain {index}: {len(names)} flops")
 
 
 if __name__ == "__main__":

@@ -91,6 +91,10 @@ module scan_shift_tb;
   );
 `endif
 
+  // FLOPS, FLOP_CHAIN, FLOP_PLACE, FLOP_NAME and flop_qn, the output of
+  // every flop of the chain file in the netlist
+  `include "scan_flops.svh"
+
   // Both clocks are one wave in shift, because chains never mix clocks
   always #(PERIOD_NS / 2) clk = ~clk;
 
@@ -101,8 +105,9 @@ module scan_shift_tb;
   // Each chain has a stream of its own, so that a chain that reaches another
   // chain's output shows. A run of zeros and a run of ones follow the random
   // part, and the random part repeats after them.
-  bit stream [CHAINS][CYCLES];
+  bit   stream [CHAINS][CYCLES];
   logic sampled [CHAINS][CYCLES];
+  bit   misplaced [FLOPS];
 
   function automatic void make_streams();
     bit [31:0] lfsr;
@@ -127,13 +132,23 @@ module scan_shift_tb;
   // --------------------------------------------------------------------------
 
   // Each output is sampled before the input of the same cycle is driven, so
-  // a chain of N flops returns the stream N cycles late.
+  // a chain of N flops returns the stream N cycles late. Likewise the flop at
+  // place P of its chain holds the stream of P cycles before, inverted P
+  // times, which is compared in every cycle once the longest chain is full.
   task automatic shift();
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
         sampled[chain][cycle] = scan_out[chain];
         scan_in[chain]        = stream[chain][cycle];
+      end
+      if (cycle >= longest_chain()) begin
+        for (int flop = 0; flop < FLOPS; flop++) begin
+          if (flop_qn[flop] !== (stream[FLOP_CHAIN[flop]][cycle - FLOP_PLACE[flop]]
+                                 ^ FLOP_PLACE[flop][0])) begin
+            misplaced[flop] = 1'b1;
+          end
+        end
       end
     end
   endtask
@@ -164,6 +179,19 @@ module scan_shift_tb;
     return 1'b0;
   endfunction
 
+  // Flops of a chain that do not hold their place, and the first of them
+  function automatic int count_misplaced(int chain, output int first);
+    int count = 0;
+    first = -1;
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      if (FLOP_CHAIN[flop] == chain && misplaced[flop]) begin
+        if (count == 0) first = flop;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic int first_unknown(int chain, int from);
     for (int cycle = from; cycle < CYCLES; cycle++) begin
       if ($isunknown(sampled[chain][cycle])) return cycle;
@@ -185,25 +213,29 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       automatic int    delay;
       automatic bit    inverted;
+      automatic int    first;
       automatic bit    expect_inverted = CHAIN_LENGTH[chain] % 2;
       automatic int    unknown = first_unknown(chain, CHAIN_LENGTH[chain]);
-      automatic string expected = $sformatf("expected %0d %s", CHAIN_LENGTH[chain],
-                                  expect_inverted ? "inverted" : "true");
+      automatic int    misplaced_flops = count_misplaced(chain, first);
+      automatic bit    passed = 1'b0;
+      automatic string length;
+      automatic string places;
       if (!find_delay(chain, delay, inverted)) begin
-        failures++;
-        if (unknown >= 0) begin
-          $display("chain %0d  no match, X from cycle %0d  %s  FAIL", chain, unknown, expected);
-        end else begin
-          $display("chain %0d  no match  %s  FAIL", chain, expected);
-        end
-      end else if (delay != CHAIN_LENGTH[chain] || inverted != expect_inverted) begin
-        failures++;
-        $display("chain %0d  length %0d %s  %s  FAIL", chain, delay,
-                 inverted ? "inverted" : "true", expected);
+        length = (unknown >= 0) ? $sformatf("no match, X from cycle %0d", unknown) : "no match";
       end else begin
-        $display("chain %0d  length %0d %s  %s  pass", chain, delay,
-                 inverted ? "inverted" : "true", expected);
+        length = $sformatf("length %0d %s", delay, inverted ? "inverted" : "true");
+        passed = delay == CHAIN_LENGTH[chain] && inverted == expect_inverted;
       end
+      if (misplaced_flops == 0) begin
+        places = $sformatf("%0d flops in place", CHAIN_LENGTH[chain]);
+      end else begin
+        places = $sformatf("%0d of %0d flops out of place, first %0d %s", misplaced_flops,
+                           CHAIN_LENGTH[chain], FLOP_PLACE[first], FLOP_NAME[first]);
+        passed = 1'b0;
+      end
+      if (!passed) failures++;
+      $display("chain %0d  %s  expected %0d %s  %s  %s", chain, length, CHAIN_LENGTH[chain],
+               expect_inverted ? "inverted" : "true", places, passed ? "pass" : "FAIL");
     end
 
     if (failures == 0) begin
