@@ -122,7 +122,23 @@ proc read_parasitics {} {
     }
   }
 }
-read_parasitics
+# A SPEF of another netlist shows only in the reader's warnings (a net or
+# pin it has no match for, another design), so each of those is a fault.
+utl::teeStringBegin
+set read_error [catch {read_parasitics} message]
+set text [utl::teeStringEnd]
+if {$read_error} {
+  fault "SPEF read stopped: $message"
+}
+set mismatches [regexp -all -line -inline {^.*(has no pin|has no node|not found|is for design|no net).*$} $text]
+foreach {row detail} [lrange $mismatches 0 19] {
+  line "FAIL  $row"
+}
+if {[llength $mismatches] > 0} {
+  fault "[expr {[llength $mismatches] / 2}] SPEF lines match nothing in the netlist"
+} else {
+  line "every net and pin of the SPEF files matches the netlist"
+}
 
 # The report lists the unannotated drivers, then those annotated in part.
 # Every driver is counted against the bank it lies in, or the top. A driver
