@@ -27,14 +27,15 @@ SLICE_LEFS       := $(ASAP7)/lef/fakeram_256x64.lef $(BANK)/tcam_bank.lef
 export FLOW_THREADS := $(THREADS)
 
 .PHONY: all bank slice bank-synth bank-floorplan bank-place bank-grt bank-clock bank-groute \
-        bank-route bank-final bank-gds bank-equivalence bank-abstract bank-pictures bank-eco \
-        slice-synth slice-floorplan slice-place slice-clock slice-pictures slice-eco \
+        bank-route bank-fix bank-final bank-gds bank-equivalence bank-abstract bank-pictures bank-eco \
+        slice-synth slice-floorplan slice-place slice-clock slice-groute slice-route slice-final \
+        slice-gds slice-pictures slice-eco \
         ci ci-flow ci-equivalence ci-floorplan-check ci-early-bank ci-early-slice \
         check-floorplan clean FORCE
 
 all: bank slice
 bank: bank-grt bank-gds bank-abstract bank-pictures
-slice: slice-place slice-pictures
+slice: slice-gds slice-pictures
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -63,6 +64,7 @@ bank-grt:       $(BANK)/route.odb
 bank-clock:     $(BANK)/clock.odb
 bank-groute:    $(BANK)/groute.odb
 bank-route:     $(BANK)/droute.odb
+bank-fix:       $(BANK)/fix.odb
 bank-final:     $(BANK)/final.odb
 bank-gds:       $(BANK)/final.gds
 bank-abstract:  $(BANK)/tcam_bank.lef $(BANK)/tcam_bank_slow.lib $(BANK)/tcam_bank_typical.lib \
@@ -129,7 +131,14 @@ $(BANK)/droute.odb: $(BANK)/droute.sum
 	$(BANK_ENV) $(call layout,flow/tcam_bank/droute.tcl,$(BANK)/droute.log)
 	$(call bank_timing,droute)
 
-$(BANK)/final.sum: $(BANK)/droute.odb flow/tcam_bank/final.tcl flow/tcam_bank/timing.tcl $(BANK_TCL) FORCE
+$(BANK)/fix.sum: $(BANK)/droute.odb flow/tcam_bank/fix.tcl flow/tcam_bank/timing.tcl $(BANK_TCL) FORCE
+	$(stamp)
+
+$(BANK)/fix.odb: $(BANK)/fix.sum
+	$(BANK_ENV) $(call layout,flow/tcam_bank/fix.tcl,$(BANK)/fix.log)
+	$(call bank_timing,fix)
+
+$(BANK)/final.sum: $(BANK)/fix.odb flow/tcam_bank/final.tcl flow/tcam_bank/timing.tcl $(BANK_TCL) FORCE
 	$(stamp)
 
 $(BANK)/final.odb $(BANK)/final.def $(BANK)/final.v &: $(BANK)/final.sum
@@ -179,10 +188,22 @@ slice-synth:     $(SLICE)/synth/tcam_slice.v
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-place:     $(SLICE)/place.odb
 slice-clock:     $(SLICE)/clock.odb
+slice-groute:    $(SLICE)/groute.odb
+slice-route:     $(SLICE)/droute.odb
+slice-final:     $(SLICE)/final.odb
+slice-gds:       $(SLICE)/final.gds
 slice-pictures:  $(SLICE)/place.png
 
 SLICE_ENV = BUILD_DIR=$(SLICE) FLOW_SDC=$(SLICE_SDC) FLOW_NETLIST=$(SLICE)/synth/tcam_slice.v \
             BANK_DIR=$(BANK)
+SLICE_VIEWS = $(BANK)/tcam_bank.lef $(BANK)/tcam_bank_slow.lib $(BANK)/tcam_bank_fast.lib
+
+define slice_timing
+	TIMING_STAGE=$(1) VIEW_CORNER=slow $(SLICE_ENV) \
+	  $(call layout,flow/tcam_slice/timing.tcl,$(SLICE)/timing_$(1)_slow.log)
+	TIMING_STAGE=$(1) VIEW_CORNER=fast $(SLICE_ENV) \
+	  $(call layout,flow/tcam_slice/timing.tcl,$(SLICE)/timing_$(1)_fast.log)
+endef
 
 $(SLICE)/rtl.f: FORCE
 	$(call file_list,$(SLICE_RTL))
@@ -208,11 +229,53 @@ $(SLICE)/place.sum: $(SLICE)/floorplan.odb flow/tcam_slice/place.tcl $(SLICE_TCL
 $(SLICE)/place.odb: $(SLICE)/place.sum
 	$(SLICE_ENV) $(call layout,flow/tcam_slice/place.tcl,$(SLICE)/place.log)
 
-$(SLICE)/clock.sum: $(SLICE)/place.odb flow/tcam_slice/clock.tcl $(SLICE_TCL) FORCE
+$(SLICE)/clock.sum: $(SLICE)/place.odb $(SLICE_VIEWS) flow/tcam_slice/clock.tcl \
+                    flow/tcam_slice/timing.tcl $(SLICE_TCL) FORCE
 	$(stamp)
 
 $(SLICE)/clock.odb: $(SLICE)/clock.sum
 	$(SLICE_ENV) $(call layout,flow/tcam_slice/clock.tcl,$(SLICE)/clock.log)
+	$(call slice_timing,clock)
+
+$(SLICE)/groute.sum: $(SLICE)/clock.odb flow/tcam_slice/groute.tcl flow/tcam_slice/timing.tcl \
+                     $(SLICE_TCL) FORCE
+	$(stamp)
+
+$(SLICE)/groute.odb: $(SLICE)/groute.sum
+	$(SLICE_ENV) $(call layout,flow/tcam_slice/groute.tcl,$(SLICE)/groute.log)
+	$(call slice_timing,groute)
+
+$(SLICE)/droute.sum: $(SLICE)/groute.odb flow/tcam_slice/droute.tcl flow/tcam_slice/timing.tcl \
+                     $(SLICE_TCL) FORCE
+	$(stamp)
+
+$(SLICE)/droute.odb: $(SLICE)/droute.sum
+	$(SLICE_ENV) $(call layout,flow/tcam_slice/droute.tcl,$(SLICE)/droute.log)
+	$(call slice_timing,droute)
+
+$(SLICE)/final.sum: $(SLICE)/droute.odb flow/tcam_slice/final.tcl flow/tcam_slice/timing.tcl \
+                    $(SLICE_TCL) FORCE
+	$(stamp)
+
+$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v &: $(SLICE)/final.sum
+	$(SLICE_ENV) $(call layout,flow/tcam_slice/final.tcl,$(SLICE)/final.log)
+	$(call slice_timing,final)
+
+# ----------------------------------------------------------------------------
+# tcam_slice GDS
+# ----------------------------------------------------------------------------
+# The banks come in as their own routed GDS, merged by cell name. The action
+# SRAMs stay empty cells, as the bank's tables do.
+$(SLICE)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(BANK_CELL_LEFS) $(SLICE_LEFS) --reference-dir $(SLICE)
+
+$(SLICE)/final.gds: $(SLICE)/final.def $(SLICE)/klayout.lyt $(BANK)/final.gds
+	GDS_ALLOW_EMPTY='fakeram.*' $(GDS_MERGE) -rd design_name=tcam_slice \
+	  -rd in_def=$(SLICE)/final.def -rd in_files="$(BANK_CELL_GDS) $(BANK)/final.gds" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(SLICE)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE)/gds.log 2>&1 || { tail -20 $(SLICE)/gds.log; exit 1; }
+	@if grep -q '^\[ERROR\]' $(SLICE)/gds.log; then grep '^\[ERROR\]' $(SLICE)/gds.log | head; rm -f $@; exit 1; fi
 
 # An ECO is applied by hand to a stage: make bank-eco ECO_SCRIPT=FILE [ECO_FROM=STAGE]
 ECO_FROM ?= clock

@@ -68,14 +68,20 @@ proc read_kit_liberty {corner vts macro_libs} {
 }
 
 # Each named corner (slow, fast) gets the cell libraries of its kit corner
-# (SS, FF) and the macros' one view.
+# (SS, FF) and the macros' views: their one view, or where macro_corner_libs
+# names views by corner, those.
 proc read_kit_corners {corners vts macro_libs} {
   define_corners {*}[dict keys $corners]
   dict for {name corner} $corners {
     foreach lib [kit_lib_files $corner $vts] {
       read_liberty -corner $name $lib
     }
-    foreach lib $macro_libs {
+    if {[info exists ::macro_corner_libs]} {
+      set libs [dict get $::macro_corner_libs $name]
+    } else {
+      set libs $macro_libs
+    }
+    foreach lib $libs {
       read_liberty -corner $name $lib
     }
   }

@@ -112,8 +112,20 @@ proc report_corner {stage view} {
   report_tns -max -digits 1 >> $file
   report_worst_slack -min -digits 1 >> $file
   report_tns -min -digits 1 >> $file
+  set clock [lindex [all_clocks] 0]
+  set mean [mean_clock_arrival $clock]
+  set worst 0.0
+  set worst_name ""
+  foreach inst [port_registers [get_full_name $clock]] {
+    set offset [expr {[rise_arrival [get_pins [$inst getName]/CLK]] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_name [$inst getName]
+    }
+  }
   set out [open $file a]
-  puts $out [format "%-22s %.1f" "mean clock arrival" [mean_clock_arrival [lindex [all_clocks] 0]]]
+  puts $out [format "%-22s %.1f" "mean clock arrival" $mean]
+  puts $out [format "%-22s %.1f %s" "worst port register" $worst $worst_name]
   close $out
   report_clock_latency -digits 1 >> $file
   report_clock_skew -digits 1 >> $file

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-load_stage droute
+load_stage fix
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]

@@ -34,37 +34,9 @@ if {[worst_slack -min] < $route_hold_margin} {
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
-# An input that still reaches logic straight from its pin after repair gets
-# a buffer beside the pin, so that every port drives a buffer, an inverter
-# or a flop. Buffering every input before the tree crowded the pin group.
-set port_buffers 0
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq $clock_port
-      || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set logic 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV|SDFH|DFFH)} [[[$iterm getInst] getMaster] getName]]} {
-      set logic 1
-    }
-  }
-  if {!$logic} { continue }
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
-  set y [expr {[$box yMax] / double([[ord::get_db_tech] getDbUnitsPerMicron]) + 1.0}]
-  set name [regsub -all {[^A-Za-z0-9_]+} "port_[$bterm getName]" _]
-  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
-    -location [list $x $y] -buffer_name $name -net_name $name
-  incr port_buffers
-}
-foreach inst [$block getInsts] {
-  if {[string match port_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
+# Buffering every input before the tree crowded the pin group, so only the
+# inputs that still reach logic after repair get one.
+set port_buffers [buffer_input_ports [list $clock_port] $port_buffer]
 puts "groute: $port_buffers input ports buffered"
 
 adopt_region_cells

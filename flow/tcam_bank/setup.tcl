@@ -3,7 +3,7 @@
 # ============================================================================
 
 set flow_dir [file normalize [file dirname [info script]]/..]
-foreach library {kit stage checks report scan} {
+foreach library {kit stage checks report scan clock ports} {
   source $flow_dir/lib/$library.tcl
 }
 
@@ -96,6 +96,10 @@ set route_slew_margin 5
 set route_hold_margin 10
 set route_iterations  64
 set route_threads     8
+set port_skew_goal    20
+set port_move_reach   20
+set branch_slew_limit 50
+set fix_hold_margin   5
 set fill_cells        {}
 foreach vt {L R SL} {
   foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
