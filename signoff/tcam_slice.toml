@@ -2,7 +2,7 @@
 # tcam_slice.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/tcam_slice.limits.toml"
+include = ["signoff/tcam_slice.limits.toml", "signoff/tcam_slice.sources.toml"]
 design  = "design.json"
 
 [files]
@@ -39,11 +39,13 @@ model = ["models/fakeram_256x128.sv"]
 name  = "fakeram_32x46"
 model = ["models/fakeram_32x46.sv"]
 
+# The bank's own whole run, on the same GDS, is read by the check levels
 [[macro]]
-name = "tcam_bank"
-lef  = "build/tcam_bank/tcam_bank.lef"
-gds  = "build/tcam_bank/tcam_bank.gds"
-lib  = { slow = "build/tcam_bank/tcam_bank_slow.lib", typical = "build/tcam_bank/tcam_bank_typical.lib", fast = "build/tcam_bank/tcam_bank_fast.lib" }
+name   = "tcam_bank"
+lef    = "build/tcam_bank/tcam_bank.lef"
+gds    = "build/tcam_bank/final.gds"
+lib    = { slow = "build/tcam_bank/tcam_bank_slow.lib", typical = "build/tcam_bank/tcam_bank_typical.lib", fast = "build/tcam_bank/tcam_bank_fast.lib" }
+report = "build/signoff/tcam_bank/report.json"
 
 # ----------------------------------------------------------------------------
 # Scan

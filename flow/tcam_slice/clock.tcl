@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-load_stage place
+load_stage_corners place $timing_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -37,19 +37,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # banks by the view's extremes, not by that mean, so each bank pin that
 # still arrives early gets delay buffers until it is within half a buffer
 # of the mean less that latency.
-proc rise_arrival {pin} {
-  with_output_to_variable text { report_arrival -digits 3 $pin }
-  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "clock: no rising arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-proc iterm_point {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc view_tree_latency {lib edge} {
   set in [open $lib]
   set text [read $in]
@@ -76,31 +63,12 @@ proc view_tree_latency {lib edge} {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set target [mean_clock_arrival $clock_port]
+set target [mean_clock_arrival $clock_port slow]
+set targets [dict create slow $target fast [mean_clock_arrival $clock_port fast]]
 set bank_latency [view_tree_latency $bank_dir/${bank_master}_slow.lib $view_edge]
-
-set root [[$block findBTerm $clock_port] getNet]
-set ungated {}
-set pending [list $root]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-    set inst [$iterm getInst]
-    if {[string match BUFx* [[$inst getMaster] getName]]} {
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-    }
-  }
-  if {$driver ne ""} {
-    set arrival [rise_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
-    lappend ungated [list $net {*}[iterm_point $driver] $arrival]
-  }
-}
-puts [format "clock: %d ungated tree nets, mean register arrival %.1f ps, bank latency %.1f ps" \
-  [llength $ungated] $target $bank_latency]
+set ungated [ungated_tree_nets $clock_port slow]
+puts [format "clock: %d ungated tree nets, mean register arrival %.1f ps slow, %.1f ps fast, bank latency %.1f ps" \
+  [llength $ungated] $target [dict get $targets fast] $bank_latency]
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach inst [macro_insts] {
@@ -108,9 +76,9 @@ foreach inst [macro_insts] {
   set pin [get_pins [$inst getName]/$sram_clock_pin]
   lassign [iterm_point [$inst findITerm $sram_clock_pin]] px py
   set goal [expr {$target - $bank_latency}]
-  set before [rise_arrival $pin]
+  set before [rise_arrival $pin slow]
   for {set count 0} {$count < $bank_delay_limit} {incr count} {
-    set arrival [rise_arrival $pin]
+    set arrival [rise_arrival $pin slow]
     if {$goal - $arrival < $bank_delay_step / 2} { break }
     set name "clock_delay_[regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]_$count"
     insert_buffer -buffer_cell $bank_delay_buffer -load_pins $pin \
@@ -119,7 +87,7 @@ foreach inst [macro_insts] {
     estimate_parasitics -placement
   }
   puts [format "clock: %s pin from %.1f to %.1f ps with %d delay buffers, target %.1f ps" \
-    [$inst getName] $before [rise_arrival $pin] $count $goal]
+    [$inst getName] $before [rise_arrival $pin slow] $count $goal]
 }
 foreach inst [$block getInsts] {
   if {[string match clock_delay_* [$inst getName]]} {
@@ -128,17 +96,17 @@ foreach inst [$block getInsts] {
 }
 
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the
-# ungated net of the tree that brings the pin closest to the mean register
-# arrival. The nearest few nets that arrive early enough are tried in turn.
+# ungated tree net that brings the pin closest to the mean register arrival
+# at both corners.
 set offset [expr {round(($macro_halo + 0.5) * $dbu)}]
+set buffer_master [[ord::get_db] findMaster $sink_clock_buffer]
+set width [$buffer_master getWidth]
+set height [$buffer_master getHeight]
 set sink_buffers {}
 foreach sink $sinks {
   set pin [$sink findITerm $sram_clock_pin]
   lassign [iterm_point $pin] px py
   set box [$sink getBBox]
-  set buffer_master [[ord::get_db] findMaster $sink_clock_buffer]
-  set width [$buffer_master getWidth]
-  set height [$buffer_master getHeight]
   set distances [list [expr {$py - [$box yMin]}] [expr {[$box yMax] - $py}] \
     [expr {$px - [$box xMin]}] [expr {[$box xMax] - $px}]]
   switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
@@ -148,14 +116,7 @@ foreach sink $sinks {
     3 { set x [expr {[$box xMax] + $offset}]; set y $py }
   }
   set name "clock_[regsub -all {[^A-Za-z0-9_]+} [$sink getName] _]"
-  set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  lappend sink_buffers $sink $buffer
+  lappend sink_buffers $sink [create_sink_buffer $name $sink_clock_buffer $x $y $pin]
 }
 
 # The buffers are legalized and then held, so that the arrivals measured
@@ -165,37 +126,11 @@ detailed_placement
 foreach {sink buffer} $sink_buffers {
   $buffer setPlacementStatus FIRM
 }
-
 foreach {sink buffer} $sink_buffers {
-  set goal $target
-  lassign [inst_center $buffer] px py
-  set nearest {}
-  foreach entry $ungated {
-    lassign $entry source dx dy arrival
-    if {$arrival < $goal - 20} {
-      lappend nearest [list [expr {abs($dx - $px) + abs($dy - $py)}] $source]
-    }
-  }
-  set best ""
-  set best_error 0
   set sink_pin [get_pins [$sink getName]/$sram_clock_pin]
-  foreach entry [lrange [lsort -integer -index 0 $nearest] 0 [expr {$sink_candidates - 1}]] {
-    set source [lindex $entry 1]
-    [$buffer findITerm A] connect $source
-    estimate_parasitics -placement
-    set error [expr {abs([rise_arrival $sink_pin] - $goal)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $source
-      set best_error $error
-    }
-    [$buffer findITerm A] disconnect
-  }
-  if {$best eq ""} {
-    error "clock: no ungated tree net arrives early enough for [$sink getName]"
-  }
-  [$buffer findITerm A] connect $best
+  set error [feed_sink_buffer $buffer $sink_pin $ungated $targets $sink_candidates]
   $buffer setDoNotTouch 1
-  puts [format "clock: %s from %s, target %.1f ps, %.1f ps off" [$sink getName] [$best getName] $goal $best_error]
+  puts [format "clock: %s, %.1f ps off the means" [$sink getName] $error]
 }
 puts "clock: [llength $sinks] SRAMs joined to the register tree"
 

@@ -82,6 +82,8 @@ foreach inst $banks slot $slots {
 # ----------------------------------------------------------------------------
 # Both face west. The lower one stands upright and the upper one mirrored,
 # so both sets of address pins, at the top of the macro, face the spine.
+# The macro placer moves each onto the routing tracks, which the mirrored
+# one's pins missed at a plain placement.
 set action_x [snap_down [expr {$die_width - $east_margin - $action_width}] 0.048]
 foreach inst $actions {
   if {[string match $action_low [$inst getName]]} {
@@ -91,7 +93,8 @@ foreach inst $actions {
     set y [expr {ceil(($upper_y) / 0.048) * 0.048}]
     set orient MX
   }
-  place_inst -name [$inst getName] -location [list $action_x $y] -orientation $orient -status FIRM
+  place_macro -macro_name [$inst getName] -location [list $action_x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
 }
 check_macros $macro_orients
 
@@ -142,21 +145,23 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master
-add_pdn_connect -grid banks -layers {M5 M8}
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 define_pdn_grid -name actions -voltage_domains CORE -macro -cells $action_master \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid actions -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.0
 add_pdn_connect -grid actions -layers {M4 M5}
-add_pdn_connect -grid actions -layers {M5 M8}
+add_pdn_connect -grid actions -layers {M5 M8} -cut_pitch {0.078 0.078}
 pdngen
 
 # ----------------------------------------------------------------------------

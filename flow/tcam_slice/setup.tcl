@@ -3,7 +3,7 @@
 # ============================================================================
 
 set flow_dir [file normalize [file dirname [info script]]/..]
-foreach library {kit stage checks report scan} {
+foreach library {kit stage checks report scan clock ports} {
   source $flow_dir/lib/$library.tcl
 }
 
@@ -12,6 +12,7 @@ set build_dir       $::env(BUILD_DIR)
 set bank_dir        $::env(BANK_DIR)
 set sdc_file        $::env(FLOW_SDC)
 set corner          SS
+set timing_corners  {slow SS fast FF}
 set vts             {LVT RVT SLVT}
 set_thread_count    $::env(FLOW_THREADS)
 
@@ -22,6 +23,9 @@ set bank_master     tcam_bank
 set action_master   fakeram_256x64
 set macro_lefs      [list [kit_macro_lef $action_master] $bank_dir/$bank_master.lef]
 set macro_libs      [list [kit_macro_lib $action_master] $bank_dir/${bank_master}_slow.lib]
+set macro_corner_libs [dict create \
+  slow [list [kit_macro_lib $action_master] $bank_dir/${bank_master}_slow.lib] \
+  fast [list [kit_macro_lib $action_master] $bank_dir/${bank_master}_fast.lib]]
 set macro_orients   [dict create $bank_master {R0 MX} $action_master {R0 MX}]
 set action_low      *low*
 set sram_clock_pin  clk
@@ -61,7 +65,19 @@ set signal_layers     M2-M7
 set clock_layers      M4-M7
 set top_layer         M7
 set strap_pitch       5.4
-set mesh_pitch        20.0
+set mesh_width        1.6
+set mesh_spacing      2.4
+set mesh_pitch        8.0
+set mesh_offset       2.0
+
+# Bumps of 16 um pads on a 40 um checkerboard, so each rail has a bump
+# every 56.6 um on the diagonal. The banks draw the power of their own
+# sign-off run, the action SRAMs their stated read power.
+set bump_pitch        40.0
+set bump_pad          16.0
+set bump_layer        M9
+set bank_power_mw     117.6
+set action_power_mw   1.2
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -97,4 +113,22 @@ set bank_delay_buffer BUFx4_ASAP7_75t_L
 set bank_delay_step   20
 set bank_delay_limit  6
 set view_edge         20
-set hold_margin       0
+set hold_margin       5
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+set port_buffer       BUFx4f_ASAP7_75t_L
+set route_adjustment  0.25
+set route_overflow_limit 50
+set route_setup_margin 0
+set route_slew_margin 5
+set route_hold_margin 10
+set route_iterations  64
+set route_threads     8
+set fill_cells        {}
+foreach vt {L R SL} {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${fill}_ASAP7_75t_$vt
+  }
+}

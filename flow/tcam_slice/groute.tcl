@@ -1,0 +1,77 @@
+# ============================================================================
+# groute.tcl : tcam_slice global route, repair and fill
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+load_stage_corners clock $timing_corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Repair on a first global route
+# ----------------------------------------------------------------------------
+# The nets are routed again from the start once repair on a first route is
+# done, as in the bank. Setup is repaired without the placement's
+# margin, because extracted wires read better than global routes, and slew
+# with a small margin, which extraction ate on one net. Hold is repaired
+# with twice the clock stage's margin, because the second route takes a
+# few picoseconds from the fast corner. Hold repair also pads ends that
+# already meet the margin, so it runs only while some end misses.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_iterations 100 -allow_congestion
+estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin
+repair_timing -setup -setup_margin $route_setup_margin
+if {[worst_slack -min] < $route_hold_margin} {
+  repair_timing -hold -hold_margin $route_hold_margin
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Buffering every input before the tree crowded the pin group, so only the
+# inputs that still reach logic after repair get one.
+set port_buffers [buffer_input_ports [list clk apb_pclk] $port_buffer]
+puts "groute: $port_buffers input ports buffered"
+
+adopt_region_cells
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Overflow beyond the limit stops the stage.
+utl::teeStringBegin
+global_route -congestion_report_file $build_dir/reports/groute_congestion.rpt \
+  -congestion_iterations 100 -allow_congestion -verbose
+set route_text [utl::teeStringEnd]
+set overflow [route_overflow $route_text]
+puts "groute: total overflow $overflow"
+if {$overflow > $route_overflow_limit} {
+  error "groute: $overflow tracks of overflow, over the limit of $route_overflow_limit"
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Every row is filled ahead of detailed routing, so that the router sees
+# the decap cells' metal.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Checks and views
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+check_constrained
+check_supplies
+report_stage groute
+set out [open $build_dir/reports/groute.rpt a]
+puts $out [format "%-14s %s" overflow $overflow]
+close $out
+save_stage groute
