@@ -12,7 +12,7 @@ SLICE_RTL  ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv
 BANK_SDC   ?= constraints/tcam_bank_flow.sdc
 SLICE_SDC  ?= constraints/tcam_slice_flow.sdc
 
-LIB_TCL    := $(sort $(wildcard flow/lib/*.tcl))
+LIB_TCL    := $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 # Every stage rereads the constraints, so their text is part of each stamp
 BANK_TCL   := flow/tcam_bank/setup.tcl $(LIB_TCL) $(sort $(wildcard constraints/tcam_bank_*.sdc))
 SLICE_TCL  := flow/tcam_slice/setup.tcl $(LIB_TCL) $(sort $(wildcard constraints/tcam_slice_*.sdc))
@@ -29,7 +29,7 @@ export FLOW_THREADS := $(THREADS)
 .PHONY: all bank slice bank-synth bank-floorplan bank-place bank-grt bank-clock bank-groute \
         bank-route bank-fix bank-final bank-gds bank-equivalence bank-abstract bank-pictures bank-eco \
         slice-synth slice-floorplan slice-place slice-clock slice-groute slice-route slice-final \
-        slice-gds slice-pictures slice-eco \
+        slice-gds slice-power slice-pictures slice-eco \
         ci ci-flow ci-equivalence ci-floorplan-check ci-early-bank ci-early-slice \
         check-floorplan clean FORCE
 
@@ -69,7 +69,7 @@ bank-final:     $(BANK)/final.odb
 bank-gds:       $(BANK)/final.gds
 bank-abstract:  $(BANK)/tcam_bank.lef $(BANK)/tcam_bank_slow.lib $(BANK)/tcam_bank_typical.lib \
                 $(BANK)/tcam_bank_fast.lib
-bank-pictures:  $(BANK)/place.png $(BANK)/congestion.png
+bank-pictures:  $(BANK)/place.png $(BANK)/congestion.png $(BANK)/final.png
 
 BANK_ENV = BUILD_DIR=$(BANK) FLOW_SDC=$(BANK_SDC) FLOW_NETLIST=$(BANK)/synth/tcam_bank.v
 
@@ -192,7 +192,7 @@ slice-groute:    $(SLICE)/groute.odb
 slice-route:     $(SLICE)/droute.odb
 slice-final:     $(SLICE)/final.odb
 slice-gds:       $(SLICE)/final.gds
-slice-pictures:  $(SLICE)/place.png
+slice-pictures:  $(SLICE)/place.png $(SLICE)/final.png
 
 SLICE_ENV = BUILD_DIR=$(SLICE) FLOW_SDC=$(SLICE_SDC) FLOW_NETLIST=$(SLICE)/synth/tcam_slice.v \
             BANK_DIR=$(BANK)
@@ -261,6 +261,16 @@ $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v &: $(SLICE)/final.sum
 	$(SLICE_ENV) $(call layout,flow/tcam_slice/final.tcl,$(SLICE)/final.log)
 	$(call slice_timing,final)
 
+# The drop estimate also writes the bump sources of the sign-off
+# configuration, a generated file that is kept in the checkout.
+$(SLICE)/power/sources.toml: $(SLICE)/final.odb flow/tcam_slice/power.tcl $(BANK)/tcam_bank_typical.lib
+	POWER_STAGE=final $(SLICE_ENV) $(call layout,flow/tcam_slice/power.tcl,$(SLICE)/power.log)
+
+slice-power: $(SLICE)/power/sources.toml
+	@if cmp -s $< signoff/tcam_slice.sources.toml; then echo "bump sources unchanged"; \
+	  else cp $< signoff/tcam_slice.sources.toml; echo "bump sources rewritten: commit signoff/tcam_slice.sources.toml"; fi
+	@grep -E 'Net|Worstcase IR drop|Percentage drop' $(SLICE)/reports/ir_final.rpt
+
 # ----------------------------------------------------------------------------
 # tcam_slice GDS
 # ----------------------------------------------------------------------------
@@ -291,9 +301,10 @@ slice-eco: $(SLICE)/$(ECO_FROM).odb
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-# $(call picture,DEF,LEFS,PNG,HEATMAP)
+# $(call picture,DEF,LEFS,PNG,HEATMAP[,ROUTING,HIDDEN_LAYERS])
 define picture
 	PICTURE_DEF=$(1) PICTURE_LEFS="$(2)" PICTURE_PNG=$(abspath $(3)) PICTURE_HEATMAP="$(4)" \
+	PICTURE_ROUTING=$(if $(5),1,0) PICTURE_HIDDEN_LAYERS="$(6)" \
 	PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
 	$(PICTURE) $(PICTURE_FLAGS) flow/lib/picture.tcl > $(3:.png=_picture.log) 2>&1 \
 	  || { tail -20 $(3:.png=_picture.log); exit 1; }
@@ -307,6 +318,13 @@ $(BANK)/congestion.png: $(BANK)/route.odb scripts/congestion_map.py
 
 $(SLICE)/place.png: $(SLICE)/place.odb flow/lib/picture.tcl
 	$(call picture,$(SLICE)/place.def,$(SLICE_LEFS) $(BANK_LEFS),$@,)
+
+# Routed pictures leave the top's power meshes out, which would hide the rest
+$(BANK)/final.png: $(BANK)/final.odb flow/lib/picture.tcl
+	$(call picture,$(BANK)/final.def,$(BANK_LEFS),$@,,routing,)
+
+$(SLICE)/final.png: $(SLICE)/final.odb flow/lib/picture.tcl
+	$(call picture,$(SLICE)/final.def,$(SLICE_LEFS) $(BANK_LEFS),$@,,routing,M8 M9 V7 V8)
 
 # ----------------------------------------------------------------------------
 # Checks

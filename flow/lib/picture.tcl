@@ -19,6 +19,13 @@ proc save_picture {} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
+  if {$::env(PICTURE_ROUTING)} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+  }
+  foreach layer $::env(PICTURE_HIDDEN_LAYERS) {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   if {$::env(PICTURE_HEATMAP) ne ""} {
