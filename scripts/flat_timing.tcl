@@ -371,7 +371,7 @@ foreach bank $banks {
   set outputs [bank_pins $bank output]
   set sequential {}
   foreach cell [get_cells $bank/*] {
-    if {[get_property $cell is_sequential]} { lappend sequential $cell }
+    if {[get_property $cell is_sequential] || [get_property $cell is_memory]} { lappend sequential $cell }
   }
   dict set bank_inputs $bank $inputs
   dict set bank_outputs $bank $outputs
@@ -386,16 +386,14 @@ foreach bank $banks {
 # Clock arrival
 # ----------------------------------------------------------------------------
 # A register's arrival is the mean of the early and late rise at its clock
-# pin. Macros and clock gates are no registers here, as at each level.
+# pin. Macros and clock gates are no registers here, as at each level, and
+# the SRAM clock pins are given apart.
 section arrival
 set registers [dict create]
 set unclocked 0
-set macro_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_clock_gate]} { continue }
-  if {[get_property $cell is_macro]} {
-    lappend macro_pins $pin
+  if {[get_property $cell is_clock_gate] || [get_property $cell is_macro] || [get_property $cell is_memory]} {
     continue
   }
   set clocks [get_property $pin clocks]
@@ -447,17 +445,23 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   }
   dict set clock_means $clock [lindex [arrival_stats $all] 1]
 }
-set table_times {}
-foreach pin $macro_pins {
+set sram_times [dict create]
+foreach cell [concat $table_insts [get_cells -filter "ref_name == [lindex $top_tables 0]" *]] {
+  set pin [get_pins [get_full_name $cell]/clk]
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {[string is double -strict $early] && [string is double -strict $late] && abs($late) < 1e6} {
-    lappend table_times [expr {($early + $late) / 2.0}]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+    fault "SRAM clock pin [get_full_name $pin] has no arrival"
+    continue
   }
+  set level top
+  regexp {^(u_bank[0-3])/} [get_full_name $pin] -> level
+  dict lappend sram_times $level [expr {($early + $late) / 2.0}]
 }
-if {[llength $table_times] > 0} {
-  lassign [arrival_stats $table_times] count mean low high spread
-  line [format "  %-10s %-10s %7d %8s %8s %8s %8s" SRAM "clock pins" $count [ps $mean] [ps $low] \
+foreach level [concat top $banks] {
+  if {![dict exists $sram_times $level]} { continue }
+  lassign [arrival_stats [dict get $sram_times $level]] count mean low high spread
+  line [format "  %-10s %-10s %7d %8s %8s %8s %8s" "SRAM clk" $level $count [ps $mean] [ps $low] \
     [ps $high] [ps $spread]]
 }
 
