@@ -31,7 +31,7 @@ export FLOW_THREADS := $(THREADS)
         slice-synth slice-floorplan slice-place slice-clock slice-groute slice-route slice-final \
         slice-gds slice-power slice-pictures slice-eco \
         ci ci-flow ci-equivalence ci-floorplan-check ci-early-bank ci-early-slice \
-        check-floorplan clean FORCE
+        check-floorplan signoff clean FORCE
 
 all: bank slice
 bank: bank-grt bank-gds bank-abstract bank-pictures
@@ -375,7 +375,28 @@ ci-equivalence: $(BANK)/place.odb
 bank-equivalence: $(BANK)/final.odb
 	$(call equivalence,tcam_bank,$(BANK)/rtl.f,$(BANK)/final.v,$(BANK)/synth/stages,$(BANK)/equivalence_final,$(BANK_MACRO_LIBS),clk)
 
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+# Both levels are built to GDS and views, the sign-off command runs whole on
+# the bank and then on the top, whose check of levels reads the bank's run,
+# and the project's own checks follow. Every part runs even when an earlier
+# one fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	@$(MAKE) --no-print-directory bank slice slice-power
+	@status=0; \
+	  signoff run signoff/tcam_bank.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/tcam_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  for target in simulation-checks flat-timing check-layout; do \
+	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	  done; \
+	  exit $$status
+
 clean:
 	rm -rf $(BANK) $(SLICE)
+
+include mk/simulation.mk mk/timing.mk
 
 FORCE:

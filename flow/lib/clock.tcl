@@ -108,8 +108,9 @@ proc feed_sink_buffer {buffer sink_pin nets targets candidates} {
 # ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
-# Registers that an input port reaches or that reach an output port, by
-# instance, leaving out the scan ports, whose paths count only in shift.
+# Registers of one clock that an input port reaches or that reach an
+# output port, by instance, leaving out the scan ports, whose paths count
+# only in shift.
 proc port_registers {clock_port} {
   set found [dict create]
   foreach port [all_inputs] {
@@ -132,7 +133,11 @@ proc port_registers {clock_port} {
   foreach name [dict keys $found] {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} { continue }
-    if {[$inst findITerm CLK] ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    if {[$inst findITerm CLK] eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clocks [lmap clock [get_property [get_pins $name/CLK] clocks] { get_full_name $clock }]
+    if {$clock_port in $clocks} {
       lappend registers $inst
     }
   }

@@ -112,7 +112,7 @@ proc report_corner {stage view} {
   report_tns -max -digits 1 >> $file
   report_worst_slack -min -digits 1 >> $file
   report_tns -min -digits 1 >> $file
-  set clock [lindex [all_clocks] 0]
+  set clock [get_clocks $::clock_port]
   set mean [mean_clock_arrival $clock]
   set worst 0.0
   set worst_name ""
