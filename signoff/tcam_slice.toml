@@ -53,9 +53,9 @@ report = "build/signoff/tcam_bank/report.json"
 
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement, so the RTL's scan outputs are tied low"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement, so the RTL's scan outputs are tied low and the chains reach the banks' scan inputs only in the layout"
 
 # ----------------------------------------------------------------------------
 # Crossings, APB to core
