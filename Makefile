@@ -28,7 +28,7 @@ export FLOW_THREADS := $(THREADS)
 
 .PHONY: all bank slice bank-synth bank-floorplan bank-place bank-grt bank-clock bank-groute \
         bank-route bank-fix bank-final bank-gds bank-equivalence bank-abstract bank-pictures bank-eco \
-        slice-synth slice-floorplan slice-place slice-clock slice-groute slice-route slice-final \
+        slice-synth slice-floorplan slice-place slice-clock slice-groute slice-route slice-fix slice-final \
         slice-gds slice-power slice-pictures slice-eco \
         ci ci-flow ci-equivalence ci-floorplan-check ci-early-bank ci-early-slice \
         check-floorplan signoff clean FORCE
@@ -190,6 +190,7 @@ slice-place:     $(SLICE)/place.odb
 slice-clock:     $(SLICE)/clock.odb
 slice-groute:    $(SLICE)/groute.odb
 slice-route:     $(SLICE)/droute.odb
+slice-fix:       $(SLICE)/fix.odb
 slice-final:     $(SLICE)/final.odb
 slice-gds:       $(SLICE)/final.gds
 slice-pictures:  $(SLICE)/place.png $(SLICE)/final.png
@@ -253,7 +254,15 @@ $(SLICE)/droute.odb: $(SLICE)/droute.sum
 	$(SLICE_ENV) $(call layout,flow/tcam_slice/droute.tcl,$(SLICE)/droute.log)
 	$(call slice_timing,droute)
 
-$(SLICE)/final.sum: $(SLICE)/droute.odb flow/tcam_slice/final.tcl flow/tcam_slice/timing.tcl \
+$(SLICE)/fix.sum: $(SLICE)/droute.odb flow/tcam_slice/fix.tcl flow/tcam_slice/timing.tcl \
+                  $(SLICE_TCL) FORCE
+	$(stamp)
+
+$(SLICE)/fix.odb: $(SLICE)/fix.sum
+	$(SLICE_ENV) $(call layout,flow/tcam_slice/fix.tcl,$(SLICE)/fix.log)
+	$(call slice_timing,fix)
+
+$(SLICE)/final.sum: $(SLICE)/fix.odb flow/tcam_slice/final.tcl flow/tcam_slice/timing.tcl \
                     $(SLICE_TCL) FORCE
 	$(stamp)
 

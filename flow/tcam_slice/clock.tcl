@@ -137,11 +137,12 @@ puts "clock: [llength $sinks] SRAMs joined to the register tree"
 # ----------------------------------------------------------------------------
 # Constraints behind the tree
 # ----------------------------------------------------------------------------
-# Port budgets follow the built tree, so the constraints are read again.
+# Port budgets follow the built tree, so the constraints are read again,
+# after the parasitics, since the mean arrival that the budgets count from
+# is taken when the constraints are read.
+estimate_parasitics -placement
 read_flow_sdc
 set_propagated_clock [all_clocks]
-
-estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 adopt_region_cells

@@ -65,19 +65,18 @@ set signal_layers     M2-M7
 set clock_layers      M4-M7
 set top_layer         M7
 set strap_pitch       5.4
-set mesh_width        1.6
-set mesh_spacing      2.4
-set mesh_pitch        8.0
-set mesh_offset       2.0
+# Every M8 strap takes a via stack down to each M5 strap it crosses, which
+# blocks M6 and M7 under it, so M8 keeps to an 8 um pitch (at 6 um the
+# spine's M6 overflowed by 357 tracks). M9 takes no stacks and is as wide
+# as its spacing rule allows at that pitch.
+set m8_width          1.6
+set m8_spacing        2.4
+set m8_pitch          8.0
+set m9_width          3.0
+set m9_spacing        1.0
+set m9_pitch          8.0
+set mesh_offset       1.0
 
-# Bumps of 16 um pads on a 40 um checkerboard, so each rail has a bump
-# every 56.6 um on the diagonal. The banks draw the power of their own
-# sign-off run, the action SRAMs their stated read power.
-set bump_pitch        40.0
-set bump_pad          16.0
-set bump_layer        M9
-set bank_power_mw     117.6
-set action_power_mw   1.2
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -126,6 +125,7 @@ set route_slew_margin 5
 set route_hold_margin 10
 set route_iterations  64
 set route_threads     8
+set fix_hold_margin   5
 set fill_cells        {}
 foreach vt {L R SL} {
   foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

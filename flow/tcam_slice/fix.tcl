@@ -1,0 +1,111 @@
+# ============================================================================
+# fix.tcl : tcam_slice post-route ECO on extracted parasitics
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+load_stage_corners droute $timing_corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+read_spef -corner slow $build_dir/droute.slow.spef
+read_spef -corner fast $build_dir/droute.fast.spef
+read_flow_sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc placements {} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_fill_master [[$inst getMaster] getName]]} { continue }
+    dict set found [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $found
+}
+
+remove_fillers
+set before [placements]
+global_route -start_incremental
+set touched [dict create]
+
+# ----------------------------------------------------------------------------
+# Slew, load and hold
+# ----------------------------------------------------------------------------
+# Detailed routes detour a few long nets beyond what global routing gave
+# repair to work on, and the extracted clock tree moves the registers
+# against the mean arrival that the port budgets count from.
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $fix_hold_margin
+
+# ----------------------------------------------------------------------------
+# Placement of the new and resized cells
+# ----------------------------------------------------------------------------
+# Every cell that was there stays where it is, and the nets of each new,
+# resized or moved cell are routed again.
+set after [placements]
+set changed {}
+dict for {name place} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $place} {
+    lappend changed $name
+  }
+}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $changed [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "fix: [llength $changed] cells new, resized or moved, [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+filler_placement $fill_cells
+global_connect
+set_thread_count $route_threads
+detailed_route -output_drc $build_dir/reports/fix_drc.rpt \
+  -droute_end_iter $route_iterations -top_routing_layer $top_layer -verbose 1
+drt::check_drc -output_file $build_dir/reports/fix_check.rpt
+set in [open $build_dir/reports/fix_check.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $in]]
+close $in
+puts "fix: $markers violations"
+
+check_placement
+check_supplies
+save_stage fix
+
+# Extraction drops the router's patches, so it follows the saved database.
+read_extracted_parasitics $build_dir/fix.spef
+read_flow_sdc
+set_propagated_clock [all_clocks]
+report_stage fix
+set out [open $build_dir/reports/fix.rpt a]
+puts $out [format "%-14s %s" changed [llength $changed]]
+puts $out [format "%-14s %s" violations $markers]
+close $out
+if {$markers > 0} {
+  error "fix: $markers violations left"
+}
