@@ -50,8 +50,9 @@ E1    serious  A key in the first cycle after the core reset    The key port and
                write right after ``apb_presetn`` rises is lost  pipeline; ``apb_pready`` is low until the APB   cycle after each reset ends
                                                                 reset synchronizer releases
 E2    serious  Undefined SRAM contents after power-up give      A bank enable bit per bank, cleared by reset    ``+test=tables``: lookups before and after
-               random hits with ``res_valid`` at 1              and set by a table command; a disabled bank     enabling; four-state simulation after
-                                                                never hits                                      reset, a project script (first full pass)
+               random hits with ``res_valid`` at 1              and set by a table command; a disabled bank     enabling; ``make reset-state``: four-state
+                                                                never hits                                      simulation of the routed top, the bank and
+                                                                                                                the RTL from an unknown start
 E3    serious  A reset register behind a clock gate that is     Every reset register behind a gate has the      ``+test=reset_random``: reset from a random
                closed in reset is never cleared                 gate forced open while its reset is asserted;   start state, then outputs and tables are
                                                                 operation and valid fields are never gated      checked
@@ -60,8 +61,8 @@ E4    serious  A one-sided reset replays an old command or      Either reset, ow
                                                                 synchronizers; minimum reset lengths; an        minimum length, swept over a command's
                                                                 overlapped command reports outcome unknown      handshake, and both together
 E5    serious  A shift-mode SDC with ``scan_en`` held at 1      One flow SDC with ``scan_en`` and ``scan_mode`` Sign-off in ``shift`` at the fast corner
-               passes no edge through the kit's clock gate, so  free; per-mode SDCs only for sign-off and flat  at both levels, and flat timing in
-               shift hold is never repaired                     timing                                          ``shift`` (first full pass)
+               passes no edge through the kit's clock gate, so  free; per-mode SDCs only for sign-off and flat  at both levels (runs S04, S05) and flat
+               shift hold is never repaired                     timing                                          timing in ``shift`` (run F01)
 E6    minor    With check bits always computed on write, no     An action write with RAW set stores all 64      ``+test=ecc``: single and double errors in
                port can plant an error                          bits as given                                   data and check bits
 ===== ======== ================================================ =============================================== ==========================================
@@ -72,12 +73,12 @@ The findings on budgets and the floorplan are listed in the following table.
 ID    Severity Failing case                                     Fix                                             Test or run
 ===== ======== ================================================ =============================================== ==========================================
 B1    serious  Banks of 260 x 100 um make a top of 2.5 to 1     Banks are sized by the 52% start; the top is    ``make check-floorplan`` reports the
-                                                                about 640 x 290 um, 2.0 to 2.3 to 1             aspect of the placed top
+                                                                about 640 x 290 um, 2.0 to 2.3 to 1             aspect of the placed top (2.245, run P05)
 B2    serious  At 52% of the area left free by macros the       Utilization is counted with macros, at          Synthesis cell counts and
                channels are too narrow to route                 floorplan initialization, from the              ``make check-floorplan``
                                                                 scan-inserted netlist
 B3    serious  A 10 um channel mouth and the strip cut beside   Channels of 14 to 16 um sized from the mouth's  ``make bank-grt``: trial global route
-               the encoder carry more wires than tracks         wire count; the AND runs from channel to        with its congestion map
+               the encoder carry more wires than tracks         wire count; the AND runs from channel to        with its congestion map (runs P01 to P04)
                                                                 channel, so no strip cut carries more than one
                                                                 vector
 B4    minor    Two BPTs do not fit beyond the APT write pins    BPTs sit in the strip beside each channel's     ``make check-floorplan``: macro keep-outs
@@ -100,8 +101,8 @@ R2    serious  A core reset of one APB period plus three clock  Both reset copie
                cycles ends before the APB side has cleared its  assertion and release; ``rst_n`` lasts at       exactly its minimum length after a
                request toggle, and the last command replays     least four ``apb_pclk`` periods and four        completed command; no command may replay
                                                                 ``clk`` periods
-R3    serious  The top's drop analysis carries no load for the  Each bank instance is loaded in the top's       Not built yet: the top's sign-off run
-               four banks, so each level meets its share while  analysis with the bank's whole power from its   takes the bank's own run power (the
-               the sum can exceed 2%                            own sign-off run, at its supply pins; a top     default for a hardened block), and the
-                                                                analysis without it is not valid                record shows the bank load used
+R3    serious  The top's drop analysis carries no load for the  Each bank instance is loaded in the top's       The top's sign-off drop analysis loads
+               four banks, so each level meets its share while  analysis with the bank's whole power from its   each bank with the 117.5 mW of its own
+               the sum can exceed 2%                            own sign-off run, at its supply pins; a top     run (runs S04, S05); ``make slice-power``
+                                                                analysis without it is not valid                estimates it the same way in the flow
 ===== ======== ================================================ =============================================== ==========================================

@@ -645,17 +645,31 @@ M9 carry power only.
 Cell rows have M1 rails with M2 follow rails. In a bank, VDD/VSS pairs of M5
 straps run north-south, one over each APT column, where they land on the
 macro's M4 power stripes, and one down each channel. The bank's M5 straps
-are its supply pins. The top has M5 straps in the spine, the bands
-and the east column, and M8 and M9 meshes over the whole outline. Via stacks
-join the M8 mesh through M7 and M6 to the banks' M5 straps, between the wires
-of the header-vector bus.
+are its supply pins, and its abstract gives them alone as pins. The top has
+M5 straps in the spine, the bands and the east column, and M8 and M9 meshes
+over the whole outline. Via stacks join the M8 mesh through M7 and M6 to the
+banks' M5 straps, between the wires of the header-vector bus.
+
+The mesh dimensions are given in the following table.
+
+===== ======== ========= ======= ====================================
+Layer Width    Spacing   Pitch   Reason
+===== ======== ========= ======= ====================================
+M8    1.6 um   2.4 um    8 um    each strap takes a via stack down to
+                                 every M5 strap that it crosses, and a
+                                 6 um pitch left the spine's M6 too
+                                 few tracks
+M9    3.0 um   1.0 um    8 um    the widest straps that the spacing
+                                 rule allows at the pitch
+===== ======== ========= ======= ====================================
 
 6.2 Drop budget
 ---------------
 
 Static IR drop is limited to 2% per rail. The drops of the two levels add, so
-the limit is shared as 1.2% in the top and 0.8% in each bank (7.6 mV and
-5.0 mV at 0.63 V). Each level is checked against its share.
+the limit is shared as 1.2% in the top and 0.8% in each bank (8.4 mV and
+5.6 mV at the 0.7 V of the typical corner, where the drop is analysed).
+Each level is checked against its share.
 
 6.3 SRAM power
 --------------
@@ -687,9 +701,15 @@ applied at the bank's supply pins. A top analysis without that load sees
 about 2% of the SRAM current and is not valid. The sources are a bump pattern
 over the block, not the end of each strap, because a source on each strap
 hides the drop along the mesh. Until the chip's bump map is known, the
-analysis assumes a regular array at 150 um with VDD and VSS alternating, the
-coarse end of the usual flip-chip pitch of 100 to 150 um (SoC Integration and
-Chiplets, section Die-to-Die Interconnect Technology).
+analysis assumes micro-bumps with 16 um pads on a regular array at 30 um,
+VDD and VSS alternating as a checkerboard, and feeds each bump's rail at
+every M9 strap of that rail under its pad. Micro-bumps on a silicon
+interposer or bridge stand 36 to 55 um apart, and the finest die-to-die
+pitch in use is 25 um (SoC Integration and Chiplets, section Die-to-Die
+Interconnect Technology). A flip-chip array at 100 to 150 um cannot hold
+the 1.2% share. The slice draws about 500 mW over 0.18 mm2, and with M9 at
+0.4 ohm a square one bump of each rail in every 150 um square drops some
+10%.
 
 6.5 Threshold voltages
 ----------------------

@@ -52,10 +52,10 @@ report = "build/signoff/tcam_bank/report.json"
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+hold   = { scan_en = 0, scan_mode = 0, "u_bank*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement, so the RTL's scan outputs are tied low and the chains reach the banks' scan inputs only in the layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement, so the RTL's scan outputs are tied low, and the banks' scan inputs, which a bank reads only with scan_en at 1, are fed from the top's chains in the layout alone"
 
 # ----------------------------------------------------------------------------
 # Crossings, APB to core

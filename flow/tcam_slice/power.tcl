@@ -24,9 +24,13 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.1
 # ----------------------------------------------------------------------------
 # Bump sources
 # ----------------------------------------------------------------------------
-# Bumps stand on a square grid, VDD and VSS alternating as a checkerboard.
-# Each bump feeds its net at the middle of every M9 strap of that net that
-# passes under its pad.
+# Micro-bumps with 16 um pads stand on a square grid, VDD and VSS
+# alternating as a checkerboard. Each bump feeds its net at the middle of
+# every M9 strap of that net that passes under its pad.
+set bump_pitch      30.0
+set bump_pad        16.0
+set bump_layer      M9
+
 proc net_straps {net layer} {
   set straps {}
   foreach swire [$net getSWires] {
@@ -46,8 +50,8 @@ set straps [dict create]
 foreach name {VDD VSS} {
   dict set straps $name [net_straps [$block findNet $name] $bump_layer]
 }
-set columns [expr {([$die xMax] - [$die xMin]) / $pitch}]
-set rows [expr {([$die yMax] - [$die yMin]) / $pitch}]
+set columns [expr {round(double([$die xMax] - [$die xMin]) / $pitch)}]
+set rows [expr {round(double([$die yMax] - [$die yMin]) / $pitch)}]
 set x0 [expr {[$die xMin] + (([$die xMax] - [$die xMin]) - ($columns - 1) * $pitch) / 2}]
 set y0 [expr {[$die yMin] + (([$die yMax] - [$die yMin]) - ($rows - 1) * $pitch) / 2}]
 for {set row 0} {$row < $rows} {incr row} {
@@ -86,6 +90,10 @@ puts [format "power: %d bumps, %d VDD and %d VSS source points" [expr {$rows * $
 # ----------------------------------------------------------------------------
 # Macro power and drop
 # ----------------------------------------------------------------------------
+# The banks draw the power of their own sign-off run, the action SRAMs
+# their stated read power.
+set bank_power_mw   117.5
+set action_power_mw 1.2
 foreach inst [macro_insts] {
   set master [[$inst getMaster] getName]
   set watts [expr {($master eq $bank_master ? $bank_power_mw : $action_power_mw) / 1000.0}]

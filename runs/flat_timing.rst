@@ -1,0 +1,66 @@
+.. ===========================================================================
+.. flat_timing.rst : record of the first flat timing run of the slice
+.. ===========================================================================
+
+===================
+Flat timing, run F01
+===================
+
+1 Set-up
+========
+
+``make flat-timing`` ran on the routed top of run P10 and the routed bank of
+run S03, with the bank's netlist and extracted parasitics in all four slots
+(each bank's SPEF read with ``-path u_bankN``) and the top's own SPEF. Each
+mode (``func``, ``shift``) ran at the slow and the fast corner, one corner
+to a session, with the mode's sign-off SDC. Every driver of the top and of
+each bank was annotated, and no line of either SDC matched nothing.
+
+2 Results
+=========
+
+The figures of the four runs are given in the following table.
+
+========== ============ ======== ========== ============================
+Run        Setup WNS    TNS      Hold WNS   Port registers off the mean
+========== ============ ======== ========== ============================
+func slow  +28.8 ps     0        +36.5 ps   34.4 ps
+func fast  +221.0 ps    0        +3.7 ps    16.8 ps
+shift slow +1,735 ps    0        +36.5 ps   34.4 ps
+shift fast +1,858 ps    0        +3.7 ps    16.8 ps
+========== ============ ======== ========== ============================
+
+The worst setup path lies inside every bank, from the rank register to the
+address of the address-position table. The worst hold path also lies inside
+every bank, from the rank register to the scan input of the row-base
+register. Across the bank boundaries setup has +107 ps or more and hold
++33.4 ps or more at the fast corner (into ``u_bank2``). Shift hold at the
+fast corner, the case of the design review's finding E5, is +3.7 ps flat.
+
+The clock arrival over all 17,555 registers of both levels is given in the
+following table (mean of the early and late rising edge, in ps).
+
+================== ===================== =====================
+Registers          Slow, mean (min-max)  Fast, mean (min-max)
+================== ===================== =====================
+Top (2,079)        645.1 (624.6-661.8)   393.3 (384.9-404.7)
+Banks 0 and 1      651.0, 646.6          391.4, 394.2
+Banks 2 and 3      674.9, 670.8          405.0, 408.3
+All                659.0 (624.6-714.1)   398.9 (377.7-427.5)
+================== ===================== =====================
+
+The lower banks, which stand mirrored, are clocked about 25 ps after the
+upper ones at the slow corner, and the top's registers 14 ps before the
+mean of both levels. The furthest port register (``hv_out[235]`` of the
+south station) lies 34.4 ps from that mean, within the 41.7 ps that the
+sign-off command allows at each level. One action SRAM's clock pin is
+clocked 64 ps before the mean, which no rule bounds.
+
+3 Notes
+=======
+
+The tables of the bank have a typical view only. The top's SDC derates its
+own action SRAMs by 10%, but the bank's tables, which do not exist at the
+top's level, keep the cells' 5% in flat timing. The script therefore times
+each run again with the tables at 10%, and the slack did not change. Both
+corners use the kit's one set of extraction rules.
