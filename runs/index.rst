@@ -12,28 +12,41 @@ Haleakala-TCAM runs
 Every layout run that decided something is listed in the following table,
 with the commit of the scripts it ran. Slack is at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty, with ideal clocks
-before the clock tree. Hold is not judged before the clock tree, and no run
-has reached detailed routing, so no DRC count exists yet. Area is the die.
+before the clock tree. Hold is at the fast corner from the clock tree on.
+Area is the die. F runs are flat timing of both levels together.
 
-====== ========== ============ ======= ========= ======== ========== ======= ============
-Run    Level      Stage        WNS ps  TNS ps    Hold ps  Overflow   DRC     Area um2
-====== ========== ============ ======= ========= ======== ========== ======= ============
-P01    tcam_bank  global route -27.4   -3,800    --       5,328      --      38,073
-P02    tcam_bank  global route -204    --        --       7,186      --      --
-P03    tcam_slice placement    -435.2  -264,676  --       --         --      181,771
-P04    tcam_bank  global route +25.9   0         --       10         --      38,235
-P05    tcam_slice placement    +81.7   0         --       --         --      182,464
-P06    tcam_bank  detail route +11.8   0         +9.6     15         0       38,235
-P07    tcam_slice clock tree   -689.0  -249,172  +12.5    --         --      182,464
-P08    tcam_slice clock tree   +53.3   0         +23.1    --         --      182,464
-S01    tcam_bank  sign-off     +7.4    0         +6.8     --         0       38,235
-====== ========== ============ ======= ========= ======== ========== ======= ============
+====== ========== ============= ======= ========= ======== ========== ======= ============ =======
+Run    Level      Stage         WNS ps  TNS ps    Hold ps  Overflow   DRC     Area um2     Commit
+====== ========== ============= ======= ========= ======== ========== ======= ============ =======
+P01    tcam_bank  global route  -27.4   -3,800    --       5,328      --      38,073       --
+P02    tcam_bank  global route  -204    --        --       7,186      --      --           --
+P03    tcam_slice placement     -435.2  -264,676  --       --         --      181,771      --
+P04    tcam_bank  global route  +25.9   0         --       10         --      38,235       c125478
+P05    tcam_slice placement     +81.7   0         --       --         --      182,464      c125478
+P06    tcam_bank  detail route  +11.8   0         +9.6     15         0       38,235       --
+P07    tcam_slice clock tree    -689.0  -249,172  +12.5    --         --      182,464      --
+P08    tcam_slice clock tree    +53.3   0         +23.1    --         --      182,464      61e7baf
+S01    tcam_bank  sign-off      +7.4    0         +6.8     --         0       38,235       1e0b65f
+S02    tcam_bank  sign-off      +30.4   0         +0.1     --         0       38,235       ca7ac5f
+P09    tcam_bank  post-route    +11.6   0         +3.7     45         0       38,235       6dd43e7
+S03    tcam_bank  sign-off      +15.0   0         +2.1     --         0       38,235       6dd43e7
+S04    tcam_bank  sign-off      +15.0   0         +2.1     --         0       38,235       d659821
+P10    tcam_slice detail route  +68.7   0         +7.2     40         0       182,464      8fa39bc
+F01    both       flat          +28.8   0         +3.7     --         --      --           d659821
+P11    tcam_slice global route  --      --        --       706        --      182,464      --
+P12    tcam_slice detail route  -5.3    -181.5    -14.3    7          0       182,464      --
+P13    tcam_slice post-route    +36.4   0         +13.3    8          0       182,464      62489ed
+F02    both       flat          +23.5   0         +3.7     --         --      --           f0031f1
+S05    tcam_slice sign-off      SETUP05 0         HOLD05   --         DRC05   182,464      f0031f1
+====== ========== ============= ======= ========= ======== ========== ======= ============ =======
 
-The WNS of P04 is the placed figure. The same database reads -115.5 ps
-(TNS -546 ps) with the global-route parasitics estimate. P06 is timed with
-the router's extracted parasitics, hold at the fast corner, and its DRC count
-is the router's own. The overflow of P06 is that of its global route, before
-detailed routing closed it.
+The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed
+with the router's extracted parasitics in the flow's own timing, and their
+DRC count is the router's own. Their overflow is that of the global route
+before detailed routing closed it. Sign-off DRC counts only markers beyond
+those that stock blocks of the kit break too. P11 stopped at global routing
+on its overflow. A dash in the commit column marks a trial whose scripts
+were not committed as run.
 
 The runs are described in the following records.
 
@@ -42,6 +55,11 @@ The runs are described in the following records.
 * P06: bank clock tree and routing (``bank_route.rst``).
 * P07 and P08: top clock tree (``slice_clock.rst``).
 * S01: the bank's first whole sign-off run (``bank_signoff.rst``).
+* S02 to S04 and P09: the bank's post-route ECO and sign-off
+  (``bank_eco.rst``).
+* P10 to P13 and S05: the top's routing, drop analysis and sign-off
+  (``slice_route.rst``).
+* F01 and F02: flat timing (``flat_timing.rst``).
 
 2 RTL freeze
 ============

@@ -11,3 +11,6 @@ convert build/tcam_bank/place.png      -resize 1000x doc/pictures/tcam_bank_plac
 convert build/tcam_bank/congestion.png -resize 1000x doc/pictures/tcam_bank_congestion.png
 convert build/tcam_slice/place.png     -resize 1000x doc/pictures/tcam_slice_place.png
 convert build/tcam_bank/place.png      -resize 600x  doc/pictures/tcam_bank_small.png
+convert build/tcam_bank/final.png      -resize 1000x doc/pictures/tcam_bank_final.png
+convert build/tcam_slice/final.png     -resize 1000x doc/pictures/tcam_slice_final.png
+convert build/tcam_slice/final.png     -resize 600x  doc/pictures/tcam_slice_small.png

@@ -1,0 +1,91 @@
+.. ===========================================================================
+.. slice_route.rst : record of the top's routing and drop runs
+.. ===========================================================================
+
+==========================
+Top routing and drop runs
+==========================
+
+1 First route, run P10
+======================
+
+The top was carried from its clock tree through global routing with repair,
+fill, detailed routing on M1 to M7 and the GDS merge with the bank's GDS
+(commit 8fa39bc). The router left no violation and no antenna fault, and
+the flow's timing read +68.7 ps of setup at the slow corner and +7.2 ps of
+hold at the fast corner. The first detailed route stopped on the action
+SRAMs, whose mirrored pins lay on no routing track (DRT-0073, 139 pins).
+The macro placer now puts both SRAMs on the tracks.
+
+2 Static drop
+=============
+
+The sign-off command loads each bank with the power of its own run
+(117.5 mW) and feeds the grid at the bump sources. The first analysis, with
+M8 and M9 straps of 1.6 um at 8 um and micro-bumps at 40 um, read 2.72% on
+VDD and 3.41% on VSS, worst at the banks, against the top's share of 1.2%.
+The flow's own estimate (``make slice-power``) read 8.2% and warned that the
+banks' supply pins held metal that no wire joined. The bank's abstract had
+given each supply pin the M1 and M2 rail ends at its side edges besides its
+M5 straps, and the estimate took a bank's whole current at one node. With
+the supply pins on M5 alone (commit 6fa83b2) the estimate fell to 1.7%, and
+the sign-off figure did not change, since it does not rest on those shapes.
+
+The drop then fell in the following steps.
+
+=========================================== ======== ======== ===========
+Grid and sources                            VDD      VSS      Top's cells
+=========================================== ======== ======== ===========
+M8, M9 1.6 um at 8 um, bumps at 40 um       2.72%    3.41%    2.0%
+M9 3.0 um at 8 um, bumps at 40 um           2.16%    1.91%    1.1%
+M9 3.0 um at 8 um, bumps at 30 um           1.98%    1.53%    0.92%
+=========================================== ======== ======== ===========
+
+An M8 pitch of 6 um was tried as well (run P11) and stopped at global routing with
+706 tracks of overflow, 357 of them on M6 in the spine, because every M8
+strap takes a via stack down to each M5 strap that it crosses. M8 stays at
+8 um. The worst point of every run is the supply node of a bank in the
+analysis, about 1% above the worst cell of the top around it, while the
+currents in the mesh next to that node stay under 1 mA. The figures rest
+on the SRAMs' typical views and the specification's read power, so they are
+estimates. The miss stays listed in ``signoff/pending``. A denser M8 over
+the banks alone, which would give each bank more via stacks, was tried on a
+scratch copy only. The grid generator then removed 61 of the new vias
+beside a bank's edge (PDN-0195), and the flow's estimate left parts of two
+banks' pins unjoined, so the trial was dropped before a sign-off run.
+
+3 Constraints and the post-route stage, run P13
+===============================================
+
+With the new mesh the routed top (run P12) read -5.3 ps of setup at the slow corner
+and -14.3 ps of hold at the fast corner. The failing setup paths ran from
+``hv_in`` through eight hold buffers into the north station.
+
+::
+
+   704.5  clock network delay (propagated)     reference of the input delay
+   818.5  clock network delay (propagated)     u_header_stations.north[622] CLK
+
+The port budgets count from the mean clock arrival, and the constraints
+take that mean when they are read. Every stage read them before its
+parasitics, so the reference register was chosen on unloaded wires and
+stood 48 ps off the mean once the parasitics were in. Hold repair then
+padded the station inputs against a reference that was too late. The
+stages now read the constraints after the parasitics (commit 62489ed), and a
+post-route stage repairs slew, setup and hold on the extracted parasitics
+of both corners, as in the bank.
+
+The figures before and after are given in the following table.
+
+========================== ============ ============ ============
+Figure                     P12          P13 routed   P13 final
+========================== ============ ============ ============
+Setup slack, slow          -5.3 ps      +36.4 ps     +36.4 ps
+Hold slack, fast           -14.3 ps     -2.5 ps      +13.3 ps
+Global-route overflow      7            8            --
+Router violations          0            0            0
+========================== ============ ============ ============
+
+The post-route stage changed 1,157 cells and routed 2,085 nets again. The
+bank's stages still read their constraints before their parasitics. The
+bank's sign-off run passed as it stands, so its scripts were not changed.
