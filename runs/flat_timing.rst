@@ -64,3 +64,25 @@ own action SRAMs by 10%, but the bank's tables, which do not exist at the
 top's level, keep the cells' 5% in flat timing. The script therefore times
 each run again with the tables at 10%, and the slack did not change. Both
 corners use the kit's one set of extraction rules.
+
+4 Runs F02 and F03
+==================
+
+F02 ran on the top of run P13 and F03 on that of run P14, with the same
+bank. Both pass in both modes at both corners. The figures are given in the
+following table.
+
+========== ============ =========== ============ ===========
+Run        F02 setup    F02 hold    F03 setup    F03 hold
+========== ============ =========== ============ ===========
+func slow  +23.5 ps     +36.5 ps    +1.9 ps      +33.6 ps
+func fast  +198.3 ps    +3.7 ps     +185.5 ps    +3.7 ps
+shift slow +1,740 ps    +36.5 ps    +1,746 ps    +33.6 ps
+shift fast +1,860 ps    +3.7 ps     +1,862 ps    +3.7 ps
+========== ============ =========== ============ ===========
+
+The worst setup path of F03 runs from ``hv_in[208]`` into the north
+station. Flat, its input delay counts from the mean of both levels'
+registers (698.5 ps), some 10 ps later than the top's own mean, which the
+top's sign-off uses (+22.6 ps there). Port registers lie within 30.4 ps of
+the flat mean at the slow corner and 15.6 ps at the fast one.

@@ -37,7 +37,10 @@ P11    tcam_slice global route  --      --        --       706        --      18
 P12    tcam_slice detail route  -5.3    -181.5    -14.3    7          0       182,464      --
 P13    tcam_slice post-route    +36.4   0         +13.3    8          0       182,464      62489ed
 F02    both       flat          +23.5   0         +3.7     --         --      --           f0031f1
-S05    tcam_slice sign-off      SETUP05 0         HOLD05   --         DRC05   182,464      f0031f1
+S05    tcam_slice sign-off      +33.4   0         +12.7    --         2,657   182,464      f0031f1
+P14    tcam_slice post-route    +14.2   0         +12.8    0          0       182,464      5678fe9
+S06    tcam_slice sign-off      +22.6   0         +12.9    --         0       182,464      5678fe9
+F03    both       flat          +1.9    0         +3.7     --         --      --           5678fe9
 ====== ========== ============= ======= ========= ======== ========== ======= ============ =======
 
 The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed
@@ -57,12 +60,16 @@ The runs are described in the following records.
 * S01: the bank's first whole sign-off run (``bank_signoff.rst``).
 * S02 to S04 and P09: the bank's post-route ECO and sign-off
   (``bank_eco.rst``).
-* P10 to P13 and S05: the top's routing, drop analysis and sign-off
+* P10 to P14, S05 and S06: the top's routing, drop analysis and sign-off
   (``slice_route.rst``).
-* F01 and F02: flat timing (``flat_timing.rst``).
+* F01 to F03: flat timing (``flat_timing.rst``).
 
 2 RTL freeze
 ============
 
-The RTL is not frozen. The outline of each level is fixed only once the
-first full pass to GDS has run.
+The RTL is frozen from the commit that records this section. The first
+full pass to GDS (runs S04, S06 and F03) found no RTL change to make, and
+coverage stands at 100% of lines and branches with no exclusion. From here
+an RTL change needs a reason from a report, a review finding or a failing
+test. The outlines are fixed: the bank is 300.024 x 127.440 um and the top
+639.950 x 285.120 um.

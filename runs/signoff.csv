@@ -16,3 +16,22 @@ tcam_bank,setup_slack_ns,0.014967
 tcam_bank,synth_cells,12128
 tcam_bank,timed_endpoints,20262
 tcam_bank,wire_length_um,444759
+tcam_slice,bench_hv_latency_max_cycles,2
+tcam_slice,bench_hv_latency_min_cycles,2
+tcam_slice,bench_latency_max_cycles,14
+tcam_slice,bench_latency_min_cycles,14
+tcam_slice,bench_lookup_rate,1
+tcam_slice,cell_area_um2,2717.95
+tcam_slice,core_area_um2,182464
+tcam_slice,die_area_um2,182464
+tcam_slice,excepted_endpoints,1516
+tcam_slice,exceptions,11
+tcam_slice,hold_slack_ns,0.012912
+tcam_slice,latency_spread_cycles,0
+tcam_slice,max_delays_ns,10.833
+tcam_slice,period_ns,0.83333
+tcam_slice,power_mw,500.3
+tcam_slice,setup_slack_ns,0.022621
+tcam_slice,synth_cells,5823
+tcam_slice,timed_endpoints,12842
+tcam_slice,wire_length_um,501886

@@ -89,3 +89,41 @@ Router violations          0            0            0
 The post-route stage changed 1,157 cells and routed 2,085 nets again. The
 bank's stages still read their constraints before their parasitics. The
 bank's sign-off run passed as it stands, so its scripts were not changed.
+
+4 Whole sign-off runs, S05 and S06
+==================================
+
+The sign-off command ran whole on the top of run P13 (S05), with the bank's
+run S04 under it for the check of levels. Every check passed but the drop,
+which is pending, and the layout rules.
+
+::
+
+   rule/M6.W.2      2346 of 'Max. vertical width of M6 : 640nm' at (124.50, 137.00) ...
+   rule/V7.M7.EN.1  311 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+
+The M6 pieces of the via stacks from M5 to M8 took the full 1.6 um height
+of the M8 strap. The stacks now hold six rows of cuts (run P14, commit
+5678fe9), and their M6 pieces are 0.44 um tall. In S06 (``--record``) the
+layout rules passed, with levels, LVS, timing in both modes at every corner,
+and every other check. The verdict was SIGNOFF OPEN, with the drop alone
+open. The figures of both runs are given in the following table.
+
+=================================== =============== ===============
+Figure                              S05             S06
+=================================== =============== ===============
+Setup slack, worst (SS)             +33.4 ps        +22.6 ps
+Hold slack, worst (FF), both modes  +12.7 ps        +12.9 ps
+Port register skew (SS)             --              18.7 ps
+Clock latency, skew                 --              689 ps, 34 ps
+DRC markers beyond stock blocks'    2,657           0
+Static drop at the banks, VDD/VSS   1.98% / 1.53%   2.46% / 2.19%
+Static drop at the top's cells      0.92%           1.12%
+Power (workload)                    500.5 mW        500.3 mW
+=================================== =============== ===============
+
+With six cuts in place of twenty, the drop at the banks' supply nodes rose
+by 0.5 points, so the analysis draws each bank's current through far fewer
+stacks than the 1,116 that land on its pins. Stacks split into single cuts,
+or eight rows (0.60 um pieces), would give more cuts within the M6 rule,
+and have not been run.
