@@ -61,8 +61,8 @@ E4    serious  A one-sided reset replays an old command or      Either reset, ow
                                                                 synchronizers; minimum reset lengths; an        minimum length, swept over a command's
                                                                 overlapped command reports outcome unknown      handshake, and both together
 E5    serious  A shift-mode SDC with ``scan_en`` held at 1      One flow SDC with ``scan_en`` and ``scan_mode`` Sign-off in ``shift`` at the fast corner
-               passes no edge through the kit's clock gate, so  free; per-mode SDCs only for sign-off and flat  at both levels (runs S04, S05) and flat
-               shift hold is never repaired                     timing                                          timing in ``shift`` (run F01)
+               passes no edge through the kit's clock gate, so  free; per-mode SDCs only for sign-off and flat  at both levels (runs S04, S06) and flat
+               shift hold is never repaired                     timing                                          timing in ``shift`` (runs F01 to F03)
 E6    minor    With check bits always computed on write, no     An action write with RAW set stores all 64      ``+test=ecc``: single and double errors in
                port can plant an error                          bits as given                                   data and check bits
 ===== ======== ================================================ =============================================== ==========================================
@@ -103,6 +103,6 @@ R2    serious  A core reset of one APB period plus three clock  Both reset copie
                                                                 ``clk`` periods
 R3    serious  The top's drop analysis carries no load for the  Each bank instance is loaded in the top's       The top's sign-off drop analysis loads
                four banks, so each level meets its share while  analysis with the bank's whole power from its   each bank with the 117.5 mW of its own
-               the sum can exceed 2%                            own sign-off run, at its supply pins; a top     run (runs S04, S05); ``make slice-power``
+               the sum can exceed 2%                            own sign-off run, at its supply pins; a top     run (runs S04, S06); ``make slice-power``
                                                                 analysis without it is not valid                estimates it the same way in the flow
 ===== ======== ================================================ =============================================== ==========================================
