@@ -103,9 +103,9 @@ run between the spine centre and the pin. It also cannot be placed until the
 banks are hardened, so the split favours it on inputs, where the top launches
 from a register, and leaves it less on outputs, where the bank launches and
 the top only adds the merge logic. The figures above are estimates from the
-Liberty tables and wire figures, not from a placed design. The budgets are
-rebalanced once flat timing with extracted parasitics of both levels is
-available, and the bank is then hardened again with the new set.
+Liberty tables and wire figures, not from a placed design. Flat timing with the
+extracted parasitics of both levels found every boundary path with slack in
+all four slots (section 3.3), so the set was kept as derived.
 
 3.2 Budgets
 -----------
@@ -132,6 +132,29 @@ about 50 um of the top's wire (8.7 fF) and one repeater input between the pin
 and the top's nearest repeater. The timing views of the bank are written
 without the drivers, because the view writer would add the clock driver's
 delay to every arc.
+
+3.3 Check against flat timing
+-----------------------------
+
+Flat timing of run F03, with the routed bank's netlist and parasitics in all
+four slots, gives the worst slack across each bank's boundary in the
+following table (functional mode, setup at the slow corner and hold at the
+fast one).
+
+========= ============ ============= ============ =============
+Bank      Setup in     Setup out     Hold in      Hold out
+========= ============ ============= ============ =============
+u_bank0   +135.8 ps    +14.8 ps      +38.7 ps     +215.6 ps
+u_bank1   +46.4 ps     +51.9 ps      +53.7 ps     +80.6 ps
+u_bank2   +51.9 ps     +27.6 ps      +34.8 ps     +207.6 ps
+u_bank3   +70.2 ps     +190.7 ps     +50.7 ps     +81.8 ps
+========= ============ ============= ============ =============
+
+The smallest setup slack, +14.8 ps out of ``u_bank0``, is the readback word
+into the command register, which the bank's 375 ps output budget already
+bounds. The inputs of banks 1 to 3 with the least setup slack are scan links
+from the previous bank, timed in the functional mode at the scan input of
+the first flop.
 
 4 Scan shift
 ============
