@@ -390,14 +390,18 @@ bank-equivalence: $(BANK)/final.odb
 # Both levels are built to GDS and views, the sign-off command runs whole on
 # the bank and then on the top, whose check of levels reads the bank's run,
 # and the project's own checks follow. Every part runs even when an earlier
-# one fails, and the target fails if any did.
+# one fails, and the target fails if any did. Only SIGNOFF PASS passes, so
+# a level that is open on its pending list fails the target too.
 SIGNOFF_JOBS ?= 8
 
 signoff:
 	@$(MAKE) --no-print-directory bank slice slice-power
+	@mkdir -p build/signoff
 	@status=0; \
-	  signoff run signoff/tcam_bank.toml -j $(SIGNOFF_JOBS) || status=1; \
-	  signoff run signoff/tcam_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  for level in tcam_bank tcam_slice; do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) | tee build/signoff/$$level.log; \
+	    tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	  done; \
 	  for target in simulation-checks flat-timing check-layout; do \
 	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	  done; \

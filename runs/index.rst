@@ -41,6 +41,8 @@ S05    tcam_slice sign-off      +33.4   0         +12.7    --         2,657   18
 P14    tcam_slice post-route    +14.2   0         +12.8    0          0       182,464      5678fe9
 S06    tcam_slice sign-off      +22.6   0         +12.9    --         0       182,464      5678fe9
 F03    both       flat          +1.9    0         +3.7     --         --      --           5678fe9
+S07    tcam_bank  sign-off      +15.0   0         +2.1     --         0       38,235       614c2b4
+S08    tcam_slice sign-off      +22.6   0         +12.9    --         0       182,464      614c2b4
 ====== ========== ============= ======= ========= ======== ========== ======= ============ =======
 
 The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed
@@ -60,7 +62,8 @@ The runs are described in the following records.
 * S01: the bank's first whole sign-off run (``bank_signoff.rst``).
 * S02 to S04 and P09: the bank's post-route ECO and sign-off
   (``bank_eco.rst``).
-* P10 to P14, S05 and S06: the top's routing, drop analysis and sign-off
+* P10 to P14 and S05 to S08: the top's routing, drop analysis, sign-off
+  and the rebuild from a clean checkout
   (``slice_route.rst``).
 * F01 to F03: flat timing (``flat_timing.rst``).
 

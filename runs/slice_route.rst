@@ -127,3 +127,16 @@ by 0.5 points, so the analysis draws each bank's current through far fewer
 stacks than the 1,116 that land on its pins. Stacks split into single cuts,
 or eight rows (0.60 um pieces), would give more cuts within the M6 rule,
 and have not been run.
+
+5 Rebuild from a clean checkout, S07 and S08
+============================================
+
+``make signoff`` ran in a fresh clone of commit 614c2b4 with an empty
+``build`` folder. It built both levels to GDS and views, ran the sign-off
+command whole on the bank (S07) and then on the top (S08), and then the
+project's own checks. S07 gave SIGNOFF PASS with every figure within 2% of
+``runs/signoff.csv``. S08 gave SIGNOFF OPEN, with the drop alone open and
+its record check passing, so the layout and every figure repeated those of
+S06. Flat timing, the scan shift and reset-state simulations and the layout
+checks passed, each with its bad case failing. The whole target took
+45 minutes at eight threads.
