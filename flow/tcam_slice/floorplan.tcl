@@ -137,8 +137,10 @@ tapcell -distance $tap_distance -tapcell_master $kit_tap_master \
 # Rails on M1 and M2 and M5 straps where the top has rows, and M8 and M9
 # meshes over the whole outline. The banks' M5 straps, which are their
 # supply pins, join the M8 mesh through via stacks. A stack's M6 and M7
-# pieces take the height of its cut array, which is held to a few rows
-# because M6 may be at most 0.64 um tall.
+# pieces would take the full height of its cut array, and M6 may be at most
+# 0.64 um tall, so the stacks are split into single cuts there. Arrays cut
+# to six rows met the rule too, but the drop at the banks rose with the
+# fewer cuts.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -154,19 +156,19 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} \
-  -max_rows $stack_rows
+  -split_cuts [list M6 $stack_cut_pitch M7 $stack_cut_pitch]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master
 add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.078 0.078} \
-  -max_rows $stack_rows
+  -split_cuts [list M6 $stack_cut_pitch M7 $stack_cut_pitch]
 
 define_pdn_grid -name actions -voltage_domains CORE -macro -cells $action_master \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid actions -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.0
 add_pdn_connect -grid actions -layers {M4 M5}
 add_pdn_connect -grid actions -layers {M5 M8} -cut_pitch {0.078 0.078} \
-  -max_rows $stack_rows
+  -split_cuts [list M6 $stack_cut_pitch M7 $stack_cut_pitch]
 pdngen
 
 # ----------------------------------------------------------------------------

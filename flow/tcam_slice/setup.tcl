@@ -76,7 +76,7 @@ set m9_width          3.0
 set m9_spacing        1.0
 set m9_pitch          8.0
 set mesh_offset       1.0
-set stack_rows        6
+set stack_cut_pitch   0.156
 
 
 # ----------------------------------------------------------------------------
