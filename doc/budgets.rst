@@ -136,7 +136,7 @@ delay to every arc.
 3.3 Check against flat timing
 -----------------------------
 
-Flat timing of run F03, with the routed bank's netlist and parasitics in all
+Flat timing of run F04, with the routed bank's netlist and parasitics in all
 four slots, gives the worst slack across each bank's boundary in the
 following table (functional mode, setup at the slow corner and hold at the
 fast one).
@@ -144,17 +144,17 @@ fast one).
 ========= ============ ============= ============ =============
 Bank      Setup in     Setup out     Hold in      Hold out
 ========= ============ ============= ============ =============
-u_bank0   +135.8 ps    +14.8 ps      +38.7 ps     +215.6 ps
-u_bank1   +46.4 ps     +51.9 ps      +53.7 ps     +80.6 ps
-u_bank2   +51.9 ps     +27.6 ps      +34.8 ps     +207.6 ps
-u_bank3   +70.2 ps     +190.7 ps     +50.7 ps     +81.8 ps
+u_bank0   +189.5 ps    +111.7 ps     +40.5 ps     +187.6 ps
+u_bank1   +119.3 ps    +134.1 ps     +50.9 ps     +86.2 ps
+u_bank2   +134.1 ps    +111.5 ps     +39.7 ps     +175.3 ps
+u_bank3   +118.2 ps    +200.1 ps     +65.4 ps     +74.0 ps
 ========= ============ ============= ============ =============
 
-The smallest setup slack, +14.8 ps out of ``u_bank0``, is the readback word
-into the command register, which the bank's 375 ps output budget already
-bounds. The inputs of banks 1 to 3 with the least setup slack are scan links
-from the previous bank, timed in the functional mode at the scan input of
-the first flop.
+Every boundary keeps more than 110 ps of setup and 39 ps of hold, while
+the worst paths of the flat design lie inside the banks (+28.8 ps of setup
+and +3.7 ps of hold). The inputs of banks 1 to 3 with the least setup slack
+are scan links from the previous bank, timed in the functional mode at the
+scan input of the first flop.
 
 4 Scan shift
 ============

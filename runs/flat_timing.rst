@@ -86,3 +86,16 @@ station. Flat, its input delay counts from the mean of both levels'
 registers (698.5 ps), some 10 ps later than the top's own mean, which the
 top's sign-off uses (+22.6 ps there). Port registers lie within 30.4 ps of
 the flat mean at the slow corner and 15.6 ps at the fast one.
+
+5 Run F04
+=========
+
+F04 ran on the top of run P15, whose via stacks are split into single cuts.
+It passes in both modes at both corners: setup +28.8 ps at the slow corner
+and hold +3.7 ps at the fast one, both inside the banks, with shift setup
++1,744 ps (slow) and +1,860 ps (fast). Every bank boundary keeps at least
++111.5 ps of setup and +39.7 ps of hold (Haleakala-TCAM timing budgets,
+section 3.3). Port registers lie within 32.0 ps of the mean of both levels
+at the slow corner and 19.9 ps at the fast one. The thin +1.9 ps of F03 on
+``hv_in`` is gone, since the station's clock now arrives 5 ps later against
+that mean.
