@@ -96,6 +96,6 @@ and hold +3.7 ps at the fast one, both inside the banks, with shift setup
 +1,744 ps (slow) and +1,860 ps (fast). Every bank boundary keeps at least
 +111.5 ps of setup and +39.7 ps of hold (Haleakala-TCAM timing budgets,
 section 3.3). Port registers lie within 32.0 ps of the mean of both levels
-at the slow corner and 19.9 ps at the fast one. The thin +1.9 ps of F03 on
-``hv_in`` is gone, since the station's clock now arrives 5 ps later against
-that mean.
+at the slow corner and 19.9 ps at the fast one. The path from ``hv_in`` into
+the north station, +1.9 ps in F03, is no longer among the worst, and its
+own slack was not reported.
