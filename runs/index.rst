@@ -43,6 +43,9 @@ S06    tcam_slice sign-off      +22.6   0         +12.9    --         0       18
 F03    both       flat          +1.9    0         +3.7     --         --      --           5678fe9
 S07    tcam_bank  sign-off      +15.0   0         +2.1     --         0       38,235       614c2b4
 S08    tcam_slice sign-off      +22.6   0         +12.9    --         0       182,464      614c2b4
+P15    tcam_slice post-route    +51.9   0         +14.0    18         0       182,464      66fe217
+S09    tcam_slice sign-off      +53.1   0         +13.4    --         0       182,464      66fe217
+F04    both       flat          +28.8   0         +3.7     --         --      --           66fe217
 ====== ========== ============= ======= ========= ======== ========== ======= ============ =======
 
 The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed
@@ -62,16 +65,16 @@ The runs are described in the following records.
 * S01: the bank's first whole sign-off run (``bank_signoff.rst``).
 * S02 to S04 and P09: the bank's post-route ECO and sign-off
   (``bank_eco.rst``).
-* P10 to P14 and S05 to S08: the top's routing, drop analysis, sign-off
+* P10 to P15 and S05 to S09: the top's routing, drop analysis, sign-off
   and the rebuild from a clean checkout
   (``slice_route.rst``).
-* F01 to F03: flat timing (``flat_timing.rst``).
+* F01 to F04: flat timing (``flat_timing.rst``).
 
 2 RTL freeze
 ============
 
 The RTL is frozen from the commit that records this section. The first
-full pass to GDS (runs S04, S06 and F03) found no RTL change to make, and
+full pass to GDS (runs S04, S09 and F04) found no RTL change to make, and
 coverage stands at 100% of lines and branches with no exclusion. From here
 an RTL change needs a reason from a report, a review finding or a failing
 test. The outlines are fixed: the bank is 300.024 x 127.440 um and the top

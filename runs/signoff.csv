@@ -21,17 +21,17 @@ tcam_slice,bench_hv_latency_min_cycles,2
 tcam_slice,bench_latency_max_cycles,14
 tcam_slice,bench_latency_min_cycles,14
 tcam_slice,bench_lookup_rate,1
-tcam_slice,cell_area_um2,2717.95
+tcam_slice,cell_area_um2,2650.75
 tcam_slice,core_area_um2,182464
 tcam_slice,die_area_um2,182464
 tcam_slice,excepted_endpoints,1516
 tcam_slice,exceptions,11
-tcam_slice,hold_slack_ns,0.012912
+tcam_slice,hold_slack_ns,0.013406
 tcam_slice,latency_spread_cycles,0
 tcam_slice,max_delays_ns,10.833
 tcam_slice,period_ns,0.83333
-tcam_slice,power_mw,500.3
-tcam_slice,setup_slack_ns,0.022621
+tcam_slice,power_mw,500.522
+tcam_slice,setup_slack_ns,0.053117
 tcam_slice,synth_cells,5823
 tcam_slice,timed_endpoints,12842
-tcam_slice,wire_length_um,501886
+tcam_slice,wire_length_um,521924

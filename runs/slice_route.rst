@@ -140,3 +140,28 @@ its record check passing, so the layout and every figure repeated those of
 S06. Flat timing, the scan shift and reset-state simulations and the layout
 checks passed, each with its bad case failing. The whole target took
 45 minutes at eight threads.
+
+6 Split via stacks, run S09
+===========================
+
+Six rows of cuts raised the drop at the banks' supply nodes, so the stacks
+from M5 to M8 were split on M6 and M7 into single cuts at 0.156 um, about
+ten to a stack, each with its own small M6 and M7 piece (run P15). A stack
+of eight rows, also within the M6 rule, was measured alongside on a scratch
+copy and read 2.36% and 2.03%. The sign-off command then ran whole with
+``--record`` (S09), which rewrote the top's row of ``runs/signoff.csv``. The
+layout rules passed, and the verdict was SIGNOFF OPEN with the drop alone
+open. The figures are given in the following table.
+
+=================================== =============== ===============
+Figure                              S06             S09
+=================================== =============== ===============
+Setup slack, worst (SS)             +22.6 ps        +53.1 ps
+Hold slack, worst (FF), both modes  +12.9 ps        +13.4 ps
+Port register skew (SS)             18.7 ps         25.1 ps
+Clock latency, skew                 689 ps, 34 ps   666 ps, 46 ps
+Static drop at the banks, VDD/VSS   2.46% / 2.19%   2.17% / 1.80%
+Static drop at the top's cells      1.12% / 0.96%   1.01% / 0.79%
+Placed cells                        22,805          22,063
+Power (workload)                    500.3 mW        500.5 mW
+=================================== =============== ===============
