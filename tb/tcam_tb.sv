@@ -482,7 +482,7 @@ module tcam_tb;
   endfunction
 
   // --------------------------------------------------------------------------
-  // Script and traffic helpers
+  // Script and traffic tasks
   // --------------------------------------------------------------------------
 
   task automatic wait_script();
@@ -904,7 +904,7 @@ module tcam_tb;
   endtask
 
   // ==========================================================================
-  // Reset helpers
+  // Reset tasks
   // ==========================================================================
 
   task automatic core_reset_pulse(input int cycles);
