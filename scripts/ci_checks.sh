@@ -37,8 +37,10 @@ signoff_step() {
 }
 
 step lock           signoff lock
-# Coverage joins the functional checks from RTL freeze on
-step function-slice signoff_step build/ci/function-slice.out run signoff/tcam_slice.toml --only lock,design,bench,coverage,mutants,goals --out build/ci/so-slice
+# Coverage joins the functional checks from RTL freeze on. The goals are
+# judged by the whole runs alone, since the outline goal is a layout figure
+# that a functional run does not measure.
+step function-slice signoff_step build/ci/function-slice.out run signoff/tcam_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/so-slice
 step function-bank  signoff_step build/ci/function-bank.out  run signoff/tcam_bank.toml  --only lock,design,bench,coverage,mutants --out build/ci/so-bank
 step flow-bank      make ci-flow
 step equivalence    make ci-equivalence

@@ -27,3 +27,8 @@ name  = ["*"]
 modes = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+# Outline fixed at RTL freeze: 300.024 x 127.440 um at 52% start utilization
+[[goal]]
+figure = "die_area_um2"
+max = 38236

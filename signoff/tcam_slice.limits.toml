@@ -102,3 +102,8 @@ min = 2
 [[goal]]
 figure = "bench_max_hv_latency_max_cycles"
 max = 2
+
+# Outline fixed at RTL freeze: 639.950 x 285.120 um, about twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 182465
