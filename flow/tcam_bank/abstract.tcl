@@ -19,6 +19,8 @@ if {$stage eq "final"} {
   read_flow_sdc
   set_propagated_clock [all_clocks]
   read_extracted_parasitics $build_dir/abstract_$view.spef
+  read_flow_sdc
+  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
 }

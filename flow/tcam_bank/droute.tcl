@@ -38,6 +38,8 @@ save_stage droute
 
 # Extraction drops the router's patches, so it follows the saved database.
 read_extracted_parasitics $build_dir/droute.spef
+read_flow_sdc
+set_propagated_clock [all_clocks]
 report_stage droute
 set out [open $build_dir/reports/droute.rpt a]
 puts $out [format "%-14s %s" violations $markers]

@@ -18,4 +18,6 @@ save_stage final
 
 # Extraction drops the router's patches, so it follows the saved database.
 read_extracted_parasitics $build_dir/final.spef
+read_flow_sdc
+set_propagated_clock [all_clocks]
 report_stage final

@@ -11,6 +11,8 @@ read_flow_sdc
 set_propagated_clock [all_clocks]
 read_spef -corner slow $build_dir/droute.slow.spef
 read_spef -corner fast $build_dir/droute.fast.spef
+read_flow_sdc
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 proc placements {} {
@@ -207,6 +209,8 @@ save_stage fix
 
 # Extraction drops the router's patches, so it follows the saved database.
 read_extracted_parasitics $build_dir/fix.spef
+read_flow_sdc
+set_propagated_clock [all_clocks]
 report_stage fix
 set out [open $build_dir/reports/fix.rpt a]
 puts $out [format "%-14s %s" moved $moved]

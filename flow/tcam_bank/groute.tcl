@@ -25,6 +25,8 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_iterations 100 -allow_congestion
 estimate_parasitics -global_routing
+read_flow_sdc
+set_propagated_clock [all_clocks]
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 if {[worst_slack -min] < $route_hold_margin} {
@@ -74,6 +76,8 @@ check_placement
 # Checks and views
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
+read_flow_sdc
+set_propagated_clock [all_clocks]
 check_constrained
 check_supplies
 report_stage groute

@@ -22,4 +22,6 @@ if {$stage in {droute fix final}} {
 } else {
   estimate_parasitics -placement
 }
+read_flow_sdc
+set_propagated_clock [all_clocks]
 report_corner $stage $view
