@@ -32,18 +32,42 @@ if {$view eq "slow"} {
   # side edges, which the top can never reach under the obstruction. Drop
   # analysis at the top then took the bank's whole current at one node, so
   # the supply pins keep their M5 straps alone.
+  #
+  # Drop analysis at the top also draws each pin shape's current at its
+  # centre, so a full-height strap carried its whole current along the thin
+  # M5 to one point. Each strap is therefore given as the pieces under the
+  # top's M8 straps, where the stacks land. The rest of the strap stays in
+  # the abstract's M5 obstruction. The top's straps cross the bank at the
+  # same heights from its spine edge in every slot.
   set in [open $build_dir/$design.lef]
   set lines [split [read $in] "\n"]
   close $in
   set kept {}
-  set supply 0
+  set supply ""
   set keep 1
+  set top_strap_pitch   8.0
+  set top_strap_width   1.6
+  set top_strap_centres {VDD 7.495 VSS 3.495}
+  set half [expr {$top_strap_width / 2.0}]
   foreach line $lines {
-    if {[regexp {^\s*PIN (VDD|VSS)\s*$} $line]} { set supply 1 }
-    if {[regexp {^\s*END (VDD|VSS)\s*$} $line]} { set supply 0 }
-    if {$supply && [regexp {^\s*LAYER (\S+)} $line -> layer]} { set keep [expr {$layer eq $pin_layer}] }
-    if {$supply && [regexp {^\s*(PORT|END)\s*$} $line]} { set keep 1 }
-    if {$keep} { lappend kept $line }
+    if {[regexp {^\s*PIN (VDD|VSS)\s*$} $line -> net]} { set supply $net }
+    if {[regexp {^\s*END (VDD|VSS)\s*$} $line]} { set supply "" }
+    if {$supply ne "" && [regexp {^\s*LAYER (\S+)} $line -> layer]} { set keep [expr {$layer eq $pin_layer}] }
+    if {$supply ne "" && [regexp {^\s*(PORT|END)\s*$} $line]} { set keep 1 }
+    if {!$keep} { continue }
+    if {$supply ne "" && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      set centre [dict get $top_strap_centres $supply]
+      while {$centre - $half < $y1} {
+        set low  [expr {max($y0, $centre - $half)}]
+        set high [expr {min($y1, $centre + $half)}]
+        if {$high - $low >= $half} {
+          lappend kept [format "%sRECT  %s %.3f %s %.3f ;" $indent $x0 $low $x1 $high]
+        }
+        set centre [expr {$centre + $top_strap_pitch}]
+      }
+      continue
+    }
+    lappend kept $line
   }
   set out [open $build_dir/$design.lef w]
   puts -nonewline $out [join $kept "\n"]

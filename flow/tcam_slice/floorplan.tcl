@@ -145,12 +145,18 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M8 straps stand symmetric about the spine's centre line, so each
+# strap crosses a mirrored lower bank where its twin crosses the upper
+# bank, and the bank's supply pins, cut to the landing of each stack, fit
+# all four slots.
+set m8_offset [expr {fmod($spine_y, $m8_pitch / 2.0) + $m8_pitch / 2.0}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
-  -offset $mesh_offset
+  -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
   -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
