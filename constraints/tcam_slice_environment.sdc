@@ -19,7 +19,12 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x64]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers stand for the chip's repeater nearest each pin. The timing views
+# are written with writing_timing_views set to 1, which leaves them out,
+# because the view writer would add the clock driver to every arc.
+if {![info exists ::writing_timing_views] || !$::writing_timing_views} {
+    set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 set_load  5 [all_inputs]
 set_load  5 [all_outputs]
