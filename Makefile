@@ -31,7 +31,7 @@ export FLOW_THREADS := $(THREADS)
         slice-synth slice-floorplan slice-place slice-clock slice-groute slice-route slice-fix slice-final \
         slice-gds slice-power slice-pictures slice-eco \
         ci ci-flow ci-equivalence ci-floorplan-check ci-early-bank ci-early-slice \
-        check-floorplan signoff clean FORCE
+        check-floorplan signoff handoff clean FORCE
 
 all: bank slice
 bank: bank-grt bank-gds bank-abstract bank-pictures
@@ -410,6 +410,6 @@ signoff:
 clean:
 	rm -rf $(BANK) $(SLICE)
 
-include mk/simulation.mk mk/timing.mk
+include mk/simulation.mk mk/timing.mk mk/handoff.mk
 
 FORCE:

@@ -1,0 +1,212 @@
+# ============================================================================
+# handoff.mk : hand-off views of both levels and their checks
+# ============================================================================
+
+HANDOFF             := build/handoff
+HANDOFF_BAD         := build/handoff_bad
+HANDOFF_LEVELS      := tcam_bank tcam_slice
+HANDOFF_CORNERS     := slow typical fast
+HANDOFF_MODES       := func shift
+CHECK_CORNERS       := slow fast
+LIBERTY_TOLERANCE   := 2
+LIBERTY_BAD         := tests/cases/liberty_check_bad
+SDC_BAD             := tests/cases/sdc_check_bad
+MANIFEST_BAD        := tests/cases/handoff_manifest_bad
+
+# A few ports of each interface of the top
+LIBERTY_CHECK_PORTS := key_valid key_data[0] key_data[119] key_tag[15] hv_in[0] hv_in[639] \
+                       apb_psel apb_paddr[0] apb_pwdata[31] \
+                       res_valid res_hit res_rule[8] res_action[0] res_tag[0] res_error \
+                       hv_out[0] hv_out[639] apb_prdata[0] apb_pready apb_pslverr
+
+.PHONY: handoff handoff-bad
+
+# ----------------------------------------------------------------------------
+# Files of each level
+# ----------------------------------------------------------------------------
+# $(call handoff_files,LEVEL)
+handoff_files = $(1).odb $(1).def $(1).gds $(1).lef $(1).v $(1)_physical.v $(1)_pins.csv \
+                $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+                $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call handoff_files,$(level)))) \
+                 $(foreach run,$(FLAT_RUNS),flat_timing/flat_$(run).rpt) liberty_check.tsv
+
+handoff: $(HANDOFF)/manifest.tsv handoff-bad
+	@grep -v '^#' $(HANDOFF)/manifest.tsv | column -t
+
+$(HANDOFF)/manifest.tsv: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --out $@ $(HANDOFF_FILES)
+
+# $(call handoff_level,LEVEL,ENVIRONMENT,EXTRA PREREQUISITES)
+define handoff_level
+# Final stage
+$(HANDOFF)/$(1)/$(1).odb: build/$(1)/final.odb
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).def: build/$(1)/final.def
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: build/$(1)/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# Parasitics and the netlist with physical cells
+$(HANDOFF)/$(1)/$(1)_slow.spef: build/$(1)/final.odb
+	@mkdir -p $$(@D)
+	cp build/$(1)/final.slow.spef $$@
+
+$(HANDOFF)/$(1)/$(1)_fast.spef: build/$(1)/final.odb
+	@mkdir -p $$(@D)
+	cp build/$(1)/final.fast.spef $$@
+
+$(HANDOFF)/$(1)/$(1)_typical.spef: build/$(1)/final.typical.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_physical.v build/$(1)/final.typical.spef &: build/$(1)/final.odb \
+    flow/handoff/netlist.tcl $(3)
+	@mkdir -p $(HANDOFF)/$(1) build/$(1)/handoff
+	HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(HANDOFF)/$(1) $(2) \
+	  $$(call layout,flow/handoff/netlist.tcl,build/$(1)/handoff/netlist.log)
+
+# The mode's constraints are written, then read alone at each corner and
+# timed again, and the file is kept only when both readings agree.
+$(HANDOFF)/$(1)/$(1)_%.sdc: build/$(1)/final.odb constraints/$(1)_%.sdc $(wildcard constraints/$(1)_*.sdc) \
+    flow/handoff/sdc.tcl $(3)
+	@mkdir -p $$(@D) build/$(1)/handoff
+	HANDOFF_LEVEL=$(1) MODE_SDC=constraints/$(1)_$$*.sdc HANDOFF_SDC=$$@.new \
+	  SDC_FIGURES=build/$(1)/handoff/sdc_$$*.slack $(2) \
+	  $$(call layout,flow/handoff/sdc.tcl,build/$(1)/handoff/sdc_$$*.log)
+	for corner in $(CHECK_CORNERS); do \
+	  CHECK_CORNER=$$$$corner HANDOFF_LEVEL=$(1) MODE_SDC=constraints/$(1)_$$*.sdc HANDOFF_SDC=$$@.new \
+	    SDC_FIGURES=build/$(1)/handoff/sdc_$$*.slack $(2) \
+	    $(PNR) $(PNR_FLAGS) flow/handoff/sdc.tcl > build/$(1)/handoff/sdc_$$*_check_$$$$corner.log 2>&1 \
+	    || { tail -20 build/$(1)/handoff/sdc_$$*_check_$$$$corner.log; exit 1; }; \
+	  grep '^sdc check: ' build/$(1)/handoff/sdc_$$*_check_$$$$corner.log; \
+	done
+	mv $$@.new $$@
+
+# Pin table
+$(HANDOFF)/$(1)/$(1)_pins.csv: build/$(1)/final.def $(HANDOFF)/$(1)/$(1)_func.sdc scripts/pin_plan.py
+	python3 scripts/pin_plan.py --def build/$(1)/final.def --sdc $(HANDOFF)/$(1)/$(1)_func.sdc --out $$@
+endef
+
+$(eval $(call handoff_level,tcam_bank,$(BANK_ENV),))
+$(eval $(call handoff_level,tcam_slice,$(SLICE_ENV),$(foreach corner,$(HANDOFF_CORNERS),$(BANK)/tcam_bank_$(corner).lib)))
+
+# ----------------------------------------------------------------------------
+# Views of the bank
+# ----------------------------------------------------------------------------
+$(HANDOFF)/tcam_bank/tcam_bank.lef: $(BANK)/tcam_bank.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/tcam_bank/tcam_bank_%.lib: $(BANK)/tcam_bank_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Views of the top
+# ----------------------------------------------------------------------------
+HANDOFF_SLICE_ENV = HANDOFF_WORK=$(SLICE)/handoff HANDOFF_DIR=$(HANDOFF)/tcam_slice $(SLICE_ENV)
+
+$(HANDOFF)/tcam_slice/tcam_slice.lef $(HANDOFF)/tcam_slice/tcam_slice_slow.lib &: $(SLICE)/final.odb \
+    $(BANK)/tcam_bank_slow.lib flow/handoff/views.tcl $(SLICE_TCL)
+	@mkdir -p $(HANDOFF)/tcam_slice $(SLICE)/handoff
+	VIEW_CORNER=slow $(HANDOFF_SLICE_ENV) $(call layout,flow/handoff/views.tcl,$(SLICE)/handoff/views_slow.log)
+
+$(HANDOFF)/tcam_slice/tcam_slice_%.lib: $(SLICE)/final.odb $(BANK)/tcam_bank_%.lib flow/handoff/views.tcl \
+    $(SLICE_TCL)
+	@mkdir -p $(HANDOFF)/tcam_slice $(SLICE)/handoff
+	VIEW_CORNER=$* $(HANDOFF_SLICE_ENV) $(call layout,flow/handoff/views.tcl,$(SLICE)/handoff/views_$*.log)
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# The flat runs read whatever routed files are present, so they are started
+# here only once both levels are routed.
+HANDOFF_FLAT := $(foreach run,$(FLAT_RUNS),$(HANDOFF)/flat_timing/flat_$(run).rpt)
+
+$(HANDOFF_FLAT) &: $(BANK)/final.odb $(SLICE)/final.odb scripts/flat_timing.tcl \
+    $(sort $(wildcard constraints/tcam_slice_*.sdc))
+	$(MAKE) --no-print-directory flat-timing-runs
+	@mkdir -p $(HANDOFF)/flat_timing
+	cp $(foreach run,$(FLAT_RUNS),$(TIMING_DIR)/flat_$(run).rpt) $(HANDOFF)/flat_timing/
+
+# ----------------------------------------------------------------------------
+# Timing view check of the top
+# ----------------------------------------------------------------------------
+# The top's view against its routed timing at the same corner. Setup, hold
+# and clock-to-output of each port in LIBERTY_CHECK_PORTS must agree within
+# LIBERTY_TOLERANCE ps.
+$(SLICE)/handoff/port_timing_%.rpt: $(SLICE)/final.odb $(BANK)/tcam_bank_%.lib flow/handoff/port_timing.tcl \
+    $(SLICE_TCL)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* CHECK_PORTS="$(LIBERTY_CHECK_PORTS)" CHECK_REPORT=$@.new $(SLICE_ENV) \
+	  $(call layout,flow/handoff/port_timing.tcl,$(SLICE)/handoff/port_timing_$*.log)
+	mv $@.new $@
+
+LIBERTY_RUNS = $(foreach corner,$(CHECK_CORNERS),\
+                 $(HANDOFF)/tcam_slice/tcam_slice_$(corner).lib:$(SLICE)/handoff/port_timing_$(corner).rpt)
+
+$(HANDOFF)/liberty_check.tsv: $(foreach corner,$(CHECK_CORNERS),$(HANDOFF)/tcam_slice/tcam_slice_$(corner).lib \
+    $(SLICE)/handoff/port_timing_$(corner).rpt) scripts/liberty_check.py
+	python3 scripts/liberty_check.py --table $@.new --tolerance $(LIBERTY_TOLERANCE) \
+	  --ports "$(LIBERTY_CHECK_PORTS)" $(LIBERTY_RUNS)
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Bad cases
+# ----------------------------------------------------------------------------
+# Each check of the hand-off must fail on its bad case, and for its own
+# fault. The view check takes the top's slow view with one edit of each
+# sed script, and the constraint check the bank's written functional file
+# with each SDC file added at its end.
+# $(call liberty_bad,NAME,FAULT)
+define liberty_bad
+	@sed -f $(LIBERTY_BAD)/$(1).sed $(HANDOFF)/tcam_slice/tcam_slice_slow.lib > $(HANDOFF_BAD)/$(1).lib
+	@python3 scripts/liberty_check.py --table $(HANDOFF_BAD)/$(1).tsv --tolerance $(LIBERTY_TOLERANCE) \
+	  --ports "$(LIBERTY_CHECK_PORTS)" $(HANDOFF_BAD)/$(1).lib:$(SLICE)/handoff/port_timing_slow.rpt \
+	  > $(HANDOFF_BAD)/$(1).log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "handoff: the bad view $(1) passed"; exit 1; fi; \
+	  grep -q 'FAIL .*$(2)' $(HANDOFF_BAD)/$(1).log \
+	    || { echo "handoff: the bad view $(1) failed, but not on '$(2)'"; cat $(HANDOFF_BAD)/$(1).log; exit 1; }; \
+	  echo "handoff: the bad view $(1) fails as it must:"; grep -m 1 'FAIL .*$(2)' $(HANDOFF_BAD)/$(1).log
+endef
+
+# $(call sdc_bad,NAME,FAULT)
+define sdc_bad
+	@cat $(HANDOFF)/tcam_bank/tcam_bank_func.sdc $(SDC_BAD)/$(1).sdc > $(HANDOFF_BAD)/$(1).sdc
+	@CHECK_CORNER=slow HANDOFF_LEVEL=tcam_bank MODE_SDC=constraints/tcam_bank_func.sdc \
+	  HANDOFF_SDC=$(HANDOFF_BAD)/$(1).sdc SDC_FIGURES=$(BANK)/handoff/sdc_func.slack $(BANK_ENV) \
+	  $(PNR) $(PNR_FLAGS) flow/handoff/sdc.tcl > $(HANDOFF_BAD)/sdc_$(1).log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "handoff: the bad constraints $(1) passed"; exit 1; fi; \
+	  grep -q '$(2)' $(HANDOFF_BAD)/sdc_$(1).log \
+	    || { echo "handoff: the bad constraints $(1) failed, but not on '$(2)'"; \
+	         tail -n 5 $(HANDOFF_BAD)/sdc_$(1).log; exit 1; }; \
+	  echo "handoff: the bad constraints $(1) fail as they must:"; grep -m 1 '$(2)' $(HANDOFF_BAD)/sdc_$(1).log
+endef
+
+handoff-bad: $(HANDOFF)/tcam_slice/tcam_slice_slow.lib $(SLICE)/handoff/port_timing_slow.rpt \
+    $(HANDOFF)/tcam_bank/tcam_bank_func.sdc
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	$(call liberty_bad,missing_arc,0 setup arcs from clk)
+	$(call liberty_bad,altered_arc,key_data\[0\] hold rise)
+	$(call liberty_bad,unparsed_figure,unparsed figure)
+	$(call sdc_bad,unmatched_port,sdc check: .*port .req_key\[0\]. not found)
+	$(call sdc_bad,wider_uncertainty,sdc check: FAIL slow setup)
+	@python3 scripts/handoff_manifest.py --folder $(MANIFEST_BAD) --out $(HANDOFF_BAD)/manifest.tsv \
+	  README.rst tcam_bank_func.sdc tcam_bank_pins.csv > $(HANDOFF_BAD)/manifest.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "handoff: the bad manifest passed"; exit 1; fi; \
+	  grep -q 'tcam_bank_func.sdc is empty' $(HANDOFF_BAD)/manifest.log \
+	    && grep -q 'tcam_bank_pins.csv is missing' $(HANDOFF_BAD)/manifest.log \
+	    || { echo "handoff: the bad manifest failed, but not on its empty and missing files"; \
+	         cat $(HANDOFF_BAD)/manifest.log; exit 1; }; \
+	  echo "handoff: the bad manifest fails as it must:"; cat $(HANDOFF_BAD)/manifest.log
