@@ -402,7 +402,7 @@ signoff:
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) | tee build/signoff/$$level.log; \
 	    tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	  done; \
-	  for target in simulation-checks flat-timing check-layout; do \
+	  for target in simulation-checks flat-timing check-layout drop-sum; do \
 	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	  done; \
 	  exit $$status

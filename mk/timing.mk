@@ -18,7 +18,7 @@ FLAT_BAD             := tests/cases/flat_timing_bad
 LAYOUT_BAD           := tests/cases/check_vt_bad
 
 .PHONY: flat-timing flat-timing-runs flat-timing-bad check-layout check-layout-bank \
-        check-layout-slice check-layout-bad
+        check-layout-slice check-layout-bad drop-sum
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -114,3 +114,21 @@ check-layout-bad:
 	    || { echo "check-layout: the bad Vt mix failed, but not on its M6 wire"; exit 1; }; \
 	  echo "check-layout: the bad Vt mix fails as it must:"; \
 	  grep -E '^FAIL  (SLVT|1 routed)' $(TIMING_DIR)/layout/vt_bad.log
+
+# ----------------------------------------------------------------------------
+# Static drop across levels
+# ----------------------------------------------------------------------------
+# The top's drop at each bank's supply node plus the bank's own drop, from
+# the last whole sign-off run of each level, against 2% per rail.
+DROP_TOP_IR      ?= build/signoff/tcam_slice/ir
+DROP_BANK_REPORT ?= build/signoff/tcam_bank/report.json
+DROP_BAD         := tests/cases/drop_sum_bad
+
+drop-sum:
+	python3 scripts/drop_sum.py --top-ir $(DROP_TOP_IR) --bank-report $(DROP_BANK_REPORT)
+	@python3 scripts/drop_sum.py --top-ir $(DROP_BAD) --bank-report $(DROP_BAD)/report.json \
+	  > $(TIMING_DIR)/drop_sum_bad.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "drop-sum: the bad case passed"; exit 1; fi; \
+	  grep -q '^FAIL  VDD: ' $(TIMING_DIR)/drop_sum_bad.log \
+	    || { echo "drop-sum: the bad case failed, but not on VDD"; cat $(TIMING_DIR)/drop_sum_bad.log; exit 1; }; \
+	  echo "drop-sum: the bad case fails as it must:"; grep '^FAIL' $(TIMING_DIR)/drop_sum_bad.log
