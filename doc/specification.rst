@@ -540,16 +540,29 @@ header-vector stations take a few rows along the north and south edges.
 The slots are given in the following table. Positions are lower-left corners
 in um from the south-west corner of the outline.
 
-============================= ========== =========== ============
+============================= ========== =========== ====================
 Instance                      Slot       Orientation Position
-============================= ========== =========== ============
-``u_bank0``                   north-west R0          (5, 155)
-``u_bank1``                   north-east R0          (315, 155)
-``u_bank2``                   south-west MX          (5, 8)
-``u_bank3``                   south-east MX          (315, 8)
-Action SRAM, rows 0 to 255    east       R0          (621, 94)
-Action SRAM, rows 256 to 511  east       MX          (621, 157)
-============================= ========== =========== ============
+============================= ========== =========== ====================
+``u_bank0``                   north-west R0          (5.184, 152.550)
+``u_bank1``                   north-east R0          (314.928, 152.550)
+``u_bank2``                   south-west MX          (5.184, 8.100)
+``u_bank3``                   south-east MX          (314.928, 8.100)
+Action SRAM, rows 0 to 255    east       R0          (620.928, 93.504)
+Action SRAM, rows 256 to 511  east       MX          (620.928, 152.616)
+============================= ========== =========== ====================
+
+The planned slots were (5, 155), (315, 155), (5, 8) and (315, 8) for the
+banks and (621, 94) and (621, 157) for the SRAMs. Bank origins move in steps
+of 0.432 um, a whole number of sites (0.054 um) and of M5 tracks (0.048 um),
+so that the rows and pins of every bank stay on the top's grids. The east
+column takes the largest step that keeps the column gap within 10 um, which
+leaves a gap of 9.72 um. The bank rows start at 8.100 um and 152.550 um,
+because the bands and the spine are whole cell rows (8.100, 17.010 and
+5.130 um) and the bank is 127.440 um tall. The action SRAMs stand on the
+0.048 um grid, 2.306 um from the east edge after a snap west from the
+planned 2.28 um margin. The upper one sits on the spine's north edge and
+was moved 0.024 um further north, so that its mirrored pins meet the M4
+tracks.
 
 Both action SRAMs have their pins to the west and their address pins within
 6 um of the spine. The outline is derived in the following table.
@@ -579,7 +592,10 @@ which also holds the spine's cells at a low density, and gives an outline of
 640 x 290 um with an aspect of 2.21. The range of 2.0 to 2.3 allows heights
 from 278 to 320 um, so the spine may take any height from 12.5 um to 47 um.
 The outline is fixed at RTL freeze from the placed banks and then joins the
-sign-off limits.
+sign-off limits. It was fixed at 639.954 x 285.120 um (aspect 2.245), with
+banks of 300.024 x 127.440 um. The width is the east bank column and the
+25 um east column rounded up to a whole site, 0.046 um short of the planned
+640 um.
 
 5.5 Pins
 --------
@@ -588,32 +604,44 @@ The pins of the top are given in the following table. Positions are in um
 from the south-west corner, and each group runs in the order listed, west to
 east or south to north, with bit 0 of each bus first.
 
-====== ================================================== ===== ===== ================ =====================
+====== ================================================== ===== ===== ================ ======================
 Edge   Ports, in order                                    Pins  Layer Pitch            Position
-====== ================================================== ===== ===== ================ =====================
-North  ``hv_in[639:0]``                                   640   M7    0.896 (14        x = 60.00 to 632.54
+====== ================================================== ===== ===== ================ ======================
+North  ``hv_in[639:0]``                                   640   M7    0.896 (14        x = 59.984 to 632.528
                                                                       tracks)
 South  ``hv_out[639:0]``                                  640   M7    0.896            below each ``hv_in``
-South  ``clk``, ``rst_n``, ``apb_pclk``, ``apb_presetn``, 112   M5    0.48 (10         x = 3.00 to 56.28
+South  ``clk``, ``rst_n``, ``apb_pclk``, ``apb_presetn``, 112   M5    0.48 (10         x = 2.988 to 56.268
        APB inputs, APB outputs, ``scan_en``,                          tracks)
        ``scan_mode``, ``scan_in``, ``scan_out``
-West   ``key_valid``, ``key_data``, ``key_tag``           137   M6    0.256 (4         y = 129.09 to 163.91
+West   ``key_valid``, ``key_data``, ``key_tag``           137   M6    0.256 (4         y = 126.608 to 161.424
                                                                       tracks)
-East   ``res_valid``, ``res_hit``, ``res_error``,         84    M6    0.256            y = 135.88 to 157.12
+East   ``res_valid``, ``res_hit``, ``res_error``,         84    M6    0.256            y = 133.392 to 154.640
        ``res_rule``, ``res_action``, ``res_tag``
-====== ================================================== ===== ===== ================ =====================
+====== ================================================== ===== ===== ================ ======================
 
 The APB ports run in the order of the Haleakala-TCAM interface datasheet,
 section 2.1. At a full 1 um the header-vector pins would need 639 um of the
 640 um edge, and the south edge must also hold the 112 pins of the south-west
 group. At 0.896 um (14 M7 tracks) the bus takes 572.5 um and leaves the west
 57 um of the south edge to that group. The key and result pins are centred on
-the spine (y = 146.5 um).
+the spine (y = 144.045 um).
 
-The 206 pins of a bank are on its spine edge, on M5 at 0.24 um (5 tracks), in
-a group of 49.2 um centred on the edge (x = 125.40 to 174.60 um in the bank's
-frame). Each slot therefore sees its ports 155 um from the broadcast station
-and the merge.
+Positions are pin centres, each on the nearest track of its layer, so the
+north and south groups start at 59.984 um and 2.988 um in place of the
+planned 60.00 um and 3.00 um. The pin placer moved five pins of the
+south-west group by 0.096 um (two M5 tracks), so single steps there range
+from 0.384 to 0.576 um. The spine centre lies 2.455 um south of the planned
+146.5 um because of the built outline (section 5.4), and on the M6 tracks
+both side groups are centred at y = 144.016 um.
+
+The 206 pins of a bank are on its spine edge, on M5 at 0.24 um (5 tracks),
+within a span of 60 um at the middle of the edge (x = 120.012 to 179.772 um
+in the bank's frame). Each slot therefore sees its ports 155 um from the
+broadcast station and the merge. The pin placer chooses the order of the
+pins. Where a VDD/VSS pair of M5 straps crosses the span, the step is
+0.72 um, 22 times in all. The plan gave a group of 49.2 um (x = 125.40 to
+174.60 um), but the straps take some of its slots, so the span was widened
+to 60 um.
 
 5.6 Header-vector bus
 ---------------------
@@ -642,13 +670,20 @@ M9 carry power only.
 6.1 Grid
 --------
 
-Cell rows have M1 rails with M2 follow rails. In a bank, VDD/VSS pairs of M5
-straps run north-south, one over each APT column, where they land on the
-macro's M4 power stripes, and one down each channel. The bank's M5 straps
-are its supply pins, and its abstract gives them alone as pins. The top has
-M5 straps in the spine, the bands and the east column, and M8 and M9 meshes
-over the whole outline. Via stacks join the M8 mesh through M7 and M6 to the
-banks' M5 straps, between the wires of the header-vector bus.
+Cell rows have M1 rails with M2 follow rails. In a bank, 111 VDD/VSS pairs
+of M5 straps run north-south at a pitch of 2.7 um. Of these, 56 run the full
+height, and the 55 between them stop at y = 35.74 um, the foot of the
+gutter. The strip therefore has a strap pair every 2.7 um, and the APT row
+and the channels one every 5.4 um. Over the APTs the straps land on the
+macros' M4 power stripes. The plan had one pair over each APT column and one
+down each channel. At a pitch of 5.4 um the clock buffers in the strip
+dropped 1% of the supply through the thin rails, against the bank's share
+of 0.8%, and the channels keep the wider pitch to leave their vertical
+tracks free. The bank's M5 straps are its supply pins, and its abstract
+gives them alone as pins. The top has M5 straps in the spine, the bands and
+the east column, and M8 and M9 meshes over the whole outline. Via stacks
+join the M8 mesh through M7 and M6 to the banks' M5 straps, between the
+wires of the header-vector bus.
 
 The mesh dimensions are given in the following table.
 

@@ -78,4 +78,4 @@ full pass to GDS (runs S04, S09 and F04) found no RTL change to make, and
 coverage stands at 100% of lines and branches with no exclusion. From here
 an RTL change needs a reason from a report, a review finding or a failing
 test. The outlines are fixed: the bank is 300.024 x 127.440 um and the top
-639.950 x 285.120 um.
+639.954 x 285.120 um.
