@@ -106,3 +106,30 @@ R3    serious  The top's drop analysis carries no load for the  Each bank instan
                the sum can exceed 2%                            own sign-off run, at its supply pins; a top     run (runs S04, S06); ``make slice-power``
                                                                 analysis without it is not valid                estimates it the same way in the flow
 ===== ======== ================================================ =============================================== ==========================================
+
+3 Closure findings
+==================
+
+The closure of the top's static drop and a reading of the bank's
+constraint order found the cases in the following table.
+
+===== ======== ================================================ =============================================== ==========================================
+ID    Severity Failing case                                     Fix                                             Test or run
+===== ======== ================================================ =============================================== ==========================================
+C1    serious  The drop analysis draws each bank supply pin     The bank's abstract gives each M5 strap as the  Current files of runs I01 and I02
+               shape's current at its centre, so a full-height  pieces under the top's M8 straps, where the     (``runs/slice_drop.rst``); drop at the
+               strap carries it along 0.12 um of M5 to one      stacks land; the M8 straps stand symmetric      banks' nodes 2.17% to 0.32% on VDD
+               point and the top's drop reads 2.17%             about the spine so that one abstract fits all
+                                                                four slots
+C2    serious  Each level meets its own share while a bank's    The top's drop at each bank's supply node and   ``make drop-sum`` in ``make signoff``,
+               cells see the top's drop and the bank's summed   the bank's own are added for each rail and      with its bad case in
+                                                                held to 2%                                      ``tests/cases/drop_sum_bad``; 0.75% VDD
+                                                                                                                and 0.80% VSS on runs I02 and S10
+C3    serious  Moving the bump pattern would close the drop on  One pattern, a 30 um checkerboard of 16 um      Every run from S07 on uses the one
+               paper without a change that the chip can hold    pads (specification, section 6.4), is fixed as  pattern; the bump sources were not
+                                                                the chip's assumption and is not a knob         rewritten by runs I01 and I02
+C4    minor    The bank's stages took the mean clock arrival    Every bank stage reads its constraints again    Bank sign-off S10: port register skew
+               for the port budgets on wires without            after its parasitics, as the top's do           15.4 to 14.9 ps, hold +2.1 to +2.9 ps;
+               parasitics, so repair aimed at a reference                                                       flat timing F05
+               that sign-off does not use
+===== ======== ================================================ =============================================== ==========================================

@@ -88,3 +88,36 @@ typical and fast corners. Shift hold at the fast corner, the case of the
 design review's finding E5, was +2.1 ps, the same as functional hold.
 ``runs/signoff.csv`` holds the figures of this run and is written by the
 sign-off command.
+
+5 Constraint order, run S10
+===========================
+
+The bank's stages read their constraints before their parasitics, while
+the top's had been changed to read them after (``slice_route.rst``,
+section 3), because the port budgets count from the mean clock arrival
+taken when the constraints are read. Every bank stage from global routing
+on now reads them again after its parasitics (commit dfc5e53). The bank
+was rebuilt and the sign-off command ran whole on it (S10), with SIGNOFF
+PASS. The figures before and after are given in the following table.
+
+=================================== =============== ===============
+Figure                              S04             S10
+=================================== =============== ===============
+Setup slack, worst (SS)             +15.0 ps        +5.6 ps
+Hold slack, worst (FF), both modes  +2.1 ps         +2.9 ps
+Port register skew (SS)             15.4 ps         14.9 ps
+Clock latency, skew (SS)            323 ps, 62 ps   321 ps, 59 ps
+Static drop, VDD / VSS              0.48% (worst)   0.43% / 0.50%
+Power (workload)                    117.5 mW        117.5 mW
+=================================== =============== ===============
+
+The worst setup path now runs from the port ``req_subword[2]`` into the
+ingress register ``stage3_selected[11]``. With the reference taken on the
+stage's own wires, the post-route stage sees the port budget as sign-off
+does and repairs it to its margin, not beyond. The worst hold path is a
+scan-stitch path inside channel 4, from ``rank_q[2]`` to the scan input of
+``bpt_base_q[6]``. Hold paths of this kind are repaired to the stage's
+5 ps margin on the router's parasitics and come out 2 to 3 ps lower once
+extracted. Flat timing of the four slots (run F05) read +2.1 ps on the
+same kind of path, the same in every slot (``flat_timing.rst``,
+section 6).

@@ -99,3 +99,35 @@ section 3.3). Port registers lie within 32.0 ps of the mean of both levels
 at the slow corner and 19.9 ps at the fast one. The path from ``hv_in`` into
 the north station, +1.9 ps in F03, is no longer among the worst, and its
 own slack was not reported.
+
+6 Run F05
+=========
+
+F05 ran on the top of run I02, whose bank abstract gives the supply pins
+as the stack landings and whose M8 straps moved, and on the bank rebuilt
+with its constraints read after its parasitics (run S10). It passes in
+both modes at both corners. Setup is +17.2 ps at the slow corner, on the
+key input ``key_data[18]`` into the key port register, and hold +2.1 ps
+at the fast one, inside the banks. Shift setup is +1,728 ps (slow) and
++1,859 ps (fast). Port registers lie within 33.0 ps of the mean of both
+levels at the slow corner and 18.2 ps at the fast one.
+
+The worst slack through each kind of bank boundary, over the four slots,
+is given in the following table (func mode; shift mode gives the same
+hold figures).
+
+================= ============== ==============
+Boundary          Setup (SS)     Hold (FF)
+================= ============== ==============
+Into a bank       +90.4 ps       +42.0 ps
+Out of a bank     +89.7 ps       +70.4 ps
+Inside a bank     +38.9 ps       +2.1 ps
+================= ============== ==============
+
+The worst hold path inside a bank is a scan-stitch path from
+``rank_q[4]`` to the scan input of ``bpt_map_q[20]`` in channel 4, and it
+reads +2.1 ps in all four slots. Both of its registers hang on the bank's
+own tree, so the slot moves launch and capture alike. The bank alone read
++2.9 ps on the same layout (S10), so flat timing costs 0.8 ps of hold
+here. The margin is thin but positive in every slot, and no slot differs
+from another.
