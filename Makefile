@@ -29,7 +29,7 @@ export FLOW_THREADS := $(THREADS)
 .PHONY: all bank slice bank-synth bank-floorplan bank-place bank-grt bank-clock bank-groute \
         bank-route bank-fix bank-final bank-gds bank-equivalence bank-abstract bank-pictures bank-eco \
         slice-synth slice-floorplan slice-place slice-clock slice-groute slice-route slice-fix slice-final \
-        slice-gds slice-power slice-pictures slice-eco \
+        slice-gds slice-power slice-pictures slice-drop-map slice-eco \
         ci ci-flow ci-equivalence ci-floorplan-check ci-early-bank ci-early-slice \
         check-floorplan signoff handoff clean FORCE
 
@@ -193,7 +193,7 @@ slice-route:     $(SLICE)/droute.odb
 slice-fix:       $(SLICE)/fix.odb
 slice-final:     $(SLICE)/final.odb
 slice-gds:       $(SLICE)/final.gds
-slice-pictures:  $(SLICE)/place.png $(SLICE)/final.png
+slice-pictures:  $(SLICE)/place.png $(SLICE)/final.png $(SLICE)/floorplan.png
 
 SLICE_ENV = BUILD_DIR=$(SLICE) FLOW_SDC=$(SLICE_SDC) FLOW_NETLIST=$(SLICE)/synth/tcam_slice.v \
             BANK_DIR=$(BANK)
@@ -310,11 +310,11 @@ slice-eco: $(SLICE)/$(ECO_FROM).odb
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-# $(call picture,DEF,LEFS,PNG,HEATMAP[,ROUTING,HIDDEN_LAYERS])
+# $(call picture,DEF,LEFS,PNG,HEATMAP[,ROUTING,HIDDEN_LAYERS,RESOLUTION])
 define picture
 	PICTURE_DEF=$(1) PICTURE_LEFS="$(2)" PICTURE_PNG=$(abspath $(3)) PICTURE_HEATMAP="$(4)" \
 	PICTURE_ROUTING=$(if $(5),1,0) PICTURE_HIDDEN_LAYERS="$(6)" \
-	PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
+	PICTURE_RESOLUTION=$(or $(7),0.1) QT_QPA_PLATFORM=offscreen \
 	$(PICTURE) $(PICTURE_FLAGS) flow/lib/picture.tcl > $(3:.png=_picture.log) 2>&1 \
 	  || { tail -20 $(3:.png=_picture.log); exit 1; }
 endef
@@ -334,6 +334,30 @@ $(BANK)/final.png: $(BANK)/final.odb flow/lib/picture.tcl
 
 $(SLICE)/final.png: $(SLICE)/final.odb flow/lib/picture.tcl
 	$(call picture,$(SLICE)/final.def,$(SLICE_LEFS) $(BANK_LEFS),$@,,routing,M8 M9 V7 V8)
+
+# The floorplan picture leaves all routing out and marks the cell groups
+# (highlight group, legend, instance patterns), the pin groups (label, port
+# patterns) and the macros (instance, label, inside or east of the die).
+SLICE_PICTURE_GROUPS := 0 {hv stations} u_header_stations.* 1 {spine line} u_spine_line.* \
+                        2 {key port} u_key_port.* 3 broadcast u_broadcast.* \
+                        4 {APB registers} {u_apb_regs.* u_command_core.*} \
+                        5 {merge, result} {u_merge.* u_result.*} \
+                        6 {action, SEC-DED} u_action_table.* 7 {reset sync} u_reset.*
+SLICE_PICTURE_PINS   := key key_* result res_* hv_in hv_in* hv_out hv_out* \
+                        {APB, clk, scan} {apb_* clk rst_n scan_*}
+SLICE_PICTURE_LABELS := u_bank0 u_bank0 inside u_bank1 u_bank1 inside \
+                        u_bank2 {u_bank2 (FS)} inside u_bank3 {u_bank3 (FS)} inside \
+                        u_action_table.u_action_high.u_ram RAM east \
+                        u_action_table.u_action_low.u_ram RAM east
+
+$(SLICE)/floorplan.png: $(SLICE)/final.odb flow/lib/picture.tcl
+	PICTURE_GROUPS='$(SLICE_PICTURE_GROUPS)' PICTURE_PINS='$(SLICE_PICTURE_PINS)' \
+	PICTURE_LABELS='$(SLICE_PICTURE_LABELS)' PICTURE_MARGIN=70 PICTURE_TEXT_SIZE=16 \
+	$(call picture,$(SLICE)/final.def,$(SLICE_LEFS) $(BANK_LEFS),$@,,,,0.8)
+
+# Static drop per rail from the top's sign-off analysis, which it does not run
+slice-drop-map:
+	python3 scripts/drop_map.py $(DROP_TOP_IR) $(SLICE)/final.def $(SLICE)/drop_map.png $(SLICE_LEFS)
 
 # ----------------------------------------------------------------------------
 # Checks

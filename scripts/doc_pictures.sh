@@ -2,7 +2,8 @@
 # ============================================================================
 # doc_pictures.sh : scaled layout pictures for the documents
 # ============================================================================
-# Run after `make bank-pictures slice-pictures`. Needs ImageMagick.
+# Run after `make bank-pictures slice-pictures`, and `make slice-drop-map` for
+# the drop picture, which needs the sign-off's analysis. Needs ImageMagick.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,4 +14,11 @@ convert build/tcam_slice/place.png     -resize 1000x doc/pictures/tcam_slice_pla
 convert build/tcam_bank/place.png      -resize 600x  doc/pictures/tcam_bank_small.png
 convert build/tcam_bank/final.png      -resize 1000x doc/pictures/tcam_bank_final.png
 convert build/tcam_slice/final.png     -resize 1000x doc/pictures/tcam_slice_final.png
-convert build/tcam_slice/final.png     -resize 600x  doc/pictures/tcam_slice_small.png
+cp      build/tcam_slice/floorplan.png                doc/pictures/tcam_slice_floorplan.png
+convert build/tcam_slice/floorplan.png -resize 600x  doc/pictures/tcam_slice_small.png
+
+if [ -f build/tcam_slice/drop_map.png ]; then
+  cp build/tcam_slice/drop_map.png doc/pictures/tcam_slice_drop.png
+else
+  echo "doc_pictures: no build/tcam_slice/drop_map.png, tcam_slice_drop.png left as it is (make slice-drop-map)"
+fi
