@@ -136,25 +136,35 @@ delay to every arc.
 3.3 Check against flat timing
 -----------------------------
 
-Flat timing of run F04, with the routed bank's netlist and parasitics in all
-four slots, gives the worst slack across each bank's boundary in the
+The set was checked against flat timing of both levels with extracted
+parasitics. Each run reads the top's routed netlist and SPEF, and the routed
+bank's netlist and SPEF once for each of the four slots, so every slot is
+timed with the same bank. Four runs cover the ``func`` and ``shift`` modes,
+each at the slow and the fast corner, with the mode's sign-off constraints.
+
+The worst slack across each bank's boundary in run F05 is given in the
 following table (functional mode, setup at the slow corner and hold at the
 fast one).
 
 ========= ============ ============= ============ =============
 Bank      Setup in     Setup out     Hold in      Hold out
 ========= ============ ============= ============ =============
-u_bank0   +189.5 ps    +111.7 ps     +40.5 ps     +187.6 ps
-u_bank1   +119.3 ps    +134.1 ps     +50.9 ps     +86.2 ps
-u_bank2   +134.1 ps    +111.5 ps     +39.7 ps     +175.3 ps
-u_bank3   +118.2 ps    +200.1 ps     +65.4 ps     +74.0 ps
+u_bank0   +176.7 ps    +89.7 ps      +58.8 ps     +171.6 ps
+u_bank1   +93.6 ps     +136.7 ps     +50.8 ps     +71.9 ps
+u_bank2   +136.7 ps    +93.4 ps      +42.0 ps     +186.0 ps
+u_bank3   +90.4 ps     +243.1 ps     +51.2 ps     +70.4 ps
 ========= ============ ============= ============ =============
 
-Every boundary keeps more than 110 ps of setup and 39 ps of hold, while
-the worst paths of the flat design lie inside the banks (+28.8 ps of setup
-and +3.7 ps of hold). The inputs of banks 1 to 3 with the least setup slack
-are scan links from the previous bank, timed in the functional mode at the
-scan input of the first flop.
+Every bank boundary keeps at least +89.7 ps of setup and +42.0 ps of hold.
+The worst setup path of the flat design is the key input into the top's
+key port register (+17.2 ps), and the worst hold path lies inside the banks
+(+2.1 ps, the same in all four slots). In scan shift, setup passes by
++1,728 ps at the slow corner and +1,859 ps at the fast one, and hold across
+the boundaries is that of the functional mode. The worst inputs of banks 1
+and 3 are the write data from the broadcast station, and those of banks 0
+and 2 are scan links into the first flop of a chain, timed in the
+functional mode. Run F04, on the earlier grid, kept at least +111.5 ps and
++39.7 ps.
 
 4 Scan shift
 ============

@@ -15,4 +15,6 @@ in ASAP7 at 1.2 GHz. Its documents are the following.
    specification
    interface
    budgets
+   pin_plan
+   integration
    design_review

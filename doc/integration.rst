@@ -1,0 +1,322 @@
+.. ===========================================================================
+.. integration.rst : placing, feeding and connecting the slice in a chip
+.. ===========================================================================
+
+=====================================
+Haleakala-TCAM integration datasheet
+=====================================
+
+1 Block
+=======
+
+1.1 Outline and edges
+---------------------
+
+``tcam_slice`` is a hard block of 639.954 x 285.120 um (182,464 um2) in
+ASAP7. It holds four copies of the rule bank ``tcam_bank`` and two action
+SRAMs, routes its signals on M1 to M7 and carries its supply meshes on M8
+and M9 over the whole outline. Its pins assume the parser to the west, the
+consumer to the east, the ingress pipeline to the north and the traffic
+manager to the south.
+
+The edges are given in the following table, from the final DEF of run
+``S13``. Layers, pitches and the
+position of each group are given in the Haleakala-TCAM pin plan, section 1.
+
+===== ===== ============================================ ==================
+Edge  Pins  Groups                                       Neighbour
+===== ===== ============================================ ==================
+North 640   ``hv_in``                                    ingress pipeline
+South 752   ``hv_out``, and at the west end the clocks,  traffic manager,
+            resets, APB port and scan ports              chip control
+West  137   ``key_*``                                    parser
+East  84    ``res_*``                                    consumer
+===== ===== ============================================ ==================
+
+2 Supply
+========
+
+2.1 Rails
+---------
+
+The slice has one supply domain with the rails VDD and VSS. Timing is
+signed off at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF,
+0.77 V, 0 C), and power and static drop are analysed at the typical corner
+(TT, 0.7 V).
+
+2.2 Meshes
+----------
+
+The top meshes are given in the following table (run ``S13``). Positions
+are strap centres from the south-west corner.
+
+===== ========== ====== ======== ============ =========== =========== ==============
+Layer Direction  Width  Spacing  Pitch a rail First VDD   First VSS   Straps
+===== ========== ====== ======== ============ =========== =========== ==============
+M8    horizontal 1.6 um 2.4 um   8 um         y = 8.045   y = 4.045   35 VDD, 36 VSS
+M9    vertical   3.0 um 1.0 um   8 um         x = 5.0 um  x = 9.0 um  80 VDD, 79 VSS
+===== ========== ====== ======== ============ =========== =========== ==============
+
+The M8 straps stand symmetric about the spine's centre line (y = 144.045
+um), so they cross the mirrored lower banks where they cross the upper
+ones, over the pieces of the banks' M5 straps that the banks' abstract
+gives as supply pins. Every M9 strap runs the full height of the outline
+and is a supply pin of the hand-off LEF. Vias join M9 to M8 at every crossing of the same rail, and
+via stacks join M8 to the M5 straps of the top and of the four banks.
+
+2.3 Feed
+--------
+
+The drop analysis feeds the slice from micro-bumps over the whole outline
+(Haleakala-TCAM design specification, section 6.4). The chip must feed the
+M9 straps at least as densely, because the drop figures of section 2.5 rest
+on this pattern, and a flip-chip array at 100 to 150 um cannot hold the
+top's share. The pattern is given in the following table (run ``S13``).
+
+=================== =====================================================
+Item                Value
+=================== =====================================================
+Pad                 16 um
+Array               square, 30 um pitch, 21 columns by 10 rows, 210 bumps
+Rails               checkerboard, 105 VDD and 105 VSS, VDD at the
+                    south-west bump
+First bump centre   (19.977, 7.560) um
+Connection          every M9 strap of the bump's rail under its pad, two
+                    straps a bump
+=================== =====================================================
+
+The pattern is an assumption until the chip's bump map is known. The
+analysis holds each bump at the full rail voltage, so the chip's own drop up
+to the bumps is not part of the shares in section 2.5.
+
+2.4 Current
+-----------
+
+The current of each rail follows from the power of the workload run at
+0.7 V. The figures are given in the following table. All of them are
+estimates (section 7).
+
+======================================= ========== ===== =================
+Load                                    Power      Run   Current a rail
+======================================= ========== ===== =================
+``tcam_slice``, the four banks included 499.8 mW   S13   714 mA
+``tcam_bank``, each                     117.5 mW   S12   168 mA
+One bump of the pattern in section 2.3                   6.8 mA
+======================================= ========== ===== =================
+
+2.5 Drop
+--------
+
+Static drop is limited to 2% per rail over both levels, shared as 1.2% in
+the top and 0.8% in each bank (8.4 mV and 5.6 mV at 0.7 V). The figures
+measured against these shares are given in the following table. They are
+estimates.
+
+=============================== ====== ============= =====
+Where                           Share  VDD / VSS     Run
+=============================== ====== ============= =====
+Bank                            0.8%   0.43% / 0.50% S12
+Top, at the banks' supply nodes 1.2%   0.32% / 0.30% S13
+Top, at its own cells           1.2%   1.15% / 0.78% S13
+Bank cells, both levels summed  2.0%   0.75% / 0.80% S12, S13
+=============================== ====== ============= =====
+
+The top's worst VDD point lies in the north station row, 0.05 points
+inside its share. The sum over both levels is measured by ``make
+drop-sum``.
+
+3 Clocks
+========
+
+3.1 Insertion delay
+-------------------
+
+The slice takes ``clk`` at 1.2 GHz and ``apb_pclk`` at 100 MHz, which are
+asynchronous to each other, and both clocks run at 100 MHz in scan shift
+(Haleakala-TCAM interface datasheet, section 5.1). ``clk`` enters at the
+south-west corner. The top's tree balances each bank's clock pin against
+that bank's own insertion delay, so the registers of both levels share one
+mean arrival, and the chip sees a single insertion delay at the ``clk``
+pin. The ``apb_pclk`` tree is local to the APB region.
+
+The mean clock arrival at the port registers of each clock, as the
+sign-off command measures it, is given in the following table (runs S13 for
+the top and S12 for the bank). The top's figure of ``clk`` includes the
+bank's own, since the banks' registers share the top's mean arrival.
+
+============ ============== ========== ========== ========== ===================
+Clock        Level          SS         TT         FF         Skew at SS
+============ ============== ========== ========== ========== ===================
+``clk``      ``tcam_slice`` 650.2 ps   492.5 ps   401.4 ps   51.5 ps
+``apb_pclk`` ``tcam_slice`` 347.8 ps   256.9 ps   205.4 ps   in the top's figure
+``clk``      ``tcam_bank``  321.3 ps   231.7 ps   181.4 ps   58.8 ps
+============ ============== ========== ========== ========== ===================
+
+3.2 Port budgets
+----------------
+
+Every input and output delay of the slice counts from the mean clock
+arrival at the port registers of its own clock. The chip's tree must
+therefore treat the ``clk`` pin as a sink with the latency above, so that
+the parser's and the consumer's registers are clocked at the same mean
+arrival. The port registers of ``clk`` lie within 36.6 ps of that mean at
+the slow corner (run S13), against 41.7 ps. The budgets, drivers and loads of every port are
+given in the Haleakala-TCAM timing budgets, section 2 for the functional
+mode and section 4 for scan shift. Each budget is the part of the period
+left to the chip's side of the path.
+
+4 Resets
+========
+
+Both resets are active low, asserted asynchronously and released through
+two-flop reset synchronizers inside the slice, so the chip may drive them
+without regard to either clock. Either reset may be asserted alone.
+Both clocks must run for the whole low time of either reset.
+
+The minimum low times are given in the following table (Haleakala-TCAM
+interface datasheet, section 5.3).
+
+=============== ======================================= =================
+Reset           Minimum low time                        At nominal clocks
+=============== ======================================= =================
+``rst_n``       four ``apb_pclk`` and four ``clk``      43.4 ns
+                periods
+``apb_presetn`` two ``apb_pclk`` and four ``clk``       23.4 ns
+                periods
+=============== ======================================= =================
+
+At power-up the sequence is the following.
+
+1. Start both clocks, and hold both resets low for at least their minimum
+   times.
+2. Release the resets, in either order.
+3. Keys offered at the first four ``clk`` edges at which ``rst_n`` is
+   sampled high are ignored. Every key from the fifth edge on returns its
+   result.
+4. ``apb_pready`` stays low until the APB reset synchronizer has released,
+   two ``apb_pclk`` edges after ``apb_presetn`` rises.
+5. Software polls STATUS until CORE_RESET reads 0, because CMD writes are
+   refused while it is 1. It then loads the tables and sets the bank
+   enables.
+
+The SRAM contents are undefined after power-up and are kept through both
+resets. After a core reset every bank is disabled, so every key returns a
+miss with the miss action 0 until the tables are loaded and enabled.
+
+5 Scan
+======
+
+Every register is a scan flop except the stages of the synchronizers and
+the reset synchronizers. Chains never mix clocks. Chains 0 to 7 are on
+``clk`` and run through the top's own flops, then through banks 0 to 3 in
+that order, and last through the south header-vector station. Chain 8 holds
+the APB domain on ``apb_pclk``. In shift, ``scan_en`` and ``scan_mode`` are
+held at 1 and both clocks run at 100 MHz. ``scan_mode`` also makes each
+reset synchronizer follow its reset pin, so the resets are controlled from
+the pins. In functional operation both must be 0.
+
+The chains are given in the following table, as measured by the scan shift
+simulation of run ``S13``.
+
+======= ===================================== ============ ====== ==========
+Chain   Ports                                 Clock        Flops  Output
+======= ===================================== ============ ====== ==========
+0       ``scan_in[0]`` to ``scan_out[0]``     ``clk``      2,196  true
+1 to 4  ``scan_in[k]`` to ``scan_out[k]``     ``clk``      2,195  inverted
+5 to 7  ``scan_in[k]`` to ``scan_out[k]``     ``clk``      2,191  inverted
+8       ``scan_in[8]`` to ``scan_out[8]``     ``apb_pclk`` 351    inverted
+======= ===================================== ============ ====== ==========
+
+Each scan flop passes its bit on inverted, so a chain of odd length returns
+its pattern inverted. The longest chain takes 2,196 shift cycles, 21.96 us
+at 100 MHz. Each bank's share of chains 0 to 7 is 484 or 483 flops.
+``scan_out[8]`` is unknown after reset in functional mode, because chain 8
+ends at a register without reset. It is a test output, and no control
+output is unknown.
+
+6 Latency
+=========
+
+The latencies are given in the following table, in ``clk`` cycles.
+
+========================== ==================
+Path                       Latency
+========================== ==================
+``key_*`` to ``res_*``     14 cycles, fixed
+``hv_in`` to ``hv_out``    exactly 2 cycles
+========================== ==================
+
+Neither path has a handshake or back-pressure. A result carries the tag of
+its key, and it is paired with the header vector of its packet by the fixed
+latencies alone. A key offered in cycle ``n`` returns in cycle ``n + 14``,
+and a header vector offered in cycle ``m`` leaves in cycle ``m + 2``.
+
+7 Estimates
+===========
+
+The following figures are estimates and must be read as such.
+
+* Every timing figure that rests on the SRAMs. The kit gives typical views
+  only, so the SRAM arcs carry a 10% derate at every corner (Haleakala-TCAM
+  timing budgets, section 1).
+* The SRAM read power at 1.2 GHz, taken from the specification: 2.0 mW for
+  ``fakeram_256x128``, 1.2 mW for ``fakeram_256x64`` and 0.5 mW for
+  ``fakeram_32x46``.
+* The power figures and currents of section 2.4.
+* The drop figures of section 2.5, and the bump pattern of section 2.3 on
+  which they rest.
+
+8 Hand-off files
+================
+
+``make handoff`` writes the views of the bank into
+``build/handoff/tcam_bank/`` and those of the top into
+``build/handoff/tcam_slice/``. Their contents are given in the following
+table.
+
+================================= ===============================================
+Item                              Contents
+================================= ===============================================
+Database and DEF                  the final database and DEF of the level
+GDS                               the bank's GDS, and the top's merged with the
+                                  bank's
+LEF abstract                      supply pins on M5 for the bank and on M9 for
+                                  the top
+Liberty                           slow, typical and fast
+Verilog netlist                   with and without the physical-only cells
+SPEF                              one file at each corner
+SDC                               ``func`` and ``shift``, each standing alone
+                                  in one file
+Pin table                         the position, layer and direction of every pin
+Flat timing reports               both modes at the slow and the fast corner
+Manifest                          the size and checksum of every file, and the
+                                  commit it was built from
+================================= ===============================================
+
+Each file is named after its level, for example ``tcam_slice_slow.lib``,
+``tcam_slice_func.sdc``, ``tcam_slice_physical.v`` and
+``tcam_slice_pins.csv``. The flat timing reports, the view check
+(``liberty_check.tsv``) and the manifest (``manifest.tsv``) stand in
+``build/handoff/`` itself.
+
+The timing views are written one corner to a session, from the flow's
+constraints without port drivers, with the banks read as their views of
+the same corner. Three points must be kept in mind when the top's view is
+used.
+
+* The view's setup and hold arcs include the 5% OCV derate, but its
+  clock-to-output arcs do not. A chip that times the slice from its view
+  must derate the slice instance's cell delays by 1.05 late and 0.95
+  early, as the top does for its own cells. Without that, clock-to-output
+  reads up to 46 ps short of flat timing at the slow corner and 26 ps at
+  the fast corner.
+* Neither arc includes clock uncertainty, which the chip adds.
+* The view writer leaves out exceptions with ``-through`` or ``-to``,
+  which are the bounds of the clock-domain crossings and the hold false
+  paths to the reset synchronizers. The view may be too strict on those
+  ports.
+
+``make handoff`` compares the top's view with the routed top at the slow
+and the fast corner, on 20 ports from every interface, and fails on a
+difference over 2 ps. Its last run read 0.8 ps at most, with derates taken
+as above.
