@@ -46,6 +46,12 @@ S08    tcam_slice sign-off      +22.6   0         +12.9    --         0       18
 P15    tcam_slice post-route    +51.9   0         +14.0    18         0       182,464      66fe217
 S09    tcam_slice sign-off      +53.1   0         +13.4    --         0       182,464      66fe217
 F04    both       flat          +28.8   0         +3.7     --         --      --           66fe217
+S10    tcam_bank  sign-off      +5.6    0         +2.9     --         0       38,235       dfc5e53
+I01    tcam_slice drop only     --      --        --       --         --      182,464      dfc5e53
+P16    tcam_slice post-route    +34.5   0         +13.1    6          0       182,464      bbaaece
+I02    tcam_slice drop only     --      --        --       --         --      182,464      bbaaece
+S11    tcam_slice sign-off      +35.5   0         +13.4    --         0       182,464      934a2c9
+F05    both       flat          +17.2   0         +2.1     --         --      --           934a2c9
 ====== ========== ============= ======= ========= ======== ========== ======= ============ =======
 
 The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed
@@ -68,7 +74,11 @@ The runs are described in the following records.
 * P10 to P15 and S05 to S09: the top's routing, drop analysis, sign-off
   and the rebuild from a clean checkout
   (``slice_route.rst``).
-* F01 to F04: flat timing (``flat_timing.rst``).
+* S10: the bank's constraint order (``bank_eco.rst``, section 5).
+* I01, P16, I02 and S11: the top's static drop at its cause
+  (``slice_drop.rst``). I runs are the sign-off command's power and drop
+  checks alone.
+* F01 to F05: flat timing (``flat_timing.rst``).
 
 2 RTL freeze
 ============
