@@ -9,13 +9,13 @@ tcam_bank,core_area_um2,38235.1
 tcam_bank,die_area_um2,38235.1
 tcam_bank,excepted_endpoints,0
 tcam_bank,exceptions,4
-tcam_bank,hold_slack_ns,0.002076
+tcam_bank,hold_slack_ns,0.002886
 tcam_bank,period_ns,0.83333
 tcam_bank,power_mw,117.489
-tcam_bank,setup_slack_ns,0.014967
+tcam_bank,setup_slack_ns,0.005551
 tcam_bank,synth_cells,12128
 tcam_bank,timed_endpoints,20262
-tcam_bank,wire_length_um,444759
+tcam_bank,wire_length_um,442714
 tcam_slice,bench_hv_latency_max_cycles,2
 tcam_slice,bench_hv_latency_min_cycles,2
 tcam_slice,bench_latency_max_cycles,14
@@ -26,12 +26,12 @@ tcam_slice,core_area_um2,182464
 tcam_slice,die_area_um2,182464
 tcam_slice,excepted_endpoints,1516
 tcam_slice,exceptions,11
-tcam_slice,hold_slack_ns,0.013406
+tcam_slice,hold_slack_ns,0.013385
 tcam_slice,latency_spread_cycles,0
 tcam_slice,max_delays_ns,10.833
 tcam_slice,period_ns,0.83333
 tcam_slice,power_mw,500.522
-tcam_slice,setup_slack_ns,0.053117
+tcam_slice,setup_slack_ns,0.03551
 tcam_slice,synth_cells,5823
 tcam_slice,timed_endpoints,12842
-tcam_slice,wire_length_um,521924
+tcam_slice,wire_length_um,503422

@@ -115,3 +115,32 @@ The bump pattern, a 30 um checkerboard of 16 um pads (specification,
 section 6.4), stays as it is. It is the chip's assumption and was not used
 as a knob for the drop. The figures rest on the SRAMs' typical views and
 the specification's read power, so they are estimates.
+
+5 Whole run S11
+===============
+
+The sign-off command ran whole on the top of run P16 (commit 934a2c9), with
+the bank's run S10 under it. Every check passed but ``record``, because
+setup slack (+35.5 ps against +53.1 ps recorded) and wire length
+(503,422 um against 521,924 um) had moved with the new grid. The slack and
+routing checks of both levels were then run again with ``--record``, which
+rewrote those figures in ``runs/signoff.csv``. The figures of S11 are given
+in the following table, against S09.
+
+=================================== =============== ===============
+Figure                              S09             S11
+=================================== =============== ===============
+Setup slack, worst (SS)             +53.1 ps        +35.5 ps
+Hold slack, worst (FF), both modes  +13.4 ps        +13.4 ps
+Port register skew (SS)             25.1 ps         36.6 ps
+Clock latency, skew (SS)            666 ps, 46 ps   650 ps, 52 ps
+Static drop, VDD / VSS              2.17% / 1.80%   1.15% / 0.78%
+DRC markers beyond stock blocks'    0               0
+Placed cells                        22,063          21,989
+Power (workload)                    500.5 mW        499.8 mW
+=================================== =============== ===============
+
+The port registers now lie up to 36.6 ps from the mean arrival, against
+the limit of 41.7 ps. The margin is thinner than in S09, and the slack and
+skew changes follow from the new M8 positions, which moved the via stacks
+in the spine and the stations and so the routes around them.
