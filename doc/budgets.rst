@@ -142,9 +142,9 @@ bank's netlist and SPEF once for each of the four slots, so every slot is
 timed with the same bank. Four runs cover the ``func`` and ``shift`` modes,
 each at the slow and the fast corner, with the mode's sign-off constraints.
 
-The worst slack across each bank's boundary in run F05 is given in the
-following table (functional mode, setup at the slow corner and hold at the
-fast one).
+The worst slack across each bank's boundary in run F06, the release run,
+is given in the following table (functional mode, setup at the slow corner
+and hold at the fast one). F05 read the same on the same scripts.
 
 ========= ============ ============= ============ =============
 Bank      Setup in     Setup out     Hold in      Hold out

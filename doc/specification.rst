@@ -679,8 +679,12 @@ macros' M4 power stripes. The plan had one pair over each APT column and one
 down each channel. At a pitch of 5.4 um the clock buffers in the strip
 dropped 1% of the supply through the thin rails, against the bank's share
 of 0.8%, and the channels keep the wider pitch to leave their vertical
-tracks free. The bank's M5 straps are its supply pins, and its abstract
-gives them alone as pins. The top has M5 straps in the spine, the bands and
+tracks free. The bank's M5 straps are its supply pins. Its abstract gives
+each strap as the 1.6 um pieces that lie under the top's M8 straps, because
+the top's drop analysis draws each pin shape's current at the shape's
+centre, and a full-height shape would carry the strap's whole current along
+its thin M5 to one point. The rest of each strap lies in the abstract's M5
+obstruction. The top has M5 straps in the spine, the bands and
 the east column, and M8 and M9 meshes over the whole outline. Via stacks
 join the M8 mesh through M7 and M6 to the banks' M5 straps, between the
 wires of the header-vector bus.
@@ -693,7 +697,10 @@ Layer Width    Spacing   Pitch   Reason
 M8    1.6 um   2.4 um    8 um    each strap takes a via stack down to
                                  every M5 strap that it crosses, and a
                                  6 um pitch left the spine's M6 too
-                                 few tracks
+                                 few tracks; the straps stand
+                                 symmetric about the spine's centre
+                                 line, so they cross both bank rows at
+                                 the same heights from the spine
 M9    3.0 um   1.0 um    8 um    the widest straps that the spacing
                                  rule allows at the pitch
 ===== ======== ========= ======= ====================================
@@ -704,7 +711,8 @@ M9    3.0 um   1.0 um    8 um    the widest straps that the spacing
 Static IR drop is limited to 2% per rail. The drops of the two levels add, so
 the limit is shared as 1.2% in the top and 0.8% in each bank (8.4 mV and
 5.6 mV at the 0.7 V of the typical corner, where the drop is analysed).
-Each level is checked against its share.
+Each level is checked against its share, and the top's drop at each bank's
+supply node plus the bank's own drop is checked against the 2%.
 
 6.3 SRAM power
 --------------

@@ -2,9 +2,9 @@
 .. bank_eco.rst : record of the bank's post-route ECO stage
 .. ===========================================================================
 
-===============================
+================================
 Bank sign-off and post-route ECO
-===============================
+================================
 
 1 Run S02, the committed floorplan
 ==================================

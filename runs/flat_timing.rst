@@ -2,9 +2,9 @@
 .. flat_timing.rst : record of the first flat timing run of the slice
 .. ===========================================================================
 
-===================
+====================
 Flat timing, run F01
-===================
+====================
 
 1 Set-up
 ========
