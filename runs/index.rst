@@ -52,6 +52,11 @@ P16    tcam_slice post-route    +34.5   0         +13.1    6          0       18
 I02    tcam_slice drop only     --      --        --       --         --      182,464      bbaaece
 S11    tcam_slice sign-off      +35.5   0         +13.4    --         0       182,464      934a2c9
 F05    both       flat          +17.2   0         +2.1     --         --      --           934a2c9
+S12    tcam_bank  sign-off      +5.6    0         +2.9     --         0       38,235       2d336df
+S13    tcam_slice sign-off      +35.5   0         +13.4    --         0       182,464      2d336df
+F06    both       flat          +17.2   0         +2.1     --         --      --           2d336df
+R01    tcam_bank  release       +5.6    0         +2.9     --         0       38,235       2d336df
+R02    tcam_slice release       +35.5   0         +13.4    --         0       182,464      2d336df
 ====== ========== ============= ======= ========= ======== ========== ======= ============ =======
 
 The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed
@@ -79,6 +84,8 @@ The runs are described in the following records.
   (``slice_drop.rst``). I runs are the sign-off command's power and drop
   checks alone.
 * F01 to F05: flat timing (``flat_timing.rst``).
+* S12, S13, F06, R01 and R02: release 1.0, ``make signoff`` from a clean
+  checkout and the sign-off command's release bars (``release.rst``).
 
 2 RTL freeze
 ============
