@@ -318,5 +318,5 @@ used.
 
 ``make handoff`` compares the top's view with the routed top at the slow
 and the fast corner, on 20 ports from every interface, and fails on a
-difference over 2 ps. Its last run read 0.8 ps at most, with derates taken
+difference over 2 ps. In the release run it read 0.9 ps at most, with derates taken
 as above.
