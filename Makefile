@@ -434,6 +434,6 @@ signoff:
 clean:
 	rm -rf $(BANK) $(SLICE)
 
-include mk/simulation.mk mk/timing.mk mk/handoff.mk
+include mk/simulation.mk mk/timing.mk mk/handoff.mk mk/eco.mk
 
 FORCE:
