@@ -20,6 +20,12 @@ The slice holds four rule banks of 128 rules each (``RULES`` = 128). Bank 0
 has the highest priority, and within a bank the lowest rule index wins. The
 rule index returned is ``bank * 128 + rule``.
 
+This datasheet specifies release 1.1, which adds an action-row error log
+(see 3.5). The log counts the errors that lookups meet in the action table,
+and software reads and clears it through the table commands as table 6.
+Release 1.0 has no error log and refuses a command with TABLE 6 (see 4.2).
+In every other respect the two releases behave alike.
+
 2 Ports
 =======
 
@@ -190,6 +196,41 @@ any other value          stored data                        1
 Every single-bit error is therefore corrected, and every double-bit error sets
 ``res_error``.
 
+3.5 Error log
+-------------
+
+The error log records the errors that lookups meet in the action table. A
+lookup that hits with a non-zero syndrome is logged once. Its error is
+corrected when the syndrome has one bit set or equals a data column ``H[j]``,
+and uncorrectable for any other non-zero value. These are the decoder's
+classes (see 3.4), so the log agrees with ``res_error``. A miss, an idle slot
+and a table operation never change the log. A row that is looked up
+repeatedly is logged at every hit.
+
+The log holds two 32-bit words, read as table 6 through the table commands
+(see 4.1). Their fields are given in the following table.
+
+==== ====== =================== ==========================================================
+Word Bits   Field               Description
+==== ====== =================== ==========================================================
+0    0      CORRECTED           A corrected error was logged since word 0 was cleared
+0    1      UNCORRECTABLE       An uncorrectable error was logged since word 0 was cleared
+0    10:2   FIRST_RULE          ``res_rule`` of the first error since word 0 was cleared
+0    11     FIRST_UNCORRECTABLE 1 if that first error was uncorrectable
+0    19:12  FIRST_SYNDROME      Syndrome ``s`` of that first error
+0    31:20  --                  0
+1    15:0   CORRECTED_COUNT     Corrected errors since word 1 was cleared
+1    31:16  UNCORRECTABLE_COUNT Uncorrectable errors since word 1 was cleared
+==== ====== =================== ==========================================================
+
+Each count stops at 0xFFFF until its word is cleared. A word is cleared by a
+read of that word with RAW at 1, by a write to table 6, which clears both
+words, and by a core reset (see 5.2). A clear of word 0 sets all its fields
+to 0, and the first error logged after it fills the first-error fields.
+Later errors set the flags but leave those fields unchanged. The first-error
+fields therefore hold an error only while CORRECTED or UNCORRECTABLE is 1. A
+clear of word 1 sets both counts to 0 and leaves word 0 as it is.
+
 4 Table access
 ==============
 
@@ -216,18 +257,20 @@ strobes set. ``apb_pprot`` is ignored.
 
 The fields of CMD are listed in the following table.
 
-====== ======== ==================================================================
+====== ======== ==========================================================================
 Bits   Field    Description
-====== ======== ==================================================================
+====== ======== ==========================================================================
 0      READ     0 write the row from the staging registers, 1 read one word
-3:1    TABLE    0 BPT, 1 APT, 2 default vector, 3 action, 4 miss action, 5 bank enable
+3:1    TABLE    0 BPT, 1 APT, 2 default vector, 3 action, 4 miss action, 5 bank enable,
+                6 error log
 5:4    BANK     Bank of a BPT, APT, default-vector or bank-enable command
 9:6    SUBWORD  Sub-word of a BPT, APT or default-vector command
 18:10  ROW      Row of a BPT, APT or action command
 20:19  WORD     Word returned by a read
-21     RAW      Action write: 1 stores STAGE1:STAGE0 as given, check bits included
+21     RAW      Action write: 1 stores STAGE1:STAGE0 as given, check bits included.
+                Error-log read: 1 also clears the word returned
 31:22  --       Ignored
-====== ======== ==================================================================
+====== ======== ==========================================================================
 
 The row data of a write is taken from the staging registers, bit ``k`` of the
 row being bit ``k`` of ``{STAGE3, STAGE2, STAGE1, STAGE0}``. A BPT row takes
@@ -241,6 +284,11 @@ A read returns word WORD of the row in RDATA, that is row bits
 returns the stored 64 bits, check bits included and uncorrected. A bank-enable
 read returns the enable in bit 0.
 
+An error-log read returns word WORD of the log (see 3.5). With RAW at 1 it
+also clears that word, in the slot that reads it. An error-log write clears
+both words, for start-up, and ignores the staging registers and every other
+field.
+
 The fields that a table uses, and their ranges, are given in the following
 table. A field that a table does not use is ignored.
 
@@ -253,9 +301,11 @@ Default vector 0-3   0-11    --       0-3       --
 Action         --    --      0-511    0-1       write
 Miss action    --    --      --       0-1       --
 Bank enable    0-3   --      --       0         --
+Error log      --    --      --       0-1       read
 ============== ===== ======= ======== ========= =========
 
-WORD is checked only for a read.
+WORD is checked only for a read, and RAW counts only on an action write and
+an error-log read.
 
 The fields of STATUS are listed in the following table.
 
@@ -288,8 +338,11 @@ Write to STATUS or RDATA                                         write
 Write to CMD without all four strobes                            write
 Write to CMD while BUSY is 1                                     write
 Write to CMD while CORE_RESET is 1                               write
-Write to CMD with TABLE 6 or 7, or a used field out of range     write
+Write to CMD with TABLE 7, or a used field out of range          write
 ================================================================ =============
+
+An error-log read with WORD 2 or 3 is therefore refused as out of range.
+Release 1.0 also refuses every CMD write with TABLE 6.
 
 ``apb_prdata`` is 0 in every transfer that is not a read without error.
 The response, error and read data alike, is decided from the state in the
@@ -325,20 +378,29 @@ keys leave a free slot, plus the wait for a free slot.
 
 A table operation reads or writes each table at the same pipeline stage at
 which a lookup reads it. A lookup therefore sees every table as it stood when
-the lookup entered the pipeline, and the outcomes in the following table hold
-for any two slots of the pipeline.
+the lookup entered the pipeline. The error log is updated by a lookup, and
+read or cleared by a command, at the result stage, so a read or clear in slot
+``s`` sees the errors of every lookup in a slot before ``s`` and of none in a
+slot after it, whatever the spacing of the slots. The outcomes in the
+following table hold for any two slots of the pipeline.
 
-============================================ ==================================
-Slots                                        Outcome
-============================================ ==================================
-Lookup in slot ``s``, write in slot ``s+1``  The lookup sees the old row
-Write in slot ``s``, lookup in slot ``s+1``  The lookup sees the new row
-Write in slot ``s``, read in a later command The read returns the new row
-============================================ ==================================
+=============================================== ===========================================
+Slots                                           Outcome
+=============================================== ===========================================
+Lookup in slot ``s``, write in slot ``s+1``     The lookup sees the old row
+Write in slot ``s``, lookup in slot ``s+1``     The lookup sees the new row
+Write in slot ``s``, read in a later command    The read returns the new row
+Lookup in slot ``s``, log read in a later slot  The read includes the lookup's error
+Lookup in slot ``s``, log clear in a later slot The cleared word no longer holds the error
+Log read in slot ``s``, lookup in a later slot  The read does not include the lookup's error
+Log clear in slot ``s``, lookup in a later slot The lookup's error is logged after the clear
+=============================================== ===========================================
 
 A row is written whole in one slot. A bank-enable write reaches only its bank.
-Because only one command is in flight, two commands never meet in the
-pipeline.
+A log read with RAW at 1 returns and clears its word in the same slot, so an
+error is either in the word returned or logged after the clear, and none is
+lost between the read and the clear. Because only one command is in flight,
+two commands never meet in the pipeline.
 
 5 Clocks and resets
 ===================
@@ -380,6 +442,7 @@ Header vector        passes on, two cycles                      unaffected
 Default vectors      cleared                                    kept
 Bank enables         cleared (every bank disabled)              kept
 Miss action          cleared                                    kept
+Error log            cleared                                    kept
 SRAM contents        kept, undefined after power-up             kept
 Staging, STATUS      kept                                       cleared
 RDATA                kept                                       cleared
@@ -391,7 +454,9 @@ APB transfers        CMD writes refused (CORE_RESET is 1)       ``apb_pready`` h
 A command caught by a core reset may already have written its row, so its
 outcome is reported as unknown and software issues it again. A command caught
 by an APB reset is either written whole or not at all, because the command
-register is not reset. No reset replays an earlier command or sends one made
+register is not reset. An error-log read with RAW at 1 that is caught by an
+APB reset may have cleared its word without reporting it, so the errors in
+that word are lost. No reset replays an earlier command or sends one made
 of reset values.
 
 The header-vector stations have no reset and pass data in every cycle.
