@@ -39,7 +39,6 @@ eco-bench: $(ECO)/design.json
 # ----------------------------------------------------------------------------
 # Reference netlist
 # ----------------------------------------------------------------------------
-ECO_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO)/design.json 2>/dev/null)
 
 $(ECO)/rtl.f: $(ECO)/design.json
 	python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
@@ -53,3 +52,77 @@ eco-synth: $(ECO)/synth/tcam_slice.v
 $(ECO)/synth/tcam_slice.v: $(ECO)/synth.sum
 	rm -rf $(ECO)/synth && mkdir -p $(ECO)/synth
 	$(call synthesize,tcam_slice,$(ECO)/rtl.f,$(SLICE_SDC),$(ECO)/synth,$(SLICE_MACRO_LIBS),)
+
+# ----------------------------------------------------------------------------
+# ECO stage on release 1.0's routed top
+# ----------------------------------------------------------------------------
+# The edits come from the routed netlist and both syntheses, and the stage
+# makes them on the routed database, places the new cells in free sites,
+# stitches the new registers into the chains, repairs the touched nets and
+# routes them. An SMT solver proves the restructured cones.
+ECO_SOLVER  ?= z3
+ECO_ENV      = BUILD_DIR=$(ECO) ECO_START_DIR=$(SLICE) ECO_EDITS=$(ECO)/edits.tcl \
+               FLOW_SDC=$(SLICE_SDC) FLOW_NETLIST=$(ECO)/synth/tcam_slice.v BANK_DIR=$(BANK)
+
+.PHONY: eco eco-edits eco-stage eco-paths eco-pictures
+
+eco: $(ECO)/final.gds eco-paths eco-pictures
+
+eco-edits: $(ECO)/edits.tcl
+
+$(ECO)/edits.sum: $(SLICE)/final.v $(SLICE)/synth/tcam_slice.v $(ECO)/synth/tcam_slice.v \
+                  scripts/eco_netlist.py FORCE
+	$(stamp)
+
+$(ECO)/edits.tcl: $(ECO)/edits.sum
+	python3 scripts/eco_netlist.py --top tcam_slice --routed $(SLICE)/final.v \
+	  --routed-synth $(SLICE)/synth/tcam_slice.v --synth $(ECO)/synth/tcam_slice.v \
+	  --solver $(ECO_SOLVER) --liberty $(EQ_LIBS) $(SLICE_MACRO_LIBS) \
+	  --tcl $@ --report $(ECO)/edits.rpt
+	@head -12 $(ECO)/edits.rpt
+
+eco-stage: $(ECO)/final.odb
+
+$(ECO)/final.sum: $(ECO)/edits.tcl $(SLICE)/final.odb $(SLICE)/scan_chains.txt \
+                  flow/tcam_slice_eco/eco.tcl flow/tcam_slice/timing.tcl $(SLICE_TCL) FORCE
+	$(stamp)
+
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/scan_chains.txt &: $(ECO)/final.sum
+	$(ECO_ENV) $(call layout,flow/tcam_slice_eco/eco.tcl,$(ECO)/eco.log)
+	@cat $(ECO)/reports/eco.rpt
+	TIMING_STAGE=final VIEW_CORNER=slow $(ECO_ENV) \
+	  $(call layout,flow/tcam_slice/timing.tcl,$(ECO)/timing_final_slow.log)
+	TIMING_STAGE=final VIEW_CORNER=fast $(ECO_ENV) \
+	  $(call layout,flow/tcam_slice/timing.tcl,$(ECO)/timing_final_fast.log)
+
+# The touched paths of both tops at both corners, for the run record
+eco-paths: $(ECO)/final.odb
+	@mkdir -p $(ECO)/paths
+	for corner in slow fast; do \
+	  for level in release:$(SLICE) eco:$(ECO); do \
+	    PATHS_STAGE=final VIEW_CORNER=$$corner PATHS_RADIUS=30 \
+	    PATHS_REPORT=$(ECO)/paths/$${level%%:*}_$$corner.rpt \
+	    BUILD_DIR=$${level#*:} BANK_DIR=$(BANK) FLOW_SDC=$(SLICE_SDC) \
+	      $(call layout,flow/tcam_slice_eco/paths.tcl,$(ECO)/paths/$${level%%:*}_$$corner.log) || exit 1; \
+	  done; \
+	done
+	@paste $(ECO)/paths/release_slow.rpt $(ECO)/paths/eco_slow.rpt | head -11
+
+# ----------------------------------------------------------------------------
+# GDS and pictures
+# ----------------------------------------------------------------------------
+$(ECO)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(BANK_CELL_LEFS) $(SLICE_LEFS) --reference-dir $(ECO)
+
+$(ECO)/final.gds: $(ECO)/final.def $(ECO)/klayout.lyt $(BANK)/final.gds
+	GDS_ALLOW_EMPTY='fakeram.*' $(GDS_MERGE) -rd design_name=tcam_slice \
+	  -rd in_def=$(ECO)/final.def -rd in_files="$(BANK_CELL_GDS) $(BANK)/final.gds" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(ECO)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
+	@if grep -q '^\[ERROR\]' $(ECO)/gds.log; then grep '^\[ERROR\]' $(ECO)/gds.log | head; rm -f $@; exit 1; fi
+
+eco-pictures: $(ECO)/final.png
+
+$(ECO)/final.png: $(ECO)/final.odb flow/lib/picture.tcl
+	$(call picture,$(ECO)/final.def,$(SLICE_LEFS) $(BANK_LEFS),$@,,routing,M8 M9 V7 V8)
