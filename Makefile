@@ -434,6 +434,6 @@ signoff:
 clean:
 	rm -rf $(BANK) $(SLICE)
 
-include mk/simulation.mk mk/timing.mk mk/handoff.mk mk/eco.mk
+include mk/simulation.mk mk/timing.mk mk/handoff.mk mk/eco.mk mk/eco_checks.mk
 
 FORCE:
