@@ -3,6 +3,7 @@
 # ============================================================================
 
 HANDOFF             := build/handoff
+HANDOFF_RELEASE     := 1.0
 HANDOFF_BAD         := build/handoff_bad
 HANDOFF_LEVELS      := tcam_bank tcam_slice
 HANDOFF_CORNERS     := slow typical fast
@@ -36,7 +37,7 @@ handoff: $(HANDOFF)/manifest.tsv handoff-bad
 	@grep -v '^#' $(HANDOFF)/manifest.tsv | column -t
 
 $(HANDOFF)/manifest.tsv: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/handoff_manifest.py FORCE
-	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --out $@ $(HANDOFF_FILES)
+	python3 scripts/handoff_manifest.py --release $(HANDOFF_RELEASE) --folder $(HANDOFF) --out $@ $(HANDOFF_FILES)
 
 # $(call handoff_level,LEVEL,ENVIRONMENT,EXTRA PREREQUISITES)
 define handoff_level
@@ -202,7 +203,8 @@ handoff-bad: $(HANDOFF)/tcam_slice/tcam_slice_slow.lib $(SLICE)/handoff/port_tim
 	$(call liberty_bad,unparsed_figure,unparsed figure)
 	$(call sdc_bad,unmatched_port,sdc check: .*port .req_key\[0\]. not found)
 	$(call sdc_bad,wider_uncertainty,sdc check: FAIL slow setup)
-	@python3 scripts/handoff_manifest.py --folder $(MANIFEST_BAD) --out $(HANDOFF_BAD)/manifest.tsv \
+	@python3 scripts/handoff_manifest.py --release $(HANDOFF_RELEASE) --folder $(MANIFEST_BAD) \
+	  --out $(HANDOFF_BAD)/manifest.tsv \
 	  README.rst tcam_bank_func.sdc tcam_bank_pins.csv > $(HANDOFF_BAD)/manifest.log 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "handoff: the bad manifest passed"; exit 1; fi; \
 	  grep -q 'tcam_bank_func.sdc is empty' $(HANDOFF_BAD)/manifest.log \
