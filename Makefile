@@ -435,6 +435,6 @@ signoff:
 clean:
 	rm -rf $(BANK) $(SLICE)
 
-include mk/simulation.mk mk/timing.mk mk/handoff.mk mk/eco.mk mk/eco_checks.mk
+include mk/simulation.mk mk/timing.mk mk/eco.mk mk/eco_checks.mk mk/handoff.mk
 
 FORCE:

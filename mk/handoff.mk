@@ -1,9 +1,11 @@
 # ============================================================================
-# handoff.mk : hand-off views of both levels and their checks
+# handoff.mk : hand-off views of both releases and their checks
 # ============================================================================
 
 HANDOFF             := build/handoff
 HANDOFF_RELEASE     := 1.0
+HANDOFF_ECO         := build/handoff_1.1
+HANDOFF_ECO_RELEASE := 1.1
 HANDOFF_BAD         := build/handoff_bad
 HANDOFF_LEVELS      := tcam_bank tcam_slice
 HANDOFF_CORNERS     := slow typical fast
@@ -33,74 +35,88 @@ handoff_files = $(1).odb $(1).def $(1).gds $(1).lef $(1).v $(1)_physical.v $(1)_
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call handoff_files,$(level)))) \
                  $(foreach run,$(FLAT_RUNS),flat_timing/flat_$(run).rpt) liberty_check.tsv
 
-handoff: $(HANDOFF)/manifest.tsv handoff-bad
-	@grep -v '^#' $(HANDOFF)/manifest.tsv | column -t
+# Release 1.1 changes the top alone, and its banks are release 1.0's
+HANDOFF_ECO_FILES := $(addprefix tcam_slice/,$(call handoff_files,tcam_slice)) \
+                     $(foreach run,$(FLAT_RUNS),flat_timing/flat_$(run).rpt) liberty_check.tsv
+
+handoff: $(HANDOFF)/manifest.tsv $(HANDOFF_ECO)/manifest.tsv handoff-bad
+	@for folder in $(HANDOFF) $(HANDOFF_ECO); do \
+	  grep '^# release' $$folder/manifest.tsv; grep -v '^#' $$folder/manifest.tsv | column -t; \
+	done
 
 $(HANDOFF)/manifest.tsv: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --release $(HANDOFF_RELEASE) --folder $(HANDOFF) --out $@ $(HANDOFF_FILES)
 
-# $(call handoff_level,LEVEL,ENVIRONMENT,EXTRA PREREQUISITES)
+$(HANDOFF_ECO)/manifest.tsv: $(addprefix $(HANDOFF_ECO)/,$(HANDOFF_ECO_FILES)) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --release $(HANDOFF_ECO_RELEASE) --folder $(HANDOFF_ECO) --out $@ \
+	  $(HANDOFF_ECO_FILES)
+
+# $(call handoff_level,LEVEL,BUILD FOLDER,HAND-OFF FOLDER,ENVIRONMENT,EXTRA PREREQUISITES)
 define handoff_level
 # Final stage
-$(HANDOFF)/$(1)/$(1).odb: build/$(1)/final.odb
+$(3)/$(1).odb: $(2)/final.odb
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).def: build/$(1)/final.def
+$(3)/$(1).def: $(2)/final.def
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds
+$(3)/$(1).gds: $(2)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: build/$(1)/final.v
+$(3)/$(1).v: $(2)/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # Parasitics and the netlist with physical cells
-$(HANDOFF)/$(1)/$(1)_slow.spef: build/$(1)/final.odb
+$(3)/$(1)_slow.spef: $(2)/final.odb
 	@mkdir -p $$(@D)
-	cp build/$(1)/final.slow.spef $$@
+	cp $(2)/final.slow.spef $$@
 
-$(HANDOFF)/$(1)/$(1)_fast.spef: build/$(1)/final.odb
+$(3)/$(1)_fast.spef: $(2)/final.odb
 	@mkdir -p $$(@D)
-	cp build/$(1)/final.fast.spef $$@
+	cp $(2)/final.fast.spef $$@
 
-$(HANDOFF)/$(1)/$(1)_typical.spef: build/$(1)/final.typical.spef
+$(3)/$(1)_typical.spef: $(2)/final.typical.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_physical.v build/$(1)/final.typical.spef &: build/$(1)/final.odb \
-    flow/handoff/netlist.tcl $(3)
-	@mkdir -p $(HANDOFF)/$(1) build/$(1)/handoff
-	HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(HANDOFF)/$(1) $(2) \
-	  $$(call layout,flow/handoff/netlist.tcl,build/$(1)/handoff/netlist.log)
+$(3)/$(1)_physical.v $(2)/final.typical.spef &: $(2)/final.odb flow/handoff/netlist.tcl $(5)
+	@mkdir -p $(3) $(2)/handoff
+	HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(3) $(4) \
+	  $$(call layout,flow/handoff/netlist.tcl,$(2)/handoff/netlist.log)
 
 # The mode's constraints are written, then read alone at each corner and
 # timed again, and the file is kept only when both readings agree.
-$(HANDOFF)/$(1)/$(1)_%.sdc: build/$(1)/final.odb constraints/$(1)_%.sdc $(wildcard constraints/$(1)_*.sdc) \
-    flow/handoff/sdc.tcl $(3)
-	@mkdir -p $$(@D) build/$(1)/handoff
+$(3)/$(1)_%.sdc: $(2)/final.odb constraints/$(1)_%.sdc $(wildcard constraints/$(1)_*.sdc) \
+    flow/handoff/sdc.tcl $(5)
+	@mkdir -p $$(@D) $(2)/handoff
 	HANDOFF_LEVEL=$(1) MODE_SDC=constraints/$(1)_$$*.sdc HANDOFF_SDC=$$@.new \
-	  SDC_FIGURES=build/$(1)/handoff/sdc_$$*.slack $(2) \
-	  $$(call layout,flow/handoff/sdc.tcl,build/$(1)/handoff/sdc_$$*.log)
+	  SDC_FIGURES=$(2)/handoff/sdc_$$*.slack $(4) \
+	  $$(call layout,flow/handoff/sdc.tcl,$(2)/handoff/sdc_$$*.log)
 	for corner in $(CHECK_CORNERS); do \
 	  CHECK_CORNER=$$$$corner HANDOFF_LEVEL=$(1) MODE_SDC=constraints/$(1)_$$*.sdc HANDOFF_SDC=$$@.new \
-	    SDC_FIGURES=build/$(1)/handoff/sdc_$$*.slack $(2) \
-	    $(PNR) $(PNR_FLAGS) flow/handoff/sdc.tcl > build/$(1)/handoff/sdc_$$*_check_$$$$corner.log 2>&1 \
-	    || { tail -20 build/$(1)/handoff/sdc_$$*_check_$$$$corner.log; exit 1; }; \
-	  grep '^sdc check: ' build/$(1)/handoff/sdc_$$*_check_$$$$corner.log; \
+	    SDC_FIGURES=$(2)/handoff/sdc_$$*.slack $(4) \
+	    $(PNR) $(PNR_FLAGS) flow/handoff/sdc.tcl > $(2)/handoff/sdc_$$*_check_$$$$corner.log 2>&1 \
+	    || { tail -20 $(2)/handoff/sdc_$$*_check_$$$$corner.log; exit 1; }; \
+	  grep '^sdc check: ' $(2)/handoff/sdc_$$*_check_$$$$corner.log; \
 	done
 	mv $$@.new $$@
 
 # Pin table
-$(HANDOFF)/$(1)/$(1)_pins.csv: build/$(1)/final.def $(HANDOFF)/$(1)/$(1)_func.sdc scripts/pin_plan.py
-	python3 scripts/pin_plan.py --def build/$(1)/final.def --sdc $(HANDOFF)/$(1)/$(1)_func.sdc --out $$@
+$(3)/$(1)_pins.csv: $(2)/final.def $(3)/$(1)_func.sdc scripts/pin_plan.py
+	python3 scripts/pin_plan.py --def $(2)/final.def --sdc $(3)/$(1)_func.sdc --out $$@
 endef
 
-$(eval $(call handoff_level,tcam_bank,$(BANK_ENV),))
-$(eval $(call handoff_level,tcam_slice,$(SLICE_ENV),$(foreach corner,$(HANDOFF_CORNERS),$(BANK)/tcam_bank_$(corner).lib)))
+# The ECO top is read with release 1.0's constraints and banks
+HANDOFF_ECO_ENV = BUILD_DIR=$(ECO) FLOW_SDC=$(SLICE_SDC) FLOW_NETLIST=$(ECO)/synth/tcam_slice.v BANK_DIR=$(BANK)
+HANDOFF_BANK_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(BANK)/tcam_bank_$(corner).lib)
+
+$(eval $(call handoff_level,tcam_bank,$(BANK),$(HANDOFF)/tcam_bank,$(BANK_ENV),))
+$(eval $(call handoff_level,tcam_slice,$(SLICE),$(HANDOFF)/tcam_slice,$(SLICE_ENV),$(HANDOFF_BANK_LIBS)))
+$(eval $(call handoff_level,tcam_slice,$(ECO),$(HANDOFF_ECO)/tcam_slice,$(HANDOFF_ECO_ENV),$(HANDOFF_BANK_LIBS)))
 
 # ----------------------------------------------------------------------------
 # Views of the bank
@@ -116,24 +132,48 @@ $(HANDOFF)/tcam_bank/tcam_bank_%.lib: $(BANK)/tcam_bank_%.lib
 # ----------------------------------------------------------------------------
 # Views of the top
 # ----------------------------------------------------------------------------
-HANDOFF_SLICE_ENV = HANDOFF_WORK=$(SLICE)/handoff HANDOFF_DIR=$(HANDOFF)/tcam_slice $(SLICE_ENV)
-
-$(HANDOFF)/tcam_slice/tcam_slice.lef $(HANDOFF)/tcam_slice/tcam_slice_slow.lib &: $(SLICE)/final.odb \
+# $(call handoff_top,BUILD FOLDER,RELEASE FOLDER,ENVIRONMENT)
+define handoff_top
+$(2)/tcam_slice/tcam_slice.lef $(2)/tcam_slice/tcam_slice_slow.lib &: $(1)/final.odb \
     $(BANK)/tcam_bank_slow.lib flow/handoff/views.tcl $(SLICE_TCL)
-	@mkdir -p $(HANDOFF)/tcam_slice $(SLICE)/handoff
-	VIEW_CORNER=slow $(HANDOFF_SLICE_ENV) $(call layout,flow/handoff/views.tcl,$(SLICE)/handoff/views_slow.log)
+	@mkdir -p $(2)/tcam_slice $(1)/handoff
+	VIEW_CORNER=slow HANDOFF_WORK=$(1)/handoff HANDOFF_DIR=$(2)/tcam_slice $(3) \
+	  $$(call layout,flow/handoff/views.tcl,$(1)/handoff/views_slow.log)
 
-$(HANDOFF)/tcam_slice/tcam_slice_%.lib: $(SLICE)/final.odb $(BANK)/tcam_bank_%.lib flow/handoff/views.tcl \
+$(2)/tcam_slice/tcam_slice_%.lib: $(1)/final.odb $(BANK)/tcam_bank_%.lib flow/handoff/views.tcl $(SLICE_TCL)
+	@mkdir -p $(2)/tcam_slice $(1)/handoff
+	VIEW_CORNER=$$* HANDOFF_WORK=$(1)/handoff HANDOFF_DIR=$(2)/tcam_slice $(3) \
+	  $$(call layout,flow/handoff/views.tcl,$(1)/handoff/views_$$*.log)
+
+# Timing view check
+# The top's view against its routed timing at the same corner. Setup, hold
+# and clock-to-output of each port in LIBERTY_CHECK_PORTS must agree within
+# LIBERTY_TOLERANCE ps.
+$(1)/handoff/port_timing_%.rpt: $(1)/final.odb $(BANK)/tcam_bank_%.lib flow/handoff/port_timing.tcl \
     $(SLICE_TCL)
-	@mkdir -p $(HANDOFF)/tcam_slice $(SLICE)/handoff
-	VIEW_CORNER=$* $(HANDOFF_SLICE_ENV) $(call layout,flow/handoff/views.tcl,$(SLICE)/handoff/views_$*.log)
+	@mkdir -p $$(@D)
+	VIEW_CORNER=$$* CHECK_PORTS="$(LIBERTY_CHECK_PORTS)" CHECK_REPORT=$$@.new $(3) \
+	  $$(call layout,flow/handoff/port_timing.tcl,$(1)/handoff/port_timing_$$*.log)
+	mv $$@.new $$@
+
+$(2)/liberty_check.tsv: $(foreach corner,$(CHECK_CORNERS),$(2)/tcam_slice/tcam_slice_$(corner).lib \
+    $(1)/handoff/port_timing_$(corner).rpt) scripts/liberty_check.py
+	python3 scripts/liberty_check.py --table $$@.new --tolerance $(LIBERTY_TOLERANCE) \
+	  --ports "$(LIBERTY_CHECK_PORTS)" \
+	  $(foreach corner,$(CHECK_CORNERS),$(2)/tcam_slice/tcam_slice_$(corner).lib:$(1)/handoff/port_timing_$(corner).rpt)
+	mv $$@.new $$@
+endef
+
+$(eval $(call handoff_top,$(SLICE),$(HANDOFF),$(SLICE_ENV)))
+$(eval $(call handoff_top,$(ECO),$(HANDOFF_ECO),$(HANDOFF_ECO_ENV)))
 
 # ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
 # The flat runs read whatever routed files are present, so they are started
 # here only once both levels are routed.
-HANDOFF_FLAT := $(foreach run,$(FLAT_RUNS),$(HANDOFF)/flat_timing/flat_$(run).rpt)
+HANDOFF_FLAT     := $(foreach run,$(FLAT_RUNS),$(HANDOFF)/flat_timing/flat_$(run).rpt)
+HANDOFF_ECO_FLAT := $(foreach run,$(FLAT_RUNS),$(HANDOFF_ECO)/flat_timing/flat_$(run).rpt)
 
 $(HANDOFF_FLAT) &: $(BANK)/final.odb $(SLICE)/final.odb scripts/flat_timing.tcl \
     $(sort $(wildcard constraints/tcam_slice_*.sdc))
@@ -141,27 +181,11 @@ $(HANDOFF_FLAT) &: $(BANK)/final.odb $(SLICE)/final.odb scripts/flat_timing.tcl 
 	@mkdir -p $(HANDOFF)/flat_timing
 	cp $(foreach run,$(FLAT_RUNS),$(TIMING_DIR)/flat_$(run).rpt) $(HANDOFF)/flat_timing/
 
-# ----------------------------------------------------------------------------
-# Timing view check of the top
-# ----------------------------------------------------------------------------
-# The top's view against its routed timing at the same corner. Setup, hold
-# and clock-to-output of each port in LIBERTY_CHECK_PORTS must agree within
-# LIBERTY_TOLERANCE ps.
-$(SLICE)/handoff/port_timing_%.rpt: $(SLICE)/final.odb $(BANK)/tcam_bank_%.lib flow/handoff/port_timing.tcl \
-    $(SLICE_TCL)
-	@mkdir -p $(@D)
-	VIEW_CORNER=$* CHECK_PORTS="$(LIBERTY_CHECK_PORTS)" CHECK_REPORT=$@.new $(SLICE_ENV) \
-	  $(call layout,flow/handoff/port_timing.tcl,$(SLICE)/handoff/port_timing_$*.log)
-	mv $@.new $@
-
-LIBERTY_RUNS = $(foreach corner,$(CHECK_CORNERS),\
-                 $(HANDOFF)/tcam_slice/tcam_slice_$(corner).lib:$(SLICE)/handoff/port_timing_$(corner).rpt)
-
-$(HANDOFF)/liberty_check.tsv: $(foreach corner,$(CHECK_CORNERS),$(HANDOFF)/tcam_slice/tcam_slice_$(corner).lib \
-    $(SLICE)/handoff/port_timing_$(corner).rpt) scripts/liberty_check.py
-	python3 scripts/liberty_check.py --table $@.new --tolerance $(LIBERTY_TOLERANCE) \
-	  --ports "$(LIBERTY_CHECK_PORTS)" $(LIBERTY_RUNS)
-	mv $@.new $@
+$(HANDOFF_ECO_FLAT) &: $(BANK)/final.odb $(ECO)/final.odb scripts/flat_timing.tcl \
+    $(sort $(wildcard constraints/tcam_slice_*.sdc))
+	$(MAKE) --no-print-directory eco-flat-timing-runs
+	@mkdir -p $(HANDOFF_ECO)/flat_timing
+	cp $(foreach run,$(FLAT_RUNS),$(ECO_TIMING_DIR)/flat_$(run).rpt) $(HANDOFF_ECO)/flat_timing/
 
 # ----------------------------------------------------------------------------
 # Bad cases
