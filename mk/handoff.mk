@@ -15,6 +15,7 @@ LIBERTY_TOLERANCE   := 2
 LIBERTY_BAD         := tests/cases/liberty_check_bad
 SDC_BAD             := tests/cases/sdc_check_bad
 MANIFEST_BAD        := tests/cases/handoff_manifest_bad
+PIN_TABLE_BAD       := tests/cases/pin_table_bad
 
 # A few ports of each interface of the top
 LIBERTY_CHECK_PORTS := key_valid key_data[0] key_data[119] key_tag[15] hv_in[0] hv_in[639] \
@@ -37,7 +38,8 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call 
 
 # Release 1.1 changes the top alone, and its banks are release 1.0's
 HANDOFF_ECO_FILES := $(addprefix tcam_slice/,$(call handoff_files,tcam_slice)) \
-                     $(foreach run,$(FLAT_RUNS),flat_timing/flat_$(run).rpt) liberty_check.tsv
+                     $(foreach run,$(FLAT_RUNS),flat_timing/flat_$(run).rpt) liberty_check.tsv \
+                     pin_table_compare.txt
 
 handoff: $(HANDOFF)/manifest.tsv $(HANDOFF_ECO)/manifest.tsv handoff-bad
 	@for folder in $(HANDOFF) $(HANDOFF_ECO); do \
@@ -188,6 +190,18 @@ $(HANDOFF_ECO_FLAT) &: $(BANK)/final.odb $(ECO)/final.odb scripts/flat_timing.tc
 	cp $(foreach run,$(FLAT_RUNS),$(ECO_TIMING_DIR)/flat_$(run).rpt) $(HANDOFF_ECO)/flat_timing/
 
 # ----------------------------------------------------------------------------
+# Pins of release 1.1 against release 1.0
+# ----------------------------------------------------------------------------
+# The ECO keeps release 1.0's floorplan, so any pin that differs fails.
+$(HANDOFF_ECO)/pin_table_compare.txt: $(HANDOFF)/tcam_slice/tcam_slice_pins.csv \
+    $(HANDOFF_ECO)/tcam_slice/tcam_slice_pins.csv scripts/pin_table_compare.py
+	@rm -f $@
+	python3 scripts/pin_table_compare.py --labels "release $(HANDOFF_RELEASE)" "release $(HANDOFF_ECO_RELEASE)" \
+	  $(word 1,$^) $(word 2,$^) > $@.new; \
+	  status=$$?; cat $@.new; [ $$status -eq 0 ] || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
 # Bad cases
 # ----------------------------------------------------------------------------
 # Each check of the hand-off must fail on its bad case, and for its own
@@ -236,3 +250,18 @@ handoff-bad: $(HANDOFF)/tcam_slice/tcam_slice_slow.lib $(SLICE)/handoff/port_tim
 	    || { echo "handoff: the bad manifest failed, but not on its empty and missing files"; \
 	         cat $(HANDOFF_BAD)/manifest.log; exit 1; }; \
 	  echo "handoff: the bad manifest fails as it must:"; cat $(HANDOFF_BAD)/manifest.log
+	@python3 scripts/pin_table_compare.py --labels reference changed $(PIN_TABLE_BAD)/tcam_slice_pins.csv \
+	  $(PIN_TABLE_BAD)/tcam_slice_pins_changed.csv > $(HANDOFF_BAD)/pin_table_changed.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "handoff: the changed pin table passed"; exit 1; fi; \
+	  grep -q '^FAIL  res_hit: y_um ' $(HANDOFF_BAD)/pin_table_changed.log \
+	    && grep -q '^FAIL  key_data\[1\]: order ' $(HANDOFF_BAD)/pin_table_changed.log \
+	    || { echo "handoff: the changed pin table failed, but not on its moved and reordered pins"; \
+	         cat $(HANDOFF_BAD)/pin_table_changed.log; exit 1; }; \
+	  echo "handoff: the changed pin table fails as it must:"; cat $(HANDOFF_BAD)/pin_table_changed.log
+	@python3 scripts/pin_table_compare.py --labels reference unparsed $(PIN_TABLE_BAD)/tcam_slice_pins.csv \
+	  $(PIN_TABLE_BAD)/tcam_slice_pins_unparsed.csv > $(HANDOFF_BAD)/pin_table_unparsed.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "handoff: the unparsed pin table passed"; exit 1; fi; \
+	  grep -q 'unparsed line' $(HANDOFF_BAD)/pin_table_unparsed.log \
+	    || { echo "handoff: the unparsed pin table failed, but not on its unparsed line"; \
+	         cat $(HANDOFF_BAD)/pin_table_unparsed.log; exit 1; }; \
+	  echo "handoff: the unparsed pin table fails as it must:"; cat $(HANDOFF_BAD)/pin_table_unparsed.log
