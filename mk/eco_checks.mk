@@ -49,14 +49,17 @@ eco-scan-shift: $(SIM_CELLS)
 # ----------------------------------------------------------------------------
 # The RTL run takes the patched copy's files in the order of its design
 # description, whose paths count from the project's root.
+ECO_SIM_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                $(ECO_DESIGN) 2>/dev/null)
+
 eco-reset-state: $(SIM_CELLS)
 	$(call eco_need,$(ECO_NETLIST) $(SIM_BANK_NETLIST) $(ECO_DESIGN))
-	@[ -n "$(strip $(ECO_RTL))" ] || { echo "$@: $(ECO_DESIGN) lists no RTL"; exit 1; }
-	$(call eco_need,$(ECO_RTL))
+	@[ -n "$(strip $(ECO_SIM_RTL))" ] || { echo "$@: $(ECO_DESIGN) does not read or lists no RTL"; exit 1; }
+	$(call eco_need,$(ECO_SIM_RTL))
 	@echo "eco-reset-state: $(ECO_NETLIST) with $(SIM_BANK_NETLIST)"
 	$(call reset_state,$(ECO_SIM_DIR)/reset_slice,reset_state_tb,$(SIM_SLICE_MODELS) $(SIM_BANK_NETLIST) $(ECO_NETLIST))
 	@echo "eco-reset-state: RTL of the patched copy"
-	$(call reset_state,$(ECO_SIM_DIR)/reset_rtl,reset_state_tb,$(SIM_SLICE_MODELS) $(ECO_RTL))
+	$(call reset_state,$(ECO_SIM_DIR)/reset_rtl,reset_state_tb,$(SIM_SLICE_MODELS) $(ECO_SIM_RTL))
 
 # ----------------------------------------------------------------------------
 # Flat timing
