@@ -2,7 +2,8 @@
 # tcam_slice_eco.toml : sign-off of the top with the error-log ECO
 # ============================================================================
 
-include = ["signoff/tcam_slice.limits.toml", "signoff/tcam_slice.sources.toml"]
+include = ["signoff/tcam_slice.limits.toml", "signoff/tcam_slice.sources.toml",
+           "signoff/tcam_slice_eco.frozen.toml"]
 name    = "tcam_slice_eco"
 design  = "build/tcam_slice_eco/design.json"
 
@@ -11,6 +12,20 @@ design  = "build/tcam_slice_eco/design.json"
 synth = "build/tcam_slice_eco/synth/tcam_slice.v"
 def   = "build/tcam_slice_eco/final.def"
 gds   = "build/tcam_slice_eco/final.gds"
+
+# ----------------------------------------------------------------------------
+# ECO goals
+# ----------------------------------------------------------------------------
+# No placed cell of release 1.0 moves, and the ECO adds at most twice the
+# 530 cells of its own estimate (runs/eco_error_log.rst, section 1).
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 1060
 
 # ----------------------------------------------------------------------------
 # Modes
