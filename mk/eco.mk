@@ -64,9 +64,9 @@ ECO_SOLVER  ?= z3
 ECO_ENV      = BUILD_DIR=$(ECO) ECO_START_DIR=$(SLICE) ECO_EDITS=$(ECO)/edits.tcl \
                FLOW_SDC=$(SLICE_SDC) FLOW_NETLIST=$(ECO)/synth/tcam_slice.v BANK_DIR=$(BANK)
 
-.PHONY: eco eco-edits eco-stage eco-paths eco-pictures
+.PHONY: eco eco-edits eco-stage eco-frozen eco-paths eco-pictures
 
-eco: $(ECO)/final.gds eco-paths eco-pictures
+eco: $(ECO)/final.gds eco-frozen eco-paths eco-pictures
 
 eco-edits: $(ECO)/edits.tcl
 
@@ -83,12 +83,21 @@ $(ECO)/edits.tcl: $(ECO)/edits.sum
 
 eco-stage: $(ECO)/final.odb
 
-$(ECO)/final.sum: $(ECO)/edits.tcl $(SLICE)/final.odb $(SLICE)/scan_chains.txt \
-                  flow/tcam_slice_eco/eco.tcl flow/tcam_slice/timing.tcl $(SLICE_TCL) FORCE
+$(ECO)/eco_route.sum: $(ECO)/edits.tcl $(SLICE)/final.odb $(SLICE)/scan_chains.txt \
+                      flow/tcam_slice_eco/eco.tcl $(SLICE_TCL) FORCE
 	$(stamp)
 
-$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/scan_chains.txt &: $(ECO)/final.sum
-	$(ECO_ENV) $(call layout,flow/tcam_slice_eco/eco.tcl,$(ECO)/eco.log)
+$(ECO)/eco_route.odb $(ECO)/scan_chains.txt &: $(ECO)/eco_route.sum
+	$(ECO_ENV) $(call layout,flow/tcam_slice_eco/eco.tcl,$(ECO)/eco_route.log)
+	@cat $(ECO)/reports/eco_route.rpt
+
+# Repair of the touched nets on the routed ECO's extracted wires
+$(ECO)/final.sum: $(ECO)/eco_route.odb flow/tcam_slice_eco/eco_fix.tcl flow/tcam_slice/timing.tcl \
+                  $(SLICE_TCL) FORCE
+	$(stamp)
+
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v &: $(ECO)/final.sum
+	$(ECO_ENV) $(call layout,flow/tcam_slice_eco/eco_fix.tcl,$(ECO)/eco_fix.log)
 	@cat $(ECO)/reports/eco.rpt
 	TIMING_STAGE=final VIEW_CORNER=slow $(ECO_ENV) \
 	  $(call layout,flow/tcam_slice/timing.tcl,$(ECO)/timing_final_slow.log)
@@ -126,3 +135,27 @@ eco-pictures: $(ECO)/final.png
 
 $(ECO)/final.png: $(ECO)/final.odb flow/lib/picture.tcl
 	$(call picture,$(ECO)/final.def,$(SLICE_LEFS) $(BANK_LEFS),$@,,routing,M8 M9 V7 V8)
+
+# The placed view with the ECO's cells marked
+ECO_PICTURE_GROUPS := 0 {release 1.1 ECO cells} {eco_* clkbuf_eco_* u_error_log.* u_broadcast.op_log* u_apb_regs.command_raw*}
+
+eco-pictures: $(ECO)/eco_cells.png
+
+$(ECO)/eco_cells.png: $(ECO)/final.odb flow/lib/picture.tcl
+	PICTURE_GROUPS='$(ECO_PICTURE_GROUPS)' PICTURE_LABELS='$(SLICE_PICTURE_LABELS)' \
+	PICTURE_MARGIN=70 PICTURE_TEXT_SIZE=16 \
+	$(call picture,$(ECO)/final.def,$(SLICE_LEFS) $(BANK_LEFS),$@,,,,0.8)
+
+# ----------------------------------------------------------------------------
+# Frozen table
+# ----------------------------------------------------------------------------
+# The ECO's sign-off configuration includes the exceptions of its frozen
+# table, generated from the stage's record and kept in the checkout.
+ECO_FROZEN := signoff/tcam_slice_eco.frozen.toml
+
+eco-frozen: $(ECO)/frozen.toml
+	@if cmp -s $< $(ECO_FROZEN); then echo "frozen table unchanged"; \
+	  else cp $< $(ECO_FROZEN); echo "frozen table rewritten: commit $(ECO_FROZEN)"; fi
+
+$(ECO)/frozen.toml: $(ECO)/final.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --start $(SLICE)/final.def $(ECO)/reports/eco_cells.rpt > $@

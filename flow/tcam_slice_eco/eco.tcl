@@ -47,6 +47,7 @@ proc center {inst} {
 # Every placed cell and its place, and the fill, which is taken out so that
 # the new cells find the free sites and is put back where it still fits.
 set start_places [dict create]
+set start_status [dict create]
 set start_fill {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -54,6 +55,7 @@ foreach inst [$block getInsts] {
     lappend start_fill [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
   } else {
     dict set start_places [$inst getName] [list $master {*}[$inst getLocation]]
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
   }
 }
 remove_fillers
@@ -203,9 +205,16 @@ puts "eco: removed by kind: $kinds"
 # ----------------------------------------------------------------------------
 # Placement of the new cells
 # ----------------------------------------------------------------------------
-# Each new cell starts at the middle of the placed cells it connects to,
-# repeated so that cells joined only to new ones follow them, and the
-# legalizer then finds free sites around it with every start cell locked.
+# Each new cell starts at the mean over its nets of the placed cells across
+# each net (the driver of an input, the loads of an output), repeated so
+# that cells joined only to new ones follow them. The legalizer then finds
+# free sites around it with every start cell locked.
+proc middle_of {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
 set placed [dict create]
 foreach pass {1 2 3 4 5 6} {
   foreach inst $new_cells {
@@ -214,14 +223,18 @@ foreach pass {1 2 3 4 5 6} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+      set points {}
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        if {$neighbour eq $inst} { continue }
+        if {$neighbour eq $inst || [$other isOutputSignal] == [$iterm isOutputSignal]} { continue }
         if {[dict exists $start_places [$neighbour getName]] || [dict exists $placed [$neighbour getName]]} {
-          lassign [center $neighbour] x y
-          lappend xs $x
-          lappend ys $y
+          lappend points [center $neighbour]
         }
+      }
+      if {[llength $points] > 0} {
+        lassign [middle_of $points] x y
+        lappend xs $x
+        lappend ys $y
       }
     }
     if {[llength $xs] > 0} {
@@ -239,12 +252,6 @@ foreach inst $new_cells {
   }
 }
 
-set start_status [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $start_places [$inst getName]]} {
-    dict set start_status [$inst getName] [$inst getPlacementStatus]
-  }
-}
 
 proc lock_start_cells {lock} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -256,7 +263,10 @@ proc lock_start_cells {lock} {
   }
 }
 
+# The placer then spreads the seeded cells over the free sites with every
+# start cell fixed, and the legalizer puts them on the rows.
 lock_start_cells 1
+global_placement -incremental -density $place_density -pad_left 0 -pad_right 0
 detailed_placement
 lock_start_cells 0
 
@@ -483,42 +493,7 @@ foreach chain $chains {
   puts "eco: chain [lindex $chain 0] holds [llength [chain_flops [lindex $chain 2]]] flops"
 }
 
-# ----------------------------------------------------------------------------
-# Repair of the touched nets
-# ----------------------------------------------------------------------------
-# Only the nets that the ECO made or rewired, and only new cells, may be
-# sized or buffered.
 global_connect
-estimate_parasitics -placement
-set new_names [dict create]
-foreach inst $new_cells {
-  dict set new_names [$inst getName] 1
-}
-set held_nets {}
-set held_cells {}
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
-foreach inst [$block getInsts] {
-  if {(![dict exists $new_names [$inst getName]] || [lsearch -exact $clock_cells $inst] >= 0) && \
-      ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
-  }
-}
-repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $eco_hold_margin
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
-
 lock_start_cells 1
 detailed_placement
 lock_start_cells 0
@@ -601,21 +576,39 @@ foreach name [dict keys $touched] {
 global_route -end_incremental
 global_connect
 set_thread_count $route_threads
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt \
   -droute_end_iter $route_iterations -top_routing_layer $top_layer -verbose 1
-drt::check_drc -output_file $build_dir/reports/eco_check.rpt
-set in [open $build_dir/reports/eco_check.rpt]
+drt::check_drc -output_file $build_dir/reports/eco_route_check.rpt
+set in [open $build_dir/reports/eco_route_check.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $in]]
 close $in
 
 check_placement
 check_supplies
-save_stage final
+save_stage eco_route
+set out [open $build_dir/eco_start.txt w]
+dict for {name place} $start_places {
+  if {[$block findInst $name] eq "NULL"} {
+    puts $out [list removed $name]
+  } else {
+    puts $out [list cell $name {*}$place [dict get $start_status $name]]
+  }
+}
+foreach fill $start_fill {
+  puts $out [list fill {*}$fill]
+}
+foreach name [dict keys $touched] {
+  puts $out [list net $name]
+}
+foreach inst $clock_cells {
+  puts $out [list clock [$inst getName]]
+}
+close $out
 
 # ----------------------------------------------------------------------------
 # Records
 # ----------------------------------------------------------------------------
-set out [open $build_dir/reports/eco_cells.rpt w]
+set out [open $build_dir/reports/eco_route_cells.rpt w]
 puts $out "# Cells that the ECO removed, added and rewired, by name"
 foreach item $removed {
   puts $out [format "removed   %-60s %s  unread after the change" {*}$item]
@@ -635,7 +628,7 @@ foreach item $inserted {
 }
 close $out
 
-set out [open $build_dir/reports/eco.rpt w]
+set out [open $build_dir/reports/eco_route.rpt w]
 puts $out [format "%-20s %s" cells_added [llength $added]]
 puts $out [format "%-20s %s" logic_removed [llength $removed]]
 puts $out [format "%-20s %s" fill_removed [llength $dropped]]
@@ -644,10 +637,10 @@ puts $out [format "%-20s %s" nets_rerouted $rerouted]
 puts $out [format "%-20s %s" violations $markers]
 close $out
 
-read_extracted_parasitics $build_dir/final.spef
+read_extracted_parasitics $build_dir/eco_route.spef
 read_flow_sdc
 set_propagated_clock [all_clocks]
-report_stage final
+report_stage eco_route
 if {$markers > 0} {
   error "eco: $markers violations left"
 }
