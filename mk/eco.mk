@@ -142,7 +142,7 @@ ECO_PICTURE_GROUPS := 0 {release 1.1 ECO cells} {eco_* clkbuf_eco_* u_error_log.
 eco-pictures: $(ECO)/eco_cells.png
 
 $(ECO)/eco_cells.png: $(ECO)/final.odb flow/lib/picture.tcl
-	PICTURE_GROUPS='$(ECO_PICTURE_GROUPS)' PICTURE_LABELS='$(SLICE_PICTURE_LABELS)' \
+	PICTURE_GROUPS='$(ECO_PICTURE_GROUPS)' PICTURE_PINS='$(SLICE_PICTURE_PINS)' PICTURE_LABELS='$(SLICE_PICTURE_LABELS)' \
 	PICTURE_MARGIN=70 PICTURE_TEXT_SIZE=16 \
 	$(call picture,$(ECO)/final.def,$(SLICE_LEFS) $(BANK_LEFS),$@,,,,0.8)
 
