@@ -49,9 +49,9 @@ def main():
     out.write('keep   = ["ports", "placement", "pins", "pin_order", "outline"]\n')
     out.write('reason = "the changed logic of the APB field check, the broadcast table decode and the '
               'command core\'s read-word select is replaced by new cells, so the old cells that nothing '
-              'reads any more are removed, and fill cells give way where new cells are placed"\n')
+              'reads any more are removed"\n')
+    out.write(f"# The {fill} fill cells that gave way to new cells are not placed cells of the check\n")
     out.write("except = [\n")
-    out.write(f'  "{arguments.fill}",  # {fill} fill cells gave way to new cells\n')
     out.write(f"  # {len(logic)} cells of the replaced logic that nothing reads\n")
     for name in sorted(logic):
         out.write(f'  "{name}",\n')

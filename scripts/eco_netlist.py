@@ -656,6 +656,9 @@ class Patch:
             current = queue.pop(0)
             if current in self.old_cone and depth[current] > depth[best]:
                 best = current
+            # A port is read through its input buffer, never directly
+            if best == net and depth[current] == 1 and self.old.driver.get(net, ("x",))[0] == "":
+                best = current
             for inst, pin in self.old.loads.get(current, []):
                 master, connections = self.old.netlist.insts[inst]
                 cell = self.old.cells.get(master)
@@ -745,7 +748,7 @@ class Patch:
     def start(self, net):
         start = self.new.start_point(net)
         if start.startswith("port:"):
-            return ("port", start[len("port:"):])
+            return self.old_reference(self.old.netlist.net(start[len("port:"):]))
         inst, pin = self.new.driver[net]
         if inst in self.old.netlist.insts:
             connections = self.old.netlist.insts[inst][1]

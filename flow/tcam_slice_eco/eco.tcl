@@ -268,6 +268,26 @@ proc lock_start_cells {lock} {
 lock_start_cells 1
 global_placement -incremental -density $place_density -pad_left 0 -pad_right 0
 detailed_placement
+
+# A new register that joins an existing gated leaf stands beside the
+# register it shares the leaf with, so that the leaf's wire stays short.
+set beside {}
+dict for {name source} $clock_sources {
+  lassign $source kind argument
+  if {$kind eq "sibling"} {
+    [inst_named $name] setLocation {*}[[inst_named $argument] getLocation]
+    lappend beside [inst_named $name]
+  }
+}
+foreach inst $new_cells {
+  if {[lsearch -exact $beside $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $new_cells {
+  $inst setPlacementStatus PLACED
+}
 lock_start_cells 0
 
 # ----------------------------------------------------------------------------
