@@ -133,3 +133,41 @@ C4    minor    The bank's stages took the mean clock arrival    Every bank stage
                parasitics, so repair aimed at a reference                                                       flat timing F05
                that sign-off does not use
 ===== ======== ================================================ =============================================== ==========================================
+
+4 Release 1.1 findings
+======================
+
+The plan of the error-log ECO (table 6) was reviewed against the
+requirements, the interface datasheet, the specification and the released
+top's RTL. The cases in the following table were found, and each has its
+test or run on release 1.1.
+
+===== ======== ================================================ =============================================== ==========================================
+ID    Severity Failing case                                     Fix                                             Test or run
+===== ======== ================================================ =============================================== ==========================================
+L1    serious  A log that forwards the lookup of slot ``s-1``   The log updates at the stage-14 edge that loads ECO bench run ``error_log``: an erroring
+               into a read in slot ``s`` counts that error      ``res_*`` and is read and cleared at the edge   lookup in slot ``s`` and a read, a read
+               twice, because the read word already holds it    that loads the read word, with no forwarding    with RAW or a clear in each slot from
+                                                                                                                ``s+1`` to ``s+16``, then an erroring
+                                                                                                                lookup in the next slot (80 cases)
+L2    serious  TABLE 6 with BANK 0 and SUBWORD 0 reaches bank   Table 6 is a top table: the broadcast decode,   ECO bench run ``error_log``: table 6
+               0 as a default-vector write, because code 6      the command core's top-table select and its     writes and reads with every BANK and
+               maps onto the bank's table 2                     read-word select change                         SUBWORD, then all 192 default-vector
+                                                                                                                words and lookups against the model
+L3    serious  52 log flops in one core chain make it longer    The new flops are spread over the eight core    ``make eco-check-layout`` (chains within
+               than its siblings by more than one flop          chains, six or seven each                       one flop: 266 and 265) and
+                                                                                                                ``make eco-scan-shift`` (9 of 9 chains)
+L4    serious  On a gated leaf near the result stage an error   The log has its own clock gate on an ungated    ECO bench run ``error_log``: erroring hits
+               followed by an idle slot is lost and the core    leaf of ``clk``, enabled by an erroring hit, a  followed by idle slots, a core reset with
+               reset cannot clear the log; on the ``res_*``     log command or the core reset, with its own     a full log; sign-off of the ECO top:
+               port registers' leaf 50 more sinks eat the       leaf buffer                                     port register skew and result output
+               port-register skew                                                                               slack against release 1.0's
+                                                                                                                (``runs/eco_error_log.rst``)
+L5    serious  A read followed by a clear loses an error that   A read with RAW at 1 clears the word it         ECO bench run ``error_log``: 24 placed and
+               arrives between the two commands                 returns in the same slot                        20 random read-and-clear commands with
+                                                                                                                errors around them, counts read equal
+                                                                                                                to the errors injected per class
+===== ======== ================================================ =============================================== ==========================================
+
+The same run also takes both counts to saturation (65,535 errors and more)
+and checks the first-error fields after a clear.

@@ -68,139 +68,174 @@ proc placements {} {
   return $found
 }
 
-set fill {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[is_fill_master $master]} {
-    lappend fill [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+# Each round repairs on the last extraction, legalizes, puts the fill back
+# and routes the nets of every new, resized or moved cell. The second round
+# works on the wires that the first routed.
+set all_changed [dict create]
+set all_rerouted [dict create]
+set moved {}
+foreach round {1 2} {
+  if {$round > 1} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $build_dir/eco_round$round.spef
+    read_spef -corner slow $build_dir/eco_round$round.spef
+    read_spef -corner fast $build_dir/eco_round$round.spef
+    read_flow_sdc
+    set_propagated_clock [all_clocks]
   }
-}
-remove_fillers
-set before [placements]
-global_route -start_incremental
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-set held_nets {}
-set held_cells {}
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {([dict exists $start_places $name] || [dict exists $clock_cells $name]) && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
-  }
-}
-lock_start_cells 1
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $eco_hold_margin
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
-
-proc moved_cells {} {
-  set moved {}
-  dict for {name place} $::start_places {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-      lappend moved $name
-      puts "eco: $name was $place, is gone"
-    } elseif {[list [[$inst getMaster] getName] {*}[$inst getLocation]] ne $place} {
-      lappend moved $name
-      puts "eco: $name was $place, is [[$inst getMaster] getName] [$inst getLocation]"
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_places [$inst getName]] && ![is_fill_master [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set touched [[$iterm getNet] getName] 1
+        }
+      }
     }
   }
-  return $moved
-}
-
-puts "eco: [llength [moved_cells]] start cells changed by the repair"
-detailed_placement
-lock_start_cells 0
-set moved [moved_cells]
-
-# Repair's cells take the ECO's prefix, so that they can be told from the
-# start cells by name
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_places $name] && ![is_fill_master [[$inst getMaster] getName]] && \
-      ![regexp {^(eco_|clkbuf_eco_|u_error_log\.|u_broadcast\.op_log|u_apb_regs\.command_raw)} $name]} {
-    $inst rename "eco_$name"
+  set fill {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[is_fill_master $master]} {
+      lappend fill [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+    }
   }
-}
-if {[llength $moved] > 0} {
-  error "eco: [llength $moved] start cells moved or changed, [lrange $moved 0 9]"
-}
+  remove_fillers
+  set before [placements]
+  global_route -start_incremental
 
-# ----------------------------------------------------------------------------
-# Fill and routing
-# ----------------------------------------------------------------------------
-set after [placements]
-set changed {}
-dict for {name place} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $place} {
-    lappend changed [$block findInst $name]
+  # ----------------------------------------------------------------------------
+  # Repair
+  # ----------------------------------------------------------------------------
+  set held_nets {}
+  set held_cells {}
+  foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
   }
-}
-proc overlaps {box x0 y0 x1 y1} {
-  return [expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}]
-}
-set restored 0
-foreach item $fill {
-  lassign $item name master x y orient
-  set master_object [$db findMaster $master]
-  set x1 [expr {$x + [$master_object getWidth]}]
-  set y1 [expr {$y + [$master_object getHeight]}]
-  set clash 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {([dict exists $start_places $name] || [dict exists $clock_cells $name]) && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+  lock_start_cells 1
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $eco_hold_margin
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
+
+  proc moved_cells {} {
+    set moved {}
+    dict for {name place} $::start_places {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        lappend moved $name
+        puts "eco: $name was $place, is gone"
+      } elseif {[list [[$inst getMaster] getName] {*}[$inst getLocation]] ne $place} {
+        lappend moved $name
+        puts "eco: $name was $place, is [[$inst getMaster] getName] [$inst getLocation]"
+      }
+    }
+    return $moved
+  }
+
+  puts "eco: [llength [moved_cells]] start cells changed by the repair"
+  detailed_placement
+  lock_start_cells 0
+  set moved [moved_cells]
+
+  # Repair's cells take the ECO's prefix, so that they can be told from the
+  # start cells by name
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_places $name] && ![is_fill_master [[$inst getMaster] getName]] && \
+        ![regexp {^(eco_|clkbuf_eco_|u_error_log\.|u_broadcast\.op_log|u_apb_regs\.command_raw)} $name]} {
+      $inst rename "eco_$name"
+    }
+  }
+  if {[llength $moved] > 0} {
+    error "eco: [llength $moved] start cells moved or changed, [lrange $moved 0 9]"
+  }
+
+  # ----------------------------------------------------------------------------
+  # Fill and routing
+  # ----------------------------------------------------------------------------
+  set after [placements]
+  set changed {}
+  dict for {name place} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $place} {
+      lappend changed [$block findInst $name]
+    }
+  }
+  proc overlaps {box x0 y0 x1 y1} {
+    return [expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}]
+  }
+  set restored 0
+  foreach item $fill {
+    lassign $item name master x y orient
+    set master_object [$db findMaster $master]
+    set x1 [expr {$x + [$master_object getWidth]}]
+    set y1 [expr {$y + [$master_object getHeight]}]
+    set clash 0
+    foreach inst $changed {
+      if {[overlaps [$inst getBBox] $x $y $x1 $y1]} {
+        set clash 1
+        break
+      }
+    }
+    if {$clash} { continue }
+    set inst [odb::dbInst_create $block $master_object $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+  filler_placement $fill_cells
+  puts "eco: [llength $changed] cells new, resized or moved, $restored fill cells back in place"
+
+  set rerouted [dict create]
   foreach inst $changed {
-    if {[overlaps [$inst getBBox] $x $y $x1 $y1]} {
-      set clash 1
-      break
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set rerouted [$net getName] 1
+      }
     }
   }
-  if {$clash} { continue }
-  set inst [odb::dbInst_create $block $master_object $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
-}
-filler_placement $fill_cells
-puts "eco: [llength $changed] cells new, resized or moved, $restored fill cells back in place"
+  foreach name [dict keys $rerouted] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  set_thread_count $route_threads
+  detailed_route -output_drc $build_dir/reports/eco_fix_drc.rpt \
+    -droute_end_iter $route_iterations -top_routing_layer $top_layer -verbose 1
+  drt::check_drc -output_file $build_dir/reports/eco_fix_check.rpt
+  set in [open $build_dir/reports/eco_fix_check.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $in]]
+  close $in
 
-set rerouted [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set rerouted [$net getName] 1
-    }
+
+  foreach inst $changed {
+    dict set all_changed [$inst getName] 1
   }
-}
-foreach name [dict keys $rerouted] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach name [dict keys $rerouted] {
+    dict set all_rerouted $name 1
   }
+  puts "eco: round $round done"
 }
-global_route -end_incremental
-global_connect
-set_thread_count $route_threads
-detailed_route -output_drc $build_dir/reports/eco_fix_drc.rpt \
-  -droute_end_iter $route_iterations -top_routing_layer $top_layer -verbose 1
-drt::check_drc -output_file $build_dir/reports/eco_fix_check.rpt
-set in [open $build_dir/reports/eco_fix_check.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $in]]
-close $in
 
 check_placement
 check_constrained
@@ -246,7 +281,7 @@ puts $out [format "%-20s %s" cells_added [expr {[llength $added] - $fill_added}]
 puts $out [format "%-20s %s" fill_added $fill_added]
 puts $out [format "%-20s %s" cells_removed [llength $removed]]
 puts $out [format "%-20s %s" cells_moved [llength $moved]]
-puts $out [format "%-20s %s" nets_rerouted [dict size $rerouted]]
+puts $out [format "%-20s %s" nets_rerouted [dict size $all_rerouted]]
 puts $out [format "%-20s %s" violations $markers]
 close $out
 
