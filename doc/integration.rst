@@ -234,6 +234,20 @@ at 100 MHz. Each bank's share of chains 0 to 7 is 484 or 483 flops.
 ends at a register without reset. It is a test output, and no control
 output is unknown.
 
+Release 1.1 adds the error log's 52 registers and ``op_log`` to chains 0
+to 7, six or seven each, and ``command_raw`` to chain 8. Its chains are
+given in the following table, as measured by the scan shift simulation of
+the ECO's top (``make eco-scan-shift``).
+
+======= ===================================== ============ ====== ==========
+Chain   Ports                                 Clock        Flops  Output
+======= ===================================== ============ ====== ==========
+0 to 4  ``scan_in[k]`` to ``scan_out[k]``     ``clk``      2,202  true
+5       ``scan_in[5]`` to ``scan_out[5]``     ``clk``      2,198  true
+6 to 7  ``scan_in[k]`` to ``scan_out[k]``     ``clk``      2,197  inverted
+8       ``scan_in[8]`` to ``scan_out[8]``     ``apb_pclk`` 352    true
+======= ===================================== ============ ====== ==========
+
 6 Latency
 =========
 

@@ -216,7 +216,14 @@ Default vector bank   8
 Bank enable    bank   10
 Action table   top    12
 Miss action    top    14
+Error log      top    14
 ============== ====== =====
+
+The error log is release 1.1's (interface datasheet, section 3.5). It is
+updated by a lookup, and read or cleared by a command, at the stage-14 edge
+that loads ``res_*`` and the read word, so it needs no forwarding. Release
+1.1 also carries RAW across the crossing, 151 bits in all, because a log
+read with RAW clears the word it returns.
 
 The bank holds the row data in its write-data hold register from stage 3
 until the table stage that it serves. Because one operation at most is in

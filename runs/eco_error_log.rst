@@ -21,16 +21,16 @@ The estimate was set before the first sign-off run of the ECO's
 configuration, from the edit derivation of commit 768b927 on the
 synthesised copy (``make eco-edits``, ``build/tcam_slice_eco/edits.rpt``).
 
-======================================== ======
-Item                                     Cells
-======================================== ======
-New registers (log 52, op_log, command_raw) 54
-Log clock gate                           1
-Log leaf clock buffer                    1
-Logic copied from the synthesised copy   426
-Repair of the touched nets (allowance)   48
-Total                                    530
-======================================== ======
+============================================ ======
+Item                                         Cells
+============================================ ======
+New registers (log 52, op_log, command_raw)  54
+Log clock gate                               1
+Log leaf clock buffer                        1
+Logic copied from the synthesised copy       426
+Repair of the touched nets (allowance)       48
+Total                                        530
+============================================ ======
 
 The edit derivation finds 98 end points to change: the 54 new registers and
 the log's gate, and 43 end points of release 1.0 whose cones changed, all in
@@ -64,3 +64,83 @@ by 106.6 to 179.8 um, much of it the action SRAMs) hold 2,606.9 um2 of
 sites, of which standard cells take 348.3 um2 (13.4%) and fill and decap
 the rest, 154,910 free sites. The log's update therefore takes its inputs
 from the stage-13 registers directly, with no registered copy.
+
+3 ECO stage
+===========
+
+The first stage (``flow/tcam_slice_eco/eco.tcl``) reads release 1.0's
+routed top with its fill taken out and makes the edits of
+``scripts/eco_netlist.py``. It removes the cells that nothing reads any
+more, 253 of them (``build/tcam_slice_eco/reports/eco_route_cells.rpt``
+lists each by name), seeds every new cell at the mean of the placed cells
+across its nets, spreads the new cells with the incremental placer while
+every start cell is fixed, and legalizes them. The log's gate hangs on the
+ungated leaf of ``clk`` nearest to its registers that is not the leaf of
+the ``res_*`` port registers, and drives its 52 registers through a leaf
+buffer of its own (``clkbuf_eco_u_error_log_u_log_gate_u_icg``). Each new
+register goes into the shortest chain of its clock, ahead of that chain's
+nearest flop, so the eight core chains hold 266 or 265 flops and the APB
+chain 352. The start's fill goes back wherever no new cell stands, and the
+new and rewired nets are routed. The second stage
+(``flow/tcam_slice_eco/eco_fix.tcl``) repairs only the nets that the ECO
+made or rewired, with only new cells sized or added, on the extracted wires
+of both corners, in two rounds, each legalized with every start cell locked
+and routed again.
+
+Three attempts were needed, each read from its paths.
+
+=========================== ================== ============ ============================================
+Attempt                     Setup ps           Hold ps      Finding and fix
+=========================== ================== ============ ============================================
+1 Repair on placement       -263.0 (flow)      +9.0 (flow)  Placement estimates of the whole top gave
+estimates                                                   813 false setup and 3,144 false hold misses,
+                                                            and repair added 348 hold buffers, so repair
+                                                            moved to a stage of its own on extracted
+                                                            wires
+2 Repair on extracted       +14.1 (flow),      +10.0        Sign-off failed a 342 ps clock slew at
+wires, one round            +15.8 (sign-off)   (flow),      ``command_raw``, placed far from its gated
+                                               +9.3         leaf, and two ports read unbuffered. Both
+                                               (sign-off)   were fixed in the edits and the placement,
+                                                            after which one round left -20.6 ps
+3 Both fixes and a second   +20.1 (flow)       +12.8        --
+repair round                                   (flow)
+=========================== ================== ============ ============================================
+
+The stage's own count for attempt 3 is in the following table
+(``build/tcam_slice_eco/reports/eco.rpt``).
+
+==================== ======
+Figure               Count
+==================== ======
+Cells added          853
+Cells removed        253 logic, 494 fill
+Start cells moved    0
+Nets routed again    931
+Router violations    0
+==================== ======
+
+4 Touched paths before and after
+================================
+
+The paths of section 2 were read again on the ECO's top in the same way
+(``make eco-paths``, build ``build/tcam_slice_eco/paths``).
+
+==================== ============= ============= ============= =============
+Group                Setup 1.0 ps  Setup 1.1 ps  Hold 1.0 ps   Hold 1.1 ps
+==================== ============= ============= ============= =============
+result_stage         +164.0        +102.6        +41.4         +45.6
+result_outputs       +86.4         +97.8         +33.3         +40.6
+readback_word        +93.0         +68.1         +70.5         +49.9
+readback_enable      +159.1        +95.9         +129.1        +124.7
+command_acknowledge  +248.3        +238.7        +49.1         +49.1
+broadcast_decode     +226.4        +72.1         +82.9         +113.4
+apb_field_check      +4,995.0      +5,033.5      +22.3         +22.5
+error_log_update     --            +166.5        --            +47.1
+error_log_read       --            +240.7        --            +99.1
+==================== ============= ============= ============= =============
+
+The result stage lost 61 ps of setup to the load of the log's syndrome
+class on the stage-13 registers, and the broadcast decode 154 ps, because
+its new cone sits between the command registers and the spine. Both keep
+more than 70 ps. The window beside the result stage went from 13.4% to
+15.0% of its sites in cells.

@@ -2,8 +2,9 @@
 # ============================================================================
 # doc_pictures.sh : scaled layout pictures for the documents
 # ============================================================================
-# Run after `make bank-pictures slice-pictures`, and `make slice-drop-map` for
-# the drop picture, which needs the sign-off's analysis. Needs ImageMagick.
+# Run after `make bank-pictures slice-pictures eco-pictures`, and `make
+# slice-drop-map` for the drop picture, which needs the sign-off's analysis.
+# Needs ImageMagick.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -16,6 +17,8 @@ convert build/tcam_bank/final.png      -resize 1000x doc/pictures/tcam_bank_fina
 convert build/tcam_slice/final.png     -resize 1000x doc/pictures/tcam_slice_final.png
 cp      build/tcam_slice/floorplan.png                doc/pictures/tcam_slice_floorplan.png
 convert build/tcam_slice/floorplan.png -resize 600x  doc/pictures/tcam_slice_small.png
+convert build/tcam_slice_eco/final.png -resize 1000x doc/pictures/tcam_slice_eco_final.png
+cp      build/tcam_slice_eco/eco_cells.png            doc/pictures/tcam_slice_eco_cells.png
 
 if [ -f build/tcam_slice/drop_map.png ]; then
   cp build/tcam_slice/drop_map.png doc/pictures/tcam_slice_drop.png
