@@ -162,7 +162,8 @@ L4    serious  On a gated leaf near the result stage an error   The log has its 
                reset cannot clear the log; on the ``res_*``     log command or the core reset, with its own     a full log; sign-off of the ECO top:
                port registers' leaf 50 more sinks eat the       leaf buffer                                     port register skew and result output
                port-register skew                                                                               slack against release 1.0's
-                                                                                                                (``runs/eco_error_log.rst``)
+                                                                                                                (S16, S17): skew 36.6 to 37.6 ps; touched
+                                                                                                                paths: ``res_*`` setup +86.4 to +97.8 ps
 L5    serious  A read followed by a clear loses an error that   A read with RAW at 1 clears the word it         ECO bench run ``error_log``: 24 placed and
                arrives between the two commands                 returns in the same slot                        20 random read-and-clear commands with
                                                                                                                 errors around them, counts read equal

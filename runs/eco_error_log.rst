@@ -144,3 +144,65 @@ class on the stage-13 registers, and the broadcast decode 154 ps, because
 its new cone sits between the command registers and the spine. Both keep
 more than 70 ps. The window beside the result stage went from 13.4% to
 15.0% of its sites in cells.
+
+5 Sign-off of release 1.1
+=========================
+
+Release 1.1 was signed off by ``make signoff`` from a fresh clone of commit
+5448305 with an empty build folder, at eight threads. It built the bank,
+release 1.0's top and the ECO's top to GDS and took 4,187 s (70 minutes),
+ending with exit 0. The sign-off command's verdicts were these.
+
+.. code-block:: text
+
+   SIGNOFF PASS tcam_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tcam_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS tcam_slice_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every project check passed on both tops: scan shift (bank 8 of 8, top 9 of
+9 on each top), the four-state reset state, flat timing in both modes at
+both corners, the routed-layout targets and the drop summed at the banks.
+The ECO stage in the clean build wrote the same DEF as run E03, and its
+frozen table was unchanged. The runs are S15 (bank), S16 (release 1.0's
+top), S17 (release 1.1's top), F07 and F08 (flat timing of each top) in the
+run table.
+
+The frozen check of S17 read the figures in the following table against
+release 1.0's routed top.
+
+==================== ======
+Figure               Value
+==================== ======
+cells_added          853
+cells_removed        253
+cells_resized        0
+cells_moved          0
+nets_rerouted        1,760
+==================== ======
+
+The main figures of both tops are compared in the following table.
+
+================================= ============ ============
+Figure                            1.0 (S16)    1.1 (S17)
+================================= ============ ============
+Setup, slow corner                +35.5 ps     +20.3 ps
+Hold, fast corner                 +13.4 ps     +13.0 ps
+Port-register skew (limit 41.7)   36.6 ps      37.6 ps
+Clock latency                     650 ps       654 ps
+Clock skew                        51 ps        120 ps
+Static drop, VDD                  1.15%        1.15%
+Power (estimate)                  499.8 mW     499.9 mW
+Placed cells                      21,989       22,589
+Flat setup (F07, F08)             +17.2 ps     +17.0 ps
+Flat hold                         +2.1 ps      +2.1 ps
+Port registers off the mean, flat 33.0 ps      33.3 ps
+Drop summed at a bank, VDD / VSS  0.745/0.795% 0.745/0.795%
+================================= ============ ============
+
+The clock skew rose because the log's registers hang behind their own gate
+and leaf buffer: their latest arrival is 748 ps against 712 ps in release
+1.0 (flat timing, slow corner). Their paths meet timing with the margins of
+section 4, and no other register moved. ``make handoff`` in the same clone
+took 116 s and wrote release 1.0's views and release 1.1's views of the
+top. The pin tables of both releases were compared, 1,613 pins with none
+different, and every bad case of the hand-off failed as it must.

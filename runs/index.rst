@@ -15,49 +15,58 @@ with the commit of the scripts it ran. Slack is at the slow corner (SS,
 before the clock tree. Hold is at the fast corner from the clock tree on.
 Area is the die. F runs are flat timing of both levels together.
 
-====== ========== ============= ======= ========= ======== ========== ======= ============ =======
-Run    Level      Stage         WNS ps  TNS ps    Hold ps  Overflow   DRC     Area um2     Commit
-====== ========== ============= ======= ========= ======== ========== ======= ============ =======
-P01    tcam_bank  global route  -27.4   -3,800    --       5,328      --      38,073       --
-P02    tcam_bank  global route  -204    --        --       7,186      --      --           --
-P03    tcam_slice placement     -435.2  -264,676  --       --         --      181,771      --
-P04    tcam_bank  global route  +25.9   0         --       10         --      38,235       c125478
-P05    tcam_slice placement     +81.7   0         --       --         --      182,464      c125478
-P06    tcam_bank  detail route  +11.8   0         +9.6     15         0       38,235       --
-P07    tcam_slice clock tree    -689.0  -249,172  +12.5    --         --      182,464      --
-P08    tcam_slice clock tree    +53.3   0         +23.1    --         --      182,464      61e7baf
-S01    tcam_bank  sign-off      +7.4    0         +6.8     --         0       38,235       1e0b65f
-S02    tcam_bank  sign-off      +30.4   0         +0.1     --         0       38,235       ca7ac5f
-P09    tcam_bank  post-route    +11.6   0         +3.7     45         0       38,235       6dd43e7
-S03    tcam_bank  sign-off      +15.0   0         +2.1     --         0       38,235       6dd43e7
-S04    tcam_bank  sign-off      +15.0   0         +2.1     --         0       38,235       d659821
-P10    tcam_slice detail route  +68.7   0         +7.2     40         0       182,464      8fa39bc
-F01    both       flat          +28.8   0         +3.7     --         --      --           d659821
-P11    tcam_slice global route  --      --        --       706        --      182,464      --
-P12    tcam_slice detail route  -5.3    -181.5    -14.3    7          0       182,464      --
-P13    tcam_slice post-route    +36.4   0         +13.3    8          0       182,464      62489ed
-F02    both       flat          +23.5   0         +3.7     --         --      --           f0031f1
-S05    tcam_slice sign-off      +33.4   0         +12.7    --         2,657   182,464      f0031f1
-P14    tcam_slice post-route    +14.2   0         +12.8    0          0       182,464      5678fe9
-S06    tcam_slice sign-off      +22.6   0         +12.9    --         0       182,464      5678fe9
-F03    both       flat          +1.9    0         +3.7     --         --      --           5678fe9
-S07    tcam_bank  sign-off      +15.0   0         +2.1     --         0       38,235       614c2b4
-S08    tcam_slice sign-off      +22.6   0         +12.9    --         0       182,464      614c2b4
-P15    tcam_slice post-route    +51.9   0         +14.0    18         0       182,464      66fe217
-S09    tcam_slice sign-off      +53.1   0         +13.4    --         0       182,464      66fe217
-F04    both       flat          +28.8   0         +3.7     --         --      --           66fe217
-S10    tcam_bank  sign-off      +5.6    0         +2.9     --         0       38,235       dfc5e53
-I01    tcam_slice drop only     --      --        --       --         --      182,464      dfc5e53
-P16    tcam_slice post-route    +34.5   0         +13.1    6          0       182,464      bbaaece
-I02    tcam_slice drop only     --      --        --       --         --      182,464      bbaaece
-S11    tcam_slice sign-off      +35.5   0         +13.4    --         0       182,464      934a2c9
-F05    both       flat          +17.2   0         +2.1     --         --      --           934a2c9
-S12    tcam_bank  sign-off      +5.6    0         +2.9     --         0       38,235       2d336df
-S13    tcam_slice sign-off      +35.5   0         +13.4    --         0       182,464      2d336df
-F06    both       flat          +17.2   0         +2.1     --         --      --           2d336df
-R01    tcam_bank  release       +5.6    0         +2.9     --         0       38,235       2d336df
-R02    tcam_slice release       +35.5   0         +13.4    --         0       182,464      2d336df
-====== ========== ============= ======= ========= ======== ========== ======= ============ =======
+====== ============== ============= ======= ========= ======== ========== ======= ============ =======
+Run    Level          Stage         WNS ps  TNS ps    Hold ps  Overflow   DRC     Area um2     Commit
+====== ============== ============= ======= ========= ======== ========== ======= ============ =======
+P01    tcam_bank      global route  -27.4   -3,800    --       5,328      --      38,073       --
+P02    tcam_bank      global route  -204    --        --       7,186      --      --           --
+P03    tcam_slice     placement     -435.2  -264,676  --       --         --      181,771      --
+P04    tcam_bank      global route  +25.9   0         --       10         --      38,235       c125478
+P05    tcam_slice     placement     +81.7   0         --       --         --      182,464      c125478
+P06    tcam_bank      detail route  +11.8   0         +9.6     15         0       38,235       --
+P07    tcam_slice     clock tree    -689.0  -249,172  +12.5    --         --      182,464      --
+P08    tcam_slice     clock tree    +53.3   0         +23.1    --         --      182,464      61e7baf
+S01    tcam_bank      sign-off      +7.4    0         +6.8     --         0       38,235       1e0b65f
+S02    tcam_bank      sign-off      +30.4   0         +0.1     --         0       38,235       ca7ac5f
+P09    tcam_bank      post-route    +11.6   0         +3.7     45         0       38,235       6dd43e7
+S03    tcam_bank      sign-off      +15.0   0         +2.1     --         0       38,235       6dd43e7
+S04    tcam_bank      sign-off      +15.0   0         +2.1     --         0       38,235       d659821
+P10    tcam_slice     detail route  +68.7   0         +7.2     40         0       182,464      8fa39bc
+F01    both           flat          +28.8   0         +3.7     --         --      --           d659821
+P11    tcam_slice     global route  --      --        --       706        --      182,464      --
+P12    tcam_slice     detail route  -5.3    -181.5    -14.3    7          0       182,464      --
+P13    tcam_slice     post-route    +36.4   0         +13.3    8          0       182,464      62489ed
+F02    both           flat          +23.5   0         +3.7     --         --      --           f0031f1
+S05    tcam_slice     sign-off      +33.4   0         +12.7    --         2,657   182,464      f0031f1
+P14    tcam_slice     post-route    +14.2   0         +12.8    0          0       182,464      5678fe9
+S06    tcam_slice     sign-off      +22.6   0         +12.9    --         0       182,464      5678fe9
+F03    both           flat          +1.9    0         +3.7     --         --      --           5678fe9
+S07    tcam_bank      sign-off      +15.0   0         +2.1     --         0       38,235       614c2b4
+S08    tcam_slice     sign-off      +22.6   0         +12.9    --         0       182,464      614c2b4
+P15    tcam_slice     post-route    +51.9   0         +14.0    18         0       182,464      66fe217
+S09    tcam_slice     sign-off      +53.1   0         +13.4    --         0       182,464      66fe217
+F04    both           flat          +28.8   0         +3.7     --         --      --           66fe217
+S10    tcam_bank      sign-off      +5.6    0         +2.9     --         0       38,235       dfc5e53
+I01    tcam_slice     drop only     --      --        --       --         --      182,464      dfc5e53
+P16    tcam_slice     post-route    +34.5   0         +13.1    6          0       182,464      bbaaece
+I02    tcam_slice     drop only     --      --        --       --         --      182,464      bbaaece
+S11    tcam_slice     sign-off      +35.5   0         +13.4    --         0       182,464      934a2c9
+F05    both           flat          +17.2   0         +2.1     --         --      --           934a2c9
+S12    tcam_bank      sign-off      +5.6    0         +2.9     --         0       38,235       2d336df
+S13    tcam_slice     sign-off      +35.5   0         +13.4    --         0       182,464      2d336df
+F06    both           flat          +17.2   0         +2.1     --         --      --           2d336df
+R01    tcam_bank      release       +5.6    0         +2.9     --         0       38,235       2d336df
+R02    tcam_slice     release       +35.5   0         +13.4    --         0       182,464      2d336df
+E01    tcam_slice_eco ECO           -263.0  -9,351.1  +9.0     --         0       182,464      --
+E02    tcam_slice_eco ECO           +14.1   0         +10.0    --         0       182,464      779dfe4
+E03    tcam_slice_eco ECO           +20.1   0         +12.8    --         0       182,464      5d82f0e
+S14    tcam_slice_eco sign-off      +20.3   0         +13.0    --         0       182,464      5d82f0e
+S15    tcam_bank      sign-off      +5.6    0         +2.9     --         0       38,235       5448305
+S16    tcam_slice     sign-off      +35.5   0         +13.4    --         0       182,464      5448305
+S17    tcam_slice_eco sign-off      +20.3   0         +13.0    --         0       182,464      5448305
+F07    both           flat          +17.2   0         +2.1     --         --      --           5448305
+F08    both, 1.1      flat          +17.0   0         +2.1     --         --      --           5448305
+====== ============== ============= ======= ========= ======== ========== ======= ============ =======
 
 The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed
 with the router's extracted parasitics in the flow's own timing, and their
@@ -86,6 +95,12 @@ The runs are described in the following records.
 * F01 to F05: flat timing (``flat_timing.rst``).
 * S12, S13, F06, R01 and R02: release 1.0, ``make signoff`` from a clean
   checkout and the sign-off command's release bars (``release.rst``).
+* E01 to E03 and S14: release 1.1, the error-log ECO of the routed top and
+  the first whole sign-off run of its configuration
+  (``eco_error_log.rst``). E runs are timed by the flow's own timing on
+  extracted wires, against the flow's constraints.
+* S15 to S17, F07 and F08: release 1.1, ``make signoff`` from a clean
+  checkout with all three configurations (``eco_error_log.rst``, section 5).
 
 2 RTL freeze
 ============
