@@ -205,4 +205,6 @@ and leaf buffer: their latest arrival is 748 ps against 712 ps in release
 section 4, and no other register moved. ``make handoff`` in the same clone
 took 116 s and wrote release 1.0's views and release 1.1's views of the
 top. The pin tables of both releases were compared, 1,613 pins with none
-different, and every bad case of the hand-off failed as it must.
+different, and every bad case of the hand-off failed as it must. The
+sign-off command's release bars then passed on the ECO's configuration in
+the same clone (run R03, SIGNOFF PASS, 31 passed, report release = true).

@@ -66,6 +66,7 @@ S16    tcam_slice     sign-off      +35.5   0         +13.4    --         0     
 S17    tcam_slice_eco sign-off      +20.3   0         +13.0    --         0       182,464      5448305
 F07    both           flat          +17.2   0         +2.1     --         --      --           5448305
 F08    both, 1.1      flat          +17.0   0         +2.1     --         --      --           5448305
+R03    tcam_slice_eco release       +20.3   0         +13.0    --         0       182,464      5448305
 ====== ============== ============= ======= ========= ======== ========== ======= ============ =======
 
 The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed
@@ -99,8 +100,9 @@ The runs are described in the following records.
   the first whole sign-off run of its configuration
   (``eco_error_log.rst``). E runs are timed by the flow's own timing on
   extracted wires, against the flow's constraints.
-* S15 to S17, F07 and F08: release 1.1, ``make signoff`` from a clean
-  checkout with all three configurations (``eco_error_log.rst``, section 5).
+* S15 to S17, F07, F08 and R03: release 1.1, ``make signoff`` from a clean
+  checkout with all three configurations and the release bars of the ECO's
+  configuration (``eco_error_log.rst``, section 5).
 
 2 RTL freeze
 ============
