@@ -41,6 +41,7 @@
       "rtl/top/tcam_merge.sv",
       "rtl/top/tcam_action_table.sv",
       "rtl/top/tcam_result.sv",
+      "rtl/top/tcam_error_log.sv",
       "rtl/top/tcam_apb_regs.sv",
       "rtl/top/tcam_command_core.sv",
       "rtl/top/tcam_header_stations.sv",
@@ -63,7 +64,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_reset",
-      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=error_log"
     ],
     "instance": "dut.u_bank0"
   },

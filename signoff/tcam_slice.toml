@@ -74,7 +74,7 @@ reason = "the released APB reset enters the core through u_reset.u_apb_to_core"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.command_read*", "u_apb_regs.command_table*", "u_apb_regs.command_bank*", "u_apb_regs.command_subword*",
-          "u_apb_regs.command_row*", "u_apb_regs.command_word*", "u_apb_regs.command_data*"]
+          "u_apb_regs.command_row*", "u_apb_regs.command_word*", "u_apb_regs.command_raw*", "u_apb_regs.command_data*"]
 reason = "the command register is loaded only on acceptance and held until the acknowledge, and the core takes it in the launch slot that follows the synchronised toggle"
 
 # ----------------------------------------------------------------------------

@@ -17,7 +17,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   models/*.sv tests/models/*.sv $design tb/tcam_model_pkg.sv tb/tcam_stimulus_pkg.sv tb/tcam_tb.sv > "$out/build.log" 2>&1 \
   || { grep -m 5 "%Error" "$out/build.log"; exit 1; }
 
-runs="${RUNS:-+test=workload,+test=tables,+test=subwords,+test=ordering,+test=priority,+test=ecc,+test=apb,+test=core_reset,+test=apb_reset,+test=both_reset,+test=reset_random +verilator+rand+reset+2 +verilator+seed+7}"
+runs="${RUNS:-+test=workload,+test=tables,+test=subwords,+test=ordering,+test=priority,+test=ecc,+test=apb,+test=core_reset,+test=apb_reset,+test=both_reset,+test=reset_random +verilator+rand+reset+2 +verilator+seed+7,+test=error_log}"
 
 # One run per entry, with the core period added last as sign-off does
 failed=0

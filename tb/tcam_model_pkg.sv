@@ -30,10 +30,17 @@ package tcam_model_pkg;
   localparam logic [2:0] TABLE_ACTION  = 3'd3;
   localparam logic [2:0] TABLE_MISS    = 3'd4;
   localparam logic [2:0] TABLE_ENABLE  = 3'd5;
+  localparam logic [2:0] TABLE_LOG     = 3'd6;
 
   localparam logic [1:0] OUTCOME_NONE    = 2'd0;
   localparam logic [1:0] OUTCOME_DONE    = 2'd1;
   localparam logic [1:0] OUTCOME_UNKNOWN = 2'd2;
+
+  localparam int ERROR_NONE          = 0;
+  localparam int ERROR_CORRECTED     = 1;
+  localparam int ERROR_UNCORRECTABLE = 2;
+
+  localparam int COUNT_LIMIT = 65535;
 
   // ==========================================================================
   // Command word and lookup result
@@ -50,7 +57,7 @@ package tcam_model_pkg;
     logic       read;
   } command_t;
 
-  // known covers hit and rule, action_known covers action and error
+  // known covers hit and rule, action_known the action, error and syndrome
   typedef struct packed {
     logic        known;
     logic        action_known;
@@ -58,6 +65,7 @@ package tcam_model_pkg;
     logic [8:0]  rule;
     logic [55:0] action;
     logic        error;
+    logic [7:0]  syndrome;
   } result_t;
 
   // ==========================================================================
@@ -95,6 +103,19 @@ package tcam_model_pkg;
     return {check_bits(data), data};
   endfunction
 
+  function automatic logic [7:0] syndrome_of(logic [63:0] row);
+    return row[63:56] ^ check_bits(row[55:0]);
+  endfunction
+
+  function automatic int syndrome_class(logic [7:0] syndrome);
+    if (syndrome == 8'h00) return ERROR_NONE;
+    if ($countones(syndrome) == 1) return ERROR_CORRECTED;
+    for (int j = 0; j < 56; j++) begin
+      if (syndrome == CODE_COLUMNS[j]) return ERROR_CORRECTED;
+    end
+    return ERROR_UNCORRECTABLE;
+  endfunction
+
   function automatic void decode_action(input logic [63:0] row, output logic [55:0] data, output logic error);
     logic [7:0] syndrome;
     syndrome = row[63:56] ^ check_bits(row[55:0]);
@@ -128,6 +149,7 @@ package tcam_model_pkg;
       TABLE_ACTION:  return command.read && command.word > 1;
       TABLE_MISS:    return command.read && command.word > 1;
       TABLE_ENABLE:  return command.read && command.word > 0;
+      TABLE_LOG:     return command.read && command.word > 1;
       default:       return 1'b1;
     endcase
   endfunction
@@ -139,6 +161,7 @@ package tcam_model_pkg;
       TABLE_DEFAULT: return 4;
       TABLE_ACTION:  return 2;
       TABLE_MISS:    return 2;
+      TABLE_LOG:     return 2;
       default:       return 1;
     endcase
   endfunction
@@ -178,6 +201,23 @@ package tcam_model_pkg;
     command_t     pending_command;
     logic [127:0] pending_data;
 
+    // Error log
+    bit           log_corrected;
+    bit           log_uncorrectable;
+    logic [8:0]   log_first_rule;
+    bit           log_first_uncorrectable;
+    logic [7:0]   log_first_syndrome;
+    int           log_corrected_count;
+    int           log_uncorrectable_count;
+    bit           log_known [2];
+
+    // Log command accepted and not yet in its slot. A placed command has
+    // its slot given by the bench. Any other is judged when it completes,
+    // and an erroring lookup offered meanwhile leaves its outcome unknown.
+    bit           log_held;
+    bit           log_placed;
+    bit           log_disturbed;
+
     function new();
       for (int b = 0; b < BANKS; b++) begin
         for (int i = 0; i < SUBWORDS; i++) begin
@@ -202,6 +242,9 @@ package tcam_model_pkg;
       pending = 1'b0;
       pending_command = '0;
       pending_data = '0;
+      log_held = 1'b0;
+      log_placed = 1'b0;
+      log_disturbed = 1'b0;
       core_reset();
       apb_reset();
     endfunction
@@ -220,9 +263,20 @@ package tcam_model_pkg;
       end
       miss_action = '0;
       if (pending && !is_sram(pending_command.table_id)) pending = 1'b0;
+      clear_log(1'b1, 1'b1);
+      if (log_held) begin
+        held_word_known = 1'b0;
+        log_held = 1'b0;
+      end
     endfunction
 
     function void apb_reset();
+      // A log command caught here may still act in the core
+      if (log_held) begin
+        if (!held_command.read) log_known = '{1'b0, 1'b0};
+        else if (held_command.raw) log_known[held_command.word[0]] = 1'b0;
+        log_held = 1'b0;
+      end
       for (int k = 0; k < 4; k++) stage[k] = '0;
       busy = 1'b0;
       outcome = OUTCOME_NONE;
@@ -285,7 +339,11 @@ package tcam_model_pkg;
       busy = 1'b1;
       held_command = command;
       held_data = staged_row();
-      if (command.read) begin
+      if (command.table_id == TABLE_LOG) begin
+        log_held = 1'b1;
+        log_placed = !dual;
+        log_disturbed = 1'b0;
+      end else if (command.read) begin
         held_word = read_word(command, held_word_known);
       end else if (dual) begin
         pending = 1'b1;
@@ -295,12 +353,14 @@ package tcam_model_pkg;
     endfunction
 
     function void apply_held();
-      write_row(held_command, held_data);
+      if (held_command.table_id == TABLE_LOG) log_command(held_command);
+      else write_row(held_command, held_data);
     endfunction
 
     function void complete();
       busy = 1'b0;
       outcome = OUTCOME_DONE;
+      if (log_held) log_command(held_command);
       if (held_command.read) begin
         rdata = held_word;
         rdata_known = held_word_known;
@@ -514,6 +574,7 @@ package tcam_model_pkg;
           row = action_row(int'(result.rule), with_pending, row_known);
           result.action_known = row_known;
           decode_action(row, result.action, result.error);
+          result.syndrome = syndrome_of(row);
           return result;
         end
       end
@@ -522,6 +583,82 @@ package tcam_model_pkg;
       result.action = miss_of(with_pending);
       result.error = 1'b0;
       return result;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Error log
+    // ------------------------------------------------------------------------
+
+    function void clear_log(bit word0, bit word1);
+      if (word0) begin
+        log_corrected = 1'b0;
+        log_uncorrectable = 1'b0;
+        log_first_rule = '0;
+        log_first_uncorrectable = 1'b0;
+        log_first_syndrome = '0;
+        log_known[0] = 1'b1;
+      end
+      if (word1) begin
+        log_corrected_count = 0;
+        log_uncorrectable_count = 0;
+        log_known[1] = 1'b1;
+      end
+    endfunction
+
+    function logic [31:0] log_word(int word);
+      if (word == 0) begin
+        return {12'd0, log_first_syndrome, log_first_uncorrectable, log_first_rule, log_uncorrectable, log_corrected};
+      end
+      return {16'(log_uncorrectable_count), 16'(log_corrected_count)};
+    endfunction
+
+    function bit touches_log(result_t result);
+      return result.hit && (!result.action_known || result.syndrome != 8'h00);
+    endfunction
+
+    // Lookups are logged in the order of their slots
+    function void log_lookup(result_t seen_old, result_t seen_new);
+      int kind;
+      if (!touches_log(seen_old) && !touches_log(seen_new)) return;
+      if (log_held && !log_placed) log_disturbed = 1'b1;
+      if (!seen_old.action_known || !seen_new.action_known || seen_old.hit != seen_new.hit ||
+          seen_old.rule != seen_new.rule || seen_old.syndrome != seen_new.syndrome) begin
+        log_known = '{1'b0, 1'b0};
+        return;
+      end
+      kind = syndrome_class(seen_old.syndrome);
+      if (!log_corrected && !log_uncorrectable) begin
+        log_first_rule = seen_old.rule;
+        log_first_uncorrectable = kind == ERROR_UNCORRECTABLE;
+        log_first_syndrome = seen_old.syndrome;
+      end
+      if (kind == ERROR_CORRECTED) begin
+        log_corrected = 1'b1;
+        if (log_corrected_count < COUNT_LIMIT) log_corrected_count++;
+      end else begin
+        log_uncorrectable = 1'b1;
+        if (log_uncorrectable_count < COUNT_LIMIT) log_uncorrectable_count++;
+      end
+    endfunction
+
+    // Read, read-and-clear or clear
+    function void log_command(command_t command);
+      int word;
+      word = int'(command.word[0]);
+      held_word = '0;
+      held_word_known = 1'b1;
+      if (command.read) begin
+        held_word = log_word(word);
+        held_word_known = log_known[word] && !log_disturbed;
+        if (command.raw) begin
+          clear_log(word == 0, word == 1);
+          if (log_disturbed) log_known[word] = 1'b0;
+        end
+      end else begin
+        clear_log(1'b1, 1'b1);
+        if (log_disturbed) log_known = '{1'b0, 1'b0};
+      end
+      log_held = 1'b0;
     endfunction
 
   endclass

@@ -89,6 +89,7 @@ package tcam_stimulus_pkg;
       if (table_id inside {TABLE_BPT, TABLE_APT, TABLE_ACTION}) command.row = 9'(row);
       if (read) command.word = 2'(word);
       if (table_id == TABLE_ACTION && !read) command.raw = raw;
+      if (table_id == TABLE_LOG && read) command.raw = raw;
       return command;
     endfunction
 
@@ -97,6 +98,17 @@ package tcam_stimulus_pkg;
       logic [127:0] data;
       data = random_vector();
       return {64'b0, encode_action(data[55:0]) ^ flips};
+    endfunction
+
+    // Bits to invert in a stored row for an error of the given class
+    function logic [63:0] error_flips(int kind);
+      logic [63:0] flips;
+      if (kind == ERROR_CORRECTED) return 64'd1 << $urandom_range(63);
+      do begin
+        flips = '0;
+        repeat ($urandom_range(5, 2)) flips[$urandom_range(63)] = 1'b1;
+      end while (syndrome_class(syndrome_of(flips)) != ERROR_UNCORRECTABLE);
+      return flips;
     endfunction
 
     function void add_write(logic [2:0] table_id, int bank, int subword, int row, logic [127:0] data, bit raw);

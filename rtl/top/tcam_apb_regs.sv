@@ -25,6 +25,7 @@ module tcam_apb_regs (
   output logic [3:0]   command_subword,
   output logic [8:0]   command_row,
   output logic [1:0]   command_word,
+  output logic         command_raw,
   output logic [127:0] command_data
 );
 
@@ -46,6 +47,7 @@ module tcam_apb_regs (
   localparam logic [2:0] TableAction  = 3'd3;
   localparam logic [2:0] TableMiss    = 3'd4;
   localparam logic [2:0] TableEnable  = 3'd5;
+  localparam logic [2:0] TableLog     = 3'd6;
 
   logic [2:0]   index;
   logic         in_map;
@@ -104,6 +106,7 @@ module tcam_apb_regs (
       TableAction:  field_fault = new_read & new_word[1];
       TableMiss:    field_fault = new_read & new_word[1];
       TableEnable:  field_fault = new_read & (new_word != 2'd0);
+      TableLog:     field_fault = new_read & new_word[1];
       default:      field_fault = 1'b1;
     endcase
   end
@@ -214,6 +217,7 @@ module tcam_apb_regs (
     command_subword <= new_subword;
     command_row     <= new_row;
     command_word    <= new_word;
+    command_raw     <= new_raw;
     command_data    <= {staging[127:64], check, staging[55:0]};
   end
 

@@ -25,11 +25,13 @@ module tcam_broadcast (
   output logic           op_read,
   output logic           op_action,
   output logic           op_miss,
+  output logic           op_log,
   output logic           op_row_high
 );
 
   localparam logic [2:0] TableAction = 3'd3;
   localparam logic [2:0] TableMiss   = 3'd4;
+  localparam logic [2:0] TableLog    = 3'd6;
 
   logic           bank_table;
   logic [3:0]     bank_request;
@@ -42,7 +44,8 @@ module tcam_broadcast (
   // Operation per bank
   // --------------------------------------------------------------------------
 
-  assign bank_table = (command_table != TableAction) & (command_table != TableMiss);
+  // The action, miss-action and error-log tables stay at the top
+  assign bank_table = (command_table != TableAction) & (command_table != TableMiss) & (command_table != TableLog);
 
   // A table operation reaches only its own bank, and a key reaches all four.
   // The command fields count only in a launch slot, which never holds a key.
@@ -96,6 +99,7 @@ module tcam_broadcast (
     op_read     <= command_read;
     op_action   <= command_table == TableAction;
     op_miss     <= command_table == TableMiss;
+    op_log      <= command_table == TableLog;
     op_row_high <= command_row[8];
   end
 

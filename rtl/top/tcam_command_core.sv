@@ -14,10 +14,13 @@ module tcam_command_core (
   input  logic         op_read,
   input  logic         op_action,
   input  logic         op_miss,
+  input  logic         op_log,
   input  logic         op_word_high,
   input  logic [31:0]  bank_rdata,
   input  logic [63:0]  row_e13,
   input  logic [55:0]  miss_action,
+  input  logic [31:0]  log_word0,
+  input  logic [31:0]  log_word1,
   output logic         launch,
   output logic         ack_toggle,
   output logic [31:0]  readback
@@ -32,6 +35,7 @@ module tcam_command_core (
   logic        readback_clk;
   logic [31:0] action_word;
   logic [31:0] miss_word;
+  logic [31:0] log_word;
   logic [31:0] top_word;
   logic [31:0] readback_next;
 
@@ -70,14 +74,15 @@ module tcam_command_core (
   // Readback
   // --------------------------------------------------------------------------
 
-  // Bank tables answer at the merge, the action and miss-action tables at the
-  // result stage
-  assign top_table     = op_action | op_miss;
+  // Bank tables answer at the merge, the action, miss-action and error-log
+  // tables at the result stage
+  assign top_table     = op_action | op_miss | op_log;
   assign readback_load = op_read & ((op_e10 & !top_table) | (op_e13 & top_table));
 
   assign action_word   = op_word_high ? row_e13[63:32] : row_e13[31:0];
   assign miss_word     = op_word_high ? {8'd0, miss_action[55:32]} : miss_action[31:0];
-  assign top_word      = op_action ? action_word : miss_word;
+  assign log_word      = op_word_high ? log_word1 : log_word0;
+  assign top_word      = op_action ? action_word : (op_miss ? miss_word : log_word);
   assign readback_next = top_table ? top_word : bank_rdata;
 
   tcam_clock_gate u_readback_gate (

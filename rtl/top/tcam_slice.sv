@@ -73,10 +73,12 @@ module tcam_slice (
   logic [3:0]       command_subword;
   logic [8:0]       command_row;
   logic [1:0]       command_word;
+  logic             command_raw;
   logic [127:0]     command_data;
   logic             op_read;
   logic             op_action;
   logic             op_miss;
+  logic             op_log;
   logic             op_row_high;
   logic [31:0]      readback;
 
@@ -89,6 +91,8 @@ module tcam_slice (
   logic [63:0]      row_e13;
   logic [7:0]       syndrome_e13;
   logic [55:0]      miss_action;
+  logic [31:0]      log_word0;
+  logic [31:0]      log_word1;
 
   // --------------------------------------------------------------------------
   // Resets
@@ -146,6 +150,7 @@ module tcam_slice (
     .op_read         (op_read),
     .op_action       (op_action),
     .op_miss         (op_miss),
+    .op_log          (op_log),
     .op_row_high     (op_row_high)
   );
 
@@ -293,6 +298,22 @@ module tcam_slice (
     .miss_action  (miss_action)
   );
 
+  tcam_error_log u_error_log (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
+    .hit_e13      (hit_e13),
+    .rule_e13     (rule_e13),
+    .syndrome_e13 (syndrome_e13),
+    .op_e13       (op_e13),
+    .op_log       (op_log),
+    .op_read      (op_read),
+    .op_word_high (req_word[0]),
+    .command_raw  (command_raw),
+    .log_word0    (log_word0),
+    .log_word1    (log_word1)
+  );
+
   // --------------------------------------------------------------------------
   // Table commands
   // --------------------------------------------------------------------------
@@ -320,6 +341,7 @@ module tcam_slice (
     .command_subword (command_subword),
     .command_row     (command_row),
     .command_word    (command_word),
+    .command_raw     (command_raw),
     .command_data    (command_data)
   );
 
@@ -335,10 +357,13 @@ module tcam_slice (
     .op_read        (op_read),
     .op_action      (op_action),
     .op_miss        (op_miss),
+    .op_log         (op_log),
     .op_word_high   (req_word[0]),
     .bank_rdata     (bank_rdata),
     .row_e13        (row_e13),
     .miss_action    (miss_action),
+    .log_word0      (log_word0),
+    .log_word1      (log_word1),
     .launch         (launch),
     .ack_toggle     (ack_toggle),
     .readback       (readback)
