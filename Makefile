@@ -411,23 +411,22 @@ bank-equivalence: $(BANK)/final.odb
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Both levels and the ECO top are built to GDS and views, the sign-off
-# command runs whole on the bank and then on each top, whose check of levels
-# reads the bank's run, and the project's own checks follow, release 1.0's
-# first. Every part runs even when an earlier one fails, and the target
-# fails if any did. Only SIGNOFF PASS passes, so a level that is open on its
-# pending list fails the target too.
+# Both levels are built to GDS and views, the sign-off command runs whole on
+# the bank and then on the top, whose check of levels reads the bank's run,
+# and the project's own checks follow. Every part runs even when an earlier
+# one fails, and the target fails if any did. Only SIGNOFF PASS passes, so a
+# level that is open on its pending list fails the target too.
 SIGNOFF_JOBS ?= 8
 
 signoff:
-	@$(MAKE) --no-print-directory bank slice slice-power eco
+	@$(MAKE) --no-print-directory bank slice slice-power
 	@mkdir -p build/signoff
 	@status=0; \
-	  for level in tcam_bank tcam_slice tcam_slice_eco; do \
+	  for level in tcam_bank tcam_slice; do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) | tee build/signoff/$$level.log; \
 	    tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	  done; \
-	  for target in simulation-checks flat-timing check-layout drop-sum eco-checks; do \
+	  for target in simulation-checks flat-timing check-layout drop-sum; do \
 	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	  done; \
 	  exit $$status
@@ -435,6 +434,6 @@ signoff:
 clean:
 	rm -rf $(BANK) $(SLICE)
 
-include mk/simulation.mk mk/timing.mk mk/eco.mk mk/eco_checks.mk mk/handoff.mk
+include mk/simulation.mk mk/timing.mk mk/handoff.mk
 
 FORCE:

@@ -1,11 +1,9 @@
 # ============================================================================
-# handoff.mk : hand-off views of both releases and their checks
+# handoff.mk : hand-off views of both levels and their checks
 # ============================================================================
 
 HANDOFF             := build/handoff
-HANDOFF_RELEASE     := 1.0
-HANDOFF_ECO         := build/handoff_1.1
-HANDOFF_ECO_RELEASE := 1.1
+HANDOFF_RELEASE     := 2.0
 HANDOFF_BAD         := build/handoff_bad
 HANDOFF_LEVELS      := tcam_bank tcam_slice
 HANDOFF_CORNERS     := slow typical fast
@@ -36,22 +34,11 @@ handoff_files = $(1).odb $(1).def $(1).gds $(1).lef $(1).v $(1)_physical.v $(1)_
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call handoff_files,$(level)))) \
                  $(foreach run,$(FLAT_RUNS),flat_timing/flat_$(run).rpt) liberty_check.tsv
 
-# Release 1.1 changes the top alone, and its banks are release 1.0's
-HANDOFF_ECO_FILES := $(addprefix tcam_slice/,$(call handoff_files,tcam_slice)) \
-                     $(foreach run,$(FLAT_RUNS),flat_timing/flat_$(run).rpt) liberty_check.tsv \
-                     pin_table_compare.txt
-
-handoff: $(HANDOFF)/manifest.tsv $(HANDOFF_ECO)/manifest.tsv handoff-bad
-	@for folder in $(HANDOFF) $(HANDOFF_ECO); do \
-	  grep '^# release' $$folder/manifest.tsv; grep -v '^#' $$folder/manifest.tsv | column -t; \
-	done
+handoff: $(HANDOFF)/manifest.tsv handoff-bad
+	@grep '^# release' $(HANDOFF)/manifest.tsv; grep -v '^#' $(HANDOFF)/manifest.tsv | column -t
 
 $(HANDOFF)/manifest.tsv: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --release $(HANDOFF_RELEASE) --folder $(HANDOFF) --out $@ $(HANDOFF_FILES)
-
-$(HANDOFF_ECO)/manifest.tsv: $(addprefix $(HANDOFF_ECO)/,$(HANDOFF_ECO_FILES)) scripts/handoff_manifest.py FORCE
-	python3 scripts/handoff_manifest.py --release $(HANDOFF_ECO_RELEASE) --folder $(HANDOFF_ECO) --out $@ \
-	  $(HANDOFF_ECO_FILES)
 
 # $(call handoff_level,LEVEL,BUILD FOLDER,HAND-OFF FOLDER,ENVIRONMENT,EXTRA PREREQUISITES)
 define handoff_level
@@ -112,13 +99,10 @@ $(3)/$(1)_pins.csv: $(2)/final.def $(3)/$(1)_func.sdc scripts/pin_plan.py
 	python3 scripts/pin_plan.py --def $(2)/final.def --sdc $(3)/$(1)_func.sdc --out $$@
 endef
 
-# The ECO top is read with release 1.0's constraints and banks
-HANDOFF_ECO_ENV = BUILD_DIR=$(ECO) FLOW_SDC=$(SLICE_SDC) FLOW_NETLIST=$(ECO)/synth/tcam_slice.v BANK_DIR=$(BANK)
 HANDOFF_BANK_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(BANK)/tcam_bank_$(corner).lib)
 
 $(eval $(call handoff_level,tcam_bank,$(BANK),$(HANDOFF)/tcam_bank,$(BANK_ENV),))
 $(eval $(call handoff_level,tcam_slice,$(SLICE),$(HANDOFF)/tcam_slice,$(SLICE_ENV),$(HANDOFF_BANK_LIBS)))
-$(eval $(call handoff_level,tcam_slice,$(ECO),$(HANDOFF_ECO)/tcam_slice,$(HANDOFF_ECO_ENV),$(HANDOFF_BANK_LIBS)))
 
 # ----------------------------------------------------------------------------
 # Views of the bank
@@ -167,39 +151,19 @@ $(2)/liberty_check.tsv: $(foreach corner,$(CHECK_CORNERS),$(2)/tcam_slice/tcam_s
 endef
 
 $(eval $(call handoff_top,$(SLICE),$(HANDOFF),$(SLICE_ENV)))
-$(eval $(call handoff_top,$(ECO),$(HANDOFF_ECO),$(HANDOFF_ECO_ENV)))
 
 # ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
 # The flat runs read whatever routed files are present, so they are started
 # here only once both levels are routed.
-HANDOFF_FLAT     := $(foreach run,$(FLAT_RUNS),$(HANDOFF)/flat_timing/flat_$(run).rpt)
-HANDOFF_ECO_FLAT := $(foreach run,$(FLAT_RUNS),$(HANDOFF_ECO)/flat_timing/flat_$(run).rpt)
+HANDOFF_FLAT := $(foreach run,$(FLAT_RUNS),$(HANDOFF)/flat_timing/flat_$(run).rpt)
 
 $(HANDOFF_FLAT) &: $(BANK)/final.odb $(SLICE)/final.odb scripts/flat_timing.tcl \
     $(sort $(wildcard constraints/tcam_slice_*.sdc))
 	$(MAKE) --no-print-directory flat-timing-runs
 	@mkdir -p $(HANDOFF)/flat_timing
 	cp $(foreach run,$(FLAT_RUNS),$(TIMING_DIR)/flat_$(run).rpt) $(HANDOFF)/flat_timing/
-
-$(HANDOFF_ECO_FLAT) &: $(BANK)/final.odb $(ECO)/final.odb scripts/flat_timing.tcl \
-    $(sort $(wildcard constraints/tcam_slice_*.sdc))
-	$(MAKE) --no-print-directory eco-flat-timing-runs
-	@mkdir -p $(HANDOFF_ECO)/flat_timing
-	cp $(foreach run,$(FLAT_RUNS),$(ECO_TIMING_DIR)/flat_$(run).rpt) $(HANDOFF_ECO)/flat_timing/
-
-# ----------------------------------------------------------------------------
-# Pins of release 1.1 against release 1.0
-# ----------------------------------------------------------------------------
-# The ECO keeps release 1.0's floorplan, so any pin that differs fails.
-$(HANDOFF_ECO)/pin_table_compare.txt: $(HANDOFF)/tcam_slice/tcam_slice_pins.csv \
-    $(HANDOFF_ECO)/tcam_slice/tcam_slice_pins.csv scripts/pin_table_compare.py
-	@rm -f $@
-	python3 scripts/pin_table_compare.py --labels "release $(HANDOFF_RELEASE)" "release $(HANDOFF_ECO_RELEASE)" \
-	  $(word 1,$^) $(word 2,$^) > $@.new; \
-	  status=$$?; cat $@.new; [ $$status -eq 0 ] || { rm -f $@.new; exit 1; }
-	mv $@.new $@
 
 # ----------------------------------------------------------------------------
 # Bad cases

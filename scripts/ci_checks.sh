@@ -42,11 +42,6 @@ step lock           signoff lock
 # that a functional run does not measure.
 step function-slice signoff_step build/ci/function-slice.out run signoff/tcam_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/so-slice
 step function-bank  signoff_step build/ci/function-bank.out  run signoff/tcam_bank.toml  --only lock,design,bench,coverage,mutants --out build/ci/so-bank
-# Release 1.1's top: the patched copy of the RTL and bench
-eco_function() {
-  make eco-src && signoff_step build/ci/function-eco.out run signoff/tcam_slice_eco.toml --only lock,design,bench --out build/ci/so-eco
-}
-step function-eco   eco_function
 step flow-bank      make ci-flow
 step equivalence    make ci-equivalence
 step floorplan-bank make ci-floorplan-check
