@@ -14,6 +14,8 @@ LIBERTY_BAD         := tests/cases/liberty_check_bad
 SDC_BAD             := tests/cases/sdc_check_bad
 MANIFEST_BAD        := tests/cases/handoff_manifest_bad
 PIN_TABLE_BAD       := tests/cases/pin_table_bad
+PIN_TABLE_BAD_LOGS  := build/pin_table_bad
+PIN_REFERENCE       := doc/reference/tcam_slice_pins_1.1.csv
 
 # A few ports of each interface of the top
 LIBERTY_CHECK_PORTS := key_valid key_data[0] key_data[119] key_tag[15] hv_in[0] hv_in[639] \
@@ -21,7 +23,7 @@ LIBERTY_CHECK_PORTS := key_valid key_data[0] key_data[119] key_tag[15] hv_in[0] 
                        res_valid res_hit res_rule[8] res_action[0] res_tag[0] res_error \
                        hv_out[0] hv_out[639] apb_prdata[0] apb_pready apb_pslverr
 
-.PHONY: handoff handoff-bad
+.PHONY: handoff handoff-bad handoff-pins-bad
 
 # ----------------------------------------------------------------------------
 # Files of each level
@@ -32,9 +34,10 @@ handoff_files = $(1).odb $(1).def $(1).gds $(1).lef $(1).v $(1)_physical.v $(1)_
                 $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call handoff_files,$(level)))) \
-                 $(foreach run,$(FLAT_RUNS),flat_timing/flat_$(run).rpt) liberty_check.tsv
+                 $(foreach run,$(FLAT_RUNS),flat_timing/flat_$(run).rpt) liberty_check.tsv \
+                 pin_table_compare.txt
 
-handoff: $(HANDOFF)/manifest.tsv handoff-bad
+handoff: $(HANDOFF)/manifest.tsv handoff-bad handoff-pins-bad
 	@grep '^# release' $(HANDOFF)/manifest.tsv; grep -v '^#' $(HANDOFF)/manifest.tsv | column -t
 
 $(HANDOFF)/manifest.tsv: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/handoff_manifest.py FORCE
@@ -166,6 +169,20 @@ $(HANDOFF_FLAT) &: $(BANK)/final.odb $(SLICE)/final.odb scripts/flat_timing.tcl 
 	cp $(foreach run,$(FLAT_RUNS),$(TIMING_DIR)/flat_$(run).rpt) $(HANDOFF)/flat_timing/
 
 # ----------------------------------------------------------------------------
+# Pins against release 1.1
+# ----------------------------------------------------------------------------
+# A release 2.0 checkout cannot build release 1.1, so the top's pins are
+# compared with the table that release 1.1's own hand-off wrote, kept in the
+# checkout. Any pin that differs fails.
+$(HANDOFF)/pin_table_compare.txt: $(PIN_REFERENCE) $(HANDOFF)/tcam_slice/tcam_slice_pins.csv \
+    scripts/pin_table_compare.py
+	@rm -f $@
+	python3 scripts/pin_table_compare.py --labels "release 1.1" "release $(HANDOFF_RELEASE)" \
+	  $(word 1,$^) $(word 2,$^) > $@.new; \
+	  status=$$?; cat $@.new; [ $$status -eq 0 ] || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
 # Bad cases
 # ----------------------------------------------------------------------------
 # Each check of the hand-off must fail on its bad case, and for its own
@@ -214,18 +231,22 @@ handoff-bad: $(HANDOFF)/tcam_slice/tcam_slice_slow.lib $(SLICE)/handoff/port_tim
 	    || { echo "handoff: the bad manifest failed, but not on its empty and missing files"; \
 	         cat $(HANDOFF_BAD)/manifest.log; exit 1; }; \
 	  echo "handoff: the bad manifest fails as it must:"; cat $(HANDOFF_BAD)/manifest.log
+
+# The pin table comparison reads no built file, so its bad cases run alone
+handoff-pins-bad:
+	@rm -rf $(PIN_TABLE_BAD_LOGS) && mkdir -p $(PIN_TABLE_BAD_LOGS)
 	@python3 scripts/pin_table_compare.py --labels reference changed $(PIN_TABLE_BAD)/tcam_slice_pins.csv \
-	  $(PIN_TABLE_BAD)/tcam_slice_pins_changed.csv > $(HANDOFF_BAD)/pin_table_changed.log 2>&1; \
+	  $(PIN_TABLE_BAD)/tcam_slice_pins_changed.csv > $(PIN_TABLE_BAD_LOGS)/pin_table_changed.log 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "handoff: the changed pin table passed"; exit 1; fi; \
-	  grep -q '^FAIL  res_hit: y_um ' $(HANDOFF_BAD)/pin_table_changed.log \
-	    && grep -q '^FAIL  key_data\[1\]: order ' $(HANDOFF_BAD)/pin_table_changed.log \
+	  grep -q '^FAIL  res_hit: y_um ' $(PIN_TABLE_BAD_LOGS)/pin_table_changed.log \
+	    && grep -q '^FAIL  key_data\[1\]: order ' $(PIN_TABLE_BAD_LOGS)/pin_table_changed.log \
 	    || { echo "handoff: the changed pin table failed, but not on its moved and reordered pins"; \
-	         cat $(HANDOFF_BAD)/pin_table_changed.log; exit 1; }; \
-	  echo "handoff: the changed pin table fails as it must:"; cat $(HANDOFF_BAD)/pin_table_changed.log
+	         cat $(PIN_TABLE_BAD_LOGS)/pin_table_changed.log; exit 1; }; \
+	  echo "handoff: the changed pin table fails as it must:"; cat $(PIN_TABLE_BAD_LOGS)/pin_table_changed.log
 	@python3 scripts/pin_table_compare.py --labels reference unparsed $(PIN_TABLE_BAD)/tcam_slice_pins.csv \
-	  $(PIN_TABLE_BAD)/tcam_slice_pins_unparsed.csv > $(HANDOFF_BAD)/pin_table_unparsed.log 2>&1; \
+	  $(PIN_TABLE_BAD)/tcam_slice_pins_unparsed.csv > $(PIN_TABLE_BAD_LOGS)/pin_table_unparsed.log 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "handoff: the unparsed pin table passed"; exit 1; fi; \
-	  grep -q 'unparsed line' $(HANDOFF_BAD)/pin_table_unparsed.log \
+	  grep -q 'unparsed line' $(PIN_TABLE_BAD_LOGS)/pin_table_unparsed.log \
 	    || { echo "handoff: the unparsed pin table failed, but not on its unparsed line"; \
-	         cat $(HANDOFF_BAD)/pin_table_unparsed.log; exit 1; }; \
-	  echo "handoff: the unparsed pin table fails as it must:"; cat $(HANDOFF_BAD)/pin_table_unparsed.log
+	         cat $(PIN_TABLE_BAD_LOGS)/pin_table_unparsed.log; exit 1; }; \
+	  echo "handoff: the unparsed pin table fails as it must:"; cat $(PIN_TABLE_BAD_LOGS)/pin_table_unparsed.log
