@@ -69,7 +69,7 @@ bank-final:     $(BANK)/final.odb
 bank-gds:       $(BANK)/final.gds
 bank-abstract:  $(BANK)/tcam_bank.lef $(BANK)/tcam_bank_slow.lib $(BANK)/tcam_bank_typical.lib \
                 $(BANK)/tcam_bank_fast.lib
-bank-pictures:  $(BANK)/place.png $(BANK)/congestion.png $(BANK)/final.png
+bank-pictures:  $(BANK)/place.png $(BANK)/congestion.png $(BANK)/final.png $(BANK)/spares.png
 
 BANK_ENV = BUILD_DIR=$(BANK) FLOW_SDC=$(BANK_SDC) FLOW_NETLIST=$(BANK)/synth/tcam_bank.v
 
@@ -193,7 +193,7 @@ slice-route:     $(SLICE)/droute.odb
 slice-fix:       $(SLICE)/fix.odb
 slice-final:     $(SLICE)/final.odb
 slice-gds:       $(SLICE)/final.gds
-slice-pictures:  $(SLICE)/place.png $(SLICE)/final.png $(SLICE)/floorplan.png
+slice-pictures:  $(SLICE)/place.png $(SLICE)/final.png $(SLICE)/floorplan.png $(SLICE)/spares.png
 
 SLICE_ENV = BUILD_DIR=$(SLICE) FLOW_SDC=$(SLICE_SDC) FLOW_NETLIST=$(SLICE)/synth/tcam_slice.v \
             BANK_DIR=$(BANK)
@@ -224,7 +224,7 @@ $(SLICE)/floorplan.sum: $(SLICE)/synth/tcam_slice.v $(SLICE_SDC) $(BANK)/tcam_ba
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.sum
 	$(SLICE_ENV) $(call layout,flow/tcam_slice/floorplan.tcl,$(SLICE)/floorplan.log)
 
-$(SLICE)/place.sum: $(SLICE)/floorplan.odb flow/tcam_slice/place.tcl $(SLICE_TCL) FORCE
+$(SLICE)/place.sum: $(SLICE)/floorplan.odb $(BANK)/scan_chains.txt flow/tcam_slice/place.tcl $(SLICE_TCL) FORCE
 	$(stamp)
 
 $(SLICE)/place.odb: $(SLICE)/place.sum
@@ -355,6 +355,25 @@ $(SLICE)/floorplan.png: $(SLICE)/final.odb flow/lib/picture.tcl
 	PICTURE_LABELS='$(SLICE_PICTURE_LABELS)' PICTURE_MARGIN=70 PICTURE_TEXT_SIZE=16 \
 	$(call picture,$(SLICE)/final.def,$(SLICE_LEFS) $(BANK_LEFS),$@,,,,0.8)
 
+# The placement step writes each level's spare cells, their regions and
+# its scan chains
+$(BANK)/spares.tsv $(BANK)/spare_regions.tsv $(BANK)/scan_chains.txt: $(BANK)/place.odb ;
+$(SLICE)/spares.tsv $(SLICE)/spare_regions.tsv: $(SLICE)/place.odb ;
+
+# Spare groups on the routed layouts, those of the APB area apart
+SLICE_APB_SPARES = $(addprefix spare_,$(addsuffix _*,$(shell awk '$$3 == "apb" {print $$4}' \
+                     $(SLICE)/spares.tsv 2>/dev/null | sort -u)))
+
+$(SLICE)/spares.png: $(SLICE)/final.odb flow/lib/picture.tcl
+	PICTURE_GROUPS='0 {spare groups, core clock} spare_g* 4 {spare groups, APB clock} {$(SLICE_APB_SPARES)}' \
+	PICTURE_PINS='' PICTURE_LABELS='$(SLICE_PICTURE_LABELS)' PICTURE_MARGIN=70 PICTURE_TEXT_SIZE=16 \
+	$(call picture,$(SLICE)/final.def,$(SLICE_LEFS) $(BANK_LEFS),$@,,,,0.8)
+
+$(BANK)/spares.png: $(BANK)/final.odb flow/lib/picture.tcl
+	PICTURE_GROUPS='0 {spare groups} spare_g*' PICTURE_PINS='' PICTURE_LABELS='' \
+	PICTURE_MARGIN=30 PICTURE_TEXT_SIZE=16 \
+	$(call picture,$(BANK)/final.def,$(BANK_LEFS),$@,,,,0.4)
+
 # Static drop per rail from the top's sign-off analysis, which it does not run
 slice-drop-map:
 	python3 scripts/drop_map.py $(DROP_TOP_IR) $(SLICE)/final.def $(SLICE)/drop_map.png $(SLICE_LEFS)
@@ -434,6 +453,6 @@ signoff:
 clean:
 	rm -rf $(BANK) $(SLICE)
 
-include mk/simulation.mk mk/timing.mk mk/handoff.mk
+include mk/simulation.mk mk/timing.mk mk/handoff.mk mk/spares.mk
 
 FORCE:

@@ -87,7 +87,7 @@ define check_layout
 	  tail -n 1 $(TIMING_DIR)/layout/$(1)_$(4).log; [ $$status -eq 0 ]
 endef
 
-check-layout: check-layout-bank check-layout-slice check-layout-bad
+check-layout: check-layout-bank check-layout-slice check-layout-bad check-spares
 
 check-layout-bank:
 	$(call check_layout,tcam_bank,$(BANK),$(BANK_LEFS),final)

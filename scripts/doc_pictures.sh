@@ -2,7 +2,7 @@
 # ============================================================================
 # doc_pictures.sh : scaled layout pictures for the documents
 # ============================================================================
-# Run after `make bank-pictures slice-pictures eco-pictures`, and `make
+# Run after `make bank-pictures slice-pictures`, and `make
 # slice-drop-map` for the drop picture, which needs the sign-off's analysis.
 # Needs ImageMagick.
 set -euo pipefail
@@ -17,8 +17,8 @@ convert build/tcam_bank/final.png      -resize 1000x doc/pictures/tcam_bank_fina
 convert build/tcam_slice/final.png     -resize 1000x doc/pictures/tcam_slice_final.png
 cp      build/tcam_slice/floorplan.png                doc/pictures/tcam_slice_floorplan.png
 convert build/tcam_slice/floorplan.png -resize 600x  doc/pictures/tcam_slice_small.png
-convert build/tcam_slice_eco/final.png -resize 1000x doc/pictures/tcam_slice_eco_final.png
-cp      build/tcam_slice_eco/eco_cells.png            doc/pictures/tcam_slice_eco_cells.png
+convert build/tcam_bank/spares.png     -resize 1000x doc/pictures/tcam_bank_spares.png
+convert build/tcam_slice/spares.png    -resize 1000x doc/pictures/tcam_slice_spares.png
 
 if [ -f build/tcam_slice/drop_map.png ]; then
   cp build/tcam_slice/drop_map.png doc/pictures/tcam_slice_drop.png

@@ -143,3 +143,180 @@ proc port_registers {clock_port} {
   }
   return $registers
 }
+
+# ----------------------------------------------------------------------------
+# Port registers to the mean arrival
+# ----------------------------------------------------------------------------
+# Each ungated port register further than the goal from the mean at the
+# slow corner first has the tree buffers with a slow edge on its way to the
+# root sized up, and then moves to the ungated leaf net within reach whose
+# own registers arrive closest to the mean at both corners. The names of
+# the nets whose pins changed are returned, and the count of registers
+# moved is left in port_registers_moved.
+
+# A register only moves where it gains, and looks twice as far where no
+# leaf within reach gains.
+proc best_leaf {inst leaves means reach} {
+  set home [[$inst findITerm CLK] getNet]
+  lassign [inst_center $inst] x y
+  set best ""
+  set best_error 0
+  foreach leaf $leaves {
+    lassign $leaf net sinks
+    if {$net eq $home} { continue }
+    foreach sink $sinks {
+      lassign [inst_center [$sink getInst]] sx sy
+      if {abs($sx - $x) + abs($sy - $y) > $reach} { continue }
+      set sink_pin [get_pins [[$sink getInst] getName]/CLK]
+      set error 0.0
+      dict for {scene mean} $means {
+        set error [expr {$error + abs([rise_arrival $sink_pin $scene] - $mean)}]
+      }
+      if {$best eq "" || $error < $best_error} {
+        set best $net
+        set best_error $error
+        set best_arrival [rise_arrival $sink_pin slow]
+      }
+    }
+  }
+  if {$best eq ""} {
+    return [list "" 0 0]
+  }
+  return [list $best $best_error $best_arrival]
+}
+
+# D pins of the registers below a tree buffer, and their worst setup
+proc tree_register_pins {inst} {
+  set pins {}
+  set pending [list [[$inst findITerm Y] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUFx* $master]} {
+        set output [[$load findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+      } elseif {[regexp {^(SDF|DFF)} $master] && [$load findITerm D] ne "NULL"} {
+        lappend pins [get_pins [$load getName]/D]
+      }
+    }
+  }
+  return $pins
+}
+
+proc worst_setup {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc port_skew_repair {clock_port goal reach_um slew_limit root_buffer} {
+  set touched [dict create]
+  set means [dict create slow [mean_clock_arrival $clock_port slow] \
+    fast [mean_clock_arrival $clock_port fast]]
+  set leaves {}
+  foreach entry [ungated_tree_nets $clock_port slow] {
+    set net [lindex $entry 0]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
+          && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] > 0} {
+      lappend leaves [list $net $sinks]
+    }
+  }
+
+  # A late port register mostly sits below a tree buffer that drives a long
+  # wire with a slow edge. Such buffers on the way from the port register to
+  # the root are sized up first, which moves every register of the branch.
+  set upsized [dict create]
+  foreach inst [port_registers $clock_port] {
+    set offset [expr {[rise_arrival [get_pins [$inst getName]/CLK] slow] - [dict get $means slow]}]
+    if {$offset <= $goal} { continue }
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} { break }
+      set slew [get_property [get_pins [$driver getName]/Y] slew_max]
+      if {$slew > $slew_limit && [[$driver getMaster] getName] ne $root_buffer
+          && ![dict exists $upsized [$driver getName]]} {
+        dict set upsized [$driver getName] [format %.1f $slew]
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  # A buffer stays as it was where sizing it up would take the setup of a
+  # register below it under port_move_slack
+  set sized 0
+  dict for {name slew} $upsized {
+    set pins [tree_register_pins [[ord::get_db_block] findInst $name]]
+    set before [worst_setup $pins]
+    set master [get_property [get_cells $name] ref_name]
+    replace_cell [get_cells $name] $root_buffer
+    set after [worst_setup $pins]
+    if {$after < $::port_move_slack && $after < $before} {
+      replace_cell [get_cells $name] $master
+      puts [format "fix: tree buffer %s with a %s ps edge stays, a larger one leaves %.1f ps of setup below it" \
+        $name $slew $after]
+      continue
+    }
+    puts "fix: tree buffer $name with a $slew ps edge sized up to $root_buffer"
+    incr sized
+  }
+  puts "fix: $sized tree buffers sized up"
+
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {round($reach_um * $dbu)}]
+  set moved 0
+  foreach inst [port_registers $clock_port] {
+    set clock_iterm [$inst findITerm CLK]
+    set pin [get_pins [$inst getName]/CLK]
+    set offset [expr {[rise_arrival $pin slow] - [dict get $means slow]}]
+    if {abs($offset) <= $goal} { continue }
+    set error 0.0
+    dict for {scene mean} $means {
+      set error [expr {$error + abs([rise_arrival $pin $scene] - $mean)}]
+    }
+    lassign [best_leaf $inst $leaves $means $reach] best best_error best_arrival
+    if {$best eq "" || $best_error >= $error} {
+      lassign [best_leaf $inst $leaves $means [expr {2 * $reach}]] best best_error best_arrival
+    }
+    if {$best eq "" || $best_error >= $error} {
+      puts [format "fix: %s %.1f ps off the mean, no ungated leaf in reach gains" [$inst getName] $offset]
+      continue
+    }
+    # A register that an input path reaches with little setup to spare, or
+    # whose own paths have little, stays where the move would eat it
+    set shift [expr {$best_arrival - [rise_arrival $pin slow]}]
+    set capture [get_property [get_pins [$inst getName]/D] slack_max]
+    set launch [get_property [get_pins [$inst getName]/QN] slack_max]
+    if {$capture + $shift < $::port_move_slack || $launch - $shift < $::port_move_slack} {
+      puts [format "fix: %s %.1f ps off the mean, stays: a move of %.1f ps leaves %.1f ps of setup in and %.1f ps out" \
+        [$inst getName] $offset $shift [expr {$capture + $shift}] [expr {$launch - $shift}]]
+      continue
+    }
+    set home [$clock_iterm getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    dict set touched [$home getName] 1
+    dict set touched [$best getName] 1
+    incr moved
+    puts [format "fix: %s %.1f ps off the mean, moved from %s to %s (%.1f ps off the means there, %.1f before)" \
+      [$inst getName] $offset [$home getName] [$best getName] $best_error $error]
+  }
+  puts "fix: $moved port registers moved"
+  set ::port_registers_moved $moved
+  return [dict keys $touched]
+}

@@ -11,6 +11,10 @@ set kit_dir $::env(FLOW_HOME)/platforms/asap7
 # flops and clock gates are placed by the flow and the RTL only, and
 # DFFHQx4 has no scan twin.
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+# The delay cells are freed for hold repair alone: one of them does the
+# work of a chain of the smallest buffers
+set kit_hold_cells      {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+                         HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set kit_tap_master      TAPCELL_ASAP7_75t_L
 set kit_fill_masters    {FILLER* DECAP*}
 set kit_site            asap7sc7p5t

@@ -287,23 +287,28 @@ proc scan_order_loops {flops count inputs outputs pattern band} {
 # Heads and tails through the stations
 # ----------------------------------------------------------------------------
 # The fixed flops of the header-vector stations run along the north and
-# south edges. Chain k takes every count-th of them, and of the other flops,
+# south edges, and fixed flops within scan_station_reach of those edges
+# (the bands' spare flops) run with them. Chain k takes every count-th of them, and of the other flops,
 # so that all chains run side by side. Its head leaves its scan input along
 # the spine west of the first block, runs the north station west to east
 # and comes back along the spine from the east, to end beside the first
 # block's scan input. Its tail takes the south station from east to west,
 # so it ends at the south-west corner beside the scan outputs.
-proc scan_order_stations {flops count split_x band} {
+proc scan_order_stations {flops count split_x band {extra {}}} {
   set block [ord::get_db_block]
-  set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
   set north {}
   set south {}
   set west {}
   set east {}
+  set die [$block getDieArea]
+  set reach [expr {round($::scan_station_reach * [[ord::get_db_tech] getDbUnitsPerMicron])}]
   foreach item [scan_items $flops] {
     set inst [lindex $item 2]
-    if {[$inst getPlacementStatus] eq "FIRM"} {
-      if {[lindex $item 1] > $middle} { lappend north $item } else { lappend south $item }
+    set y [lindex $item 1]
+    if {[$inst getPlacementStatus] eq "FIRM" && $y > [$die yMax] - $reach} {
+      lappend north $item
+    } elseif {[$inst getPlacementStatus] eq "FIRM" && $y < [$die yMin] + $reach} {
+      lappend south $item
     } elseif {[lindex $item 0] < $split_x} {
       lappend west $item
     } else {
@@ -313,16 +318,28 @@ proc scan_order_stations {flops count split_x band} {
   set head [concat [scan_walk $west $band -increasing 0] [lsort -integer -index 0 $north] \
     [scan_walk $east $band -decreasing 0]]
   set south [lsort -integer -decreasing -index 0 $south]
+  # Each flop goes to the chain that is shortest so far, counting the flops
+  # that each chain passes inside the blocks, in turn where chains tie, so
+  # that the whole chains end within one flop of each other
   set heads [lrepeat $count {}]
   set tails [lrepeat $count {}]
-  set index 0
-  foreach item $head {
-    lset heads [expr {$index % $count}] end+1 [lindex $item 2]
-    incr index
-  }
-  foreach item $south {
-    lset tails [expr {$index % $count}] end+1 [lindex $item 2]
-    incr index
+  set totals [expr {[llength $extra] == $count ? $extra : [lrepeat $count 0]}]
+  set next 0
+  foreach part {head south} {
+    foreach item [set $part] {
+      set least [tcl::mathfunc::min {*}$totals]
+      for {set step 0} {$step < $count} {incr step} {
+        set k [expr {($next + $step) % $count}]
+        if {[lindex $totals $k] == $least} { break }
+      }
+      if {$part eq "head"} {
+        lset heads $k end+1 [lindex $item 2]
+      } else {
+        lset tails $k end+1 [lindex $item 2]
+      }
+      lset totals $k [expr {[lindex $totals $k] + 1}]
+      set next [expr {($k + 1) % $count}]
+    }
   }
   return [list $heads $tails]
 }
@@ -481,6 +498,25 @@ proc scan_flops {clock} {
 # groups as its argument, empty where there are none. Style stations takes
 # the blocks that every chain passes, in order, joined to each other by the
 # RTL.
+# Flops that each chain passes inside the blocks it runs through, from the
+# block's own chain file (scan_block_chains), or none where there is none
+proc scan_block_lengths {first count blocks} {
+  if {![info exists ::scan_block_chains]} {
+    return {}
+  }
+  set lengths [lrepeat $count 0]
+  set in [open $::scan_block_chains]
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^chain scan_in\[([0-9]+)\] \S+ ([0-9]+)$} $line -> k flops]
+        && $k >= $first && $k < $first + $count} {
+      lset lengths [expr {$k - $first}] [expr {$blocks * $flops}]
+    }
+  }
+  close $in
+  puts "scan: the blocks add [join $lengths /] flops to the chains"
+  return $lengths
+}
+
 proc build_scan_chains {spec band buffer_master} {
   set chains {}
   foreach entry $spec {
@@ -505,7 +541,8 @@ proc build_scan_chains {spec band buffer_master} {
       }
       stations {
         set entry_pin [scan_pin_center "[lindex $argument 0]/[lindex $inputs 0]"]
-        lassign [scan_order_stations $flops $count [lindex $entry_pin 0] $band] heads tails
+        set extra [scan_block_lengths $first $count [llength $argument]]
+        lassign [scan_order_stations $flops $count [lindex $entry_pin 0] $band $extra] heads tails
         foreach chain_in $inputs chain_out $outputs head $heads tail $tails {
           set head_end "[lindex $argument 0]/$chain_in"
           set tail_start "[lindex $argument end]/$chain_out"
@@ -606,4 +643,35 @@ proc scan_fix_ends {chains} {
     $inst setPlacementStatus FIRM
   }
   puts "scan: [llength $moved] chain ends fixed beside their ports"
+}
+
+# ----------------------------------------------------------------------------
+# Hold on the stitch
+# ----------------------------------------------------------------------------
+# A stitch from QN to the next SI is a bare wire, and one that lands below a
+# later leaf of the tree keeps only a few picoseconds of hold, which the
+# parent's flat timing takes again. Each SI pin below the goal at the fast
+# corner gets a buffer of its own in front of it.
+proc scan_stitch_hold {goal buffer_master} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+    set iterm [$inst findITerm SI]
+    if {[$iterm getNet] eq "NULL"} { continue }
+    set pin [get_pins [$inst getName]/SI]
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $goal} {
+      lappend pins [list $pin [$inst getName] $slack]
+    }
+  }
+  set count 0
+  foreach entry $pins {
+    lassign $entry pin name slack
+    set net_name [scan_net_name "scan_hold_$name"]
+    insert_buffer -buffer_cell $buffer_master -load_pins $pin \
+      -buffer_name "${net_name}_buffer" -net_name $net_name
+    incr count
+  }
+  puts "scan: $count stitches under $goal ps of hold got a buffer"
 }

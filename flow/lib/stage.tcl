@@ -18,6 +18,13 @@ proc read_flow_sdc {} {
   }
 }
 
+proc repair_hold {margin} {
+  set cells [get_lib_cells $::kit_hold_cells]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
+}
+
 proc check_constrained {} {
   utl::teeStringBegin
   set clean [check_setup -verbose -unconstrained_endpoints]
@@ -112,4 +119,62 @@ proc adopt_region_cells {} {
     incr adopted
   }
   puts "regions: $adopted cells joined the region they stand in or the nearest"
+}
+
+# ----------------------------------------------------------------------------
+# Hold buffers that routing left with no work
+# ----------------------------------------------------------------------------
+# Hold is repaired on the tree's estimated arrivals, and the routed tree
+# moves them: a station input then keeps 40 ps more hold than it needs,
+# paid for with setup at the slow corner, where the delay cells are three
+# times slower. A hold buffer on a path with less than setup_goal of setup
+# goes where the path keeps hold_goal of hold without it, or else becomes
+# the smallest delay cell that keeps it. The nets that the changes touch
+# are returned, to be routed again.
+proc trim_hold_buffers {hold_goal setup_goal} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]] || [$inst isDoNotTouch]} { continue }
+    set out [get_pins [$inst getName]/Y]
+    set setup [get_property $out slack_max]
+    if {$setup ne "" && $setup < $setup_goal} {
+      lappend candidates [list [$inst getName] $setup]
+    }
+  }
+  set removed 0
+  set resized 0
+  set nets {}
+  foreach entry [lsort -real -index 1 $candidates] {
+    set name [lindex $entry 0]
+    set inst [$block findInst $name]
+    set in [get_pins $name/A]
+    set out [get_pins $name/Y]
+    set hold [get_property $out slack_min]
+    set delay [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
+    if {$hold eq ""} { continue }
+    if {$hold - $delay >= $hold_goal} {
+      lappend nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+      remove_buffers $name
+      incr removed
+      continue
+    }
+    # Else a smaller delay cell, where hold allows one
+    set master [[$inst getMaster] getName]
+    if {![regexp {^HB([2-4])xp67_(.*)$} $master -> size suffix]} { continue }
+    for {set smaller [expr {$size - 1}]} {$smaller >= 1} {incr smaller -1} {
+      replace_cell [get_cells $name] HB${smaller}xp67_$suffix
+      if {[get_property $out slack_min] < $hold_goal} {
+        replace_cell [get_cells $name] [expr {$smaller == $size - 1 ? $master : "HB[expr {$smaller + 1}]xp67_$suffix"}]
+        break
+      }
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend nets [[[$inst findITerm Y] getNet] getName]
+      incr resized
+    }
+  }
+  puts "hold: of [llength $candidates] hold buffers on paths under $setup_goal ps of setup,\
+    $removed removed and $resized made smaller"
+  return $nets
 }

@@ -25,8 +25,10 @@ foreach inst [macro_insts] {
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
+spare_lift
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew
+spare_settle
 
 # ----------------------------------------------------------------------------
 # Tables onto the register tree
@@ -91,7 +93,7 @@ set_propagated_clock [all_clocks]
 # bank reads worse in flat timing of the whole slice than in the bank alone.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 adopt_region_cells
 detailed_placement
 check_placement

@@ -13,6 +13,59 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Chains are ordered by where the flops land, so a plain placement comes
 # first, and the timing-driven one follows on the stitched netlist.
 global_placement -density $place_density
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Each channel and the strip is a logic region of its own, its groups
+# members of its placement group. A channel's first group stands back from
+# its mouth, where the wires of the channel crowd.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set spare_regions {}
+foreach region [[ord::get_db_block] getRegions] {
+  set rects [lmap box [$region getBoundaries] {
+    list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+  }]
+  set ends [expr {[string match channel_* [$region getName]] ? [list $spare_mouth_gap $spare_end_gap] : ""}]
+  lappend spare_regions [list [$region getName] $clock_port 30 $rects "" [$region getName] $ends]
+}
+set spare_regions [lsort -index 0 $spare_regions]
+insert_spares $spare_regions $macro_halo_x $macro_halo_y $scan_enable
+
+# The check reads the strip as the rectangles clear of the bit-position
+# tables and their halos: the band below them and the mouths between them.
+set bpt_boxes [lsort -real -index 0 [lmap inst [macro_insts] {
+  if {[[$inst getMaster] getName] ne $bpt_master} { continue }
+  set box [$inst getBBox]
+  list [expr {double([$box xMin]) / $dbu - $macro_halo_x}] [expr {double([$box yMin]) / $dbu - $macro_halo_y}] \
+    [expr {double([$box xMax]) / $dbu + $macro_halo_x}]
+}]]
+set strip [lsearch -inline -index 0 $spare_regions strip]
+lassign [lindex $strip 3 0] x0 y0 x1 y1
+set low [tcl::mathfunc::min {*}[lmap b $bpt_boxes {lindex $b 1}]]
+set rects [list [list $x0 $y0 $x1 $low]]
+set left $x0
+foreach b $bpt_boxes {
+  lassign $b bx0 by0 bx1
+  if {$bx0 > $left} { lappend rects [list $left $low $bx0 $y1] }
+  set left [expr {max($left, $bx1)}]
+}
+if {$left < $x1} { lappend rects [list $left $low $x1 $y1] }
+set table [open $build_dir/spare_regions.tsv]
+set lines [split [string trimright [read $table] "\n"] "\n"]
+close $table
+set table [open $build_dir/spare_regions.tsv w]
+foreach line $lines {
+  if {[lindex $line 0] eq "strip"} { continue }
+  puts $table $line
+}
+foreach rect $rects {
+  puts $table [format "strip %s %g %.3f %.3f %.3f %.3f" [lindex $strip 1] [lindex $strip 2] {*}$rect]
+}
+close $table
+puts "place: the strip is read as [llength $rects] rectangles clear of the bit-position tables"
+
 set chains [build_scan_chains $scan_chains $scan_band $scan_buffer]
 write_scan_chains $build_dir/scan_chains.txt $chains
 scan_fix_ends $chains

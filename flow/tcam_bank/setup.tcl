@@ -3,7 +3,7 @@
 # ============================================================================
 
 set flow_dir [file normalize [file dirname [info script]]/..]
-foreach library {kit stage checks report scan clock ports} {
+foreach library {kit stage checks report scan clock ports spares} {
   source $flow_dir/lib/$library.tcl
 }
 
@@ -72,6 +72,7 @@ set scan_enable_buffer BUFx12f_ASAP7_75t_SL
 # Placement
 # ----------------------------------------------------------------------------
 set place_density     0.30
+set spare_mouth_gap   10.0
 set setup_margin      20
 set channel_buffer    BUFx4f_ASAP7_75t_L
 set port_buffer       BUFx4f_ASAP7_75t_L
@@ -96,10 +97,20 @@ set route_slew_margin 5
 set route_hold_margin 10
 set route_iterations  64
 set route_threads     8
-set port_skew_goal    20
+# The late port registers are the ingress stage's, on input paths with
+# thin setup that an earlier clock takes away, so only those past 35 ps of
+# the limit's 41.7 are moved
+set port_skew_goal    35
 set port_move_reach   20
+set port_move_slack   15
 set branch_slew_limit 50
 set fix_hold_margin   5
+set trim_hold_goal    12
+set trim_setup_goal   60
+# The parent's flat timing reads hold inside the bank a few picoseconds
+# worse than the bank alone, so the stitches keep more
+set scan_hold_goal    12
+set scan_hold_buffer  HB1xp67_ASAP7_75t_L
 set fill_cells        {}
 foreach vt {L R SL} {
   foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -25,8 +25,10 @@ foreach inst [macro_insts] {
   }
 }
 
+spare_lift
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew
+spare_settle
 
 # ----------------------------------------------------------------------------
 # Banks and SRAMs at the mean arrival
@@ -144,7 +146,7 @@ estimate_parasitics -placement
 read_flow_sdc
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 adopt_region_cells
 detailed_placement
 check_placement

@@ -30,14 +30,27 @@ global_route -start_incremental
 set touched [dict create]
 
 # ----------------------------------------------------------------------------
+# Port registers to the mean arrival
+# ----------------------------------------------------------------------------
+# The tree clocks the east column's port registers, the result registers
+# above all, up to 36 ps after the mean that the port budgets count from.
+foreach name [port_skew_repair $clock_port $port_skew_goal $port_move_reach $branch_slew_limit \
+    $clock_root_buffer] {
+  dict set touched $name 1
+}
+
+# ----------------------------------------------------------------------------
 # Slew, load and hold
 # ----------------------------------------------------------------------------
 # Detailed routes detour a few long nets beyond what global routing gave
 # repair to work on, and the extracted clock tree moves the registers
 # against the mean arrival that the port budgets count from.
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $fix_hold_margin
+foreach name [trim_hold_buffers $trim_hold_goal $trim_setup_goal] {
+  dict set touched $name 1
+}
+repair_hold $fix_hold_margin
 
 # ----------------------------------------------------------------------------
 # Placement of the new and resized cells
@@ -71,7 +84,9 @@ foreach name $changed {
   }
 }
 foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { continue }
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }

@@ -351,6 +351,14 @@ place_station [lmap name $hv_in {$block findBTerm $name}] [list $top_row [expr {
 place_station [lmap name $hv_out {$block findBTerm $name}] [list 0 $row]
 puts "floorplan: [llength $hv_in] bits of each station placed beside their pins"
 
+# The west margin beside the banks keeps its rows, which the tree builder
+# needs for its trunk from the clock pin to the spine, but the placer keeps
+# logic out of it, except beside the spine, where the key pins reach past
+# the spine's edges.
+foreach box [west_margin_boxes] {
+  create_blockage -soft -region $box
+}
+
 check_supplies -floorplanning
 report_stage floorplan
 save_stage floorplan

@@ -28,7 +28,7 @@ set_propagated_clock [all_clocks]
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 if {[worst_slack -min] < $route_hold_margin} {
-  repair_timing -hold -hold_margin $route_hold_margin
+  repair_hold $route_hold_margin
 }
 
 # ----------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # ============================================================================
 
 set flow_dir [file normalize [file dirname [info script]]/..]
-foreach library {kit stage checks report scan clock ports} {
+foreach library {kit stage checks report scan clock ports spares} {
   source $flow_dir/lib/$library.tcl
 }
 
@@ -47,6 +47,18 @@ set north_band        5.13
 set bank_step         0.432
 set macro_halo        1.0
 set tap_distance      25
+
+# The APB area: the APB completer and its synchronizers stand where the
+# placer puts them, on the spine between the west end and the command
+# core, their pins' buffers at the west end of the south band, with the
+# wires between them in the west margin, and the buffers of the wires that
+# drop from the spine to the APB pins over the south-west bank, in the
+# south band under it.
+set apb_clock         apb_pclk
+set apb_region        apb
+set apb_pins_area     {0 0 310.014 8.1}
+set key_mouth         24.0
+set spare_footprint   {2.7 1.08}
 
 set hv_first_x        60.0
 set hv_pitch          0.896
@@ -93,6 +105,8 @@ set scan_buffer       BUFx2_ASAP7_75t_L
 set scan_band         5.0
 set scan_tile         40.0
 set scan_enable_buffer BUFx12f_ASAP7_75t_L
+set scan_station_reach 10.0
+set scan_block_chains $bank_dir/scan_chains.txt
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -114,6 +128,10 @@ set bank_delay_step   20
 set bank_delay_limit  6
 set view_edge         20
 set hold_margin       5
+set port_skew_goal    20
+set port_move_reach   20
+set port_move_slack   15
+set branch_slew_limit 50
 
 # ----------------------------------------------------------------------------
 # Routing and finish
@@ -127,9 +145,41 @@ set route_hold_margin 10
 set route_iterations  64
 set route_threads     8
 set fix_hold_margin   5
+set trim_hold_goal    12
+set trim_setup_goal   60
 set fill_cells        {}
 foreach vt {L R SL} {
   foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${fill}_ASAP7_75t_$vt
   }
+}
+
+# ----------------------------------------------------------------------------
+# West margin
+# ----------------------------------------------------------------------------
+# The margin between the west edge and the banks, less its piece beside
+# the spine, as boxes in um. The placer keeps logic out of it softly, since
+# the tree builder needs its rows for its trunk to the spine.
+proc west_margin_boxes {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::bank_master} { lappend boxes [$inst getBBox] }
+  }
+  set west [expr {[tcl::mathfunc::min {*}[lmap b $boxes {$b xMin}]] / double($dbu)}]
+  set middle [expr {[[$block getDieArea] yMax] / 2}]
+  set low [expr {[tcl::mathfunc::min {*}[lmap b $boxes {$b yMin}]] / double($dbu)}]
+  set high [expr {[tcl::mathfunc::max {*}[lmap b $boxes {$b yMax}]] / double($dbu)}]
+  set spine_low [expr {[tcl::mathfunc::max {*}[lmap b $boxes {
+    if {[$b yMax] > $middle} { continue }
+    $b yMax
+  }]] / double($dbu)}]
+  set spine_high [expr {[tcl::mathfunc::min {*}[lmap b $boxes {
+    if {[$b yMin] < $middle} { continue }
+    $b yMin
+  }]] / double($dbu)}]
+  set spine_mid [expr {($spine_low + $spine_high) / 2}]
+  return [list [list 0 $low $west [expr {$spine_mid - $::key_mouth}]] \
+               [list 0 [expr {$spine_mid + $::key_mouth}] $west $high]]
 }
