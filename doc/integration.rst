@@ -313,24 +313,104 @@ Each file is named after its level, for example ``tcam_slice_slow.lib``,
 (``liberty_check.tsv``) and the manifest (``manifest.tsv``) stand in
 ``build/handoff/`` itself.
 
-The timing views are written one corner to a session, from the flow's
-constraints without port drivers, with the banks read as their views of
-the same corner. Three points must be kept in mind when the top's view is
-used.
+9 Timing views
+==============
 
-* The view's setup and hold arcs include the 5% OCV derate, but its
-  clock-to-output arcs do not. A chip that times the slice from its view
-  must derate the slice instance's cell delays by 1.05 late and 0.95
-  early, as the top does for its own cells. Without that, clock-to-output
-  reads up to 46 ps short of flat timing at the slow corner and 26 ps at
-  the fast corner.
-* Neither arc includes clock uncertainty, which the chip adds.
-* The view writer leaves out exceptions with ``-through`` or ``-to``,
-  which are the bounds of the clock-domain crossings and the hold false
-  paths to the reset synchronizers. The view may be too strict on those
-  ports.
+9.1 Derates
+-----------
 
-``make handoff`` compares the top's view with the routed top at the slow
-and the fast corner, on 20 ports from every interface, and fails on a
-difference over 2 ps. In the release run it read 0.9 ps at most, with derates taken
-as above.
+The top's timing views are written one corner to a session, from the layout
+constraints without port drivers, with the banks read as their views of the
+same corner. Each view carries the on-chip variation of sign-off. Every
+cell and net delay, on clock and data paths alike, is derated by 1.05 late
+and 0.95 early, and the action SRAMs' cell delays by 1.10 and 0.90 (section
+7). The setup and hold arcs take the late and the early derate as sign-off
+combines them at each check.
+
+Every output has two arcs from its clock, a late one and an early one, and
+the early one carries an ``sdf_cond``. A timer takes the late arc for setup and the early
+arc for hold. The slow view thus gives the chip the late derate where it
+times setup, and the fast view gives it the early derate where it times
+hold. The late arcs of the fast view and the early arcs of the slow view
+carry their derates too, as do the typical view and the combinational arcs
+from ``apb_presetn`` and ``scan_mode`` into ``apb_pready``, so that every
+corner is read as sign-off reads it.
+
+The chip must therefore time the slice instance without a derate of its
+own, at every corner. The views of releases 1.0 and 1.1 left the
+clock-to-output arcs plain and asked the chip to derate the instance by 1.05
+late and 0.95 early. That derate no longer applies, because on the present
+views it would count the variation twice.
+
+Neither the arcs nor the checks include clock uncertainty, which the chip
+adds. The insertion-delay arcs of the clock pins (``max_clock_tree_path`` and
+``min_clock_tree_path``) carry no derate.
+
+9.2 Constraints for the chip
+----------------------------
+
+A Liberty view holds one set of arcs for all modes, and its writer leaves
+out every exception with ``-through`` or ``-to``. The slice constraints that
+the views therefore cannot hold are given in the following table. They are
+the exceptions on the reset pins and every exception with ``-to`` that acts
+on a path from a port.
+
+================= ============== =====================================================
+Exception         Modes          Slice constraint and port paths
+================= ============== =====================================================
+Reset hold        layout,        ``set_false_path -hold`` from ``rst_n`` and
+                  functional,    ``apb_presetn`` to the reset synchronizers
+                  shift
+Reset bound       functional     ``set_max_delay 833 -ignore_clock_latency`` on the
+                                 same paths
+Bypass bound      layout         ``set_max_delay 10000 -ignore_clock_latency`` from
+                                 ``scan_mode`` and ``apb_presetn`` to ``clk``,
+                                 through the reset bypass into the core
+Scan enable bound layout         ``set_max_delay 10000 -ignore_clock_latency`` from
+                                 ``scan_en`` to ``apb_pclk``, into the scan enables
+                                 of the APB flops
+Crossing bound    shift          ``set_max_delay 10000 -ignore_clock_latency`` from
+                                 ``apb_pclk`` to ``clk``, at the ports on
+                                 ``apb_presetn`` through the reset bypass
+Crossing hold     layout, shift  ``set_false_path -hold`` between ``clk`` and
+                                 ``apb_pclk`` both ways, at the ports on the paths
+                                 of the three bounds above
+================= ============== =====================================================
+
+The chip replaces them with the following lines, which name the slice's
+pins through the Tcl variable ``slice``, set to the instance's path. Each
+line carries its reason.
+
+::
+
+   # Both modes
+   # The hold arcs of the reset pins are the synchronizers' removal checks, and release is retimed
+   set_false_path -hold -to [get_pins [list $slice/rst_n $slice/apb_presetn]]
+
+   # Functional mode
+   # Scan shift and the reset bypass are off, as the slice's functional mode holds them
+   set_case_analysis 0 [get_pins [list $slice/scan_en $slice/scan_mode]]
+   # Both resets are asynchronous at the pins, and the slice bounds each pin's path to its synchronizer
+   set_false_path -setup -to [get_pins [list $slice/rst_n $slice/apb_presetn]]
+
+   # Scan shift mode
+   # Chains shift and the reset pins bypass their synchronizers, as the slice's shift mode holds them
+   set_case_analysis 1 [get_pins [list $slice/scan_en $slice/scan_mode]]
+   # apb_presetn crosses into the core's copy of the APB reset, bounded by the 10 ns test period
+   set_max_delay 10000 -ignore_clock_latency -to [get_pins $slice/apb_presetn]
+
+The case analysis removes every arc of ``scan_en`` and ``scan_mode``, and with
+it their paths across the clocks. In scan shift, the false hold path also
+removes the hold check of the reset bypass, which the view cannot tell from
+the synchronizers' removal check. The bound on ``apb_presetn`` also
+replaces its check on ``apb_pclk``, whose period is 10 ns in that mode. In
+the functional mode no port path crosses the clocks.
+
+9.3 View check
+--------------
+
+``make handoff`` compares the top's view with the routed top at the slow and
+the fast corner, both timed with the sign-off derates, on 20 ports from
+every interface. Setup, hold and both clock-to-output arcs are compared, and
+the check fails on a difference over 2 ps. Every compared figure stands in
+``liberty_check.tsv`` (section 8).

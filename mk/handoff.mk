@@ -30,12 +30,13 @@ LIBERTY_CHECK_PORTS := key_valid key_data[0] key_data[119] key_tag[15] hv_in[0] 
 # ----------------------------------------------------------------------------
 # $(call handoff_files,LEVEL)
 handoff_files = $(1).odb $(1).def $(1).gds $(1).lef $(1).v $(1)_physical.v $(1)_pins.csv \
+                $(1)_spares.tsv $(1)_stage_slack.tsv \
                 $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call handoff_files,$(level)))) \
                  $(foreach run,$(FLAT_RUNS),flat_timing/flat_$(run).rpt) liberty_check.tsv \
-                 pin_table_compare.txt
+                 pin_table_compare.txt hop_cost.tsv
 
 handoff: $(HANDOFF)/manifest.tsv handoff-bad handoff-pins-bad
 	@grep '^# release' $(HANDOFF)/manifest.tsv; grep -v '^#' $(HANDOFF)/manifest.tsv | column -t
@@ -97,6 +98,19 @@ $(3)/$(1)_%.sdc: $(2)/final.odb constraints/$(1)_%.sdc $(wildcard constraints/$(
 	done
 	mv $$@.new $$@
 
+# Spare cells: the list is written by the spare check of the routed level
+$(3)/$(1)_spares.tsv: $(2)/final.def $(2)/spares.tsv $(2)/spare_regions.tsv scripts/spare_check.py
+	@mkdir -p $$(@D)
+	$(MAKE) --no-print-directory check-spares-$(if $(filter tcam_bank,$(1)),bank,slice)
+	cp build/spares/$(1)_spares.tsv $$@
+
+# Setup slack of each region's stages, for metal-only fixes
+$(3)/$(1)_stage_slack.tsv: $(2)/final.odb $(2)/spare_regions.tsv flow/handoff/stage_slack.tcl $(5)
+	@mkdir -p $$(@D) $(2)/handoff
+	HANDOFF_LEVEL=$(1) STAGE_SLACK=$$@.new $(4) \
+	  $$(call layout,flow/handoff/stage_slack.tcl,$(2)/handoff/stage_slack.log)
+	mv $$@.new $$@
+
 # Pin table
 $(3)/$(1)_pins.csv: $(2)/final.def $(3)/$(1)_func.sdc scripts/pin_plan.py
 	python3 scripts/pin_plan.py --def $(2)/final.def --sdc $(3)/$(1)_func.sdc --out $$@
@@ -106,6 +120,12 @@ HANDOFF_BANK_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(BANK)/tcam_bank_$(cor
 
 $(eval $(call handoff_level,tcam_bank,$(BANK),$(HANDOFF)/tcam_bank,$(BANK_ENV),))
 $(eval $(call handoff_level,tcam_slice,$(SLICE),$(HANDOFF)/tcam_slice,$(SLICE_ENV),$(HANDOFF_BANK_LIBS)))
+
+# One hop to a spare gate, from the kit's views (an estimate)
+$(HANDOFF)/hop_cost.tsv: flow/handoff/hop_cost.tcl flow/lib/kit.tcl
+	@mkdir -p $(@D)
+	HOP_COST=$@.new $(call layout,flow/handoff/hop_cost.tcl,$(HANDOFF)/hop_cost.log)
+	mv $@.new $@
 
 # ----------------------------------------------------------------------------
 # Views of the bank
@@ -123,7 +143,7 @@ $(HANDOFF)/tcam_bank/tcam_bank_%.lib: $(BANK)/tcam_bank_%.lib
 # ----------------------------------------------------------------------------
 # $(call handoff_top,BUILD FOLDER,RELEASE FOLDER,ENVIRONMENT)
 define handoff_top
-$(2)/tcam_slice/tcam_slice.lef $(2)/tcam_slice/tcam_slice_slow.lib &: $(1)/final.odb \
+$(2)/tcam_slice/tcam_slice.lef $(2)/tcam_slice/tcam_slice_slow.lib $(1)/handoff/views_slow.lib &: $(1)/final.odb \
     $(BANK)/tcam_bank_slow.lib flow/handoff/views.tcl $(SLICE_TCL)
 	@mkdir -p $(2)/tcam_slice $(1)/handoff
 	VIEW_CORNER=slow HANDOFF_WORK=$(1)/handoff HANDOFF_DIR=$(2)/tcam_slice $(3) \
@@ -187,11 +207,12 @@ $(HANDOFF)/pin_table_compare.txt: $(PIN_REFERENCE) $(HANDOFF)/tcam_slice/tcam_sl
 # ----------------------------------------------------------------------------
 # Each check of the hand-off must fail on its bad case, and for its own
 # fault. The view check takes the top's slow view with one edit of each
-# sed script, and the constraint check the bank's written functional file
-# with each SDC file added at its end.
-# $(call liberty_bad,NAME,FAULT)
+# sed script, or another view where one is named, and the constraint check
+# the bank's written functional file with each SDC file added at its end.
+# $(call liberty_bad,NAME,FAULT[,VIEW])
 define liberty_bad
-	@sed -f $(LIBERTY_BAD)/$(1).sed $(HANDOFF)/tcam_slice/tcam_slice_slow.lib > $(HANDOFF_BAD)/$(1).lib
+	@$(if $(3),cat $(3),sed -f $(LIBERTY_BAD)/$(1).sed $(HANDOFF)/tcam_slice/tcam_slice_slow.lib) \
+	  > $(HANDOFF_BAD)/$(1).lib
 	@python3 scripts/liberty_check.py --table $(HANDOFF_BAD)/$(1).tsv --tolerance $(LIBERTY_TOLERANCE) \
 	  --ports "$(LIBERTY_CHECK_PORTS)" $(HANDOFF_BAD)/$(1).lib:$(SLICE)/handoff/port_timing_slow.rpt \
 	  > $(HANDOFF_BAD)/$(1).log 2>&1; \
@@ -214,12 +235,14 @@ define sdc_bad
 	  echo "handoff: the bad constraints $(1) fail as they must:"; grep -m 1 '$(2)' $(HANDOFF_BAD)/sdc_$(1).log
 endef
 
-handoff-bad: $(HANDOFF)/tcam_slice/tcam_slice_slow.lib $(SLICE)/handoff/port_timing_slow.rpt \
+handoff-bad: $(HANDOFF)/tcam_slice/tcam_slice_slow.lib $(SLICE)/handoff/views_slow.lib \
+    $(SLICE)/handoff/port_timing_slow.rpt \
     $(HANDOFF)/tcam_bank/tcam_bank_func.sdc
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	$(call liberty_bad,missing_arc,0 setup arcs from clk)
 	$(call liberty_bad,altered_arc,key_data\[0\] hold rise)
 	$(call liberty_bad,unparsed_figure,unparsed figure)
+	$(call liberty_bad,no_derate,slow res_valid late rise,$(SLICE)/handoff/views_slow.lib)
 	$(call sdc_bad,unmatched_port,sdc check: .*port .req_key\[0\]. not found)
 	$(call sdc_bad,wider_uncertainty,sdc check: FAIL slow setup)
 	@python3 scripts/handoff_manifest.py --release $(HANDOFF_RELEASE) --folder $(MANIFEST_BAD) \

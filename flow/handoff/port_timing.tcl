@@ -5,8 +5,9 @@
 source [file dirname [info script]]/../tcam_slice/setup.tcl
 
 # The routed top is timed as its view was written: one corner, the banks'
-# views of that corner, extracted wires and no port drivers. VIEW_CORNER
-# names the corner and CHECK_PORTS the ports whose paths are reported.
+# views of that corner, extracted wires, no port drivers and the
+# constraints' derates, which the view carries too. VIEW_CORNER names the
+# corner and CHECK_PORTS the ports whose paths are reported.
 set view $::env(VIEW_CORNER)
 set corner [dict get {slow SS typical TT fast FF} $view]
 set macro_libs [list [kit_macro_lib $action_master] $bank_dir/${bank_master}_$view.lib]
@@ -29,7 +30,7 @@ set_clock_uncertainty -hold  0 [all_clocks]
 # ----------------------------------------------------------------------------
 # Port paths
 # ----------------------------------------------------------------------------
-proc report_port {out name derate} {
+proc report_port {out name} {
   set port [get_ports $name]
   set direction [get_property $port direction]
   set clocks [lmap clock [get_property $port clock_domains] { get_full_name $clock }]
@@ -43,7 +44,7 @@ proc report_port {out name derate} {
     foreach edge {rise fall} {
       if {$direction eq "input"} {
         foreach {check delay} {setup max hold min} {
-          puts $out "### input $name $clock $check $edge $derate"
+          puts $out "### input $name $clock $check $edge"
           with_output_to_variable text {
             report_checks -${edge}_from $port -to [get_clocks $clock] -path_delay $delay -digits 3
           }
@@ -51,7 +52,7 @@ proc report_port {out name derate} {
         }
       } else {
         foreach {check delay} {late max early min} {
-          puts $out "### output $name $clock $check $edge $derate"
+          puts $out "### output $name $clock $check $edge"
           with_output_to_variable text {
             report_checks -from $launch -${edge}_to $port -path_delay $delay -digits 3
           }
@@ -60,7 +61,7 @@ proc report_port {out name derate} {
       }
     }
   }
-  if {$direction eq "output" && $derate eq "derated"} {
+  if {$direction eq "output"} {
     puts $out "### load $name"
     with_output_to_variable text { report_net $name }
     puts $out $text
@@ -70,19 +71,6 @@ proc report_port {out name derate} {
 set out [open $report_file w]
 puts $out "corner $view"
 foreach name $::env(CHECK_PORTS) {
-  report_port $out $name derated
-}
-
-# The view's clock-to-output arcs carry no derate, which the level that
-# reads them applies, so the outputs are timed again without one.
-foreach {side factor} {early 1.0 late 1.0} {
-  set_timing_derate -cell_delay -$side $factor
-  set_timing_derate -net_delay -$side $factor
-  set_timing_derate -cell_delay -$side $factor [get_lib_cells */$action_master]
-}
-foreach name $::env(CHECK_PORTS) {
-  if {[get_property [get_ports $name] direction] eq "output"} {
-    report_port $out $name underated
-  }
+  report_port $out $name
 }
 close $out
