@@ -400,6 +400,7 @@ check-floorplan:
 	    bank)  dir=$(BANK);  block=tcam_bank;  lefs="$(BANK_LEFS)" ;; \
 	    slice) dir=$(SLICE); block=tcam_slice; lefs="$(SLICE_LEFS) $(BANK_LEFS)" ;; \
 	  esac; \
+	  if [ $$level = slice ]; then export CHECK_BLOCK_CHAINS=$(BANK)/scan_chains.txt; fi; \
 	  CHECK_BLOCK=$$block CHECK_DIR=$$dir CHECK_LEFS="$$lefs" \
 	    $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl > $$dir/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(pass|FAIL) ' $$dir/check_floorplan.log; tail -1 $$dir/check_floorplan.log; \

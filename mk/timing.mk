@@ -93,7 +93,8 @@ check-layout-bank:
 	$(call check_layout,tcam_bank,$(BANK),$(BANK_LEFS),final)
 
 check-layout-slice:
-	$(call check_layout,tcam_slice,$(SLICE),$(SLICE_LEFS) $(BANK_LEFS),final)
+	CHECK_BLOCK_CHAINS=$(BANK)/scan_chains.txt \
+	  $(call check_layout,tcam_slice,$(SLICE),$(SLICE_LEFS) $(BANK_LEFS),final)
 
 # The bad floorplan is checked at placement, as before, and the bad Vt mix
 # on its routed stage, which must show the share of its own fault.

@@ -486,6 +486,22 @@ if {![file exists $chain_file]} {
     }
   }
   close $handle
+  # A chain that passes a block counts the flops of the block's own chain of
+  # the same scan input, from the block's chain file (CHECK_BLOCK_CHAINS)
+  set block_lengths [dict create]
+  if {[info exists ::env(CHECK_BLOCK_CHAINS)]} {
+    if {![file exists $::env(CHECK_BLOCK_CHAINS)]} {
+      fault "block scan chain file $::env(CHECK_BLOCK_CHAINS) is missing"
+    } else {
+      set handle [open $::env(CHECK_BLOCK_CHAINS)]
+      foreach line [split [read $handle] "\n"] {
+        if {[regexp {^chain (\S+) \S+ ([0-9]+)$} $line -> block_in block_count]} {
+          dict set block_lengths $block_in $block_count
+        }
+      }
+      close $handle
+    }
+  }
   set domains [dict create]
   set lengths [dict create]
   set broken 0
@@ -535,7 +551,19 @@ if {![file exists $chain_file]} {
       continue
     }
     dict incr domains $domain
-    dict lappend lengths $domain $count
+    set whole $count
+    foreach passage $passages {
+      set block_in [lindex $passage 1]
+      if {[dict size $block_lengths] > 0} {
+        if {![dict exists $block_lengths $block_in]} {
+          fault "chain $chain_in passes [lindex $passage 0] at $block_in, which the block's chain file lacks"
+          incr broken
+        } else {
+          incr whole [dict get $block_lengths $block_in]
+        }
+      }
+    }
+    dict lappend lengths $domain $whole
     if {$last eq "" || [string first / $chain_end] > 0 || [port_distance $last $chain_end] > $end_reach} {
       incr far
     }
@@ -558,7 +586,7 @@ if {![file exists $chain_file]} {
     if {[lindex $counts end] - [lindex $counts 0] > 1} { lappend uneven "$clock [lindex $counts 0] to [lindex $counts end]" }
   }
   if {[llength $uneven] == 0 && $broken == 0} {
-    pass "chains of each clock within one flop of each other in length"
+    pass "chains of each clock within one flop of each other in length[expr {[dict size $block_lengths] ? {, with the flops they pass in the blocks} : {}}]"
   } elseif {[llength $uneven] > 0} {
     fault "chains uneven: [join $uneven {, }]"
   }

@@ -27,9 +27,12 @@ if {[llength $regions] == 0} {
   error "stage slack: no regions in $build_dir/spare_regions.tsv"
 }
 
-proc region_of {x y} {
+# Regions of different clocks may overlap: a register belongs to the first
+# listed region of its own clock that holds it
+proc region_of {x y clocks} {
   foreach entry $::regions {
     lassign $entry name clock pitch x0 y0 x1 y1
+    if {$clock ni $clocks} { continue }
     if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return $name }
   }
   return ""
@@ -42,7 +45,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]] || [string match spare_* $name]} { continue }
   lassign [inst_center $inst] x y
-  set region [region_of [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set clocks [lmap clock [get_property [get_pins $name/CLK] clocks] { get_full_name $clock }]
+  set region [region_of [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $clocks]
   if {$region eq ""} {
     error "stage slack: $name stands in no region"
   }

@@ -318,28 +318,36 @@ proc scan_order_stations {flops count split_x band {extra {}}} {
   set head [concat [scan_walk $west $band -increasing 0] [lsort -integer -index 0 $north] \
     [scan_walk $east $band -decreasing 0]]
   set south [lsort -integer -decreasing -index 0 $south]
-  # Each flop goes to the chain that is shortest so far, counting the flops
-  # that each chain passes inside the blocks, in turn where chains tie, so
-  # that the whole chains end within one flop of each other
+  # Whole chains, counting the flops that each passes inside the blocks,
+  # end within one flop of each other: each chain's share of the flops here
+  # is set first, and a chain with a smaller share joins the rounds later,
+  # so that every chain still ends at the west end of the south station
   set heads [lrepeat $count {}]
   set tails [lrepeat $count {}]
-  set totals [expr {[llength $extra] == $count ? $extra : [lrepeat $count 0]}]
+  set extra [expr {[llength $extra] == $count ? $extra : [lrepeat $count 0]}]
+  set items [concat [lmap item $head {list head $item}] [lmap item $south {list tail $item}]]
+  set total [expr {[llength $items] + [tcl::mathop::+ {*}$extra]}]
+  set shares {}
+  for {set k 0} {$k < $count} {incr k} {
+    set whole [expr {$total / $count + ($k < $total % $count)}]
+    lappend shares [expr {$whole - [lindex $extra $k]}]
+  }
+  set most [tcl::mathfunc::max {*}$shares]
+  set given [lrepeat $count 0]
   set next 0
-  foreach part {head south} {
-    foreach item [set $part] {
-      set least [tcl::mathfunc::min {*}$totals]
-      for {set step 0} {$step < $count} {incr step} {
-        set k [expr {($next + $step) % $count}]
-        if {[lindex $totals $k] == $least} { break }
-      }
+  for {set round 0} {$next < [llength $items]} {incr round} {
+    for {set k 0} {$k < $count && $next < [llength $items]} {incr k} {
+      if {$round < $most - [lindex $shares $k] || [lindex $given $k] >= [lindex $shares $k]} { continue }
+      lassign [lindex $items $next] part item
       if {$part eq "head"} {
         lset heads $k end+1 [lindex $item 2]
       } else {
         lset tails $k end+1 [lindex $item 2]
       }
-      lset totals $k [expr {[lindex $totals $k] + 1}]
-      set next [expr {($k + 1) % $count}]
+      lset given $k [expr {[lindex $given $k] + 1}]
+      incr next
     }
+    if {$round > [llength $items]} { error "scan: shares of the station chains do not add up" }
   }
   return [list $heads $tails]
 }
