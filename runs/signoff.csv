@@ -4,18 +4,18 @@ tcam_bank,bench_hv_latency_min_cycles,2
 tcam_bank,bench_latency_max_cycles,14
 tcam_bank,bench_latency_min_cycles,14
 tcam_bank,bench_lookup_rate,1
-tcam_bank,cell_area_um2,2862.36
+tcam_bank,cell_area_um2,3001.61
 tcam_bank,core_area_um2,38235.1
 tcam_bank,die_area_um2,38235.1
 tcam_bank,excepted_endpoints,0
 tcam_bank,exceptions,4
-tcam_bank,hold_slack_ns,0.002886
+tcam_bank,hold_slack_ns,0.009911
 tcam_bank,period_ns,0.83333
-tcam_bank,power_mw,117.489
-tcam_bank,setup_slack_ns,0.005551
+tcam_bank,power_mw,118.31
+tcam_bank,setup_slack_ns,0.039498
 tcam_bank,synth_cells,12128
-tcam_bank,timed_endpoints,20262
-tcam_bank,wire_length_um,442714
+tcam_bank,timed_endpoints,20414
+tcam_bank,wire_length_um,441525
 tcam_slice,bench_hv_latency_max_cycles,2
 tcam_slice,bench_hv_latency_min_cycles,2
 tcam_slice,bench_latency_max_cycles,14
