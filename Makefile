@@ -437,13 +437,16 @@ bank-equivalence: $(BANK)/final.odb
 # one fails, and the target fails if any did. Only SIGNOFF PASS passes, so a
 # level that is open on its pending list fails the target too.
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a change
+# that moves the main figures
+SIGNOFF_FLAGS ?=
 
 signoff:
 	@$(MAKE) --no-print-directory bank slice slice-power
 	@mkdir -p build/signoff
 	@status=0; \
 	  for level in tcam_bank tcam_slice; do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) | tee build/signoff/$$level.log; \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee build/signoff/$$level.log; \
 	    tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	  done; \
 	  for target in simulation-checks flat-timing check-layout drop-sum; do \

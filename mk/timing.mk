@@ -92,9 +92,9 @@ check-layout: check-layout-bank check-layout-slice check-layout-bad check-spares
 check-layout-bank:
 	$(call check_layout,tcam_bank,$(BANK),$(BANK_LEFS),final)
 
+check-layout-slice: export CHECK_BLOCK_CHAINS = $(BANK)/scan_chains.txt
 check-layout-slice:
-	CHECK_BLOCK_CHAINS=$(BANK)/scan_chains.txt \
-	  $(call check_layout,tcam_slice,$(SLICE),$(SLICE_LEFS) $(BANK_LEFS),final)
+	$(call check_layout,tcam_slice,$(SLICE),$(SLICE_LEFS) $(BANK_LEFS),final)
 
 # The bad floorplan is checked at placement, as before, and the bad Vt mix
 # on its routed stage, which must show the share of its own fault.

@@ -288,13 +288,15 @@ proc scan_order_loops {flops count inputs outputs pattern band} {
 # ----------------------------------------------------------------------------
 # The fixed flops of the header-vector stations run along the north and
 # south edges, and fixed flops within scan_station_reach of those edges
-# (the bands' spare flops) run with them. Chain k takes every count-th of them, and of the other flops,
+# (the bands' spare flops) run with them, except those west of the scan
+# outputs, which the heads take on their way from the scan inputs, so that
+# every tail still ends beside its scan output. Chain k takes every count-th of them, and of the other flops,
 # so that all chains run side by side. Its head leaves its scan input along
 # the spine west of the first block, runs the north station west to east
 # and comes back along the spine from the east, to end beside the first
 # block's scan input. Its tail takes the south station from east to west,
 # so it ends at the south-west corner beside the scan outputs.
-proc scan_order_stations {flops count split_x band {extra {}}} {
+proc scan_order_stations {flops count split_x band {extra {}} {exit_x ""}} {
   set block [ord::get_db_block]
   set north {}
   set south {}
@@ -307,7 +309,8 @@ proc scan_order_stations {flops count split_x band {extra {}}} {
     set y [lindex $item 1]
     if {[$inst getPlacementStatus] eq "FIRM" && $y > [$die yMax] - $reach} {
       lappend north $item
-    } elseif {[$inst getPlacementStatus] eq "FIRM" && $y < [$die yMin] + $reach} {
+    } elseif {[$inst getPlacementStatus] eq "FIRM" && $y < [$die yMin] + $reach
+              && ($exit_x eq "" || [lindex $item 0] >= $exit_x)} {
       lappend south $item
     } elseif {[lindex $item 0] < $split_x} {
       lappend west $item
@@ -550,7 +553,8 @@ proc build_scan_chains {spec band buffer_master} {
       stations {
         set entry_pin [scan_pin_center "[lindex $argument 0]/[lindex $inputs 0]"]
         set extra [scan_block_lengths $first $count [llength $argument]]
-        lassign [scan_order_stations $flops $count [lindex $entry_pin 0] $band $extra] heads tails
+        set exit_x [tcl::mathfunc::min {*}[lmap port $outputs {lindex [scan_pin_center $port] 0}]]
+        lassign [scan_order_stations $flops $count [lindex $entry_pin 0] $band $extra $exit_x] heads tails
         foreach chain_in $inputs chain_out $outputs head $heads tail $tails {
           set head_end "[lindex $argument 0]/$chain_in"
           set tail_start "[lindex $argument end]/$chain_out"

@@ -135,7 +135,7 @@ proc trim_hold_buffers {hold_goal setup_goal} {
   set block [ord::get_db_block]
   set candidates {}
   foreach inst [$block getInsts] {
-    if {![string match hold* [$inst getName]] || [$inst isDoNotTouch]} { continue }
+    if {![string match hold* [lindex [split [$inst getName] /] end]] || [$inst isDoNotTouch]} { continue }
     set out [get_pins [$inst getName]/Y]
     set setup [get_property $out slack_max]
     if {$setup ne "" && $setup < $setup_goal} {
@@ -144,6 +144,7 @@ proc trim_hold_buffers {hold_goal setup_goal} {
   }
   set removed 0
   set resized 0
+  set kept 0
   set nets {}
   foreach entry [lsort -real -index 1 $candidates] {
     set name [lindex $entry 0]
@@ -154,8 +155,28 @@ proc trim_hold_buffers {hold_goal setup_goal} {
     set delay [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
     if {$hold eq ""} { continue }
     if {$hold - $delay >= $hold_goal} {
-      lappend nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+      # The buffer goes unless its driver then gives up setup on its other
+      # paths, which the buffer kept from the load
+      set driver [get_pins -of_objects [get_nets -of_objects $in] -filter "direction == output"]
+      set before [expr {[llength $driver] ? [get_property $driver slack_max] : 1e30}]
+      set in_net [[[$inst findITerm A] getNet] getName]
+      set out_net [[$inst findITerm Y] getNet]
+      set master [[$inst getMaster] getName]
+      lassign [$inst getLocation] bx by
+      set loads [lmap iterm [$out_net getITerms] {
+        if {[$iterm getInst] eq $inst} { continue }
+        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+      }]
+      set out_net [$out_net getName]
       remove_buffers $name
+      set after [expr {[llength $driver] ? [get_property $driver slack_max] : 1e30}]
+      if {$after < $before - 1.0 && $after < $setup_goal} {
+        insert_buffer -buffer_cell $master -load_pins [get_pins [lmap load $loads {join $load /}]] \
+          -location [list [expr {$bx / 1000.0}] [expr {$by / 1000.0}]] -buffer_name $name -net_name ${name}_net
+        incr kept
+        continue
+      }
+      lappend nets $in_net $out_net
       incr removed
       continue
     }
@@ -175,6 +196,6 @@ proc trim_hold_buffers {hold_goal setup_goal} {
     }
   }
   puts "hold: of [llength $candidates] hold buffers on paths under $setup_goal ps of setup,\
-    $removed removed and $resized made smaller"
+    $removed removed, $resized made smaller and $kept put back for their drivers' setup"
   return $nets
 }

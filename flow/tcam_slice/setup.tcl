@@ -146,7 +146,7 @@ set route_iterations  64
 set route_threads     8
 set fix_hold_margin   5
 set trim_hold_goal    12
-set trim_setup_goal   60
+set trim_setup_goal   90
 set fill_cells        {}
 foreach vt {L R SL} {
   foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
