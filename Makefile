@@ -365,7 +365,7 @@ SLICE_APB_SPARES = $(addprefix spare_,$(addsuffix _*,$(shell awk '$$3 == "apb" {
                      $(SLICE)/spares.tsv 2>/dev/null | sort -u)))
 
 $(SLICE)/spares.png: $(SLICE)/final.odb flow/lib/picture.tcl
-	PICTURE_GROUPS='0 {spare groups, core clock} spare_g* 4 {spare groups, APB clock} {$(SLICE_APB_SPARES)}' \
+	PICTURE_GROUPS='0 {core spares} spare_g* 4 {APB spares} {$(SLICE_APB_SPARES)}' \
 	PICTURE_PINS='' PICTURE_LABELS='$(SLICE_PICTURE_LABELS)' PICTURE_MARGIN=70 PICTURE_TEXT_SIZE=16 \
 	$(call picture,$(SLICE)/final.def,$(SLICE_LEFS) $(BANK_LEFS),$@,,,,0.8)
 

@@ -172,3 +172,53 @@ L5    serious  A read followed by a clear loses an error that   A read with RAW 
 
 The same run also takes both counts to saturation (65,535 errors and more)
 and checks the first-error fields after a clear.
+
+5 Release 2.0 findings
+======================
+
+The plan of release 2.0 (the error log folded into the RTL, spare cells,
+margins and views with OCV) was reviewed against the requirements, the rest
+of the plan, the released design's descriptions and records, and the
+sign-off command's help. The cases in the following table were found, and
+each has its test or run on release 2.0 (``runs/release_2_0.rst``).
+
+===== ======== ================================================ =============================================== ==========================================
+ID    Severity Failing case                                     Fix                                             Test or run
+===== ======== ================================================ =============================================== ==========================================
+N1    serious  The ECO's RTL patch edits only the top's design  The fold adds the log's module and its bench    ``signoff run --only lock,design,bench``
+               description, so the bank's bench, which          run to the bank's design description and        at both levels on the fold commit
+               elaborates the whole top, fails once the top     ``command_raw*`` to the top's qualified         (daef3f2: 3 passed each, 12 runs, then
+               holds the log, and the top's crossing check      crossing in the same commit; the log keeps its  coverage and mutants); crossings of the
+               fails once the ECO's configuration goes          RTL clock gate with the core reset in its       whole sign-off runs S18 to S21
+                                                                enable
+N2    serious  Spare flops all on ``clk`` and in core chains    Spare flops of the APB area are clocked from    ``make check-spares``: the clock and chain
+               leave a fix in the APB completer without an      ``apb_pclk`` and sit in the APB chain, the      of every spare flop, and its bad case (an
+               ``apb_pclk`` register that only data pins reach  rest on ungated ``clk`` leaves in the core      APB-area spare flop on ``clk``); scan
+                                                                chains, each clock's chains within one flop     shift through every chain (release run)
+N3    serious  One group of 10 gates and 2 flops within reach   The sizing case per logic cell: the groups of   ``make check-spares`` on both routed
+               cannot hold a 20-gate fix                        its own region within 45 um hold at least 20    levels (every logic cell), and its bad
+                                                                gates and 4 flops of its clock domain           case with a group removed
+N4    serious  A 50 um reach counts a group in the next APT     Reach is measured inside one region: each       ``make check-spares`` by region, and its
+               channel, 130 um away through the mouths          channel, the strip, the spine, the east         bad case that moves a channel's groups
+                                                                column, the bands, the west margin and the APB  into the next channel
+                                                                area
+N5    serious  A hop of 50 um costs 60 to 90 ps, more than the  Groups at most 30 um apart along each region    ``make check-spares`` (pitch per region);
+               bank's setup margin and two hops more than the   (60 um in the bands); the integration           hop cost from ``flow/handoff/hop_cost.tcl``
+               broadcast decode's                               datasheet gives the hop cost and each region's  and stage slack from
+                                                                stage slack, with the 60 ps rule                ``flow/handoff/stage_slack.tcl`` in
+                                                                                                                ``make handoff``
+N6    minor    One clock-to-output arc per corner cannot carry  Each view's clock-to-output and combinational   View check against derated routed paths at
+               both derates, and a parent that keeps the 1.05   arcs carry the constraints' derates, late in    both corners, and its bad case of a view
+               and 0.95 instance derate derates the outputs     the arc for setup and early in the arc for      without the derate (``make handoff``)
+               twice; exceptions on the resets and ``-to``      hold; the instance derate is withdrawn; the
+               exceptions cannot live in a view                 exceptions go to the parent as constraint
+                                                                lines (integration datasheet, section 9)
+N7    minor    A checkout of release 2.0 cannot build release   Release 1.1's pin table is committed as a       ``make handoff`` pin-table comparison and
+               1.1's pin table                                  reference table, naming the run that wrote it   its bad cases (``make handoff-pins-bad``)
+===== ======== ================================================ =============================================== ==========================================
+
+The plan's reading of N6 assumed one clock-to-output arc a view; the view
+writer gives two, one for setup and one for hold, so every view carries
+both derates, each in its own arc. The view check of N6 ran on release
+1.0's routed top; release 2.0's hand-off was not built (README, open
+items).

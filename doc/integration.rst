@@ -302,6 +302,10 @@ SPEF                              one file at each corner
 SDC                               ``func`` and ``shift``, each standing alone
                                   in one file
 Pin table                         the position, layer and direction of every pin
+Spare-cell list                   every spare cell with its region, group,
+                                  master, clock, place and orientation
+Stage slack                       the worst setup slack of each register stage,
+                                  by logic region (section 10)
 Flat timing reports               both modes at the slow and the fast corner
 Manifest                          the size and checksum of every file, and the
                                   commit it was built from
@@ -309,9 +313,11 @@ Manifest                          the size and checksum of every file, and the
 
 Each file is named after its level, for example ``tcam_slice_slow.lib``,
 ``tcam_slice_func.sdc``, ``tcam_slice_physical.v`` and
-``tcam_slice_pins.csv``. The flat timing reports, the view check
-(``liberty_check.tsv``) and the manifest (``manifest.tsv``) stand in
-``build/handoff/`` itself.
+``tcam_slice_pins.csv``, ``tcam_slice_spares.tsv`` and
+``tcam_slice_stage_slack.tsv``. The flat timing reports, the view check
+(``liberty_check.tsv``), the hop cost (``hop_cost.tsv``, section 10), the
+pin-table comparison with release 1.1 and the manifest (``manifest.tsv``)
+stand in ``build/handoff/`` itself.
 
 9 Timing views
 ==============
@@ -414,3 +420,114 @@ the fast corner, both timed with the sign-off derates, on 20 ports from
 every interface. Setup, hold and both clock-to-output arcs are compared, and
 the check fails on a difference over 2 ps. Every compared figure stands in
 ``liberty_check.tsv`` (section 8).
+
+10 Spare cells
+==============
+
+10.1 Groups
+-----------
+
+Both levels carry spare cells in groups of 14, for fixes made with the
+metal masks alone: two INVx1, two NAND2x1, two NOR2x1, one AOI22x1, one
+OAI22x1, one XOR2x1, one BUFx2, two SDFHx1, one TIELOx1 and one TIEHIx1,
+all LVT. A cell is named ``spare_g<NN>_<kind><n>``, for example
+``spare_g07_nand1`` or ``spare_g07_dff0``. The gates take their inputs from
+their own group's tie cells (NAND2 and AOI22 from the TIEHI, the others
+from the TIELO) and leave their outputs open; they are dont_touch. The
+flops take D from the TIELO and scan enable from ``scan_en``, are clocked
+from an ungated leaf of their region's clock, and sit in that clock's scan
+chains, so a fix that uses one rewires its D and reads its QN, and the
+chain stays as it is. Every group is placed and held where the placing
+step put it. The hand-off list (section 8) gives each cell's level,
+region, group, master, clock, place and orientation.
+
+The groups follow from two rules in each logic region: neighbouring groups
+at most 30 um apart along the region (60 um in the station bands), and
+for every logic cell the groups of its own region within 45 um hold at
+least 20 gates and 4 flops of its clock. The regions are the bank's six
+APT channels and its logic strip, and the top's spine, station bands,
+east column, west margin and APB area. The APB area takes the spine, the
+south band under the south-west bank and the west margin, where the APB
+clock's logic stands among the core's, and serves the APB clock's cells
+there; a cell belongs to the region of its own clock that holds it. Reach
+is measured inside one region, never across a macro or a bank.
+
+The counts of release 2.0's routed levels (the release run's layouts, runs
+S20 and S21, ``make check-spares``) are given in the following table.
+
+=========== ============================ ======= ========== ================
+Level       Region                       Groups  Spare      Flop clock
+                                                 cells
+=========== ============================ ======= ========== ================
+tcam_bank   each APT channel             4       56         ``clk``
+tcam_bank   logic strip                  14      196        ``clk``
+tcam_bank   all                          38      532        2.6% of 20,312
+                                                            placed cells
+tcam_slice  spine                        30      420        ``clk``
+tcam_slice  north station band           17      238        ``clk``
+tcam_slice  south station band           18      252        ``clk``
+tcam_slice  east column                  12      168        ``clk``
+tcam_slice  west margin                  16      224        ``clk``
+tcam_slice  APB area: spine              30      420        ``apb_pclk``
+tcam_slice  APB area: south band         12      168        ``apb_pclk``
+tcam_slice  APB area: west margin        6       84         ``apb_pclk``
+tcam_slice  all                          141     1,974      8.5% of 23,316
+                                                            placed cells
+=========== ============================ ======= ========== ================
+
+The top carries more than the bank because its logic stands in thin strips
+and in two clocks' regions over the same ground: the spine carries a core
+and an APB group every 30 um or less, and the west margin, which the wires
+from the south-west pins climb, carries groups of both clocks.
+
+10.2 Hop cost and stage slack
+-----------------------------
+
+A fix puts a spare gate between a driver and its load, so the driver's wire
+runs out to the spare and the spare's wire runs back. The cost of that hop
+is given in the following table, for a NAND2x1 driver and spare at the slow
+corner with a 50 ps input edge and wires estimated from the kit's values
+(``hop_cost.tsv``, ``flow/handoff/hop_cost.tcl``). These are estimates, not
+routed figures.
+
+================= ================ =========================
+Distance to the   Hop cost, slow   Of which the spare gate
+spare             corner
+================= ================ =========================
+5 um              24 ps            20 ps
+15 um             47 ps            30 ps
+30 um             82 ps            47 ps
+45 um             117 ps           62 ps
+================= ================ =========================
+
+At the pitch, no logic cell is more than about 15 um from a group of its
+own region, so one hop costs about 50 ps. A core-domain fix in a register
+stage with less than about 60 ps of setup slack is therefore planned
+through a spare flop (a new stage) or is not made with metal alone. The
+worst setup slack of each region's stages on the routed levels of release
+2.0 at the slow corner, with the flow's constraints, is given in the
+following table (``*_stage_slack.tsv``, written by ``make handoff``); the
+files list every stage.
+
+=========== ==================== ========= ===================================== ======== =============
+Level       Region               Stages    Worst stage                           Worst    Stages under
+                                                                                 setup    60 ps
+=========== ==================== ========= ===================================== ======== =============
+tcam_bank   logic strip          69        ``u_ingress.stage3_selected``         43.0 ps  2
+tcam_bank   APT channels         6 each    ``default_vector_q`` (channel 0)      99.8 ps  0
+tcam_slice  spine                48        ``u_key_port.key_e1``                 33.8 ps  1
+tcam_slice  north station band   1         ``u_header_stations.north``           55.2 ps  1
+tcam_slice  south station band   1         ``u_header_stations.hv_out``          142.4 ps 0
+tcam_slice  east column          7         ``u_header_stations.north``           61.6 ps  0
+tcam_slice  APB area             21        ``u_apb_regs.rdata``                  561.1 ps 0
+=========== ==================== ========= ===================================== ======== =============
+
+The stages under 60 ps are the bank's ingress registers behind the request
+inputs, the top's key ingress registers and the north station's input
+registers: each is a port register, whose input budget is the
+specification's, so a fix there goes through a spare flop or waits for a
+new base. The spare flops are clocked from the tree like the rest but not
+balanced for a function: in the bank they arrive from 27 ps before to 72
+ps after the mean (run S20), so a fix that uses one reads its arrival
+from the routed database first.
+

@@ -67,6 +67,20 @@ S17    tcam_slice_eco sign-off      +20.3   0         +13.0    --         0     
 F07    both           flat          +17.2   0         +2.1     --         --      --           5448305
 F08    both, 1.1      flat          +17.0   0         +2.1     --         --      --           5448305
 R03    tcam_slice_eco release       +20.3   0         +13.0    --         0       182,464      5448305
+P17    tcam_bank      global route  -104.8  --        -4.2     53         --      38,235       --
+P18    tcam_bank      post-route    -35.6   --        +5.7     15         0       38,235       --
+P19    tcam_bank      post-route    +7.8    0         +11.7    33         0       38,235       --
+P20    tcam_slice     placement     -60.9   --        --       --         --      182,464      --
+P21    tcam_slice     global route  --      --        --       67         --      182,464      --
+P22    tcam_slice     clock tree    -105.8  --        -0.3     --         --      182,464      --
+P23    tcam_slice     post-route    +10.5   0         +9.9     2          0       182,464      --
+P24    tcam_slice     post-route    +50.9   0         +9.4     2          0       182,464      e6da1c5
+S18    tcam_bank      sign-off      +39.5   0         +9.9     --         0       38,235       b7cde42
+S19    tcam_slice     sign-off      +44.6   0         +9.3     --         0       182,464      e6da1c5
+F09    both           flat          +28.0   0         +9.5     --         --      --           e6da1c5
+S20    tcam_bank      sign-off      +39.5   0         +9.9     --         0       38,235       adf9eec
+S21    tcam_slice     sign-off      +45.1   0         +7.9     --         0       182,464      adf9eec
+F10    both           flat          +15.0   0         --       --         --      --           adf9eec
 ====== ============== ============= ======= ========= ======== ========== ======= ============ =======
 
 The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed
@@ -103,6 +117,17 @@ The runs are described in the following records.
 * S15 to S17, F07, F08 and R03: release 1.1, ``make signoff`` from a clean
   checkout with all three configurations and the release bars of the ECO's
   configuration (``eco_error_log.rst``, section 5).
+* P17 to P24, S18, S19 and F09: release 2.0's attempts, the spare cells
+  against the tree builder, the APB area, the west margin and the hold
+  trim, and the first whole sign-off runs of both levels (S18 wrote the
+  bank's record, S19 failed only on the levels and record checks, since
+  its bank had no run of its own in the default folder and the top had no
+  record yet) (``release_2_0.rst``, section 2). P runs without a commit
+  ran scripts that were changed before they were committed.
+* S20, S21 and F10: release 2.0, ``make signoff`` from a clean checkout
+  with ``SIGNOFF_FLAGS=--record``: both levels SIGNOFF PASS, flat timing
+  failed on its port registers in its first run (``release_2_0.rst``,
+  section 3).
 
 2 RTL freeze
 ============
