@@ -318,5 +318,53 @@ proc port_skew_repair {clock_port goal reach_um slew_limit root_buffer} {
   }
   puts "fix: $moved port registers moved"
   set ::port_registers_moved $moved
+
+  # A leaf that clocks mostly port registers (spare flops aside) and clocks
+  # them early on average gets one delay buffer (leaf_delay_buffer) ahead of
+  # its own buffer, which moves the whole leaf later: on the top's routed
+  # tree the south station and the core reset synchronizer came 20 to 45
+  # ps early, with no later leaf in reach. A level enables it by setting
+  # leaf_early_limit.
+  if {![info exists ::leaf_early_limit]} {
+    return [dict keys $touched]
+  }
+  set ports [dict create]
+  foreach inst [port_registers $clock_port] {
+    dict set ports [$inst getName] 1
+  }
+  set delayed 0
+  foreach leaf $leaves {
+    lassign $leaf net sinks
+    set offsets {}
+    set others 0
+    foreach sink $sinks {
+      if {[$sink getNet] ne $net} { continue }
+      set name [[$sink getInst] getName]
+      if {[string match spare_* $name]} { continue }
+      if {![dict exists $ports $name]} { incr others; continue }
+      lappend offsets [expr {[rise_arrival [get_pins $name/CLK] slow] - [dict get $means slow]}]
+    }
+    if {[llength $offsets] == 0 || $others > [llength $offsets]} { continue }
+    set average [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    if {$average > -$::leaf_early_limit} { continue }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} { continue }
+    set input [[$driver findITerm A] getNet]
+    lassign [inst_center $driver] dx dy
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set name "clock_late_[regsub -all {[^A-Za-z0-9_]+} [$net getName] _]"
+    dict set touched [$input getName] 1
+    insert_buffer -buffer_cell $::leaf_delay_buffer -load_pins [get_pins [$driver getName]/A] \
+      -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
+      -buffer_name ${name}_buffer -net_name $name
+    dict set touched $name 1
+    incr delayed
+    puts [format "fix: leaf %s of %d port registers, %.1f ps early on average, delayed" \
+      [$net getName] [llength $offsets] [expr {-$average}]]
+  }
+  puts "fix: $delayed early leaves delayed"
   return [dict keys $touched]
 }

@@ -352,6 +352,21 @@ proc scan_order_stations {flops count split_x band {extra {}} {exit_x ""}} {
     }
     if {$round > [llength $items]} { error "scan: shares of the station chains do not add up" }
   }
+  # No chain starts at a spare flop, which would then stand as the scan
+  # input's port register with no function to time it by
+  for {set k 0} {$k < $count} {incr k} {
+    set head [lindex $heads $k]
+    if {[llength $head] == 0 || ![string match spare_* [[lindex $head 0] getName]]} { continue }
+    for {set i 1} {$i < [llength $head]} {incr i} {
+      if {![string match spare_* [[lindex $head $i] getName]]} {
+        set first [lindex $head 0]
+        lset head 0 [lindex $head $i]
+        lset head $i $first
+        lset heads $k $head
+        break
+      }
+    }
+  }
   return [list $heads $tails]
 }
 

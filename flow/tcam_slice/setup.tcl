@@ -128,9 +128,13 @@ set bank_delay_step   20
 set bank_delay_limit  6
 set view_edge         20
 set hold_margin       5
-set port_skew_goal    20
+# Registers move only past 30 ps: the south station's registers lie 20 to
+# 31 ps early on the routed tree, and their leaves are delayed as a whole
+set port_skew_goal    30
 set port_move_reach   20
 set port_move_slack   15
+set leaf_early_limit  15
+set leaf_delay_buffer BUFx4_ASAP7_75t_L
 set branch_slew_limit 50
 
 # ----------------------------------------------------------------------------
