@@ -81,6 +81,8 @@ F09    both           flat          +28.0   0         +9.5     --         --    
 S20    tcam_bank      sign-off      +39.5   0         +9.9     --         0       38,235       adf9eec
 S21    tcam_slice     sign-off      +45.1   0         +7.9     --         0       182,464      adf9eec
 F10    both           flat          +15.0   0         --       --         --      --           adf9eec
+P25    tcam_slice     flat          +13.2   0         --       --         --      --           --
+P26    tcam_slice     flat          +15.6   0         --       --         --      --           --
 ====== ============== ============= ======= ========= ======== ========== ======= ============ =======
 
 The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed
@@ -127,7 +129,8 @@ The runs are described in the following records.
 * S20, S21 and F10: release 2.0, ``make signoff`` from a clean checkout
   with ``SIGNOFF_FLAGS=--record``: both levels SIGNOFF PASS, flat timing
   failed on its port registers in its first run (``release_2_0.rst``,
-  section 3).
+  section 3). P25 and P26: two attempts on those port registers, flat
+  timing's first run alone (``release_2_0.rst``, section 4).
 
 2 RTL freeze
 ============

@@ -173,5 +173,34 @@ placement with it and the tree with that; the post-route repair moved 286
 port registers between leaves that were all early and could not bring the
 south station's back to the mean. A fix at the cause would delay the south
 station's branch of the tree as a whole (a buffer ahead of its leaves, or a
-tree balanced with the station's registers as a group of their own), and
-it was not tried in this release. Release 2.0 is therefore not signed off.
+tree balanced with the station's registers as a group of their own); the
+attempts on it follow in section 4. Release 2.0 is therefore not signed
+off.
+
+4 Attempts on the flat port registers
+=====================================
+
+Each attempt below rebuilt the top from the release run's commit in a
+build folder of its own and ran flat timing's first run (functional mode,
+slow corner), where the release run failed. None was run through ``make
+signoff``, and none is in the committed flow's settings.
+
+* P25: the top's port-register repair moves only registers past 30 ps of
+  the mean, since the release run's repair had moved 286 of them on the
+  detailed route's wires. The detailed route already clocked the south
+  station 31 ps early, so the repair was not the cause: flat port
+  registers 48.9 ps, flat setup +13.2 ps.
+* P26: as P25, and a leaf that clocks port registers alone (spare flops
+  aside) and clocks them early on average, by 15 ps or more, gets a BUFx4
+  ahead of its own buffer (``port_skew_repair`` in ``flow/lib/clock.tcl``,
+  enabled by ``leaf_early_limit``). Ten of the south station's leaves were
+  delayed; flat port registers 46.0 ps, flat setup +15.6 ps. Four
+  registers remain beyond 41.7 ps: the core reset synchronizer's two
+  flops, 44.7 ps early on a leaf they share with other registers, and two
+  spare flops that head a scan chain beside the scan inputs and so count
+  as port registers of ``scan_in``, 46.0 ps early.
+
+The next attempt would give the reset synchronizer a leaf of its own,
+keep the spare flops off the chains' heads, and balance the tree with the
+station registers as their own group before routing, so that the post-route
+stage has no leaf to delay.
