@@ -189,7 +189,7 @@ N1    serious  The ECO's RTL patch edits only the top's design  The fold adds th
                description, so the bank's bench, which          run to the bank's design description and        at both levels on the fold commit
                elaborates the whole top, fails once the top     ``command_raw*`` to the top's qualified         (daef3f2: 3 passed each, 12 runs, then
                holds the log, and the top's crossing check      crossing in the same commit; the log keeps its  coverage and mutants); crossings of the
-               fails once the ECO's configuration goes          RTL clock gate with the core reset in its       whole sign-off runs S18 to S21
+               fails once the ECO's configuration goes          RTL clock gate with the core reset in its       whole sign-off runs S18 to S23
                                                                 enable
 N2    serious  Spare flops all on ``clk`` and in core chains    Spare flops of the APB area are clocked from    ``make check-spares``: the clock and chain
                leave a fix in the APB completer without an      ``apb_pclk`` and sit in the APB chain, the      of every spare flop, and its bad case (an
@@ -219,6 +219,4 @@ N7    minor    A checkout of release 2.0 cannot build release   Release 1.1's pi
 
 The plan's reading of N6 assumed one clock-to-output arc a view; the view
 writer gives two, one for setup and one for hold, so every view carries
-both derates, each in its own arc. The view check of N6 ran on release
-1.0's routed top; release 2.0's hand-off was not built (README, open
-items).
+both derates, each in its own arc.

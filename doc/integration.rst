@@ -417,7 +417,8 @@ the functional mode no port path crosses the clocks.
 
 ``make handoff`` compares the top's view with the routed top at the slow and
 the fast corner, both timed with the sign-off derates, on 20 ports from
-every interface. Setup, hold and both clock-to-output arcs are compared, and
+every interface (release 2.0's hand-off: 160 figures, the largest
+difference 0.91 ps). Setup, hold and both clock-to-output arcs are compared, and
 the check fails on a difference over 2 ps. Every compared figure stands in
 ``liberty_check.tsv`` (section 8).
 
@@ -453,7 +454,7 @@ there; a cell belongs to the region of its own clock that holds it. Reach
 is measured inside one region, never across a macro or a bank.
 
 The counts of release 2.0's routed levels (the release run's layouts, runs
-S20 and S21, ``make check-spares``) are given in the following table.
+S22 and S23, ``make check-spares``) are given in the following table.
 
 =========== ============================ ======= ========== ================
 Level       Region                       Groups  Spare      Flop clock
@@ -471,7 +472,7 @@ tcam_slice  west margin                  16      224        ``clk``
 tcam_slice  APB area: spine              30      420        ``apb_pclk``
 tcam_slice  APB area: south band         12      168        ``apb_pclk``
 tcam_slice  APB area: west margin        6       84         ``apb_pclk``
-tcam_slice  all                          141     1,974      8.5% of 23,316
+tcam_slice  all                          141     1,974      8.5% of 23,112
                                                             placed cells
 =========== ============================ ======= ========== ================
 
@@ -506,8 +507,8 @@ stage with less than about 60 ps of setup slack is therefore planned
 through a spare flop (a new stage) or is not made with metal alone. The
 worst setup slack of each region's stages on the routed levels of release
 2.0 at the slow corner, with the flow's constraints, is given in the
-following table (``*_stage_slack.tsv``, written by ``make handoff``); the
-files list every stage.
+following table (``*_stage_slack.tsv``, written by ``make handoff`` in the
+release run's clone); the files list every stage.
 
 =========== ==================== ========= ===================================== ======== =============
 Level       Region               Stages    Worst stage                           Worst    Stages under
@@ -515,19 +516,20 @@ Level       Region               Stages    Worst stage                          
 =========== ==================== ========= ===================================== ======== =============
 tcam_bank   logic strip          69        ``u_ingress.stage3_selected``         43.0 ps  2
 tcam_bank   APT channels         6 each    ``default_vector_q`` (channel 0)      99.8 ps  0
-tcam_slice  spine                48        ``u_key_port.key_e1``                 33.8 ps  1
-tcam_slice  north station band   1         ``u_header_stations.north``           55.2 ps  1
-tcam_slice  south station band   1         ``u_header_stations.hv_out``          142.4 ps 0
-tcam_slice  east column          7         ``u_header_stations.north``           61.6 ps  0
-tcam_slice  APB area             21        ``u_apb_regs.rdata``                  561.1 ps 0
+tcam_slice  spine                50        ``u_key_port.key_e1``                 47.3 ps  2
+tcam_slice  west margin          2         ``u_key_port.key_e1``                 52.6 ps  2
+tcam_slice  north station band   1         ``u_header_stations.north``           48.3 ps  1
+tcam_slice  south station band   1         ``u_header_stations.hv_out``          174.8 ps 0
+tcam_slice  east column          7         ``u_header_stations.north``           51.1 ps  1
+tcam_slice  APB area             21        ``u_apb_regs.rdata``                  472.0 ps 0
 =========== ==================== ========= ===================================== ======== =============
 
 The stages under 60 ps are the bank's ingress registers behind the request
 inputs, the top's key ingress registers and the north station's input
-registers: each is a port register, whose input budget is the
+registers, in the band and at the east column's top: each is a port register, whose input budget is the
 specification's, so a fix there goes through a spare flop or waits for a
 new base. The spare flops are clocked from the tree like the rest but not
 balanced for a function: in the bank they arrive from 27 ps before to 72
-ps after the mean (run S20), so a fix that uses one reads its arrival
+ps after the mean (run S22), so a fix that uses one reads its arrival
 from the routed database first.
 

@@ -83,6 +83,11 @@ S21    tcam_slice     sign-off      +45.1   0         +7.9     --         0     
 F10    both           flat          +15.0   0         --       --         --      --           adf9eec
 P25    tcam_slice     flat          +13.2   0         --       --         --      --           --
 P26    tcam_slice     flat          +15.6   0         --       --         --      --           --
+S22    tcam_bank      sign-off      +39.5   0         +9.9     --         0       38,235       843d26c
+S23    tcam_slice     sign-off      +51.3   0         +9.0     --         0       182,464      843d26c
+F11    both           flat          +36.7   0         +9.8     --         --      --           843d26c
+R04    tcam_bank      release       +39.5   0         +9.9     --         0       38,235       843d26c
+R05    tcam_slice     release       @R05ROW@
 ====== ============== ============= ======= ========= ======== ========== ======= ============ =======
 
 The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed
@@ -131,6 +136,9 @@ The runs are described in the following records.
   failed on its port registers in its first run (``release_2_0.rst``,
   section 3). P25 and P26: two attempts on those port registers, flat
   timing's first run alone (``release_2_0.rst``, section 4).
+* S22, S23, F11, R04 and R05: release 2.0, ``make signoff`` from a clean
+  checkout with ``SIGNOFF_FLAGS=--record`` and the release bars of both
+  levels (``release_2_0.rst``, section 5).
 
 2 RTL freeze
 ============

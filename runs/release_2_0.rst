@@ -180,10 +180,9 @@ off.
 4 Attempts on the flat port registers
 =====================================
 
-Each attempt below rebuilt the top from the release run's commit in a
+Each attempt below rebuilt the top from the first clean run's commit in a
 build folder of its own and ran flat timing's first run (functional mode,
-slow corner), where the release run failed. None was run through ``make
-signoff``, and none is in the committed flow's settings.
+slow corner), where that run failed.
 
 * P25: the top's port-register repair moves only registers past 30 ps of
   the mean, since the release run's repair had moved 286 of them on the
@@ -200,7 +199,38 @@ signoff``, and none is in the committed flow's settings.
   spare flops that head a scan chain beside the scan inputs and so count
   as port registers of ``scan_in``, 46.0 ps early.
 
-The next attempt would give the reset synchronizer a leaf of its own,
-keep the spare flops off the chains' heads, and balance the tree with the
-station registers as their own group before routing, so that the post-route
-stage has no leaf to delay.
+* Fix (b21909a): as P26, with a leaf delayed where port registers are
+  most of its non-spare registers, which takes in the reset synchronizer's
+  leaf, and no chain starting at a spare flop. Its flow read the top's port
+  registers within 16.6 ps of the mean after eight delayed leaves and no
+  move, and flat timing's first run 39.6 ps, with setup +36.7 ps.
+
+5 Release run
+=============
+
+Commit 843d26c was cloned afresh with an empty build folder and run as
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record``: exit 0 in 2,342 s.
+
+* ``SIGNOFF PASS tcam_bank: 28 passed`` (run S22), the same layout as S18
+  and S20: setup +39.5 ps, hold +9.9 ps, port registers within 24.7 ps of
+  the mean, clock skew 99.9 ps, drop 0.73%, 118.3 mW, 20,312 placed cells.
+* ``SIGNOFF PASS tcam_slice: 29 passed`` (run S23): setup +51.3 ps, hold
+  +9.0 ps, port-register skew 19.3 ps, clock skew 64.7 ps, insertion 759
+  ps, drop VDD 0.999% / VSS 0.780%, 501.7 mW, 23,112 placed cells, 6,102
+  synthesized, mutants 100% and 100%, SLVT 11.9%.
+* Flat timing (F11): setup +36.7 ps, hold +9.8 ps at the fast corner in
+  both modes, port registers within 39.6 ps (slow) and 23.9 ps (fast) of
+  the mean.
+* Scan shift 8 of 8 chains (bank) and 9 of 9 (top); reset state known and
+  as defined at both levels; layout targets and the spare check of both
+  levels passed, every bad case failing as it must; drop summed over both
+  levels VDD 1.04%, VSS 0.83%.
+* The run renewed ``runs/signoff.csv``. Release bars: ``signoff run
+  signoff/tcam_bank.toml --release``: SIGNOFF PASS, 29 passed (R04);
+  ``signoff/tcam_slice.toml --release``: @R05@ (R05). ``make handoff``:
+  @HANDOFF@.
+
+The top's clock skew (64.7 ps) misses its aim of 60 ps: the broadcast
+station's registers behind their clock gate arrive at 804 ps against 740
+ps for the earliest, which the tree builder balances coarsely; S19 read 41
+ps on another placement of the same flow.

@@ -21,20 +21,20 @@ tcam_slice,bench_hv_latency_min_cycles,2
 tcam_slice,bench_latency_max_cycles,14
 tcam_slice,bench_latency_min_cycles,14
 tcam_slice,bench_lookup_rate,1
-tcam_slice,cell_area_um2,2827.98
+tcam_slice,cell_area_um2,2807.28
 tcam_slice,core_area_um2,182464
 tcam_slice,die_area_um2,182464
 tcam_slice,excepted_endpoints,1728
 tcam_slice,exceptions,11
-tcam_slice,hold_slack_ns,0.00789
+tcam_slice,hold_slack_ns,0.008985
 tcam_slice,latency_spread_cycles,0
 tcam_slice,max_delays_ns,10.833
 tcam_slice,period_ns,0.83333
-tcam_slice,power_mw,502.306
-tcam_slice,setup_slack_ns,0.045094
+tcam_slice,power_mw,501.679
+tcam_slice,setup_slack_ns,0.051327
 tcam_slice,synth_cells,6102
 tcam_slice,timed_endpoints,13624
-tcam_slice,wire_length_um,522230
+tcam_slice,wire_length_um,506819
 tcam_slice_eco,bench_hv_latency_max_cycles,2
 tcam_slice_eco,bench_hv_latency_min_cycles,2
 tcam_slice_eco,bench_latency_max_cycles,14
