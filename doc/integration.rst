@@ -99,8 +99,8 @@ estimates (section 7).
 ======================================= ========== ===== =================
 Load                                    Power      Run   Current a rail
 ======================================= ========== ===== =================
-``tcam_slice``, the four banks included 499.8 mW   S13   714 mA
-``tcam_bank``, each                     117.5 mW   S12   168 mA
+``tcam_slice``, the four banks included 501.7 mW   S23   717 mA
+``tcam_bank``, each                     118.3 mW   S22   169 mA
 One bump of the pattern in section 2.3                   6.8 mA
 ======================================= ========== ===== =================
 
@@ -115,14 +115,15 @@ estimates.
 =============================== ====== ============= =====
 Where                           Share  VDD / VSS     Run
 =============================== ====== ============= =====
-Bank                            0.8%   0.43% / 0.50% S12
-Top, at the banks' supply nodes 1.2%   0.32% / 0.30% S13
-Top, at its own cells           1.2%   1.15% / 0.78% S13
-Bank cells, both levels summed  2.0%   0.75% / 0.80% S12, S13
+Bank                            0.8%   0.73% / 0.53% S22
+Top, at the banks' supply nodes 1.2%   0.32% / 0.30% S23
+Top, at its own cells           1.2%   1.00% / 0.78% S23
+Bank cells, both levels summed  2.0%   1.04% / 0.83% S22, S23
 =============================== ====== ============= =====
 
-The top's worst VDD point lies in the north station row, 0.05 points
-inside its share. The sum over both levels is measured by ``make
+The top's worst VDD point lies in the north station band above the column
+gap, 0.2 points inside its share; the bank's at the top of an APT channel
+beside its table's clock buffer. The sum over both levels is measured by ``make
 drop-sum``.
 
 3 Clocks
@@ -140,16 +141,16 @@ mean arrival, and the chip sees a single insertion delay at the ``clk``
 pin. The ``apb_pclk`` tree is local to the APB region.
 
 The mean clock arrival at the port registers of each clock, as the
-sign-off command measures it, is given in the following table (runs S13 for
-the top and S12 for the bank). The top's figure of ``clk`` includes the
+sign-off command measures it, is given in the following table (runs S23 for
+the top and S22 for the bank, release 2.0). The top's figure of ``clk`` includes the
 bank's own, since the banks' registers share the top's mean arrival.
 
 ============ ============== ========== ========== ========== ===================
 Clock        Level          SS         TT         FF         Skew at SS
 ============ ============== ========== ========== ========== ===================
-``clk``      ``tcam_slice`` 650.2 ps   492.5 ps   401.4 ps   51.5 ps
-``apb_pclk`` ``tcam_slice`` 347.8 ps   256.9 ps   205.4 ps   in the top's figure
-``clk``      ``tcam_bank``  321.3 ps   231.7 ps   181.4 ps   58.8 ps
+``clk``      ``tcam_slice`` 757.8 ps   578.8 ps   474.0 ps   64.7 ps
+``apb_pclk`` ``tcam_slice`` 442.8 ps   332.0 ps   268.6 ps   in the top's figure
+``clk``      ``tcam_bank``  362.0 ps   265.2 ps   210.7 ps   99.9 ps
 ============ ============== ========== ========== ========== ===================
 
 3.2 Port budgets
@@ -159,8 +160,8 @@ Every input and output delay of the slice counts from the mean clock
 arrival at the port registers of its own clock. The chip's tree must
 therefore treat the ``clk`` pin as a sink with the latency above, so that
 the parser's and the consumer's registers are clocked at the same mean
-arrival. The port registers of ``clk`` lie within 36.6 ps of that mean at
-the slow corner (run S13), against 41.7 ps. The budgets, drivers and loads of every port are
+arrival. The port registers of ``clk`` lie within 19.3 ps of that mean at
+the slow corner (run S23), against 41.7 ps. The budgets, drivers and loads of every port are
 given in the Haleakala-TCAM timing budgets, section 2 for the functional
 mode and section 4 for scan shift. Each budget is the part of the period
 left to the chip's side of the path.
@@ -247,6 +248,24 @@ Chain   Ports                                 Clock        Flops  Output
 6 to 7  ``scan_in[k]`` to ``scan_out[k]``     ``clk``      2,197  inverted
 8       ``scan_in[8]`` to ``scan_out[8]``     ``apb_pclk`` 352    true
 ======= ===================================== ============ ====== ==========
+
+Release 2.0 holds the log in its RTL and a spare-flop pair in every spare
+group (section 10): those of the core regions sit in chains 0 to 7, those
+of the APB area in chain 8. The top sets each chain's share of its own
+flops so that whole chains, counting the flops they pass in the banks
+(494 in each bank's chain 0, 493 in the others), end within one flop of
+each other. Its chains are given in the following table, as measured by
+the scan shift simulation of the release run (S23).
+
+======= ===================================== ============ ====== ==========
+Chain   Ports                                 Clock        Flops  Output
+======= ===================================== ============ ====== ==========
+0 to 3  ``scan_in[k]`` to ``scan_out[k]``     ``clk``      2,262  true
+4 to 7  ``scan_in[k]`` to ``scan_out[k]``     ``clk``      2,261  inverted
+8       ``scan_in[8]`` to ``scan_out[8]``     ``apb_pclk`` 448    true
+======= ===================================== ============ ====== ==========
+
+The longest chain takes 2,262 shift cycles, 22.62 us at 100 MHz.
 
 6 Latency
 =========

@@ -87,7 +87,7 @@ S22    tcam_bank      sign-off      +39.5   0         +9.9     --         0     
 S23    tcam_slice     sign-off      +51.3   0         +9.0     --         0       182,464      843d26c
 F11    both           flat          +36.7   0         +9.8     --         --      --           843d26c
 R04    tcam_bank      release       +39.5   0         +9.9     --         0       38,235       843d26c
-R05    tcam_slice     release       @R05ROW@
+R05    tcam_slice     release       +51.3   0         +9.0     --         0       182,464      843d26c
 ====== ============== ============= ======= ========= ======== ========== ======= ============ =======
 
 The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed

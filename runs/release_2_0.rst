@@ -227,8 +227,8 @@ Commit 843d26c was cloned afresh with an empty build folder and run as
   levels VDD 1.04%, VSS 0.83%.
 * The run renewed ``runs/signoff.csv``. Release bars: ``signoff run
   signoff/tcam_bank.toml --release``: SIGNOFF PASS, 29 passed (R04);
-  ``signoff/tcam_slice.toml --release``: @R05@ (R05). ``make handoff``:
-  @HANDOFF@.
+  ``signoff/tcam_slice.toml --release``: SIGNOFF PASS, 30 passed (R05). ``make handoff``:
+  exit 0 in 77 s, release 2.0's views with the spare lists, the stage slack and the hop cost; view check 160 figures, largest difference 0.91 ps; pin table equal to release 1.1's reference (1,613 pins); every bad case failing as it must.
 
 The top's clock skew (64.7 ps) misses its aim of 60 ps: the broadcast
 station's registers behind their clock gate arrive at 804 ps against 740
