@@ -377,6 +377,28 @@ def read_spares(path):
     return spares
 
 
+USED_PIN = re.compile(r"^([^=,]+)=([^=,]+)$")
+
+
+def read_used(path):
+    used = {}
+    for number, fields in table_rows(path, 6):
+        name = fields[0]
+        if name in used:
+            raise InputError(f"{path}:{number}: {name} listed twice")
+        pins = {}
+        for item in fields[5].split(","):
+            match = USED_PIN.match(item)
+            if not match or match[1] in pins:
+                raise InputError(f"{path}:{number}: unparsed pin {item}")
+            pins[match[1]] = match[2]
+        used[name] = {"master": fields[1], "region": fields[2], "group": fields[3],
+                      "role": fields[4], "pins": pins, "line": number}
+    if not used:
+        raise InputError(f"{path}: no used cell")
+    return used
+
+
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
@@ -633,6 +655,7 @@ class SpareCheck:
         self.design = read_def(args.def_file)
         self.regions, self.order = read_regions(args.regions)
         self.inserted = read_spares(args.spares)
+        self.used = read_used(args.used) if args.used else None
         self.level = args.level or self.design.name
         if self.level != self.design.name:
             raise InputError(f"--level {self.level}, but the DEF holds {self.design.name}")
@@ -736,9 +759,11 @@ class SpareCheck:
             pin = netlist.clock_pin(name)
             if pin is not None:
                 self.clock_pins.add((name, pin))
+        # Spares that an ECO wired in carry logic of their own
+        used = self.used or {}
         standard = [name for name in components if not netlist.is_block(name)
                     and not components[name].master.startswith(NOT_LOGIC)
-                    and not name.startswith("spare_")]
+                    and (not name.startswith("spare_") or name in used)]
 
         # Clock-network cells: every load a clock pin or a clock cell's input
         self.clock_cells = set()
@@ -912,22 +937,30 @@ class SpareCheck:
         names = {value: clock for clock, value in self.bits.items()}
         everything = sum(self.bits.values())
 
+        # Each group counts twice, with every spare and with the used ones taken out
+        used = set(self.used or ())
         reach = {}
         for number, region in self.group_region.items():
             members = self.groups[number]
-            flops = {}
-            for kind in FLOPS:
-                clock = self.flop_clock.get(members.get(kind))
-                if clock is not None:
-                    flops[clock] = flops.get(clock, 0) + 1
-            reach.setdefault(region.name, []).append(
-                (*self.group_centre[number],
-                 sum(1 for kind in GATES if members.get(kind) in self.components), flops))
+            counts = []
+            for taken in (set(), used):
+                flops = {}
+                for kind in FLOPS:
+                    clock = self.flop_clock.get(members.get(kind))
+                    if clock is not None and members[kind] not in taken:
+                        flops[clock] = flops.get(clock, 0) + 1
+                gates = sum(1 for kind in GATES
+                            if members.get(kind) in self.components and members[kind] not in taken)
+                counts.append((gates, flops))
+            reach.setdefault(region.name, []).append((*self.group_centre[number], counts))
 
         forward_memo = {}
         backward_memo = {}
         short = []
         worst = None
+        lost = []
+        worst_left = None
+        self.assessed = {}
         two_domains = behind = anywhere = 0
         for name, region in self.region_of.items():
             if self.register_clock.get(name) is not None:
@@ -954,30 +987,53 @@ class SpareCheck:
                     if worst is None or worst[0] > 0.0 else worst
                 continue
             region = own
-            gates = 0
-            flops = {}
-            for group_x, group_y, group_gates, group_flops in reach.get(region.name, ()):
-                if abs(x - group_x) + abs(y - group_y) <= REACH_UM:
-                    gates += group_gates
-                    for clock, count in group_flops.items():
-                        flops[clock] = flops.get(clock, 0) + count
-            best = max((names[value] for value in names if domain & value),
-                       key=lambda clock: flops.get(clock, 0))
-            margin = min(gates / REACH_GATES, flops.get(best, 0) / REACH_FLOPS)
-            if gates < REACH_GATES or flops.get(best, 0) < REACH_FLOPS:
+            self.assessed[region.name] = self.assessed.get(region.name, 0) + 1
+            margins = []
+            for index in (0, 1):
+                gates = 0
+                flops = {}
+                for group_x, group_y, counts in reach.get(region.name, ()):
+                    if abs(x - group_x) + abs(y - group_y) <= REACH_UM:
+                        gates += counts[index][0]
+                        for clock, count in counts[index][1].items():
+                            flops[clock] = flops.get(clock, 0) + count
+                best = max((names[value] for value in names if domain & value),
+                           key=lambda clock: flops.get(clock, 0))
+                margin = min(gates / REACH_GATES, flops.get(best, 0) / REACH_FLOPS)
+                meets = gates >= REACH_GATES and flops.get(best, 0) >= REACH_FLOPS
+                margins.append((margin, meets, gates, flops.get(best, 0), best))
+            margin, meets, gates, flop_count, best = margins[0]
+            if not meets:
                 short.append((margin, f"{name} in {region.name} at ({um(x)}, {um(y)}): {gates} gates, "
-                                      f"{flops.get(best, 0)} {best} flops"))
+                                      f"{flop_count} {best} flops"))
             if worst is None or margin < worst[0]:
-                worst = (margin, name, region.name, gates, flops.get(best, 0), best)
+                worst = (margin, name, region.name, gates, flop_count, best)
+            margin, meets_left, gates, flop_count, best = margins[1]
+            if meets and not meets_left:
+                lost.append((region.name, name))
+            if worst_left is None or margin < worst_left[0]:
+                worst_left = (margin, name, region.name, gates, flop_count, best)
 
         if worst is None:
             self.line(False, "sizing", "no logic cell inside a region")
-        else:
+        elif self.used is None:
             self.line(not short, "sizing",
                       f"{len(self.region_of)} logic cells, worst {worst[1]} in {worst[2]} with "
                       f"{worst[3]} gates and {worst[4]} {worst[5]} flops within {um(REACH_UM)} um "
                       f"(needs {REACH_GATES} and {REACH_FLOPS}), {len(short)} cells short",
                       [text for _, text in sorted(short)])
+        else:
+            # After an ECO the case is the capacity left for the next fix, not a rule
+            print(f"info  sizing with every spare: {len(self.region_of)} logic cells, worst "
+                  f"{worst[1]} in {worst[2]} with {worst[3]} gates and {worst[4]} {worst[5]} flops "
+                  f"within {um(REACH_UM)} um (needs {REACH_GATES} and {REACH_FLOPS}), "
+                  f"{len(short)} cells short")
+            if worst_left is not None:
+                print(f"info  sizing with the spares left: worst {worst_left[1]} in {worst_left[2]} "
+                      f"with {worst_left[3]} gates and {worst_left[4]} {worst_left[5]} flops, "
+                      f"{len(lost)} cells no longer meet the case"
+                      + (f" ({listed(name for _, name in sorted(lost))})" if lost else ""))
+        self.lost = lost
         print(f"info  sizing domains: {two_domains} cells of two clocks, {behind} taken from their "
               f"drivers, {anywhere} of any clock, {len(self.untraced)} registers of no traced "
               f"clock" + (f" ({listed(self.untraced, 3)})" if self.untraced else ""))
@@ -985,10 +1041,29 @@ class SpareCheck:
     # ------------------------------------------------------------------------
     # Ties
     # ------------------------------------------------------------------------
+    # Pins of spares that are off their ties or read are kept by cell for the
+    # used list. Only an unlisted cell's pin is a fault, and a listed cell's
+    # pin is counted as left out.
+    def wired_fault(self, name, pin, counts):
+        self.wired.setdefault(name, []).append(pin)
+        if self.used is not None and name in self.used:
+            counts[0] += 1
+            return False
+        return True
+
+    def unlisted(self):
+        return "" if self.used is None else ", not in the used list"
+
+    def used_note(self, counts):
+        return "" if self.used is None else f", {counts[0]} on used cells left out"
+
     def check_ties(self):
         design, netlist = self.design, self.netlist
+        self.wired = {}
         untied = []
         strays = []
+        untied_used = [0]
+        strays_used = [0]
         ties = 0
         for name in sorted(self.present):
             number, kind = self.spares[name]
@@ -1000,8 +1075,8 @@ class SpareCheck:
                 others = [f"{instance}/{pin}" for instance, pin in loads
                           if instance == "PIN" or not instance.startswith(f"spare_g{number:02d}_")
                           or instance not in self.spares]
-                if others:
-                    strays.append(f"{name} drives {listed(others, 2)}")
+                if others and self.wired_fault(name, TIES[kind], strays_used):
+                    strays.append(f"{name} drives {listed(others, 2)}{self.unlisted()}")
                 continue
             if kind in FLOPS:
                 pins = ["D"]
@@ -1012,15 +1087,17 @@ class SpareCheck:
             for pin in pins:
                 net = design.net_of.get((name, pin))
                 drivers = netlist.drivers(net) if net else []
-                if len(drivers) != 1 or drivers[0] not in allowed:
+                if ((len(drivers) != 1 or drivers[0] not in allowed)
+                        and self.wired_fault(name, pin, untied_used)):
                     source = ("unconnected" if net is None
                               else ", ".join(f"{i}/{p}" for i, p in drivers) or "undriven")
-                    untied.append(f"{name}/{pin} from {source}")
+                    untied.append(f"{name}/{pin} from {source}{self.unlisted()}")
         self.line(ties and not untied, "tied inputs",
                   f"{ties} tie cells, {len(untied)} gate or flop D inputs off their own "
-                  f"group's tie" + (f": {listed(untied, 4)}" if untied else ""), untied)
+                  f"group's tie" + self.used_note(untied_used)
+                  + (f": {listed(untied, 4)}" if untied else ""), untied)
         self.line(ties and not strays, "tie loads",
-                  f"{len(strays)} tie nets loading another group"
+                  f"{len(strays)} tie nets loading another group" + self.used_note(strays_used)
                   + (f": {listed(strays, 4)}" if strays else ""), strays)
 
     # ------------------------------------------------------------------------
@@ -1054,30 +1131,78 @@ class SpareCheck:
     def check_outputs(self):
         design = self.design
         read = []
+        read_used = [0]
         gates = [name for name in sorted(self.present) if self.spares[name][1] in GATES]
         for name in gates:
             for pin in self.netlist.pins(name, "OUTPUT"):
                 net = design.net_of.get((name, pin))
                 others = [f"{instance}/{other}" for instance, other in design.nets.get(net, [])
                           if (instance, other) != (name, pin)]
-                if others:
-                    read.append(f"{name}/{pin} on {net} with {listed(others, 2)}")
+                if others and self.wired_fault(name, pin, read_used):
+                    read.append(f"{name}/{pin} on {net} with {listed(others, 2)}{self.unlisted()}")
         self.line(gates and not read, "gate outputs",
-                  f"{len(gates) - len(read)} of {len(gates)} spare gate outputs open"
-                  + (f", read: {listed(read, 3)}" if read else ""), read)
+                  f"{len(gates) - len(read) - read_used[0]} of {len(gates)} spare gate outputs open"
+                  + self.used_note(read_used) + (f", read: {listed(read, 3)}" if read else ""), read)
 
         faults = []
+        faults_used = [0]
         for name in sorted(self.flop_clock):
             net = design.net_of.get((name, "QN"))
             if net is None:
                 faults.append(f"{name}/QN unconnected")
                 continue
             readers = self.scan_faults(net, {net})
-            if readers:
-                faults.append(f"{name}/QN read by {listed(readers, 2)}")
+            if readers and self.wired_fault(name, "QN", faults_used):
+                faults.append(f"{name}/QN read by {listed(readers, 2)}{self.unlisted()}")
         self.line(self.flop_clock and not faults, "flop outputs",
-                  f"{len(self.flop_clock) - len(faults)} of {len(self.flop_clock)} spare flop QN "
-                  f"on the scan path only" + (f", {listed(faults, 3)}" if faults else ""), faults)
+                  f"{len(self.flop_clock) - len(faults) - faults_used[0]} of {len(self.flop_clock)} "
+                  f"spare flop QN on the scan path only" + self.used_note(faults_used)
+                  + (f", {listed(faults, 3)}" if faults else ""), faults)
+
+    # ------------------------------------------------------------------------
+    # Used spares
+    # ------------------------------------------------------------------------
+    # Every listed cell must be a spare on its listed pins, and every spare
+    # that is off its ties or read must be listed.
+    def check_used(self):
+        if self.used is None:
+            return
+        faults = []
+        idle = []
+        for name, row in sorted(self.used.items()):
+            inserted = self.inserted.get(name)
+            if name not in self.spares or inserted is None:
+                faults.append(f"{name} is not a spare cell")
+                continue
+            if name not in self.components:
+                faults.append(f"{name} is not in the DEF")
+                continue
+            given = (row["master"], row["region"], row["group"])
+            placed = (inserted["master"], inserted["region"], inserted["group"])
+            if given != placed:
+                faults.append(f"{name} listed as {' '.join(given)}, inserted as {' '.join(placed)}")
+            pins = self.netlist.master(name).pins
+            for pin, net in sorted(row["pins"].items()):
+                actual = self.design.net_of.get((name, pin))
+                if pin not in pins:
+                    faults.append(f"{name} has no pin {pin}")
+                elif actual is None:
+                    faults.append(f"{name}/{pin} unconnected, listed on {net}")
+                elif actual.replace("\\", "") != net.replace("\\", ""):
+                    faults.append(f"{name}/{pin} on {actual}, listed on {net}")
+            beyond = [pin for pin in self.wired.get(name, []) if pin not in row["pins"]]
+            if beyond:
+                faults.append(f"{name} wired on {' '.join(beyond)}, which the list does not name")
+            if name not in self.wired:
+                idle.append(name)
+        unlisted = sorted(name for name in self.wired if name not in self.used)
+        faults.extend(f"{name} not in the used list, wired on {' '.join(self.wired[name])}"
+                      for name in unlisted)
+        note = f", {len(idle)} listed cells still tied and open ({listed(idle, 3)})" if idle else ""
+        self.line(not faults, "used spares",
+                  f"{len(self.used)} cells listed, {len(self.wired)} spares off their ties or read, "
+                  f"{len(unlisted)} of them not listed{note}"
+                  + (f": {listed(faults, 3)}" if faults else ""), faults)
 
     # ------------------------------------------------------------------------
     # Flops
@@ -1196,6 +1321,33 @@ class SpareCheck:
         print(f"{'total':<26}" + "".join(
             f"{value:>{width}}" for value, width in zip(totals, (7, 7, 7, 6, 9))))
 
+    # Logic cells count in the region of their own clock, as the sizing case
+    # takes them, so the core cells under the APB area count in the spine.
+    def print_capacity(self):
+        used = self.used
+        lost = {}
+        for region_name, _ in self.lost:
+            lost[region_name] = lost.get(region_name, 0) + 1
+        print(f"\ncapacity left in {self.level}")
+        print(f"{'region':<16}{'clock':<10}{'groups':>7}{'complete':>10}{'gates':>7}{'flops':>7}"
+              f"{'logic':>9}{'short':>7}")
+        widths = (7, 10, 7, 7, 9, 7)
+        totals = [0] * len(widths)
+        for region in self.regions.values():
+            numbers = self.numbers_in(region)
+            cells = [name for number in numbers for name in self.groups[number].values()
+                     if name in self.components and name not in used]
+            complete = sum(1 for number in numbers
+                           if not any(name in used for name in self.groups[number].values()))
+            row = [len(numbers), complete,
+                   sum(1 for name in cells if self.spares[name][1] in GATES),
+                   sum(1 for name in cells if self.spares[name][1] in FLOPS),
+                   self.assessed.get(region.name, 0), lost.get(region.name, 0)]
+            totals = [total + value for total, value in zip(totals, row)]
+            print(f"{region.name:<16}{region.clock:<10}" + "".join(
+                f"{value:>{width}}" for value, width in zip(row, widths)))
+        print(f"{'total':<26}" + "".join(f"{value:>{width}}" for value, width in zip(totals, widths)))
+
     def write_list(self, path, source):
         scale = self.netlist.scale
         with open(path, "w") as handle:
@@ -1227,12 +1379,14 @@ def main():
     parser.add_argument("--bank-chains", help="scan_chains.txt of the bank, added to the top's")
     parser.add_argument("--level", help="tcam_bank or tcam_slice, the DEF's design by default")
     parser.add_argument("--list", help="spare-cell list to write")
+    parser.add_argument("--used", help="used_spares.tsv of an ECO, which the check then allows")
     args = parser.parse_args()
 
     report = Report()
     try:
         check = SpareCheck(args, report)
-        print(f"spare check of {check.level}: {args.def_file}")
+        print(f"spare check of {check.level}: {args.def_file}"
+              + (f", used spares from {args.used}" if args.used else ""))
         check.check_groups()
         check.check_placement()
         check.check_regions()
@@ -1240,8 +1394,11 @@ def main():
         check.check_sizing()
         check.check_ties()
         check.check_outputs()
+        check.check_used()
         check.check_flops()
         check.print_counts()
+        if args.used:
+            check.print_capacity()
         if args.list:
             check.write_list(args.list, args.def_file)
     except InputError as error:

@@ -127,6 +127,85 @@ def group_cells(netlist, number):
                   if name.startswith(prefix) and spare_check.SPARE_NAME.match(name))
 
 
+# Buffers and scan inputs are passed over, so that the moved input adds no
+# load to a clock or scan path and the case shows no second fault.
+def nearest_logic_net(netlist, x, y):
+    """Output net of the logic gate nearest a point, read by logic inputs alone"""
+    design = netlist.design
+    through = spare_check.BUFFERS + spare_check.INVERTERS
+    found = None
+    for name, component in design.components.items():
+        if (name.startswith("spare_") or netlist.is_block(name) or netlist.is_register(name)
+                or netlist.is_icg(name) or component.master.startswith(spare_check.NOT_LOGIC)
+                or netlist.single_input(name, through) is not None):
+            continue
+        for pin in netlist.pins(name, "OUTPUT"):
+            net = design.net_of.get((name, pin))
+            if net is None or len(netlist.drivers(net)) != 1:
+                continue
+            loads = netlist.loads(net)
+            if not loads or any(instance == "PIN" or netlist.is_block(instance) or load_pin == "SI"
+                                or netlist.clock_pin(instance) == load_pin
+                                for instance, load_pin in loads):
+                continue
+            distance = sum(abs(a - b) for a, b in zip(netlist.centre(name), (x, y)))
+            if found is None or distance < found[0]:
+                found = (distance, net)
+    if found is None:
+        fail("no logic net found")
+    return found[1]
+
+
+# ECO: the first listed gate or flop, with an input off its tie, is left off
+# the used list. An input is moved off the tie onto the nearest logic net when
+# the DEF has none there yet, as on release 2.0's top.
+def used_case(args, lines, netlist, spares):
+    design = netlist.design
+    try:
+        used = spare_check.read_used(args.used)
+    except spare_check.InputError as error:
+        fail(str(error))
+    cell = None
+    for name in used:
+        match = spare_check.SPARE_NAME.match(name)
+        if (match and name in design.components and name in spares
+                and match[2] in spare_check.GATES + spare_check.FLOPS):
+            cell, number, kind = name, int(match[1]), match[2]
+            break
+    if cell is None:
+        fail(f"{args.used} lists no spare gate or flop of {args.def_file}")
+
+    ties = {tie: f"spare_g{number:02d}_{tie}" for tie in spare_check.TIES}
+    if kind in spare_check.FLOPS:
+        pins = ["D"]
+        allowed = {(ties["tielo0"], "L")}
+    else:
+        pins = netlist.pins(cell, "INPUT")
+        allowed = {(ties[tie], pin) for tie, pin in spare_check.TIES.items()}
+    off = []
+    for pin in pins:
+        net = design.net_of.get((cell, pin))
+        drivers = netlist.drivers(net) if net else []
+        if len(drivers) != 1 or drivers[0] not in allowed:
+            off.append(pin)
+    if off:
+        pin = off[0]
+        text = lines
+    else:
+        pin = pins[0]
+        net = nearest_logic_net(netlist, *netlist.centre(cell))
+        text = edit(lines, unpinned=[(cell, pin)], pinned={net: [(cell, pin)]})
+    write(args.out, "used_unlisted", text)
+
+    with open(args.used) as handle:
+        kept = [line for number, line in enumerate(handle.read().splitlines(), 1)
+                if number != used[cell]["line"]]
+    with open(os.path.join(args.out, "used_unlisted.used.tsv"), "w") as handle:
+        handle.write("\n".join(kept) + "\n")
+    return ("used_unlisted", "^FAIL  used spares: ",
+            f"^{cell} not in the used list, wired on ([A-Z0-9]+ )*{pin}( |$)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="good DEF of the level")
@@ -136,6 +215,7 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the bad copies")
     parser.add_argument("--from-region", help="channel whose groups are moved, the first by default")
     parser.add_argument("--into-region", help="channel that takes them, the next by default")
+    parser.add_argument("--used", help="used_spares.tsv of an ECO top, whose case alone is written")
     args = parser.parse_args()
 
     try:
@@ -159,6 +239,9 @@ def main():
             by_region.setdefault(row["region"], set()).add(int(match[1]))
     if not by_region:
         fail(f"{args.spares} lists no spare cell of {args.def_file}")
+    if args.used:
+        write_cases(args.out, [used_case(args, lines, netlist, spares)])
+        return
     cases = []
 
     # One group taken out
@@ -231,8 +314,12 @@ def main():
               edit(lines, unpinned=[(flop, "CLK")], pinned={leaf: [(flop, "CLK")]}))
         cases.append(("apb_flop_on_clk", "^FAIL  flop clocks: ", f"^{flop} CLK from clk,"))
 
-    # The fault is one of the indented lines below the check's own line
-    with open(os.path.join(args.out, "cases.tsv"), "w") as handle:
+    write_cases(args.out, cases)
+
+
+# The fault is one of the indented lines below the check's own line
+def write_cases(folder, cases):
+    with open(os.path.join(folder, "cases.tsv"), "w") as handle:
         handle.write("# case\tline of the check\tfault below it, indent removed\n")
         for case, line, fault in cases:
             handle.write(f"{case}\t{line}\t{fault}\n")
