@@ -44,9 +44,10 @@ eco-bench: $(ECO)/design.json
 $(ECO)/rtl.f: $(ECO)/design.json
 	python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
 
-$(ECO)/synth.sum: $(ECO)/rtl.f $(ECO)/src.sum $(SLICE_SDC) $(BANK)/tcam_bank_slow.lib \
-                  tools/synth.tcl tools/tools.mk FORCE
-	$(stamp)
+# The reference follows the copy's RTL alone, not its bench or datasheet
+$(ECO)/synth.sum: $(ECO)/rtl.f $(SLICE_SDC) $(BANK)/tcam_bank_slow.lib tools/synth.tcl tools/tools.mk FORCE
+	@cat $(filter-out FORCE,$^) $$(cat $(ECO)/rtl.f) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 eco-synth: $(ECO)/synth/tcam_slice.v
 
@@ -70,7 +71,7 @@ ECO_LIBS      = $(EQ_LIBS) $(SLICE_MACRO_LIBS)
 
 .PHONY: eco eco-edits eco-stage eco-pictures
 
-eco: $(ECO)/final.gds $(ECO)/scan_chains.txt eco-pictures
+eco: $(ECO)/final.gds $(ECO)/scan_chains.txt $(ECO)/spares.tsv $(ECO)/spare_regions.tsv eco-pictures eco-bad
 
 $(ECO)/edits.sum: $(SLICE)/final.v $(SLICE)/final.def $(SLICE)/spares.tsv $(ECO)/synth/tcam_slice.v \
                   $(ECO_PLAN) scripts/eco_spares.py FORCE
@@ -136,19 +137,55 @@ $(ECO)/final.gds: $(ECO)/final.def $(ECO)/klayout.lyt $(BANK)/final.gds
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
 	@if grep -q '^\[ERROR\]' $(ECO)/gds.log; then grep '^\[ERROR\]' $(ECO)/gds.log | head; rm -f $@; exit 1; fi
 
-# The placed view with the used spares marked, and the routed view. A cell
-# takes the highlight of every pattern that it matches, so the unused
-# spares are named apart.
-ECO_USED   = $(shell awk '!/^#/ {print $$1}' $(ECO)/used_spares.tsv 2>/dev/null)
-ECO_UNUSED = $(shell awk 'FNR == NR && !/^\#/ {used[$$1] = 1; next} !/^\#/ && !($$1 in used) {print $$1}' \
-               $(ECO)/used_spares.tsv $(SLICE)/spares.tsv 2>/dev/null)
-
-eco-pictures: $(ECO)/final.png $(ECO)/eco_spares.png
+# The routed view, and the used spares and touched nets over the placed
+# cells: the whole die and the APB area's west end
+eco-pictures: $(ECO)/final.png $(ECO)/eco_spares.png $(ECO)/eco_spares_west.png
 
 $(ECO)/final.png: $(ECO)/final.odb flow/lib/picture.tcl
 	$(call picture,$(ECO)/final.def,$(SLICE_LEFS) $(BANK_LEFS),$@,,routing,M8 M9 V7 V8)
 
-$(ECO)/eco_spares.png: $(ECO)/final.odb $(ECO)/used_spares.tsv flow/lib/picture.tcl
-	PICTURE_GROUPS='0 {unused spares} {$(ECO_UNUSED)} 4 {used spares} {$(ECO_USED)}' \
-	PICTURE_PINS='' PICTURE_LABELS='$(SLICE_PICTURE_LABELS)' PICTURE_MARGIN=70 PICTURE_TEXT_SIZE=16 \
-	$(call picture,$(ECO)/final.def,$(SLICE_LEFS) $(BANK_LEFS),$@,,,,0.8)
+# $(call eco_picture,PNG,AREA,RESOLUTION)
+define eco_picture
+	ECO_TOUCHED=$(ECO)/reports/touched_nets.txt ECO_USED=$(ECO)/used_spares.tsv ECO_PICTURE_AREA="$(2)" \
+	PICTURE_DEF=$(ECO)/final.def PICTURE_LEFS="$(SLICE_LEFS) $(BANK_LEFS)" PICTURE_PNG=$(abspath $(1)) \
+	PICTURE_RESOLUTION=$(3) QT_QPA_PLATFORM=offscreen \
+	$(PICTURE) $(PICTURE_FLAGS) flow/tcam_slice_eco/picture.tcl > $(1:.png=_picture.log) 2>&1 \
+	  || { tail -20 $(1:.png=_picture.log); exit 1; }
+endef
+
+$(ECO)/eco_spares.png: $(ECO)/final.odb $(ECO)/used_spares.tsv flow/tcam_slice_eco/picture.tcl
+	$(call eco_picture,$@,0 0 640 285.12,0.7)
+
+$(ECO)/eco_spares_west.png: $(ECO)/final.odb $(ECO)/used_spares.tsv flow/tcam_slice_eco/picture.tcl
+	$(call eco_picture,$@,0 0 130 155,0.15)
+
+# ----------------------------------------------------------------------------
+# Bad cases
+# ----------------------------------------------------------------------------
+# The edit check must fail on a plan with a wrong decode, and the splice on
+# a scratch DEF that lacks one touched net.
+ECO_BAD     := build/eco_bad
+ECO_BAD_NET := eco_control
+
+.PHONY: eco-bad
+
+eco-bad: $(ECO)/edits.tcl $(ECO)/route.def
+	@rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
+	@sed -f tests/cases/eco_plan_bad/wrong_index.sed $(ECO_PLAN) > $(ECO_BAD)/plan.toml
+	@if cmp -s $(ECO_BAD)/plan.toml $(ECO_PLAN); then echo "$@: the bad plan equals the plan"; exit 1; fi
+	@python3 scripts/eco_spares.py --top tcam_slice --routed $(SLICE)/final.v --def $(SLICE)/final.def \
+	  --reference $(ECO)/synth/tcam_slice.v --liberty $(ECO_LIBS) --spares $(SLICE)/spares.tsv \
+	  --plan $(ECO_BAD)/plan.toml --tcl $(ECO_BAD)/edits.tcl --used $(ECO_BAD)/used.tsv \
+	  --report $(ECO_BAD)/edits.rpt > $(ECO_BAD)/plan.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "$@: the bad plan passed"; exit 1; fi; \
+	  grep -q '^FAIL differs  register u_apb_regs.apb_prdata' $(ECO_BAD)/plan.log \
+	    || { echo "$@: the bad plan failed, but not on a response register"; tail -5 $(ECO_BAD)/plan.log; exit 1; }; \
+	  echo "$@: the bad plan fails as it must:"; grep -m 1 '^FAIL differs' $(ECO_BAD)/plan.log
+	@awk -v net='$(ECO_BAD_NET)' '$$1 == "-" && $$2 == net {skip = 1} !skip {print} skip && /;[[:space:]]*$$/ {skip = 0}' \
+	  $(ECO)/route.def > $(ECO_BAD)/route.def
+	@python3 scripts/eco_splice.py --edited $(ECO)/edit.def --routed $(ECO_BAD)/route.def \
+	  --touched $(ECO)/reports/touched_nets.txt --out $(ECO_BAD)/splice.def > $(ECO_BAD)/splice.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "$@: the splice without $(ECO_BAD_NET) passed"; exit 1; fi; \
+	  grep -q '$(ECO_BAD_NET): not in the scratch DEF' $(ECO_BAD)/splice.log \
+	    || { echo "$@: the bad splice failed, but not on its missing net"; cat $(ECO_BAD)/splice.log; exit 1; }; \
+	  echo "$@: the bad splice fails as it must:"; cat $(ECO_BAD)/splice.log

@@ -61,10 +61,10 @@ puts "route: $held nets held as special wiring, [dict size $touched] to route"
 # ----------------------------------------------------------------------------
 # Long new wires on M2 ran on the tracks beside the key ingress wires and
 # added about 4 fF to them, 85 ps on the key port path. M2 and M3 are
-# kept for short connections, and the longer ones climb.
+# kept for short connections, and the longer ones climb to M4 and above.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2 0.8
-set_global_routing_layer_adjustment M3 0.6
+set_global_routing_layer_adjustment M2 0.95
+set_global_routing_layer_adjustment M3 0.85
 global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $build_dir/reports/route_congestion.rpt
 set_thread_count $route_threads
