@@ -33,7 +33,8 @@ HANDOFF_ECO_TOP   := tcam_slice.odb tcam_slice.def tcam_slice.gds tcam_slice.lef
                      $(foreach mode,$(HANDOFF_MODES),tcam_slice_$(mode).sdc)
 HANDOFF_ECO_FILES := $(addprefix tcam_slice/,$(HANDOFF_ECO_TOP)) \
                      $(addprefix tcam_bank/,$(call handoff_files,tcam_bank)) \
-                     liberty_check.tsv pin_table_compare.txt mask_list.tsv
+                     liberty_check.tsv pin_table_compare.txt mask_list.tsv \
+                     $(foreach run,$(FLAT_RUNS),flat_timing/flat_$(run).rpt)
 
 .PHONY: handoff-eco handoff-eco-bad handoff-eco-standin
 
@@ -206,3 +207,14 @@ handoff-eco-standin: $(SLICE)/final.odb $(SLICE)/final.gds $(SLICE)/spares.tsv
 	done
 	cp $(SPARE_USE_BAD)/used_spares.tsv $(HANDOFF_ECO_STANDIN)/
 	$(KLAYOUT_PYTHON) $(MASK_BAD)/make_bad.py --gds $(SLICE)/final.gds --standin $(HANDOFF_ECO_STANDIN)/final.gds
+
+# ----------------------------------------------------------------------------
+# Flat timing of the ECO top
+# ----------------------------------------------------------------------------
+HANDOFF_ECO_FLAT := $(foreach run,$(FLAT_RUNS),$(HANDOFF_ECO)/flat_timing/flat_$(run).rpt)
+
+$(HANDOFF_ECO_FLAT) &: $(BANK)/final.odb $(ECO_DIR)/final.odb scripts/flat_timing.tcl \
+    $(sort $(wildcard constraints/tcam_slice_*.sdc))
+	$(MAKE) --no-print-directory eco-flat-timing-runs
+	@mkdir -p $(HANDOFF_ECO)/flat_timing
+	cp $(foreach run,$(FLAT_RUNS),$(ECO_CHECK_TIMING)/flat_$(run).rpt) $(HANDOFF_ECO)/flat_timing/

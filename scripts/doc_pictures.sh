@@ -2,7 +2,7 @@
 # ============================================================================
 # doc_pictures.sh : scaled layout pictures for the documents
 # ============================================================================
-# Run after `make bank-pictures slice-pictures`, and `make
+# Run after `make bank-pictures slice-pictures eco-pictures`, and `make
 # slice-drop-map` for the drop picture, which needs the sign-off's analysis.
 # Needs ImageMagick.
 set -euo pipefail
@@ -19,6 +19,11 @@ cp      build/tcam_slice/floorplan.png                doc/pictures/tcam_slice_fl
 convert build/tcam_slice/floorplan.png -resize 600x  doc/pictures/tcam_slice_small.png
 convert build/tcam_bank/spares.png     -resize 1000x doc/pictures/tcam_bank_spares.png
 convert build/tcam_slice/spares.png    -resize 1000x doc/pictures/tcam_slice_spares.png
+
+# Release 2.1's top, after make eco
+convert build/tcam_slice_eco/final.png      -resize 1000x doc/pictures/tcam_slice_2_1_final.png
+cp      build/tcam_slice_eco/eco_spares.png               doc/pictures/tcam_slice_2_1_spares.png
+convert build/tcam_slice_eco/eco_spares_west.png -resize 800x doc/pictures/tcam_slice_2_1_spares_west.png
 
 if [ -f build/tcam_slice/drop_map.png ]; then
   cp build/tcam_slice/drop_map.png doc/pictures/tcam_slice_drop.png
