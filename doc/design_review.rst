@@ -220,3 +220,58 @@ N7    minor    A checkout of release 2.0 cannot build release   Release 1.1's pi
 The plan's reading of N6 assumed one clock-to-output arc a view; the view
 writer gives two, one for setup and one for hold, so every view carries
 both derates, each in its own arc.
+
+6 Release 2.1 findings
+======================
+
+The plan of release 2.1 (table lock, error summary and revision as a
+metal-only ECO of release 2.0's routed top) was reviewed against the
+requirements, the rest of the plan, release 2.0's RTL, benches, crossings
+and datasheets, and the sign-off command's help on the frozen check,
+equivalence and ECOs. The cases in the following table were found, and
+each has its test or run on release 2.1 (``runs/eco_lock_status.rst``).
+
+===== ======== ================================================ =============================================== ==========================================
+ID    Severity Failing case                                     Fix                                             Test or run
+===== ======== ================================================ =============================================== ==========================================
+M1    serious  LOCK kept through a core reset leaves every      LOCK is cleared by an APB reset and by the core Bench, APB run on the patched copy: lock,
+               write that would restore the bank enables,       reset as the completer sees it; software locks  core reset at its minimum length and
+               default vectors and miss action refused, so      again after loading                             longer, reload and lock again; APB reset
+               every key misses                                                                                 clears LOCK; a locked write is refused
+M2    serious  The flag registers stand 300 um or more from the Each synchronizer is a pair of APB-area spine   ECO top sign-off (crossings, slack,
+               completer; one x1 spare cannot drive that wire,  spare flops beside the log, neighbours in       electrical); the estimate against the
+               and the crossings bound every ``clk`` to         chain 8; the synchronized bits travel west      stage's list (ECO record, section 1)
+               ``apb_pclk`` path to 833 ps                      through spare buffers at most 87 um apart
+M3    serious  Whole-net destroy and an incremental route move  The touched nets are routed in a scratch        Frozen check with ``layers`` V7, M8, V8,
+               neighbours and clock trunks, so held masks       session with every other net held as special    M9 and nets_rerouted 103 of at most 206;
+               change and the flat port-register margin can go  wiring, and spliced into the edited DEF         flat port registers of the ECO top
+M4    serious  The spare check's sizing case and tie rule fail  On the ECO top the check reads the stage's list ``make check-spares-eco`` and its bad
+               on the ECO top by design                         of used spares; unused spares keep every rule,  case (a used spare missing from the list);
+                                                                and the sizing case is reported by region       ``make check-spares`` on release 2.0
+M5    serious  The reset-state bench and the unmapped-address   The patch carries both benches; the ECO top's   ``make eco-reset-state`` on the ECO
+               list refuse 0x01C, so they fail on a correct     reset-state bench reads CONTROL and STATUS and  netlist and the patched RTL; release
+               ECO top                                          still refuses an unmapped address               2.0's reset state with its own bench
+M6    serious  The synchronizer wrapper resets both stages and  The patched RTL's status synchronizers have no  Equivalence of the ECO top against the
+               a spare pair has no reset, and the first stage   reset and the pair's stage polarity; the        patched copy (sign-off ``equiv``);
+               takes the flag's QN, so equivalence fails        integration datasheet lists them as scan flops  crossings; scan shift through chain 8
+                                                                in chain 8
+M7    minor    REVISION at 0x020 would alias STAGE0 outside the REVISION is bits 31:16 of CONTROL at 0x01C,     Bench: every unmapped address refused,
+               completer's decode                               index 7                                         staging words unchanged after writes to
+                                                                                                                0x01C and its aliases
+M8    minor    Patching only the error response refuses a       The lock joins the command check's input that   Bench: a locked write leaves the table and
+               locked write but still launches it               feeds both the response and the launch          OUTCOME unchanged; a command accepted
+                                                                                                                before LOCK completes
+M9    minor    The risk list named the 4 ns output budgets,     The APB input budget is the one spent; slew and ECO top sign-off timing and electrical
+               which the ECO leaves alone                       capacitance bind first                          checks; APB stage slack 4.6 ns or more
+M10   minor    A long new net can break the antenna rule, and   Antennas are met by a layer change in routing   Antenna check of the ECO stage (0
+               no diode can be added                                                                            violations) and the sign-off DRC
+===== ======== ================================================ =============================================== ==========================================
+
+The bank's one surviving mutant of release 2.0 (``stage4_bpt`` stuck at 1 in
+a sub-word's BPT readback select) stays listed. It changes a read word only
+when two table reads are in the bank three slots apart, and the design
+specification (section 3.1, one operation at most in flight) and the
+interface datasheet (section 4.4) rule that out at the bank's ports, so no
+sequence of the slice shows it. A bank driven outside that rule returns
+wrong words on the good RTL too, so a test there would check behaviour that
+the specification does not define.

@@ -552,3 +552,69 @@ balanced for a function: in the bank they arrive from 27 ps before to 72
 ps after the mean (run S22), so a fix that uses one reads its arrival
 from the routed database first.
 
+
+11 Release 2.1
+==============
+
+Release 2.1 is release 2.0 with CONTROL (LOCK and REVISION 0x0201) and two
+STATUS bits added to the APB completer (release 2.1's Haleakala-TCAM
+interface datasheet, sections 4.1 and 4.5, which ``make eco-src`` writes
+from ``eco/lock_status_doc.patch``), made from spare cells of release 2.0's routed top
+with the metal masks alone. The outline, pins, banks, clocks, supplies,
+budgets and views' interface are release 2.0's. The frozen comparison of
+the ECO top's sign-off holds the base layers, every cell's master and
+place, the pins and the masks V7, M8, V8 and M9 unchanged.
+
+11.1 Software sequence
+----------------------
+
+Software loads and locks the tables in the following order.
+
+1. After both resets, poll STATUS until CORE_RESET reads 0.
+2. Load the BPTs, APTs, default vectors, actions and miss action, and set
+   the bank enables, as in release 2.0.
+3. Write CONTROL with bit 0 at 1 (``apb_pstrb[0]`` at 1). Every later table
+   write command is refused with ``apb_pslverr``, and reads, error-log
+   reads with RAW at 1 and staging writes go on.
+4. After a core reset alone, which clears the bank enables, default vectors
+   and miss action, and LOCK with them, load those and lock again. An APB
+   reset alone also clears LOCK, and the tables stay as they were.
+
+Software tells the releases apart by reading CONTROL: release 2.1 returns
+0x0201_0000, or 0x0201_0001 once locked, and earlier releases refuse the
+read.
+
+11.2 Scan
+---------
+
+The two status synchronizers are spare flops of chain 8, unlike the
+design's other synchronizer stages, and the chains keep release 2.0's order
+and length (section 5). Their first stages (``spare_g25_dff0`` and
+``spare_g22_dff0``) take the error log's flags from the core domain, so in
+capture mode they sample a value that is asynchronous to ``apb_pclk``, and
+an ATPG pattern must treat what they capture as unknown. No chain ends on a
+first stage: each drives its second stage's scan input directly
+(``spare_g24_dff0`` and ``spare_g21_dff0``).
+
+11.3 Spare capacity left
+------------------------
+
+The ECO uses 47 spare gates and 5 spare flops of 20 APB-area groups. The
+capacity that is left for the next fix, from the spare check of the ECO top
+(``make check-spares-eco``), is given in the following table. A group is
+complete when none of its cells is used, and a logic cell is short when the
+groups of its own region within 45 um no longer hold 20 gates and 4 flops of
+its clock.
+
+=========== ============ ======= ========= ====== ====== ===================
+Region      Clock        Groups  Complete  Gates  Flops  Logic cells short
+=========== ============ ======= ========= ====== ====== ===================
+apb         ``apb_pclk`` 30      12        257    55     392 of 2,012
+apb_pins    ``apb_pclk`` 12      11        117    24     24 of 186
+apb_west    ``apb_pclk`` 6       5         59     12     2 of 96
+core        ``clk``      93      93        930    186    0
+=========== ============ ======= ========= ====== ====== ===================
+
+The completer's west end of the spine (groups g02 to g08) is used up, so a
+further APB fix there reaches past 45 um or uses the south band's groups.
+The core regions are untouched.

@@ -88,6 +88,10 @@ S23    tcam_slice     sign-off      +51.3   0         +9.0     --         0     
 F11    both           flat          +36.7   0         +9.8     --         --      --           843d26c
 R04    tcam_bank      release       +39.5   0         +9.9     --         0       38,235       843d26c
 R05    tcam_slice     release       +51.3   0         +9.0     --         0       182,464      843d26c
+E04    tcam_slice_eco ECO           -11.1   -11.1     +9.8     --         0       182,464      --
+E05    tcam_slice_eco ECO           +31.8   0         +9.8     --         0       182,464      --
+E06    tcam_slice_eco ECO           +37.3   0         +9.8     --         0       182,464      --
+E07    tcam_slice_eco ECO           +39.4   0         +9.8     --         0       182,464      ad039c3
 ====== ============== ============= ======= ========= ======== ========== ======= ============ =======
 
 The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed
@@ -139,6 +143,9 @@ The runs are described in the following records.
 * S22, S23, F11, R04 and R05: release 2.0, ``make signoff`` from a clean
   checkout with ``SIGNOFF_FLAGS=--record`` and the release bars of both
   levels (``release_2_0.rst``, section 5).
+* E04 to E07: release 2.1, the metal-only ECO of release 2.0's routed top on
+  its spare cells, timed by the flow's own timing on extracted wires (a
+  stage of about 40 seconds each) (``eco_lock_status.rst``, section 3).
 
 2 RTL freeze
 ============

@@ -40,17 +40,17 @@ tcam_slice_eco,bench_hv_latency_min_cycles,2
 tcam_slice_eco,bench_latency_max_cycles,14
 tcam_slice_eco,bench_latency_min_cycles,14
 tcam_slice_eco,bench_lookup_rate,1
-tcam_slice_eco,cell_area_um2,2723.89
+tcam_slice_eco,cell_area_um2,2807.28
 tcam_slice_eco,core_area_um2,182464
 tcam_slice_eco,die_area_um2,182464
-tcam_slice_eco,excepted_endpoints,1728
+tcam_slice_eco,excepted_endpoints,1736
 tcam_slice_eco,exceptions,11
-tcam_slice_eco,hold_slack_ns,0.012965
+tcam_slice_eco,hold_slack_ns,0.008985
 tcam_slice_eco,latency_spread_cycles,0
 tcam_slice_eco,max_delays_ns,10.833
 tcam_slice_eco,period_ns,0.83333
-tcam_slice_eco,power_mw,499.924
-tcam_slice_eco,setup_slack_ns,0.020313
-tcam_slice_eco,synth_cells,6102
-tcam_slice_eco,timed_endpoints,13060
-tcam_slice_eco,wire_length_um,512904
+tcam_slice_eco,power_mw,501.693
+tcam_slice_eco,setup_slack_ns,0.045683
+tcam_slice_eco,synth_cells,6116
+tcam_slice_eco,timed_endpoints,13634
+tcam_slice_eco,wire_length_um,509258
