@@ -228,6 +228,22 @@ Masks changed               M2 to M7, V1    M2 to M7, V1 to
                             to V6 (trial)   V6 (mask list)
 =========================== =============== ===============
 
+The release bars of the ECO's configuration then passed in the same clone
+(run R06, ``signoff run signoff/tcam_slice_eco.toml --release``):
+
+::
+
+   SIGNOFF PASS tcam_slice_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make handoff`` (release 2.0's views) and ``make handoff-eco`` (release
+2.1's, at d3f9ebe, which adds the ECO top's flat timing reports to its
+manifest) then exited 0 in the same clone. The mask list found the 12
+layers M2 to M7 and V1 to V6 changed (M4 most, 36.4 um2 of difference) and
+every base layer, M1 and V7 to M9 unchanged; the pin table of 1,613 pins
+equals release 2.0's; the view check compared 160 figures; every bad case
+of the mask list and the spare list failed as it must, and the good ones
+passed.
+
 What was not run: the scan shift simulates the chains in shift mode alone,
 so the first stages' asynchronous capture is left to the integration
 datasheet's note (section 11.2); the status synchronizers carry no MTBF

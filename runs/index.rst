@@ -92,6 +92,12 @@ E04    tcam_slice_eco ECO           -11.1   -11.1     +9.8     --         0     
 E05    tcam_slice_eco ECO           +31.8   0         +9.8     --         0       182,464      --
 E06    tcam_slice_eco ECO           +37.3   0         +9.8     --         0       182,464      --
 E07    tcam_slice_eco ECO           +39.4   0         +9.8     --         0       182,464      ad039c3
+S24    tcam_bank      sign-off      +39.5   0         +9.9     --         0       38,235       db3012f
+S25    tcam_slice     sign-off      +51.3   0         +9.0     --         0       182,464      db3012f
+S26    tcam_slice_eco sign-off      +45.7   0         +9.0     --         0       182,464      db3012f
+F12    both           flat          +36.7   0         +9.8     --         --      --           db3012f
+F13    both, 2.1      flat          +28.7   0         +9.8     --         --      --           db3012f
+R06    tcam_slice_eco release       +45.7   0         +9.0     --         0       182,464      db3012f
 ====== ============== ============= ======= ========= ======== ========== ======= ============ =======
 
 The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed
@@ -146,6 +152,10 @@ The runs are described in the following records.
 * E04 to E07: release 2.1, the metal-only ECO of release 2.0's routed top on
   its spare cells, timed by the flow's own timing on extracted wires (a
   stage of about 40 seconds each) (``eco_lock_status.rst``, section 3).
+* S24 to S26, F12, F13 and R06: release 2.1, ``make signoff`` from a clean
+  checkout with ``SIGNOFF_FLAGS=--record`` (the bank, release 2.0's top and
+  release 2.1's top, flat timing of both tops) and the release bars of the
+  ECO's configuration (``eco_lock_status.rst``, section 6).
 
 2 RTL freeze
 ============
