@@ -618,3 +618,16 @@ core        ``clk``      93      93        930    186    0
 The completer's west end of the spine (groups g02 to g08) is used up, so a
 further APB fix there reaches past 45 um or uses the south band's groups.
 The core regions are untouched.
+
+11.4 Hand-off
+-------------
+
+``make handoff-eco`` writes release 2.1's hand-off to ``build/handoff_eco``,
+beside release 2.0's in ``build/handoff``. It holds the same files for the
+top as section 8 lists, release 2.0's bank files unchanged, the flat timing
+reports of the ECO top, and three files of its own: ``mask_list.tsv``, the
+GDS layers compared with release 2.0's one by one (every base layer
+unchanged, the changed layers with their area of difference);
+``tcam_slice_spares_used.tsv``, the spare list with each used spare's role
+and new nets; and ``pin_table_compare.txt``, release 2.1's pins against
+release 2.0's, all equal.
