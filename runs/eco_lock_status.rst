@@ -121,17 +121,23 @@ run of ``make eco`` followed by the top's timing at both corners.
 * First route: the router stopped with DRT-0073, no access point for
   ``spare_g07_aoi0/Y``, which neighbours' held wires shut in. The AOI22 of
   g04 took that function.
-* First routed result: setup -11.1 ps at the slow corner on
+* First routed result (E04): setup -11.1 ps at the slow corner on
   ``key_data[72]`` to ``u_key_port.key_e1[72]``. Long new M2 wires ran on
   the tracks beside the key ingress wires (``eco_lock_next_n`` from 31.8
   to 102.8 um at y = 145.485, next to ``net6894`` at 145.449), which rose
   from 2.8 to 6.9 fF. The lock logic was gathered into g05, and the
-  scratch route takes M2 and M3 at 0.95 and 0.85 of their capacity, so
-  long wires climb to M4 and above: +31.8, then +39.4 ps.
+  scratch route's global routing takes 95% of M2's and 85% of M3's
+  capacity away, so long wires climb to M4 and above: +31.8 ps (E05), then +39.4 ps (E07).
 * The flag lines first had hops of 87 to 115 um, the first from a spare
   flop's x1 output, which also drives the scan chain: four pins over the
   320 ps slew limit (worst 362 ps, sign-off electrical). Each line now has
-  a first repeater within 45 um of its flop and hops of at most 87 um.
+  a first repeater within 45 um of its flop and hops of at most 87 um
+  (E06, +37.3 ps).
+* After the release run, 80% of M4's capacity was also taken away in the
+  scratch route (E08, not committed): the top's setup rose to +49.1 ps and
+  flat setup to +34.8 ps, but the clock skew rose to 70.6 ps and the
+  port-register skew to 22.1 ps, as the long wires moved onto the layers of
+  the clock trunks. It was not taken.
 
 4 Touched paths
 ===============

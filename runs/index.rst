@@ -92,6 +92,7 @@ E04    tcam_slice_eco ECO           -11.1   -11.1     +9.8     --         0     
 E05    tcam_slice_eco ECO           +31.8   0         +9.8     --         0       182,464      --
 E06    tcam_slice_eco ECO           +37.3   0         +9.8     --         0       182,464      --
 E07    tcam_slice_eco ECO           +39.4   0         +9.8     --         0       182,464      ad039c3
+E08    tcam_slice_eco ECO           +47.1   0         +9.8     --         0       182,464      --
 S24    tcam_bank      sign-off      +39.5   0         +9.9     --         0       38,235       db3012f
 S25    tcam_slice     sign-off      +51.3   0         +9.0     --         0       182,464      db3012f
 S26    tcam_slice_eco sign-off      +45.7   0         +9.0     --         0       182,464      db3012f
@@ -149,7 +150,7 @@ The runs are described in the following records.
 * S22, S23, F11, R04 and R05: release 2.0, ``make signoff`` from a clean
   checkout with ``SIGNOFF_FLAGS=--record`` and the release bars of both
   levels (``release_2_0.rst``, section 5).
-* E04 to E07: release 2.1, the metal-only ECO of release 2.0's routed top on
+* E04 to E08: release 2.1, the metal-only ECO of release 2.0's routed top on
   its spare cells, timed by the flow's own timing on extracted wires (a
   stage of about 40 seconds each) (``eco_lock_status.rst``, section 3).
 * S24 to S26, F12, F13 and R06: release 2.1, ``make signoff`` from a clean
