@@ -34,8 +34,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.83333,
-      "target_ns": 0.83333
+      "period_ns": 0.76923,
+      "target_ns": 0.76923
     },
     {
       "port": "apb_pclk",

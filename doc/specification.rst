@@ -259,6 +259,9 @@ are the following:
   two-flop synchronizer
 * the command register, held stable while its request toggle crosses
 * the read word, held stable while the acknowledge toggle crosses
+* the error log's word 0 flags, each through a two-flop synchronizer without
+  a reset (``tcam_sync2`` with its reset tied inactive), for STATUS bits 4
+  and 5
 
 A toggle takes at least two edges of the capturing clock to pass its
 synchronizer, so held data that settles within one period is stable before it
@@ -296,7 +299,9 @@ domain's reset does, so a reset of one domain alone can neither replay
 an old command nor send one built from reset values. The command register
 has no reset, so a command caught by an APB reset is written whole or not at
 all. The effect of each reset alone is given in the Haleakala-TCAM interface
-datasheet, section 5.2.
+datasheet, section 5.2. The two status synchronizers have no reset: an
+APB reset leaves STATUS bits 4 and 5 following the log, which the core reset
+alone clears, and the LOCK bit of CONTROL is cleared by either reset.
 
 The core reset reaches the banks as a pipelined copy on their ``rst_n``
 ports. The key port register and the top's pipeline controls are released

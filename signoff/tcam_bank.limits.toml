@@ -12,14 +12,14 @@ top_layer        = "M5"            # partitions use M1 to M5
 top_supply_layer = "M5"
 
 [power.macro_mw]
-fakeram_256x128 = 2.0              # address-position table read power at 1.2 GHz, as specified
-fakeram_32x46   = 0.5              # bit-position table read power at 1.2 GHz, as specified
+fakeram_256x128 = 2.17             # address-position table read power: 2.0 mW at 1.2 GHz, as specified, times 1.3/1.2
+fakeram_32x46   = 0.542            # bit-position table read power: 0.5 mW at 1.2 GHz, as specified, times 1.3/1.2
 
-# Clocks: core 1.2 GHz, scan shift 100 MHz
+# Clocks: core 1.3 GHz (release 3.0 grade), scan shift 100 MHz
 [[timing.clock]]
 name  = ["clk"]
 modes = ["func"]
-period_ns      = 0.83333
+period_ns      = 0.76923
 uncertainty_ns = [0.010, 0.025]
 
 [[timing.clock]]

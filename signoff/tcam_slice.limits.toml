@@ -12,13 +12,13 @@ top_layer        = "M7"            # signals on M1 to M7
 top_supply_layer = "M9"            # M8 and M9 carry power only
 
 [power.macro_mw]
-fakeram_256x64 = 1.2               # action table read power at 1.2 GHz, as specified
+fakeram_256x64 = 1.3               # action table read power: 1.2 mW at 1.2 GHz, as specified, times 1.3/1.2
 
-# Clocks: core 1.2 GHz, APB 100 MHz, scan shift 100 MHz
+# Clocks: core 1.3 GHz (release 3.0 grade), APB 100 MHz, scan shift 100 MHz
 [[timing.clock]]
 name  = ["clk"]
 modes = ["func"]
-period_ns      = 0.83333
+period_ns      = 0.76923
 uncertainty_ns = [0.010, 0.025]
 
 [[timing.clock]]

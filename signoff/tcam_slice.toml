@@ -96,6 +96,11 @@ scheme = "qualified"
 from   = ["u_command_core.readback*"]
 reason = "the readback word is loaded before the acknowledge toggles and held until the next command, and RDATA takes it only when the synchronised acknowledge completes the read"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_error_log.corrected_seen*", "u_error_log.uncorrectable_seen*"]
+reason = "the error log's word 0 flags enter the APB domain through the status synchronizers u_apb_regs.u_corrected_sync and u_apb_regs.u_uncorrectable_sync, for STATUS bits 4 and 5"
+
 # ----------------------------------------------------------------------------
 # Reset pins
 # ----------------------------------------------------------------------------

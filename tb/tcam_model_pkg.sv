@@ -16,13 +16,16 @@ package tcam_model_pkg;
   localparam int ACTION_ROWS = 512;
   localparam int LATENCY     = 14;
 
-  localparam logic [11:0] ADDR_STAGE0 = 12'h000;
-  localparam logic [11:0] ADDR_STAGE1 = 12'h004;
-  localparam logic [11:0] ADDR_STAGE2 = 12'h008;
-  localparam logic [11:0] ADDR_STAGE3 = 12'h00C;
-  localparam logic [11:0] ADDR_CMD    = 12'h010;
-  localparam logic [11:0] ADDR_STATUS = 12'h014;
-  localparam logic [11:0] ADDR_RDATA  = 12'h018;
+  localparam logic [11:0] ADDR_STAGE0  = 12'h000;
+  localparam logic [11:0] ADDR_STAGE1  = 12'h004;
+  localparam logic [11:0] ADDR_STAGE2  = 12'h008;
+  localparam logic [11:0] ADDR_STAGE3  = 12'h00C;
+  localparam logic [11:0] ADDR_CMD     = 12'h010;
+  localparam logic [11:0] ADDR_STATUS  = 12'h014;
+  localparam logic [11:0] ADDR_RDATA   = 12'h018;
+  localparam logic [11:0] ADDR_CONTROL = 12'h01C;
+
+  localparam logic [15:0] REVISION = 16'h0201;
 
   localparam logic [2:0] TABLE_BPT     = 3'd0;
   localparam logic [2:0] TABLE_APT     = 3'd1;
@@ -137,7 +140,7 @@ package tcam_model_pkg;
 
   function automatic bit address_mapped(logic [11:0] address);
     return address inside {ADDR_STAGE0, ADDR_STAGE1, ADDR_STAGE2, ADDR_STAGE3,
-                           ADDR_CMD, ADDR_STATUS, ADDR_RDATA};
+                           ADDR_CMD, ADDR_STATUS, ADDR_RDATA, ADDR_CONTROL};
   endfunction
 
   // Fields out of range, checked only where the table uses them
@@ -189,6 +192,7 @@ package tcam_model_pkg;
     logic [1:0]   outcome;
     logic [31:0]  rdata;
     bit           rdata_known;
+    bit           lock;
 
     // Command register
     command_t     held_command;
@@ -255,8 +259,10 @@ package tcam_model_pkg;
 
     // A register write caught by a core reset is lost either way, because
     // the reset clears its target. An SRAM write stays pending until the
-    // bench reads the row back.
+    // bench reads the row back. LOCK clears when the completer sees the
+    // reset, which the bench allows for in a window after the fall.
     function void core_reset();
+      lock = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
         enable[b] = 1'b0;
         for (int i = 0; i < SUBWORDS; i++) default_vector[b][i] = '0;
@@ -278,6 +284,7 @@ package tcam_model_pkg;
         log_held = 1'b0;
       end
       for (int k = 0; k < 4; k++) stage[k] = '0;
+      lock = 1'b0;
       busy = 1'b0;
       outcome = OUTCOME_NONE;
       rdata = '0;
@@ -292,12 +299,14 @@ package tcam_model_pkg;
     // Registers
     // ------------------------------------------------------------------------
 
-    // Refusals that follow from the transfer alone; BUSY and CORE_RESET
+    // Refusals that follow from the transfer and LOCK; BUSY and CORE_RESET
     // are added by the bench
     function bit write_refused(logic [11:0] address, logic [31:0] data, logic [3:0] strobes);
+      command_t command;
+      command = command_t'(data);
       if (!address_mapped(address)) return 1'b1;
       if (address == ADDR_STATUS || address == ADDR_RDATA) return 1'b1;
-      if (address == ADDR_CMD) return strobes != 4'hF || command_invalid(command_t'(data));
+      if (address == ADDR_CMD) return strobes != 4'hF || command_invalid(command) || (lock && !command.read);
       return 1'b0;
     endfunction
 
@@ -315,16 +324,23 @@ package tcam_model_pkg;
       end
     endfunction
 
-    // STATUS without CORE_RESET, which the bench judges from the reset pin
+    // Only bit 0 of lane 0 counts, and only to set LOCK
+    function void write_control(logic [31:0] data, logic [3:0] strobes);
+      if (strobes[0] && data[0]) lock = 1'b1;
+    endfunction
+
+    // STATUS without CORE_RESET and the log bits, which the bench judges
+    // against the reset pin and the time of the log's last change
     function logic [31:0] read_register(logic [11:0] address);
       case (address)
-        ADDR_STAGE0: return stage[0];
-        ADDR_STAGE1: return stage[1];
-        ADDR_STAGE2: return stage[2];
-        ADDR_STAGE3: return stage[3];
-        ADDR_STATUS: return {29'b0, outcome, busy};
-        ADDR_RDATA:  return rdata;
-        default:     return '0;
+        ADDR_STAGE0:  return stage[0];
+        ADDR_STAGE1:  return stage[1];
+        ADDR_STAGE2:  return stage[2];
+        ADDR_STAGE3:  return stage[3];
+        ADDR_STATUS:  return {29'b0, outcome, busy};
+        ADDR_RDATA:   return rdata;
+        ADDR_CONTROL: return {REVISION, 15'b0, lock};
+        default:      return '0;
       endcase
     endfunction
 

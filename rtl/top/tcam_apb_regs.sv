@@ -16,6 +16,8 @@ module tcam_apb_regs (
   output logic [31:0]  apb_prdata,
   output logic         apb_pready,
   output logic         apb_pslverr,
+  input  logic         log_corrected,
+  input  logic         log_uncorrectable,
   input  logic         ack_toggle,
   input  logic [31:0]  readback,
   output logic         request_toggle,
@@ -36,6 +38,9 @@ module tcam_apb_regs (
   localparam logic [2:0] IndexCommand = 3'd4;
   localparam logic [2:0] IndexStatus  = 3'd5;
   localparam logic [2:0] IndexRdata   = 3'd6;
+  localparam logic [2:0] IndexControl = 3'd7;
+
+  localparam logic [15:0] Revision = 16'h0201;
 
   localparam logic [1:0] OutcomeNone    = 2'd0;
   localparam logic [1:0] OutcomeDone    = 2'd1;
@@ -81,9 +86,15 @@ module tcam_apb_regs (
   logic         rdata_enable;
   logic         rdata_clk;
   logic [31:0]  rdata;
+  logic         lock;
+  logic         lock_set;
+  logic         lock_refuse;
+  logic         log_corrected_sync;
+  logic         log_uncorrectable_sync;
+  logic [31:0]  control;
 
   assign index  = apb_paddr[4:2];
-  assign in_map = (apb_paddr[11:5] == '0) & (apb_paddr[1:0] == '0) & (index != 3'd7);
+  assign in_map = (apb_paddr[11:5] == '0) & (apb_paddr[1:0] == '0);
 
   // --------------------------------------------------------------------------
   // Command checks
@@ -111,7 +122,9 @@ module tcam_apb_regs (
     endcase
   end
 
-  assign command_fault = (apb_pstrb != 4'hF) | busy | !core_rst_apb_n | field_fault;
+  // A locked table refuses every write command, the log clear included
+  assign lock_refuse   = lock & !new_read;
+  assign command_fault = (apb_pstrb != 4'hF) | busy | !core_rst_apb_n | field_fault | lock_refuse;
 
   // --------------------------------------------------------------------------
   // Response
@@ -120,17 +133,19 @@ module tcam_apb_regs (
   assign write_fault = (index == IndexCommand) ? command_fault : (index == IndexStatus) | (index == IndexRdata);
   assign error       = !in_map | (apb_pwrite & write_fault);
 
-  assign status = {28'd0, !core_rst_apb_n, outcome, busy};
+  assign status  = {26'd0, log_uncorrectable_sync, log_corrected_sync, !core_rst_apb_n, outcome, busy};
+  assign control = {Revision, 15'd0, lock};
 
   always_comb begin
     case (index)
-      3'd0:        read_word = staging[31:0];
-      3'd1:        read_word = staging[63:32];
-      3'd2:        read_word = staging[95:64];
-      3'd3:        read_word = staging[127:96];
-      IndexStatus: read_word = status;
-      IndexRdata:  read_word = rdata;
-      default:     read_word = '0;
+      3'd0:         read_word = staging[31:0];
+      3'd1:         read_word = staging[63:32];
+      3'd2:         read_word = staging[95:64];
+      3'd3:         read_word = staging[127:96];
+      IndexStatus:  read_word = status;
+      IndexRdata:   read_word = rdata;
+      IndexControl: read_word = control;
+      default:      read_word = '0;
     endcase
   end
 
@@ -257,6 +272,40 @@ module tcam_apb_regs (
       outcome        <= OutcomeDone;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Table lock
+  // --------------------------------------------------------------------------
+
+  // Set in the setup phase of a CONTROL write, and cleared by either reset
+  // so that software can load the tables again after a core reset.
+  assign lock_set = respond & apb_pwrite & in_map & (index == IndexControl) & apb_pstrb[0] & apb_pwdata[0];
+
+  always_ff @(posedge apb_pclk) begin
+    if (!handshake_rst_n) begin
+      lock <= 1'b0;
+    end else if (lock_set) begin
+      lock <= 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Error log summary
+  // --------------------------------------------------------------------------
+
+  tcam_sync2 u_corrected_sync (
+    .clk   (apb_pclk),
+    .rst_n (1'b1),
+    .d     (log_corrected),
+    .q     (log_corrected_sync)
+  );
+
+  tcam_sync2 u_uncorrectable_sync (
+    .clk   (apb_pclk),
+    .rst_n (1'b1),
+    .d     (log_uncorrectable),
+    .q     (log_uncorrectable_sync)
+  );
 
   // --------------------------------------------------------------------------
   // Read data

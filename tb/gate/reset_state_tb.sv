@@ -16,6 +16,9 @@ module reset_state_tb;
   localparam int  RESET_FLUSH    = 4;
   localparam int  HV_LATENCY     = 2;
 
+  // LOCK clear, REVISION 2.1
+  localparam logic [31:0] CONTROL_RESET = 32'h0201_0000;
+
   // Keys by the number of the rising edge after release that samples them.
   // The key port ignores the keys of edges 2 and 4.
   localparam int KEY_EDGES [8] = '{2, 4, 5, 6, 7, 12, 20, 21};
@@ -221,12 +224,15 @@ module reset_state_tb;
       check_apb_idle();
     end
 
-    // STATUS, a staging register, RDATA, then two addresses that fail
+    // STATUS, CONTROL unlocked with the revision, a staging register, RDATA,
+    // then three addresses that fail
     apb_read(12'h014, 32'd0, 1'b0);
+    apb_read(12'h01C, CONTROL_RESET, 1'b0);
     apb_read(12'h000, 32'd0, 1'b0);
     apb_read(12'h018, 32'd0, 1'b0);
     apb_read(12'h020, 32'd0, 1'b1);
     apb_read(12'h006, 32'd0, 1'b1);
+    apb_read(12'h01E, 32'd0, 1'b1);
     repeat (4) begin
       @(negedge apb_pclk);
       check_apb_idle();
