@@ -431,10 +431,9 @@ bank-equivalence: $(BANK)/final.odb
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Both levels are built to GDS and views, and release 2.1's ECO on release
-# 2.0's top. The sign-off command runs whole on the bank, on release 2.0's
-# top and on release 2.1's, whose checks of levels read the bank's run, and
-# the project's own checks follow on both tops. Every part runs even when an
+# Both levels are built to GDS and views. The sign-off command runs whole on
+# the bank and on the top, whose check of levels reads the bank's run, and
+# the project's own checks follow. Every part runs even when an
 # earlier one fails, and the target fails if any did. Only SIGNOFF PASS
 # passes, so a level that is open on its pending list fails the target too.
 SIGNOFF_JOBS ?= 8
@@ -443,21 +442,21 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff:
-	@$(MAKE) --no-print-directory bank slice slice-power eco
+	@$(MAKE) --no-print-directory bank slice slice-power
 	@mkdir -p build/signoff
 	@status=0; \
-	  for level in tcam_bank tcam_slice tcam_slice_eco; do \
+	  for level in tcam_bank tcam_slice; do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee build/signoff/$$level.log; \
 	    tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	  done; \
-	  for target in simulation-checks flat-timing check-layout drop-sum eco-checks; do \
+	  for target in simulation-checks flat-timing check-layout drop-sum; do \
 	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	  done; \
 	  exit $$status
 
 clean:
-	rm -rf $(BANK) $(SLICE) $(ECO)
+	rm -rf $(BANK) $(SLICE)
 
-include mk/simulation.mk mk/timing.mk mk/handoff.mk mk/spares.mk mk/eco.mk mk/eco_checks.mk mk/handoff_eco.mk
+include mk/simulation.mk mk/timing.mk mk/handoff.mk mk/spares.mk
 
 FORCE:

@@ -12,8 +12,7 @@ SPARE_CELL_LEFS  = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 SPARE_CHECK     := python3 scripts/spare_check.py
 SPARE_MUTATE    := python3 tests/cases/spare_check_bad/make_bad.py
 
-.PHONY: check-spares check-spares-bank check-spares-slice check-spares-bad \
-        check-spares-eco check-spares-eco-slice check-spares-eco-bad
+.PHONY: check-spares check-spares-bank check-spares-slice check-spares-bad
 
 check-spares: check-spares-bank check-spares-slice check-spares-bad
 
@@ -83,51 +82,3 @@ endef
 check-spares-bad:
 	$(call spare_bad,tcam_bank,$(BANK),$(BANK_LEFS),,3)
 	$(call spare_bad,tcam_slice,$(SLICE),$(SLICE_LEFS),--bank-chains $(BANK)/scan_chains.txt,3)
-
-# ----------------------------------------------------------------------------
-# ECO top
-# ----------------------------------------------------------------------------
-# Release 2.1 wires in spare cells of release 2.0's routed top, so the check
-# reads the ECO stage's list of used spares from ECO_DIR (eco_checks.mk).
-# Listed cells may leave their ties, every other spare keeps each rule, and
-# the sizing case is printed as the capacity left in each region. The spare
-# and region tables must be release 2.0's own.
-SPARE_ECO_DIR  := $(SPARES_DIR)/tcam_slice_eco
-SPARE_ECO_BAD  := $(SPARES_DIR)/bad_tcam_slice_eco
-SPARE_ECO_USED  = $(ECO_DIR)/used_spares.tsv
-SPARE_ECO_ARGS  = $(call spare_inputs,$(ECO_DIR),$(SLICE_LEFS)) --chains $(ECO_DIR)/scan_chains.txt \
-                  --bank-chains $(BANK)/scan_chains.txt
-
-check-spares-eco: check-spares-eco-slice check-spares-eco-bad
-
-check-spares-eco-slice:
-	@mkdir -p $(SPARE_ECO_DIR)
-	@for table in spares.tsv spare_regions.tsv; do \
-	  cmp -s $(ECO_DIR)/$$table $(SLICE)/$$table \
-	    || { echo "$@: $(ECO_DIR)/$$table is missing or differs from $(SLICE)/$$table"; exit 1; }; \
-	done
-	@$(SPARE_CHECK) --level tcam_slice --def $(ECO_DIR)/final.def $(SPARE_ECO_ARGS) \
-	  --used $(SPARE_ECO_USED) > $(SPARE_ECO_DIR)/final.log 2>&1; \
-	  status=$$?; grep -E '^(pass|FAIL|info) ' $(SPARE_ECO_DIR)/final.log; \
-	  sed -n '/^capacity left/,/^total/p' $(SPARE_ECO_DIR)/final.log; \
-	  tail -n 1 $(SPARE_ECO_DIR)/final.log; [ $$status -eq 0 ]
-
-# One spare of the list is wired off its tie and left off a copy of the list,
-# and the check must name it among the used spares.
-check-spares-eco-bad:
-	@rm -rf $(SPARE_ECO_BAD) && mkdir -p $(SPARE_ECO_BAD)
-	@$(SPARE_MUTATE) --def $(ECO_DIR)/final.def $(call spare_inputs,$(ECO_DIR),$(SLICE_LEFS)) \
-	  --used $(SPARE_ECO_USED) --out $(SPARE_ECO_BAD) > $(SPARE_ECO_BAD)/make_bad.log 2>&1 \
-	  || { echo "$@: no bad case of the ECO top"; cat $(SPARE_ECO_BAD)/make_bad.log; exit 1; }
-	@cases=$(SPARE_ECO_BAD)/cases.tsv; \
-	  [ "$$(grep -vc '^#' $$cases)" -eq 1 ] || { echo "$@: $$cases holds no single case"; exit 1; }; \
-	  grep -v '^#' $$cases | { \
-	    IFS="$$(printf '\t')" read -r name line fault; \
-	    log=$(SPARE_ECO_BAD)/$$name.log; \
-	    $(SPARE_CHECK) --level tcam_slice --def $(SPARE_ECO_BAD)/$$name.def $(SPARE_ECO_ARGS) \
-	      --used $(SPARE_ECO_BAD)/$$name.used.tsv > $$log 2>&1; \
-	    if [ $$? -eq 0 ]; then echo "$@: the bad case $$name passed"; exit 1; fi; \
-	    grep -Eq "$$line" $$log && $(call spare_fault,$$line,$$fault,$$log) > $$log.fault \
-	      || { echo "$@: the bad case $$name failed, but not on '$$line' with '$$fault'"; exit 1; }; \
-	    echo "$@: the bad case $$name fails as it must:"; \
-	    grep -E -m 1 "$$line" $$log | cut -c 1-160; head -n 1 $$log.fault; }

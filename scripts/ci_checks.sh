@@ -36,19 +36,12 @@ signoff_step() {
   [ $status -eq 0 ] && tail -n 1 "$log" | grep -Eq 'SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
-eco_function() {
-  make eco-src && signoff_step build/ci/function-eco.out run signoff/tcam_slice_eco.toml \
-    --only lock,design,bench,coverage,mutants --out build/ci/so-eco
-}
-
 step lock           signoff lock
 # Coverage joins the functional checks from RTL freeze on. The goals are
 # judged by the whole runs alone, since the outline goal is a layout figure
 # that a functional run does not measure.
 step function-slice signoff_step build/ci/function-slice.out run signoff/tcam_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/so-slice
 step function-bank  signoff_step build/ci/function-bank.out  run signoff/tcam_bank.toml  --only lock,design,bench,coverage,mutants --out build/ci/so-bank
-# Release 2.1's bench runs on the patched copy of the RTL and bench
-step function-eco   eco_function
 step flow-bank      make ci-flow
 step equivalence    make ci-equivalence
 step floorplan-bank make ci-floorplan-check

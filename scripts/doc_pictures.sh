@@ -2,7 +2,7 @@
 # ============================================================================
 # doc_pictures.sh : scaled layout pictures for the documents
 # ============================================================================
-# Run after `make bank-pictures slice-pictures eco-pictures`, and `make
+# Run after `make bank-pictures slice-pictures`, and `make
 # slice-drop-map` for the drop picture, which needs the sign-off's analysis.
 # Needs ImageMagick.
 set -euo pipefail
@@ -20,10 +20,9 @@ convert build/tcam_slice/floorplan.png -resize 600x  doc/pictures/tcam_slice_sma
 convert build/tcam_bank/spares.png     -resize 1000x doc/pictures/tcam_bank_spares.png
 convert build/tcam_slice/spares.png    -resize 1000x doc/pictures/tcam_slice_spares.png
 
-# Release 2.1's top, after make eco
-convert build/tcam_slice_eco/final.png      -resize 1000x doc/pictures/tcam_slice_2_1_final.png
-cp      build/tcam_slice_eco/eco_spares.png               doc/pictures/tcam_slice_2_1_spares.png
-convert build/tcam_slice_eco/eco_spares_west.png -resize 800x doc/pictures/tcam_slice_2_1_spares_west.png
+# The pictures of release 2.1's top (tcam_slice_2_1_*.png) were written by
+# this script at release 2.1's commit, after its make eco, and are kept as
+# they are.
 
 if [ -f build/tcam_slice/drop_map.png ]; then
   cp build/tcam_slice/drop_map.png doc/pictures/tcam_slice_drop.png
