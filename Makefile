@@ -14,8 +14,10 @@ SLICE_SDC  ?= constraints/tcam_slice_flow.sdc
 
 LIB_TCL    := $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 # Every stage rereads the constraints, so their text is part of each stamp
-BANK_TCL   := flow/tcam_bank/setup.tcl $(LIB_TCL) $(sort $(wildcard constraints/tcam_bank_*.sdc))
-SLICE_TCL  := flow/tcam_slice/setup.tcl $(LIB_TCL) $(sort $(wildcard constraints/tcam_slice_*.sdc))
+BANK_CONSTRAINTS  := constraints/tcam_core_clock.sdc $(sort $(wildcard constraints/tcam_bank_*.sdc))
+SLICE_CONSTRAINTS := constraints/tcam_core_clock.sdc $(sort $(wildcard constraints/tcam_slice_*.sdc))
+BANK_TCL   := flow/tcam_bank/setup.tcl $(LIB_TCL) $(BANK_CONSTRAINTS)
+SLICE_TCL  := flow/tcam_slice/setup.tcl $(LIB_TCL) $(SLICE_CONSTRAINTS)
 
 GDS_MERGE        := klayout -zz
 
@@ -85,7 +87,7 @@ endef
 $(BANK)/rtl.f: FORCE
 	$(call file_list,$(BANK_RTL))
 
-$(BANK)/synth.sum: $(BANK)/rtl.f $(BANK_RTL) $(BANK_SDC) tools/synth.tcl tools/tools.mk FORCE
+$(BANK)/synth.sum: $(BANK)/rtl.f $(BANK_RTL) $(BANK_CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 
 $(BANK)/synth/tcam_bank.v: $(BANK)/synth.sum
@@ -209,7 +211,7 @@ endef
 $(SLICE)/rtl.f: FORCE
 	$(call file_list,$(SLICE_RTL))
 
-$(SLICE)/synth.sum: $(SLICE)/rtl.f $(SLICE_RTL) $(SLICE_SDC) $(BANK)/tcam_bank_slow.lib \
+$(SLICE)/synth.sum: $(SLICE)/rtl.f $(SLICE_RTL) $(SLICE_CONSTRAINTS) $(BANK)/tcam_bank_slow.lib \
                     tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 

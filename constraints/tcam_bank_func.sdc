@@ -3,12 +3,13 @@
 # ============================================================================
 
 set constraints [file dirname [info script]]
+source [file join $constraints tcam_core_clock.sdc]
 
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 833.33 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]

@@ -3,12 +3,13 @@
 # ============================================================================
 
 set constraints [file dirname [info script]]
+source [file join $constraints tcam_core_clock.sdc]
 
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk      -period   833.33 [get_ports clk]
+create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name apb_pclk -period 10000.00 [get_ports apb_pclk]
 
 set_clock_uncertainty -setup 25 [get_clocks {clk apb_pclk}]
@@ -40,7 +41,7 @@ set_false_path -hold -from [get_ports {rst_n apb_presetn}] -to $reset_synchroniz
 
 # scan_en is constant in functional operation and switches only between shift
 # and capture, on the 10 ns test clock. A second core cycle for setup keeps
-# its tree from being sized as a 1.2 GHz path, and hold stays on one edge.
+# its tree from being sized as a core-clock path, and hold stays on one edge.
 set_multicycle_path 2 -setup -from [get_ports scan_en]
 set_multicycle_path 1 -hold  -from [get_ports scan_en]
 
@@ -49,7 +50,7 @@ set_multicycle_path 1 -hold  -from [get_ports scan_en]
 # ----------------------------------------------------------------------------
 
 # One period of the faster clock bounds every crossing
-set crossing_bound 833
+set crossing_bound $core_period
 source [file join $constraints tcam_slice_crossings.sdc]
 
 # scan_en reaches the APB flops' scan enables as a core-clock input, which the

@@ -3,12 +3,13 @@
 # ============================================================================
 
 set constraints [file dirname [info script]]
+source [file join $constraints tcam_core_clock.sdc]
 
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk      -period   833.33 [get_ports clk]
+create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name apb_pclk -period 10000.00 [get_ports apb_pclk]
 
 set_clock_uncertainty -setup 25 [get_clocks {clk apb_pclk}]
@@ -36,7 +37,7 @@ source [file join $constraints tcam_slice_budgets.sdc]
 # keep arcs from the pins that no value sensitizes while scan_mode is 0, and
 # those stay untimed.
 set reset_synchronizers [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}] -to $reset_synchronizers
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}] -to $reset_synchronizers
 set_false_path -hold -from [get_ports {rst_n apb_presetn}] -to $reset_synchronizers
 
 # ----------------------------------------------------------------------------
@@ -44,5 +45,5 @@ set_false_path -hold -from [get_ports {rst_n apb_presetn}] -to $reset_synchroniz
 # ----------------------------------------------------------------------------
 
 # One period of the faster clock bounds every crossing
-set crossing_bound 833
+set crossing_bound $core_period
 source [file join $constraints tcam_slice_crossings.sdc]

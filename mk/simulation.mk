@@ -86,11 +86,13 @@ scan-shift-slice: $(SIM_CELLS)
 # Reset state
 # ----------------------------------------------------------------------------
 SIM_TABLE := ^(output|res_|rsp_|hv_|apb_)
+# The core period of the design description, in ns
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
 
 # $(call reset_state,RUN_DIR,TOP,SOURCES): one run that must pass
 define reset_state
 	@mkdir -p $(1)
-	@$(call simulate_gates,$(2),$(SIM_CELLS) $(3) tb/gate/$(2).sv,$(1)/sim.log,,); \
+	@$(call simulate_gates,$(2),$(SIM_CELLS) $(3) tb/gate/$(2).sv,$(1)/sim.log,,CORE_PERIOD_NS=$(CORE_PERIOD_NS)); \
 	  status=$$?; grep -E '$(SIM_TABLE)|^scan_out|RESET' $(1)/sim.log; \
 	  [ $$status -eq 0 ] && grep -q '^RESET PASS' $(1)/sim.log \
 	    || { echo "$@: the reset state failed, see $(1)/sim.log"; exit 1; }
@@ -100,7 +102,7 @@ endef
 # with PORT unknown
 define reset_state_bad
 	@mkdir -p $(1)
-	@$(call simulate_gates,$(2),$(SIM_CELLS) $(3) tb/gate/$(2).sv,$(1)/sim.log,,); \
+	@$(call simulate_gates,$(2),$(SIM_CELLS) $(3) tb/gate/$(2).sv,$(1)/sim.log,,CORE_PERIOD_NS=$(CORE_PERIOD_NS)); \
 	  if [ $$? -eq 0 ]; then echo "$@: the bad case passed"; exit 1; fi; \
 	  grep -Eq '^$(4) +[0-9]+ +[1-9]' $(1)/sim.log && grep -q 'RESET FAIL' $(1)/sim.log \
 	    || { echo "$@: the bad case did not fail as it must"; tail -5 $(1)/sim.log; exit 1; }; \

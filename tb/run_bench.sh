@@ -11,6 +11,7 @@ mkdir -p "$out"
 
 # Design files in the order of design.json, then the bench
 design=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+period=$(python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique -j 4 --build-jobs 4 \
   --top-module tcam_tb -Mdir "$out/obj" \
@@ -26,7 +27,7 @@ echo "$runs" | tr ',' '\n' | while read -r plusargs; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log="$out/run.$name.log"
   begin=$(date +%s.%N)
-  "$out/obj/Vtcam_tb" $plusargs +period_ns=0.83333 > "$log" 2>&1 || true
+  "$out/obj/Vtcam_tb" $plusargs +period_ns="$period" > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $begin" | bc)
   verdict=$(grep -v -E "^(FIGURE|- |$)" "$log" | tail -n 1)
   printf "%-50s %6.2f s  %s\n" "$name" "$seconds" "$verdict"

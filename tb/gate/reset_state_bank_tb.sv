@@ -8,7 +8,13 @@ module reset_state_bank_tb;
 
   // The slice holds the bank's reset low for as long as rst_n, whose least
   // low time of 43.4 ns is 52 cycles.
-  localparam real CLK_PERIOD_NS = 0.83333;
+  // The core period comes from the design description, through the make
+  // files' define, so that it follows the grade
+`ifndef CORE_PERIOD_NS
+  initial $fatal(1, "CORE_PERIOD_NS is not defined");
+  `define CORE_PERIOD_NS 1.0
+`endif
+  localparam real CLK_PERIOD_NS = `CORE_PERIOD_NS;
   localparam int  RESET_CYCLES  = 52;
   localparam int  CYCLES        = 200;
 

@@ -6,7 +6,13 @@
 
 module reset_state_tb;
 
-  localparam real CLK_PERIOD_NS  = 0.83333;
+  // The core period comes from the design description, through the make
+  // files' define, so that it follows the grade
+`ifndef CORE_PERIOD_NS
+  initial $fatal(1, "CORE_PERIOD_NS is not defined");
+  `define CORE_PERIOD_NS 1.0
+`endif
+  localparam real CLK_PERIOD_NS  = `CORE_PERIOD_NS;
   localparam real APB_PERIOD_NS  = 10.0;
   localparam real CORE_RESET_NS  = 43.4;
   localparam real APB_RESET_NS   = 23.4;

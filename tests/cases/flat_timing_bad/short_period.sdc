@@ -2,7 +2,7 @@
 # short_period.sdc : functional mode of the top at 700 ps
 # ============================================================================
 
-# A copy of the functional mode with clk at 700 ps in place of 833.33 ps,
+# A copy of the functional mode with clk at 700 ps in place of 769.23 ps,
 # which the flat run must fail on setup. It reads the project's own
 # environment, budgets and crossings.
 set constraints [file normalize [file dirname [info script]]/../../../constraints]
@@ -39,7 +39,7 @@ source [file join $constraints tcam_slice_budgets.sdc]
 # keep arcs from the pins that no value sensitizes while scan_mode is 0, and
 # those stay untimed.
 set reset_synchronizers [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}] -to $reset_synchronizers
+set_max_delay 700 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}] -to $reset_synchronizers
 set_false_path -hold -from [get_ports {rst_n apb_presetn}] -to $reset_synchronizers
 
 # ----------------------------------------------------------------------------
@@ -47,5 +47,5 @@ set_false_path -hold -from [get_ports {rst_n apb_presetn}] -to $reset_synchroniz
 # ----------------------------------------------------------------------------
 
 # One period of the faster clock bounds every crossing
-set crossing_bound 833
+set crossing_bound 700
 source [file join $constraints tcam_slice_crossings.sdc]
