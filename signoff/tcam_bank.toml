@@ -26,16 +26,23 @@ sdc  = ["constraints/tcam_bank_shift.sdc"]
 # Port budgets, one set for all four slots
 # ----------------------------------------------------------------------------
 
-# Inputs start at 55% of the period on the top's side, outputs at 45%
+# Derived from the routed levels at 769.23 ps (Haleakala-TCAM timing
+# budgets, section 3.1): request data and scan chains take 458 ps on the
+# top's side, the request controls and reset 400 ps, and the response 385 ps
 [[timing.port]]
-name     = ["req_*", "rst_n", "scan_en", "scan_mode", "scan_in*"]
+name     = ["req_data*", "scan_in*"]
 modes    = ["func"]
-input_ns = [0.0, 0.4583]
+input_ns = [0.0, 0.458]
+
+[[timing.port]]
+name     = ["req_op*", "req_table*", "req_subword*", "req_row*", "req_word*", "rst_n", "scan_en", "scan_mode"]
+modes    = ["func"]
+input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name      = ["rsp_*", "scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.375]
+output_ns = [0.0, 0.385]
 
 [[timing.port]]
 name      = ["*"]
