@@ -368,3 +368,28 @@ proc port_skew_repair {clock_port goal reach_um slew_limit root_buffer} {
   puts "fix: $delayed early leaves delayed"
   return [dict keys $touched]
 }
+
+# A hardened block's mean register latency, taken as the middle of the
+# minimum and maximum clock tree paths of its view at the given clock edge
+proc view_tree_latency {lib edge} {
+  set in [open $lib]
+  set text [read $in]
+  close $in
+  regexp {lu_table_template\(template_2\)\s*\{[^\}]*index_1\s*\("([^"]*)"\)} $text -> index
+  set column 0
+  set best 0
+  foreach value [split $index ,] {
+    if {abs($value - $edge) < abs([lindex [split $index ,] $best] - $edge)} { set best $column }
+    incr column
+  }
+  set times {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] \
+      {timing_type : KIND_clock_tree_path;\s*cell_rise\(template_2\)\s*\{\s*values\("([^"]*)"}]
+    if {![regexp $pattern $text -> values]} {
+      error "clock: no ${kind}_clock_tree_path in $lib"
+    }
+    lappend times [lindex [split $values ,] $best]
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}

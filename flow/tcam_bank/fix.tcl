@@ -35,6 +35,9 @@ set touched [dict create]
 # Placement estimates put the ungated port registers within 13 ps of the
 # mean, but the routed tree clocks some of them 40 ps late, mostly gated
 # flops set the mean.
+# The goal follows the period of the constraints' clock
+set port_skew_goal [expr {$port_skew_share * [get_property [get_clocks $clock_port] period] - $port_skew_room}]
+puts [format "fix: port registers aimed within %.1f ps of the mean" $port_skew_goal]
 foreach name [port_skew_repair $clock_port $port_skew_goal $port_move_reach $branch_slew_limit \
     $clock_root_buffer] {
   dict set touched $name 1
@@ -45,13 +48,16 @@ foreach name [port_skew_repair $clock_port $port_skew_goal $port_move_reach $bra
 # ----------------------------------------------------------------------------
 # Detailed routes detour a few long nets beyond what global routing gave
 # repair to work on, and take a few picoseconds of hold at the fast corner.
+# Hold buffers are trimmed after the last hold repair, which would
+# otherwise pad again what the trim took off: on release 2.0's top it put
+# back 1,603 buffers after the trim had taken 1,751.
 repair_design -slew_margin $route_slew_margin
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $fix_setup_margin
+scan_stitch_hold $scan_hold_goal $scan_hold_buffer
+repair_hold $fix_hold_margin
 foreach name [trim_hold_buffers $trim_hold_goal $trim_setup_goal] {
   dict set touched $name 1
 }
-scan_stitch_hold $scan_hold_goal $scan_hold_buffer
-repair_hold $fix_hold_margin
 
 # ----------------------------------------------------------------------------
 # Placement of the new and resized cells

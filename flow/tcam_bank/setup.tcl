@@ -98,13 +98,18 @@ set route_hold_margin 10
 set route_iterations  64
 set route_threads     8
 # The late port registers are the ingress stage's, on input paths with
-# thin setup that an earlier clock takes away, so only those past 35 ps of
-# the limit's 41.7 are moved
-set port_skew_goal    35
+# thin setup that an earlier clock takes away, so only those within 6.7 ps
+# of the limit (5% of the period, 38.5 ps at 769.23 ps) or past it are moved
+set port_skew_share   0.05
+set port_skew_room    6.7
 set port_move_reach   20
 set port_move_slack   15
 set branch_slew_limit 50
 set fix_hold_margin   5
+# Sign-off's own extraction read the bank's worst path 11 ps slower than the
+# flow's (run S27), and the fix stage's own reroute takes a few more, so the
+# last repair aims at 20 ps
+set fix_setup_margin  20
 set trim_hold_goal    12
 set trim_setup_goal   60
 # The parent's flat timing reads hold inside the bank a few picoseconds

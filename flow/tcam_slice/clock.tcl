@@ -9,20 +9,24 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# SRAMs off the tree builder
+# Macros off the tree builder
 # ----------------------------------------------------------------------------
-# The tree builder would put the action SRAMs on a macro tree of their own,
-# so their clock pins are taken off before the tree. The banks stay on it,
-# and the tree balances the top's registers against each bank pin plus the
-# insertion delay of the bank's view.
+# The tree builder would put the action SRAMs on a macro tree of their own.
+# Given the banks with their views' insertion delay, it hung their pins
+# some 400 ps down the tree and delayed every register to match, 680 to 810
+# ps in all, and the deeper the tree, the more OCV every port path pays. So
+# both kinds of clock pin are taken off before the tree.
 set sinks {}
+set banks {}
 foreach inst [macro_insts] {
-  if {[[$inst getMaster] getName] ne $action_master} { continue }
   set pin [$inst findITerm $sram_clock_pin]
-  if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { continue }
+  if {[[$inst getMaster] getName] eq $action_master} {
     lappend sinks $inst
-    $pin disconnect
+  } else {
+    lappend banks $inst
   }
+  $pin disconnect
 }
 
 spare_lift
@@ -35,77 +39,35 @@ spare_settle
 # ----------------------------------------------------------------------------
 # The registers of both levels are to share one mean arrival. A bank's own
 # mean register latency is taken as the middle of the minimum and maximum
-# clock tree paths of its slow view at a 20 ps edge. The tree balances the
-# banks by the view's extremes, not by that mean, so each bank pin that
-# still arrives early gets delay buffers until it is within half a buffer
-# of the mean less that latency.
-proc view_tree_latency {lib edge} {
-  set in [open $lib]
-  set text [read $in]
-  close $in
-  regexp {lu_table_template\(template_2\)\s*\{[^\}]*index_1\s*\("([^"]*)"\)} $text -> index
-  set column 0
-  set best 0
-  foreach value [split $index ,] {
-    if {abs($value - $edge) < abs([lindex [split $index ,] $best] - $edge)} { set best $column }
-    incr column
-  }
-  set times {}
-  foreach kind {min max} {
-    set pattern [string map [list KIND $kind] \
-      {timing_type : KIND_clock_tree_path;\s*cell_rise\(template_2\)\s*\{\s*values\("([^"]*)"}]
-    if {![regexp $pattern $text -> values]} {
-      error "clock: no ${kind}_clock_tree_path in $lib"
-    }
-    lappend times [lindex [split $values ,] $best]
-  }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
-}
-
+# clock tree paths of its view at a 20 ps edge, so its pin aims at the
+# top's mean less that. The routed stage can only add delay at a bank pin,
+# and placement estimates read the routed tree 9% late, so the pin aims a
+# little early here.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set target [mean_clock_arrival $clock_port slow]
-set targets [dict create slow $target fast [mean_clock_arrival $clock_port fast]]
-set bank_latency [view_tree_latency $bank_dir/${bank_master}_slow.lib $view_edge]
+set targets [dict create slow [mean_clock_arrival $clock_port slow] fast [mean_clock_arrival $clock_port fast]]
+set bank_targets [dict create]
+foreach view {slow fast} {
+  set latency [view_tree_latency $bank_dir/${bank_master}_$view.lib $view_edge]
+  set mean [dict get $targets $view]
+  dict set bank_targets $view [expr {$mean - $latency - $bank_early_share * $mean}]
+}
 set ungated [ungated_tree_nets $clock_port slow]
-puts [format "clock: %d ungated tree nets, mean register arrival %.1f ps slow, %.1f ps fast, bank latency %.1f ps" \
-  [llength $ungated] $target [dict get $targets fast] $bank_latency]
+puts [format "clock: %d ungated tree nets, mean register arrival %.1f ps slow, %.1f ps fast, bank pins aimed at %.1f and %.1f ps" \
+  [llength $ungated] [dict get $targets slow] [dict get $targets fast] \
+  [dict get $bank_targets slow] [dict get $bank_targets fast]]
 
+# Each macro gets a buffer of its own beside its clock pin, fed from the
+# ungated tree net that brings the pin closest to its target at both
+# corners: the mean register arrival for an SRAM, the bank's aim for a bank.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach inst [macro_insts] {
-  if {[[$inst getMaster] getName] ne $bank_master} { continue }
-  set pin [get_pins [$inst getName]/$sram_clock_pin]
-  lassign [iterm_point [$inst findITerm $sram_clock_pin]] px py
-  set goal [expr {$target - $bank_latency}]
-  set before [rise_arrival $pin slow]
-  for {set count 0} {$count < $bank_delay_limit} {incr count} {
-    set arrival [rise_arrival $pin slow]
-    if {$goal - $arrival < $bank_delay_step / 2} { break }
-    set name "clock_delay_[regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]_$count"
-    insert_buffer -buffer_cell $bank_delay_buffer -load_pins $pin \
-      -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
-      -buffer_name "${name}_buffer" -net_name $name
-    estimate_parasitics -placement
-  }
-  puts [format "clock: %s pin from %.1f to %.1f ps with %d delay buffers, target %.1f ps" \
-    [$inst getName] $before [rise_arrival $pin slow] $count $goal]
-}
-foreach inst [$block getInsts] {
-  if {[string match clock_delay_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the
-# ungated tree net that brings the pin closest to the mean register arrival
-# at both corners.
 set offset [expr {round(($macro_halo + 0.5) * $dbu)}]
 set buffer_master [[ord::get_db] findMaster $sink_clock_buffer]
 set width [$buffer_master getWidth]
 set height [$buffer_master getHeight]
 set sink_buffers {}
-foreach sink $sinks {
+foreach sink [concat $sinks $banks] {
   set pin [$sink findITerm $sram_clock_pin]
   lassign [iterm_point $pin] px py
   set box [$sink getBBox]
@@ -130,11 +92,13 @@ foreach {sink buffer} $sink_buffers {
 }
 foreach {sink buffer} $sink_buffers {
   set sink_pin [get_pins [$sink getName]/$sram_clock_pin]
-  set error [feed_sink_buffer $buffer $sink_pin $ungated $targets $sink_candidates]
+  set aims [expr {[lsearch -exact $banks $sink] >= 0 ? $bank_targets : $targets}]
+  set error [feed_sink_buffer $buffer $sink_pin $ungated $aims $sink_candidates]
   $buffer setDoNotTouch 1
-  puts [format "clock: %s, %.1f ps off the means" [$sink getName] $error]
+  puts [format "clock: %s at %.1f ps slow, %.1f ps off its aims" [$sink getName] \
+    [rise_arrival $sink_pin slow] $error]
 }
-puts "clock: [llength $sinks] SRAMs joined to the register tree"
+puts "clock: [llength $sinks] SRAMs and [llength $banks] banks joined to the register tree"
 
 # ----------------------------------------------------------------------------
 # Constraints behind the tree

@@ -124,13 +124,15 @@ set clock_port        clk
 set sink_clock_buffer BUFx4_ASAP7_75t_L
 set sink_candidates   6
 set bank_delay_buffer BUFx4_ASAP7_75t_L
-set bank_delay_step   20
 set bank_delay_limit  6
+set bank_early_share  0.03
 set view_edge         20
 set hold_margin       5
-# Registers move only past 30 ps: the south station's registers lie 20 to
-# 31 ps early on the routed tree, and their leaves are delayed as a whole
-set port_skew_goal    30
+# Registers move only within 11.7 ps of the limit (5% of the period, 38.5
+# ps at 769.23 ps) or past it: the south station's registers lie 20 to 31 ps
+# early on the routed tree, and their leaves are delayed as a whole
+set port_skew_share   0.05
+set port_skew_room    11.7
 set port_move_reach   20
 set port_move_slack   15
 set leaf_early_limit  15
@@ -149,7 +151,14 @@ set route_hold_margin 10
 set route_iterations  64
 set route_threads     8
 set fix_hold_margin   5
-set trim_hold_goal    12
+# Sign-off's own extraction read the bank's worst path 11 ps slower than the
+# flow's (run S27), and the fix stage's own reroute takes a few more, so the
+# last repair aims at 20 ps
+set fix_setup_margin  20
+# The trim's hold estimate read up to 11 ps high against the rerouted key
+# port registers in flat timing (runs A01, A02), so it keeps 18 ps for the
+# 5 ps aimed at there
+set trim_hold_goal    18
 set trim_setup_goal   90
 set fill_cells        {}
 foreach vt {L R SL} {
