@@ -3,7 +3,7 @@
 # ============================================================================
 
 HANDOFF             := build/handoff
-HANDOFF_RELEASE     := 2.0
+HANDOFF_RELEASE     := 3.0
 HANDOFF_BAD         := build/handoff_bad
 HANDOFF_LEVELS      := tcam_bank tcam_slice
 HANDOFF_CORNERS     := slow typical fast
@@ -15,7 +15,7 @@ SDC_BAD             := tests/cases/sdc_check_bad
 MANIFEST_BAD        := tests/cases/handoff_manifest_bad
 PIN_TABLE_BAD       := tests/cases/pin_table_bad
 PIN_TABLE_BAD_LOGS  := build/pin_table_bad
-PIN_REFERENCE       := doc/reference/tcam_slice_pins_1.1.csv
+PIN_REFERENCE       := doc/reference/tcam_slice_pins_2.0.csv
 
 # A few ports of each interface of the top
 LIBERTY_CHECK_PORTS := key_valid key_data[0] key_data[119] key_tag[15] hv_in[0] hv_in[639] \
@@ -30,7 +30,7 @@ LIBERTY_CHECK_PORTS := key_valid key_data[0] key_data[119] key_tag[15] hv_in[0] 
 # ----------------------------------------------------------------------------
 # $(call handoff_files,LEVEL)
 handoff_files = $(1).odb $(1).def $(1).gds $(1).lef $(1).v $(1)_physical.v $(1)_pins.csv \
-                $(1)_spares.tsv $(1)_stage_slack.tsv \
+                $(1)_spares.tsv $(1)_stage_slack.tsv $(1)_endpoint_slack.rpt \
                 $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 
@@ -111,6 +111,16 @@ $(3)/$(1)_stage_slack.tsv: $(2)/final.odb $(2)/spare_regions.tsv flow/handoff/st
 	  $$(call layout,flow/handoff/stage_slack.tcl,$(2)/handoff/stage_slack.log)
 	mv $$@.new $$@
 
+# Setup slack of every endpoint class (register D pins, SRAM and bank pins,
+# clock-gate enables, output ports) by pipeline cycle, in functional mode
+$(3)/$(1)_endpoint_slack.rpt: $(2)/final.odb flow/handoff/endpoint_slack.tcl flow/lib/endpoints.tcl \
+    flow/$(1)/stages.tsv $(5)
+	@mkdir -p $$(@D) $(2)/handoff
+	HANDOFF_LEVEL=$(1) ENDPOINT_STAGE=final VIEW_CORNER=slow MODE_SDC=constraints/$(1)_func.sdc \
+	  ENDPOINT_REPORT=$$@.new $(4) \
+	  $$(call layout,flow/handoff/endpoint_slack.tcl,$(2)/handoff/endpoint_slack.log)
+	mv $$@.new $$@
+
 # Pin table
 $(3)/$(1)_pins.csv: $(2)/final.def $(3)/$(1)_func.sdc scripts/pin_plan.py
 	python3 scripts/pin_plan.py --def $(2)/final.def --sdc $(3)/$(1)_func.sdc --out $$@
@@ -189,15 +199,15 @@ $(HANDOFF_FLAT) &: $(BANK)/final.odb $(SLICE)/final.odb scripts/flat_timing.tcl 
 	cp $(foreach run,$(FLAT_RUNS),$(TIMING_DIR)/flat_$(run).rpt) $(HANDOFF)/flat_timing/
 
 # ----------------------------------------------------------------------------
-# Pins against release 1.1
+# Pins against release 2.0
 # ----------------------------------------------------------------------------
-# A release 2.0 checkout cannot build release 1.1, so the top's pins are
-# compared with the table that release 1.1's own hand-off wrote, kept in the
+# A release 3.0 checkout does not build release 2.0, so the top's pins are
+# compared with the table that release 2.0's own hand-off wrote, kept in the
 # checkout. Any pin that differs fails.
 $(HANDOFF)/pin_table_compare.txt: $(PIN_REFERENCE) $(HANDOFF)/tcam_slice/tcam_slice_pins.csv \
     scripts/pin_table_compare.py
 	@rm -f $@
-	python3 scripts/pin_table_compare.py --labels "release 1.1" "release $(HANDOFF_RELEASE)" \
+	python3 scripts/pin_table_compare.py --labels "release 2.0" "release $(HANDOFF_RELEASE)" \
 	  $(word 1,$^) $(word 2,$^) > $@.new; \
 	  status=$$?; cat $@.new; [ $$status -eq 0 ] || { rm -f $@.new; exit 1; }
 	mv $@.new $@
