@@ -7,7 +7,7 @@ Haleakala-TCAM documents
 ==============================
 
 Haleakala-TCAM is the ternary classifier slice of a 51.2 Tb/s switch, built
-in ASAP7 at 1.2 GHz. Its documents are the following.
+in ASAP7 at 1.3 GHz (release 3.0). Its documents are the following.
 
 .. toctree::
    :maxdepth: 1
@@ -18,3 +18,4 @@ in ASAP7 at 1.2 GHz. Its documents are the following.
    pin_plan
    integration
    design_review
+   release_notes
