@@ -275,3 +275,37 @@ interface datasheet (section 4.4) rule that out at the bank's ports, so no
 sequence of the slice shows it. A bank driven outside that rule returns
 wrong words on the good RTL too, so a test there would check behaviour that
 the specification does not define.
+
+7 Release 3.0 findings
+======================
+
+The plan of release 3.0 (the 1.3 GHz grade, a new base of both levels with
+release 2.1's function) was reviewed against the requirements, the rest of
+the plan, the grade's limits, release 2.1's constraints, benches, patches,
+run records and datasheets, and the sign-off command's help. The cases in
+the following table were found, and each has its test or run on release
+3.0 (``runs/release_3_0.rst``).
+
+===== ======== ================================================ =============================================== ==========================================
+ID    Severity Failing case                                     Fix                                             Test or run
+===== ======== ================================================ =============================================== ==========================================
+G1    serious  The closure list came from release 2.0's stage-  The first run times release 2.1's placed and    Baseline B01 (release record, section 1);
+               slack table, which reads only register D pins,   routed levels at 769.23 ps with every endpoint  endpoint slack of the hand-off at both
+               so SRAM pins, gate enables and output ports were class, and the closure is read from it          levels, by cycle and class
+               missing, and its figures were release 2.0's
+G2    serious  The key and north-station stages are register    Hold padding is trimmed after the last hold     Flat timing at both corners on the port
+               loads beside their pins, slowed by hold padding  repair, and each port input's setup and hold    input stages; window table (release
+               that SLVT and placement cannot shorten           window is read before routing                   record, section 3)
+G3    serious  A rebuild of release 2.0 or 2.1 beside the       Both are rebuilt from release 2.1's commit in a The README's rebuild recipe; their record
+               grade's lock fails the lock comparison           folder of their own, against their own limits   stays S24 to S26 and R06
+G4    minor    A ``tcam_sync2`` reset on the APB reset clears   The status synchronizers are ``tcam_sync2``     Bench, APB run (STATUS right after an APB
+               the status stages, which the bench reads right   with the reset tied inactive, in the scan       reset); crossings and scan shift at the
+               after an APB reset                               exclusion; the crossing is in the top's         top (chain 8 of 449 flops)
+                                                                configuration
+G5    minor    0.54 mW is below the same energy per read        Locked as 0.542 mW                              Lock check of the bank; the bank's drop at
+                                                                                                                sign-off
+G6    minor    Typed 1.2 GHz figures stood outside the plan's   The period is typed once in the constraints,    Search of the checkout in the release
+               list: reset pins' bound, gate-level bench        and every bound, bench period and budget is     record; sign-off runs at 769.23 ps
+               periods, bench script, bank budgets and their    derived from it or from the placed top
+               documents
+===== ======== ================================================ =============================================== ==========================================

@@ -43,7 +43,7 @@ of ``clk``. All outputs are driven from registers.
 ============== ===== ====== ========== ==================================================
 Port           Dir   Width  Clock      Description
 ============== ===== ====== ========== ==================================================
-clk            in    1      --         Core clock, 1.2 GHz
+clk            in    1      --         Core clock, 1.3 GHz
 rst_n          in    1      async      Core reset, active low
 key_valid      in    1      clk        A key is offered in this cycle
 key_data       in    120    clk        Key, sub-word ``i`` is ``key_data[10i+9:10i]``
@@ -480,7 +480,7 @@ The clocks are listed in the following table.
 =========== ========== ====================================================
 Clock       Period     Use
 =========== ========== ====================================================
-clk         833.33 ps  Lookups, banks, action table, header-vector stations
+clk         769.23 ps  Lookups, banks, action table, header-vector stations
 apb_pclk    10 ns      APB completer, staging, command and status registers
 =========== ========== ====================================================
 

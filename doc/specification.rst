@@ -14,7 +14,8 @@ Haleakala-TCAM design specification
 
 Haleakala-TCAM is the ternary classifier slice of a 51.2 Tb/s switch. The
 switch carries 64 slices, one for each 800 Gb/s port group. The slice is built
-in ASAP7 and runs at 1.2 GHz. In any cycle the parser may offer a 120-bit key
+in ASAP7 and runs at 1.3 GHz, the grade of release 3.0 (releases 1.0 to 2.1
+ran at 1.2 GHz). In any cycle the parser may offer a 120-bit key
 (5-tuple and VRF) with a 16-bit tag, and 14 cycles later the slice returns
 whether a rule matched, the 9-bit index of the best rule, its 56-bit action
 and the tag. One lookup per cycle covers the 1.19 G minimum-size packets per
@@ -118,7 +119,7 @@ its response in cycle ``n + 8``.
 2.3 Stage timing
 ----------------
 
-A stage has 808 ps of the 833.33 ps period after the 25 ps setup uncertainty,
+A stage has 744 ps of the 769.23 ps period after the 25 ps setup uncertainty,
 before the 5% OCV derate of cells and nets. The SRAM Liberty views are typical
 only, so the SRAM arcs take a derate of 10% in place of the 5%, early and
 late, and the timing figures that rest on them are estimates. The figures
@@ -244,7 +245,7 @@ are the port names.
 =========== ===================== ========== ====================================================
 Clock       Functional            Scan shift Domain
 =========== ===================== ========== ====================================================
-clk         833.33 ps             10 ns      lookups, banks, action table, header-vector stations
+clk         769.23 ps             10 ns      lookups, banks, action table, header-vector stations
 apb_pclk    10 ns, asynchronous   10 ns      APB completer, staging, command and status registers
 =========== ===================== ========== ====================================================
 
@@ -319,16 +320,17 @@ which holds whatever the phase between the clocks.
   also needs four ``clk`` periods, in which the core's synchronous copy
   passes the two-stage reset pipeline, clears the banks at the following edge
   and allows one period for the phase of the assertion. The sum is
-  40 ns + 3.33 ns = 43.33 ns.
+  40 ns + 3.08 ns = 43.08 ns.
 * ``apb_presetn`` needs two ``apb_pclk`` periods, in which the APB domain's
   registers are cleared behind its synchronizer, with one period for the
   phase. It also needs four ``clk`` periods, because the core side's copy
   takes up to three ``clk`` edges to assert and one more edge clears its
   acknowledge toggle and synchronizer stages. The sum is
-  20 ns + 3.33 ns = 23.33 ns.
+  20 ns + 3.08 ns = 23.08 ns.
 
 The Haleakala-TCAM interface datasheet, section 5.3, rounds these up to
-43.4 ns and 23.4 ns and gives the release sequence. The testbench applies
+43.4 ns and 23.4 ns, the figures of the 1.2 GHz releases, which also cover
+the grade, and gives the release sequence. The testbench applies
 each reset at that length.
 
 4.4 Scan
@@ -729,7 +731,8 @@ supply node plus the bank's own drop is checked against the 2%.
 6.3 SRAM power
 --------------
 
-The read power of each macro at 1.2 GHz is the specification's estimate.
+The read power of each macro at 1.3 GHz is the specification's estimate at
+1.2 GHz times 1.3/1.2, the same energy per read, rounded up.
 A lookup reads all 24 macros of each bank, so the figures apply in each
 cycle of the workload. The totals are given in the following table, and all
 of them are estimates.
@@ -737,14 +740,14 @@ of them are estimates.
 ================= ========= =============== ============ ==========
 Macro             Per read  Per bank        Four banks   Top
 ================= ========= =============== ============ ==========
-fakeram_256x128   2.0 mW    12, 24.0 mW     96.0 mW
-fakeram_32x46     0.5 mW    12, 6.0 mW      24.0 mW
-fakeram_256x64    1.2 mW                                 2, 2.4 mW
-**Total**                   **30.0 mW**     **120.0 mW** **2.4 mW**
+fakeram_256x128   2.17 mW   12, 26.04 mW    104.16 mW
+fakeram_32x46     0.542 mW  12, 6.50 mW     26.02 mW
+fakeram_256x64    1.3 mW                                 2, 2.6 mW
+**Total**                   **32.54 mW**    **130.18 mW** **2.6 mW**
 ================= ========= =============== ============ ==========
 
-The banks' SRAMs draw 4 x (12 x 2.0 + 12 x 0.5) = 120 mW, fifty times the
-2.4 mW of the top's SRAMs. At 0.63 V that is 47.6 mA for each bank. Both
+The banks' SRAMs draw 4 x (12 x 2.17 + 12 x 0.542) = 130.2 mW, fifty times
+the 2.6 mW of the top's SRAMs. At 0.63 V that is 51.7 mA for each bank. Both
 action SRAMs are counted, although a hit reads only one.
 
 6.4 Drop analysis of the top
