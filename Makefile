@@ -29,8 +29,8 @@ SLICE_LEFS       := $(ASAP7)/lef/fakeram_256x64.lef $(BANK)/tcam_bank.lef
 export FLOW_THREADS := $(THREADS)
 
 .PHONY: all bank slice bank-synth bank-floorplan bank-place bank-grt bank-clock bank-groute \
-        bank-route bank-fix bank-final bank-gds bank-equivalence bank-abstract bank-pictures bank-eco \
-        slice-synth slice-floorplan slice-place slice-clock slice-groute slice-route slice-fix slice-final \
+        bank-route bank-skew bank-fix bank-final bank-gds bank-equivalence bank-abstract bank-pictures bank-eco \
+        slice-synth slice-floorplan slice-place slice-clock slice-groute slice-route slice-skew slice-fix slice-final \
         slice-gds slice-power slice-pictures slice-drop-map slice-eco \
         ci ci-flow ci-equivalence ci-floorplan-check ci-early-bank ci-early-slice \
         check-floorplan signoff handoff clean FORCE
@@ -66,6 +66,7 @@ bank-grt:       $(BANK)/route.odb
 bank-clock:     $(BANK)/clock.odb
 bank-groute:    $(BANK)/groute.odb
 bank-route:     $(BANK)/droute.odb
+bank-skew:      $(BANK)/skew.odb
 bank-fix:       $(BANK)/fix.odb
 bank-final:     $(BANK)/final.odb
 bank-gds:       $(BANK)/final.gds
@@ -133,7 +134,14 @@ $(BANK)/droute.odb: $(BANK)/droute.sum
 	$(BANK_ENV) $(call layout,flow/tcam_bank/droute.tcl,$(BANK)/droute.log)
 	$(call bank_timing,droute)
 
-$(BANK)/fix.sum: $(BANK)/droute.odb flow/tcam_bank/fix.tcl flow/tcam_bank/timing.tcl $(BANK_TCL) FORCE
+$(BANK)/skew.sum: $(BANK)/droute.odb flow/tcam_bank/skew.tcl flow/tcam_bank/timing.tcl $(BANK_TCL) FORCE
+	$(stamp)
+
+$(BANK)/skew.odb: $(BANK)/skew.sum
+	$(BANK_ENV) $(call layout,flow/tcam_bank/skew.tcl,$(BANK)/skew.log)
+	$(call bank_timing,skew)
+
+$(BANK)/fix.sum: $(BANK)/skew.odb flow/tcam_bank/fix.tcl flow/tcam_bank/timing.tcl $(BANK_TCL) FORCE
 	$(stamp)
 
 $(BANK)/fix.odb: $(BANK)/fix.sum
@@ -192,6 +200,7 @@ slice-place:     $(SLICE)/place.odb
 slice-clock:     $(SLICE)/clock.odb
 slice-groute:    $(SLICE)/groute.odb
 slice-route:     $(SLICE)/droute.odb
+slice-skew:      $(SLICE)/skew.odb
 slice-fix:       $(SLICE)/fix.odb
 slice-final:     $(SLICE)/final.odb
 slice-gds:       $(SLICE)/final.gds
@@ -256,7 +265,15 @@ $(SLICE)/droute.odb: $(SLICE)/droute.sum
 	$(SLICE_ENV) $(call layout,flow/tcam_slice/droute.tcl,$(SLICE)/droute.log)
 	$(call slice_timing,droute)
 
-$(SLICE)/fix.sum: $(SLICE)/droute.odb flow/tcam_slice/fix.tcl flow/tcam_slice/timing.tcl \
+$(SLICE)/skew.sum: $(SLICE)/droute.odb flow/tcam_slice/skew.tcl flow/tcam_slice/timing.tcl \
+                   $(SLICE_TCL) FORCE
+	$(stamp)
+
+$(SLICE)/skew.odb: $(SLICE)/skew.sum
+	$(SLICE_ENV) $(call layout,flow/tcam_slice/skew.tcl,$(SLICE)/skew.log)
+	$(call slice_timing,skew)
+
+$(SLICE)/fix.sum: $(SLICE)/skew.odb flow/tcam_slice/fix.tcl flow/tcam_slice/timing.tcl \
                   $(SLICE_TCL) FORCE
 	$(stamp)
 

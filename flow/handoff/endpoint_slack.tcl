@@ -21,7 +21,7 @@ load_stage $stage
 set ::clock_tree_built [expr {$stage ni {floorplan place}}]
 read_flow_sdc
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
-if {$stage in {droute fix final}} {
+if {$stage in {droute skew fix final}} {
   read_spef $build_dir/$stage.$view.spef
 } elseif {$stage eq "groute"} {
   estimate_parasitics -global_routing

@@ -298,11 +298,13 @@ proc port_skew_repair {clock_port goal reach_um slew_limit root_buffer} {
       continue
     }
     # A register that an input path reaches with little setup to spare, or
-    # whose own paths have little, stays where the move would eat it
+    # whose own paths have little, stays where the move would eat it. A move
+    # that gives a side setup is never held back by it.
     set shift [expr {$best_arrival - [rise_arrival $pin slow]}]
     set capture [get_property [get_pins [$inst getName]/D] slack_max]
     set launch [get_property [get_pins [$inst getName]/QN] slack_max]
-    if {$capture + $shift < $::port_move_slack || $launch - $shift < $::port_move_slack} {
+    if {($shift < 0 && $capture + $shift < $::port_move_slack)
+        || ($shift > 0 && $launch - $shift < $::port_move_slack)} {
       puts [format "fix: %s %.1f ps off the mean, stays: a move of %.1f ps leaves %.1f ps of setup in and %.1f ps out" \
         [$inst getName] $offset $shift [expr {$capture + $shift}] [expr {$launch - $shift}]]
       continue
@@ -392,4 +394,182 @@ proc view_tree_latency {lib edge} {
     lappend times [lindex [split $values ,] $best]
   }
   return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+# ----------------------------------------------------------------------------
+# Leaf skew
+# ----------------------------------------------------------------------------
+# Every clock net that drives register clock pins, behind clock gates too,
+# with its driver and the registers' mean offset from the clock's mean
+# arrival at the slow corner
+proc register_leaves {clock_port} {
+  set mean [mean_clock_arrival $clock_port slow]
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set driver ""
+    set offsets {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { continue }
+      if {[string match spare_* [$inst getName]]} { continue }
+      set pin [get_pins [$inst getName]/CLK]
+      if {$clock_port ni [lmap clock [get_property $pin clocks] { get_full_name $clock }]} { continue }
+      lappend offsets [expr {[rise_arrival $pin slow] - $mean}]
+    }
+    if {$driver eq "" || [llength $offsets] == 0} { continue }
+    lappend leaves [list $net $driver [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] [llength $offsets]]
+  }
+  return $leaves
+}
+
+# Leaves whose registers come early by more than early_limit on average get
+# one delay buffer ahead of their driver. Leaves late by more than
+# late_limit mostly hang below a clock gate with a slow edge (ICGx1 driving
+# its subtree's first buffer, 80 to 100 ps on the bank's routed tree): the
+# gates and buffers above such a leaf whose edge is slower than slew_limit
+# are sized up (ICG* to gate_size, BUFx* to buffer_size), each kept only
+# where the leaf then comes earlier. Returns the nets to route again.
+proc leaf_skew_repair {clock_port early_limit late_limit slew_limit delay_buffer gate_size buffer_size} {
+  set touched {}
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set delayed 0
+  set sized 0
+  set tried [dict create]
+  foreach leaf [lsort -real -index 2 [register_leaves $clock_port]] {
+    lassign $leaf net driver offset count
+    set master [[$driver getMaster] getName]
+    if {$offset < -$early_limit} {
+      set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
+      set source [[$driver findITerm $input] getNet]
+      if {$source eq "NULL"} { continue }
+      lassign [inst_center $driver] dx dy
+      set name "clock_even_[regsub -all {[^A-Za-z0-9_]+} [$net getName] _]"
+      lappend touched [$source getName] $name
+      insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$driver getName]/$input] \
+        -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
+        -buffer_name ${name}_buffer -net_name $name
+      incr delayed
+      puts [format "clock: leaf %s of %d registers %.1f ps early, delayed" [$net getName] $count [expr {-$offset}]]
+      continue
+    }
+    if {$offset <= $late_limit} { continue }
+    set sink [get_pins [$driver getName]/[expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+    set cell $driver
+    for {set level 0} {$level < 4 && $cell ne ""} {incr level} {
+      set name [$cell getName]
+      set old [[$cell getMaster] getName]
+      set gate [string match ICG* $old]
+      set out [expr {$gate ? "GCLK" : "Y"}]
+      set in [expr {$gate ? "CLK" : "A"}]
+      if {![regexp {_ASAP7_75t_(L|R|SL)$} $old -> vt]} { break }
+      set new [expr {$gate ? "${gate_size}_ASAP7_75t_$vt" : "${buffer_size}_ASAP7_75t_$vt"}]
+      if {($gate || [string match BUFx* $old]) && $old ne $new && ![dict exists $tried $name]
+          && [get_property [get_pins $name/$out] slew_max] > $slew_limit} {
+        dict set tried $name 1
+        set before [rise_arrival $sink slow]
+        set held [$cell isDoNotTouch]
+        $cell setDoNotTouch 0
+        replace_cell [get_cells $name] $new
+        $cell setDoNotTouch $held
+        if {[rise_arrival $sink slow] < $before - 1.0} {
+          lappend touched [[[$cell findITerm $out] getNet] getName] [[[$cell findITerm $in] getNet] getName]
+          incr sized
+          puts [format "clock: leaf %s of %d registers %.1f ps late, %s sized up to %s" \
+            [$net getName] $count $offset $name $new]
+        } else {
+          $cell setDoNotTouch 0
+          replace_cell [get_cells $name] $old
+          $cell setDoNotTouch $held
+        }
+      }
+      set up [[$cell findITerm $in] getNet]
+      set cell ""
+      foreach iterm [$up getITerms] {
+        if {[$iterm isOutputSignal]} { set cell [$iterm getInst] }
+      }
+    }
+  }
+  puts "clock: $delayed early leaves delayed, $sized tree cells sized up for late leaves"
+  return $touched
+}
+
+# ----------------------------------------------------------------------------
+# Bank clock pins
+# ----------------------------------------------------------------------------
+# Each bank pin is brought to the top's mean register arrival less the
+# bank's view latency and less EARLY: an early one gets delay buffers beside
+# it, named from PREFIX, and a late one loses those of an earlier step.
+# Returns the nets to route again.
+proc bank_clock_balance {early prefix} {
+  global bank_dir bank_master view_edge clock_port sram_clock_pin bank_delay_buffer bank_delay_limit
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set latency [view_tree_latency $bank_dir/${bank_master}_slow.lib $view_edge]
+  set mean [mean_clock_arrival $clock_port slow]
+  set goal [expr {$mean - $latency - $early}]
+  set touched {}
+  foreach inst [macro_insts] {
+    if {[[$inst getMaster] getName] ne $bank_master} { continue }
+    set bank [$inst getName]
+    set label [regsub -all {[^A-Za-z0-9_]+} $bank _]
+    set pin [get_pins $bank/$sram_clock_pin]
+    set arrival [rise_arrival $pin slow]
+    set before $arrival
+    set step 0.0
+    set count 0
+    lassign [iterm_point [$inst findITerm $sram_clock_pin]] px py
+    # A late pin loses delay buffers of an earlier step, the one nearest the
+    # pin first, each worth its own measured delay, while that brings the
+    # pin nearer the goal
+    set removed 0
+    while {1} {
+      set driver [lindex [lmap iterm [[[$inst findITerm $sram_clock_pin] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { continue }
+        $iterm getInst
+      }] 0]
+      if {![string match "clock_*_${label}_*" [$driver getName]] || [string match "clock_${label}_*" [$driver getName]]} { break }
+      set delay [expr {[rise_arrival [get_pins [$driver getName]/Y] slow] - [rise_arrival [get_pins [$driver getName]/A] slow]}]
+      if {$arrival - $goal < $delay / 2} { break }
+      lappend touched [[[$driver findITerm A] getNet] getName]
+      $driver setDoNotTouch 0
+      remove_buffers [$driver getName]
+      set arrival [expr {$arrival - $delay}]
+      incr removed
+    }
+    # An early pin gets one buffer at a time, each measured, while the next
+    # one brings the pin nearer the goal
+    while {$removed == 0 && $count < $bank_delay_limit} {
+      set gap [expr {$goal - $arrival}]
+      if {$gap <= 0 || ($step > 0 && $gap < $step / 2)} { break }
+      set name "${prefix}_${label}_$count"
+      insert_buffer -buffer_cell $bank_delay_buffer -load_pins $pin \
+        -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+        -buffer_name "${name}_buffer" -net_name $name
+      foreach iterm [[[$inst findITerm $sram_clock_pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 1 }
+      }
+      set now [rise_arrival $pin slow]
+      set step [expr {$now - $arrival}]
+      set arrival $now
+      incr count
+      if {$goal - $arrival < -$step / 2} {
+        # One too many: the last buffer goes again
+        set driver [lindex [lmap iterm [[[$inst findITerm $sram_clock_pin] getNet] getITerms] {
+          if {![$iterm isOutputSignal]} { continue }
+          $iterm getInst
+        }] 0]
+        $driver setDoNotTouch 0
+        remove_buffers [$driver getName]
+        set arrival [expr {$arrival - $step}]
+        incr count -1
+        break
+      }
+    }
+    lappend touched [[[$inst findITerm $sram_clock_pin] getNet] getName] "clock_$label"
+    puts [format "clock: %s pin from %.1f to %.1f ps, goal %.1f ps (mean %.1f less view latency %.1f and %.1f), %d delay buffers added, %d taken off" \
+      $bank $before $arrival $goal $mean $latency $early $count $removed]
+  }
+  return $touched
 }

@@ -130,12 +130,13 @@ proc adopt_region_cells {} {
 # times slower. A hold buffer on a path with less than setup_goal of setup
 # goes where the path keeps hold_goal of hold without it, or else becomes
 # the smallest delay cell that keeps it. The nets that the changes touch
-# are returned, to be routed again.
-proc trim_hold_buffers {hold_goal setup_goal} {
+# are returned, to be routed again. Instances named in the dict KEPT stay.
+proc trim_hold_buffers {hold_goal setup_goal {kept {}}} {
   set block [ord::get_db_block]
   set candidates {}
   foreach inst [$block getInsts] {
     if {![string match hold* [lindex [split [$inst getName] /] end]] || [$inst isDoNotTouch]} { continue }
+    if {[dict exists $kept [$inst getName]]} { continue }
     set out [get_pins [$inst getName]/Y]
     set setup [get_property $out slack_max]
     if {$setup ne "" && $setup < $setup_goal} {

@@ -4,13 +4,13 @@
 
 source [file dirname [info script]]/setup.tcl
 
-load_stage_corners droute $timing_corners
+load_stage_corners skew $timing_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
-read_spef -corner slow $build_dir/droute.slow.spef
-read_spef -corner fast $build_dir/droute.fast.spef
+read_spef -corner slow $build_dir/skew.slow.spef
+read_spef -corner fast $build_dir/skew.fast.spef
 read_flow_sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -28,20 +28,6 @@ remove_fillers
 set before [placements]
 global_route -start_incremental
 set touched [dict create]
-
-# ----------------------------------------------------------------------------
-# Port registers to the mean arrival
-# ----------------------------------------------------------------------------
-# Placement estimates put the ungated port registers within 13 ps of the
-# mean, but the routed tree clocks some of them 40 ps late, mostly gated
-# flops set the mean.
-# The goal follows the period of the constraints' clock
-set port_skew_goal [expr {$port_skew_share * [get_property [get_clocks $clock_port] period] - $port_skew_room}]
-puts [format "fix: port registers aimed within %.1f ps of the mean" $port_skew_goal]
-foreach name [port_skew_repair $clock_port $port_skew_goal $port_move_reach $branch_slew_limit \
-    $clock_root_buffer] {
-  dict set touched $name 1
-}
 
 # ----------------------------------------------------------------------------
 # Slew, load and hold
@@ -126,7 +112,6 @@ read_flow_sdc
 set_propagated_clock [all_clocks]
 report_stage fix
 set out [open $build_dir/reports/fix.rpt a]
-puts $out [format "%-14s %s" moved $::port_registers_moved]
 puts $out [format "%-14s %s" changed [llength $changed]]
 puts $out [format "%-14s %s" violations $markers]
 close $out

@@ -105,6 +105,13 @@ set port_skew_room    6.7
 set port_move_reach   20
 set port_move_slack   15
 set branch_slew_limit 50
+# Leaves whose registers lie more than 18 ps off the mean, either way
+set skew_early_limit  18
+set skew_late_limit   18
+set skew_slew_limit   50
+set skew_delay_buffer BUFx4_ASAP7_75t_L
+set skew_gate_size    ICGx4
+set skew_buffer_size  BUFx12
 set fix_hold_margin   5
 # Sign-off's own extraction read the bank's worst path 11 ps slower than the
 # flow's (run S27), and the fix stage's own reroute takes a few more, so the

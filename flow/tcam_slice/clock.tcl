@@ -35,50 +35,90 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 spare_settle
 
 # ----------------------------------------------------------------------------
-# Banks and SRAMs at the mean arrival
+# Banks at the mean arrival
 # ----------------------------------------------------------------------------
 # The registers of both levels are to share one mean arrival. A bank's own
 # mean register latency is taken as the middle of the minimum and maximum
-# clock tree paths of its view at a 20 ps edge, so its pin aims at the
-# top's mean less that. The routed stage can only add delay at a bank pin,
-# and placement estimates read the routed tree 9% late, so the pin aims a
-# little early here.
+# clock tree paths of its view at a 20 ps edge. Hung on the register tree,
+# a bank far from the trunk could not come early enough when the tree came
+# out shallow (run A08, banks 1 and 3 91 ps late), so each bank pin gets a
+# chain of repeaters of its own from the root buffer's output instead. The
+# register tree then waits behind delay buffers for the latest bank, and the
+# nearer banks get delay buffers at their pins. The routed stage can only
+# add delay at a bank pin, so the banks aim 3% of the mean early here.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set targets [dict create slow [mean_clock_arrival $clock_port slow] fast [mean_clock_arrival $clock_port fast]]
-set bank_targets [dict create]
-foreach view {slow fast} {
-  set latency [view_tree_latency $bank_dir/${bank_master}_$view.lib $view_edge]
-  set mean [dict get $targets $view]
-  dict set bank_targets $view [expr {$mean - $latency - $bank_early_share * $mean}]
-}
-set ungated [ungated_tree_nets $clock_port slow]
-puts [format "clock: %d ungated tree nets, mean register arrival %.1f ps slow, %.1f ps fast, bank pins aimed at %.1f and %.1f ps" \
-  [llength $ungated] [dict get $targets slow] [dict get $targets fast] \
-  [dict get $bank_targets slow] [dict get $bank_targets fast]]
-
-# Each macro gets a buffer of its own beside its clock pin, fed from the
-# ungated tree net that brings the pin closest to its target at both
-# corners: the mean register arrival for an SRAM, the bank's aim for a bank.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set root [[lindex [lmap iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
+  if {![$iterm isInputSignal]} { continue }
+  set iterm
+}] 0] getInst]
+set root_net [[$root findITerm Y] getNet]
+set trunk_pins [lmap iterm [$root_net getITerms] {
+  if {![$iterm isInputSignal]} { continue }
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}]
+lassign [inst_center $root] rx ry
+
 set offset [expr {round(($macro_halo + 0.5) * $dbu)}]
 set buffer_master [[ord::get_db] findMaster $sink_clock_buffer]
 set width [$buffer_master getWidth]
 set height [$buffer_master getHeight]
-set sink_buffers {}
-foreach sink [concat $sinks $banks] {
-  set pin [$sink findITerm $sram_clock_pin]
+proc sink_buffer_point {sink pin} {
+  global offset width height
   lassign [iterm_point $pin] px py
   set box [$sink getBBox]
   set distances [list [expr {$py - [$box yMin]}] [expr {[$box yMax] - $py}] \
     [expr {$px - [$box xMin]}] [expr {[$box xMax] - $px}]]
   switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
-    0 { set x $px; set y [expr {[$box yMin] - $offset - $height}] }
-    1 { set x $px; set y [expr {[$box yMax] + $offset}] }
-    2 { set x [expr {[$box xMin] - $offset - $width}]; set y $py }
-    3 { set x [expr {[$box xMax] + $offset}]; set y $py }
+    0 { return [list $px [expr {[$box yMin] - $offset - $height}]] }
+    1 { return [list $px [expr {[$box yMax] + $offset}]] }
+    2 { return [list [expr {[$box xMin] - $offset - $width}] $py] }
+    3 { return [list [expr {[$box xMax] + $offset}] $py] }
   }
+}
+
+set sink_buffers {}
+set chain_cells {}
+foreach bank $banks {
+  set pin [$bank findITerm $sram_clock_pin]
+  lassign [sink_buffer_point $bank $pin] x y
+  set label [regsub -all {[^A-Za-z0-9_]+} [$bank getName] _]
+  set buffer [create_sink_buffer "clock_$label" $sink_clock_buffer $x $y $pin]
+  lappend sink_buffers $bank $buffer
+
+  # Repeaters along x, then y, from the root to the pin's buffer
+  set length [expr {(abs($x - $rx) + abs($y - $ry)) / double($dbu)}]
+  set count [expr {max(0, int(ceil($length / $bank_feed_step)) - 1)}]
+  set net $root_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$index * ($length / ($count + 1)) * $dbu}]
+    set dx [expr {abs($x - $rx)}]
+    if {$along <= $dx} {
+      set cx [expr {round($rx + ($x > $rx ? 1 : -1) * $along)}]
+      set cy $ry
+    } else {
+      set cx $x
+      set cy [expr {round($ry + ($y > $ry ? 1 : -1) * ($along - $dx))}]
+    }
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $bank_feed_buffer] "clock_feed_${label}_$index"]
+    $repeater setLocation $cx $cy
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block "clock_feed_${label}_$index"]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    lappend chain_cells $repeater
+  }
+  [$buffer findITerm A] connect $net
+}
+
+# SRAMs get a buffer of their own beside the clock pin, fed later from the
+# ungated register tree net that brings the pin closest to the mean.
+foreach sink $sinks {
+  set pin [$sink findITerm $sram_clock_pin]
+  lassign [sink_buffer_point $sink $pin] x y
   set name "clock_[regsub -all {[^A-Za-z0-9_]+} [$sink getName] _]"
   lappend sink_buffers $sink [create_sink_buffer $name $sink_clock_buffer $x $y $pin]
 }
@@ -87,18 +127,68 @@ foreach sink [concat $sinks $banks] {
 # here stand through repair.
 adopt_region_cells
 detailed_placement
-foreach {sink buffer} $sink_buffers {
-  $buffer setPlacementStatus FIRM
+foreach cell [concat $chain_cells [dict values $sink_buffers]] {
+  $cell setPlacementStatus FIRM
 }
+estimate_parasitics -placement
+
+set latencies [dict create]
+foreach view {slow fast} {
+  dict set latencies $view [view_tree_latency $bank_dir/${bank_master}_$view.lib $view_edge]
+}
+set mean [mean_clock_arrival $clock_port slow]
+set late 0.0
+foreach bank $banks {
+  set arrival [rise_arrival [get_pins [$bank getName]/$sram_clock_pin] slow]
+  set late [expr {max($late, $arrival + [dict get $latencies slow] - $mean)}]
+}
+set wait [expr {$late + $bank_early_share * $mean}]
+puts [format "clock: mean register arrival %.1f ps slow, latest bank %.1f ps after it, the registers wait %.1f ps" \
+  $mean $late $wait]
+
+# Delay buffers between the root and the register tree, one at a time,
+# while the next one brings the mean nearer its goal
+set goal [expr {$mean + $wait}]
+set step 0.0
+set count 0
+while {$count < $register_delay_limit} {
+  if {$goal - $mean <= 0 || ($step > 0 && $goal - $mean < $step / 2)} { break }
+  set name "clock_wait_$count"
+  insert_buffer -buffer_cell $register_delay_buffer -load_pins $trunk_pins \
+    -location [list [expr {double($rx) / $dbu}] [expr {double($ry) / $dbu}]] \
+    -buffer_name "${name}_buffer" -net_name $name
+  set loads [lmap pin $trunk_pins { get_full_name $pin }]
+  set first [$block findITerm [lindex $loads 0]]
+  set driver [lindex [lmap iterm [[$first getNet] getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    $iterm getInst
+  }] 0]
+  lappend chain_cells $driver
+  set trunk_pins [list [get_pins [$driver getName]/A]]
+  estimate_parasitics -placement
+  set now [mean_clock_arrival $clock_port slow]
+  set step [expr {$now - $mean}]
+  set mean $now
+  incr count
+}
+foreach cell $chain_cells {
+  $cell setDoNotTouch 1
+}
+set targets [dict create slow [mean_clock_arrival $clock_port slow] fast [mean_clock_arrival $clock_port fast]]
+puts [format "clock: %d delay buffers ahead of the register tree, mean register arrival %.1f ps slow, %.1f ps fast" \
+  $count [dict get $targets slow] [dict get $targets fast]]
+
+bank_clock_balance [expr {$bank_early_share * [dict get $targets slow]}] clock_delay
+
+set ungated [ungated_tree_nets $clock_port slow]
 foreach {sink buffer} $sink_buffers {
+  if {[lsearch -exact $sinks $sink] < 0} { continue }
   set sink_pin [get_pins [$sink getName]/$sram_clock_pin]
-  set aims [expr {[lsearch -exact $banks $sink] >= 0 ? $bank_targets : $targets}]
-  set error [feed_sink_buffer $buffer $sink_pin $ungated $aims $sink_candidates]
-  $buffer setDoNotTouch 1
-  puts [format "clock: %s at %.1f ps slow, %.1f ps off its aims" [$sink getName] \
+  set error [feed_sink_buffer $buffer $sink_pin $ungated $targets $sink_candidates]
+  puts [format "clock: %s at %.1f ps slow, %.1f ps off the means" [$sink getName] \
     [rise_arrival $sink_pin slow] $error]
 }
-puts "clock: [llength $sinks] SRAMs and [llength $banks] banks joined to the register tree"
+puts "clock: [llength $sinks] SRAMs and [llength $banks] banks joined to the tree"
 
 # ----------------------------------------------------------------------------
 # Constraints behind the tree

@@ -4,13 +4,13 @@
 
 source [file dirname [info script]]/setup.tcl
 
-load_stage_corners droute $timing_corners
+load_stage_corners skew $timing_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
-read_spef -corner slow $build_dir/droute.slow.spef
-read_spef -corner fast $build_dir/droute.fast.spef
+read_spef -corner slow $build_dir/skew.slow.spef
+read_spef -corner fast $build_dir/skew.fast.spef
 read_flow_sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -30,84 +30,6 @@ global_route -start_incremental
 set touched [dict create]
 
 # ----------------------------------------------------------------------------
-# Bank clock pins to the top's mean arrival
-# ----------------------------------------------------------------------------
-# The tree step aims each bank pin early, since placement estimates put the
-# routed tree late. Here, on the routed tree, each pin that is still early
-# against the top's mean register arrival less the bank's view latency gets
-# delay buffers beside it, each worth the delay of the pin's own buffer.
-# A pin that came out late is left and reported.
-proc bank_clock_balance {} {
-  global bank_dir bank_master view_edge clock_port sram_clock_pin bank_delay_buffer bank_delay_limit
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set latency [view_tree_latency $bank_dir/${bank_master}_slow.lib $view_edge]
-  set mean [mean_clock_arrival $clock_port slow]
-  set goal [expr {$mean - $latency}]
-  set touched {}
-  foreach inst [macro_insts] {
-    if {[[$inst getMaster] getName] ne $bank_master} { continue }
-    set bank [$inst getName]
-    set label [regsub -all {[^A-Za-z0-9_]+} $bank _]
-    set pin [get_pins $bank/$sram_clock_pin]
-    set arrival [rise_arrival $pin slow]
-    set before $arrival
-    set step 0.0
-    set count 0
-    lassign [iterm_point [$inst findITerm $sram_clock_pin]] px py
-    # One buffer at a time, each measured, while the next one brings the
-    # pin nearer the goal
-    while {$count < $bank_delay_limit} {
-      set gap [expr {$goal - $arrival}]
-      if {$gap <= 0 || ($step > 0 && $gap < $step / 2)} { break }
-      set name "clock_delay_${label}_$count"
-      insert_buffer -buffer_cell $bank_delay_buffer -load_pins $pin \
-        -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
-        -buffer_name "${name}_buffer" -net_name $name
-      foreach iterm [[[$inst findITerm $sram_clock_pin] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 1 }
-      }
-      set now [rise_arrival $pin slow]
-      set step [expr {$now - $arrival}]
-      set arrival $now
-      incr count
-      if {$goal - $arrival < -$step / 2} {
-        # One too many: the last buffer goes again
-        set driver [lindex [lmap iterm [[[$inst findITerm $sram_clock_pin] getNet] getITerms] {
-          if {![$iterm isOutputSignal]} { continue }
-          $iterm getInst
-        }] 0]
-        $driver setDoNotTouch 0
-        remove_buffers [$driver getName]
-        set arrival [expr {$arrival - $step}]
-        incr count -1
-        break
-      }
-    }
-    lappend touched [[[$inst findITerm $sram_clock_pin] getNet] getName] "clock_$label"
-    puts [format "fix: %s clock pin from %.1f to %.1f ps, goal %.1f ps (mean %.1f less view latency %.1f), %d delay buffers" \
-      $bank $before $arrival $goal $mean $latency $count]
-  }
-  return $touched
-}
-foreach name [bank_clock_balance] {
-  dict set touched $name 1
-}
-
-# ----------------------------------------------------------------------------
-# Port registers to the mean arrival
-# ----------------------------------------------------------------------------
-# The tree clocks the east column's port registers, the result registers
-# above all, up to 36 ps after the mean that the port budgets count from.
-# The goal follows the period of the constraints' clock
-set port_skew_goal [expr {$port_skew_share * [get_property [get_clocks $clock_port] period] - $port_skew_room}]
-puts [format "fix: port registers aimed within %.1f ps of the mean" $port_skew_goal]
-foreach name [port_skew_repair $clock_port $port_skew_goal $port_move_reach $branch_slew_limit \
-    $clock_root_buffer] {
-  dict set touched $name 1
-}
-
-# ----------------------------------------------------------------------------
 # Slew, load and hold
 # ----------------------------------------------------------------------------
 # Detailed routes detour a few long nets beyond what global routing gave
@@ -119,9 +41,20 @@ foreach name [port_skew_repair $clock_port $port_skew_goal $port_move_reach $bra
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $fix_setup_margin
 repair_hold $fix_hold_margin
-foreach name [trim_hold_buffers $trim_hold_goal $trim_setup_goal] {
+# The hold buffers ahead of output ports stay, since flat timing reads
+# their hold some 20 ps worse than the top's own
+set kept [dict create]
+foreach cell [get_fanin -to [all_outputs] -flat -only_cells] {
+  dict set kept [get_full_name $cell] 1
+}
+foreach name [trim_hold_buffers $trim_hold_goal $trim_setup_goal $kept] {
   dict set touched $name 1
 }
+
+# Hold repair sized nothing back for setup, and the scan links from the
+# south-west pins to the key port came out 5 ps short behind its buffers
+# (run A10), so setup is repaired once more with the hold buffers in place
+repair_timing -setup -setup_margin $fix_setup_margin
 
 # ----------------------------------------------------------------------------
 # Placement of the new and resized cells

@@ -124,8 +124,12 @@ set clock_port        clk
 set sink_clock_buffer BUFx4_ASAP7_75t_L
 set sink_candidates   6
 set bank_delay_buffer BUFx4_ASAP7_75t_L
-set bank_delay_limit  6
+set bank_delay_limit  10
 set bank_early_share  0.03
+set bank_feed_buffer  BUFx12_ASAP7_75t_L
+set bank_feed_step    90.0
+set register_delay_buffer BUFx4_ASAP7_75t_L
+set register_delay_limit  12
 set view_edge         20
 set hold_margin       5
 # Registers move only within 11.7 ps of the limit (5% of the period, 38.5
@@ -138,6 +142,13 @@ set port_move_slack   15
 set leaf_early_limit  15
 set leaf_delay_buffer BUFx4_ASAP7_75t_L
 set branch_slew_limit 50
+# Leaves whose registers lie more than 18 ps off the mean, either way
+set skew_early_limit  18
+set skew_late_limit   18
+set skew_slew_limit   50
+set skew_delay_buffer BUFx4_ASAP7_75t_L
+set skew_gate_size    ICGx4
+set skew_buffer_size  BUFx12
 
 # ----------------------------------------------------------------------------
 # Routing and finish
@@ -150,7 +161,11 @@ set route_slew_margin 5
 set route_hold_margin 10
 set route_iterations  64
 set route_threads     8
-set fix_hold_margin   5
+# Flat timing reads an output's hold against a reference register inside a
+# bank, with less of the tree in common than the top's own reference, and
+# took up to 18 ps off the top's hold at the scan and result outputs (run
+# A10); the trim still takes setup-critical paths down to trim_hold_goal
+set fix_hold_margin   20
 # Sign-off's own extraction read the bank's worst path 11 ps slower than the
 # flow's (run S27), and the fix stage's own reroute takes a few more, so the
 # last repair aims at 20 ps

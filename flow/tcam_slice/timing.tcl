@@ -16,7 +16,7 @@ set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
 
-if {$stage in {droute fix final}} {
+if {$stage in {droute skew fix final}} {
   read_extracted_parasitics $build_dir/$stage.$view.spef
 } elseif {$stage eq "groute"} {
   estimate_parasitics -global_routing
