@@ -102,7 +102,7 @@ foreach bank $banks {
       set cx $x
       set cy [expr {round($ry + ($y > $ry ? 1 : -1) * ($along - $dx))}]
     }
-    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $bank_feed_buffer] "clock_feed_${label}_$index"]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $bank_feed_buffer] "clock_feed_${label}_${index}_buffer"]
     $repeater setLocation $cx $cy
     $repeater setPlacementStatus PLACED
     [$repeater findITerm A] connect $net
