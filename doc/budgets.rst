@@ -9,7 +9,7 @@ Haleakala-TCAM timing budgets
 1 Timing model
 ==============
 
-``tcam_slice`` runs its lookup pipeline on ``clk`` at 1.2 GHz (833.33 ps) and
+``tcam_slice`` runs its lookup pipeline on ``clk`` at 1.3 GHz (769.23 ps) and
 its APB completer on ``apb_pclk`` at 100 MHz. The four ``tcam_bank``
 partitions run on ``clk`` alone. Every register is timed at the slow corner
 (SS, 0.63 V, 100 C) for setup and at the slow and fast corners for hold, with
@@ -70,42 +70,32 @@ A bank's request ports are driven from the broadcast station, a row of
 registers at the centre of the spine. The response ports are captured by the
 merge, which sits beside it. With the banks in two rows of two and their
 ports facing the spine, every bank's ports lie about 155 um from the spine
-centre, and all four slots see the same distance. One set of budgets
-therefore serves every slot.
+centre. One set of budgets serves every slot.
 
-The plan gives the top's side 55% of the period on a bank input (458.3 ps)
-and 45% on a bank output (375 ps). The pieces on each side are estimated in
-the following table from the kit's LVT Liberty at the slow corner, with the
-5% derate, and from the platform's wire figures of 32 ohm and 0.17 fF per
-micron. The run is taken as three segments of about 50 um, each driven by a
-``BUFx4f`` repeater at about 40 ps and 7 ps of wire.
+Release 1.0 split the 833.33 ps period as 55% on the top's side of a bank
+input (458.3 ps) and 45% on a bank output (375 ps), from Liberty estimates.
+At 769.23 ps the same inputs left the bank 311 ps for its request decode, and
+timing release 2.1's routed levels at the new period showed where the
+period is spent on each side. The worst slack of each port group on each
+side, with the old budgets, is given in the following table (run B01,
+release record of release 3.0, section 1).
 
-================================== ============== =============== ==========
-Piece                              Input, top     Input, bank     Output, bank
-================================== ============== =============== ==========
-Register clock to output           110 ps         --              110 ps
-Wire and repeaters, 155 um         140 ps         --              --
-Fan-out to four banks              30 ps          --              --
-Pin to port register               --             50 ps           45 ps
-Setup and uncertainty              --             50 ps           --
-Total needed                       280 ps         100 ps          155 ps
-Budget                             458 ps         375 ps          458 ps
-Margin                             178 ps         275 ps          303 ps
-================================== ============== =============== ==========
+====================================== ============= =============
+Port group                             Top's side    Bank's side
+====================================== ============= =============
+``req_data`` (banks 1 and 3)           +0.2 ps       -3.5 ps
+``req_subword``                        +110.2 ps     -21.1 ps
+``req_op`` (the ingress gate enables)  +311.6 ps     -17.5 ps
+``req_row``, ``req_word``              +134.0 ps     +55.5 ps
+``rsp_*`` into the merge               +27.6 ps      +52.1 ps
+====================================== ============= =============
 
-On an output the top's side holds the same 155 um of wire and repeaters
-(140 ps), the bank-priority logic ahead of the merge register (about four
-gate levels, 80 ps) and setup with uncertainty (50 ps). That is 270 ps of the
-375 ps, which leaves 105 ps.
-
-The top's side holds the longest single piece on every boundary path, the
-run between the spine centre and the pin. It also cannot be placed until the
-banks are hardened, so the split favours it on inputs, where the top launches
-from a register, and leaves it less on outputs, where the bank launches and
-the top only adds the merge logic. The figures above are estimates from the
-Liberty tables and wire figures, not from a placed design. Flat timing with the
-extracted parasitics of both levels found every boundary path with slack in
-all four slots (section 3.3), so the set was kept as derived.
+Each group's split was moved toward equal slack on both sides, in steps
+that keep the top's side of every group positive: the request controls
+and the reset give the bank 58 ps more, the request data and the scan
+chains keep their split, and the response gives the top 10 ps more. Flat
+timing with the extracted parasitics of both levels found every boundary
+path with slack in all four slots (section 3.3), so the set was kept.
 
 3.2 Budgets
 -----------
@@ -116,14 +106,17 @@ all four slots.
 =============================================================== ======== ======== =====
 Ports                                                           Input    Output   Load
 =============================================================== ======== ======== =====
-``req_*``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``   458.3 ps --       10 fF
-``rsp_*``, ``scan_out``                                         --       375 ps   10 fF
+``req_data``, ``scan_in``                                       458 ps   --       10 fF
+``req_op``, ``req_table``, ``req_subword``, ``req_row``,        400 ps   --       10 fF
+``req_word``, ``rst_n``, ``scan_en``, ``scan_mode``
+``rsp_*``, ``scan_out``                                         --       385 ps   10 fF
 =============================================================== ======== ======== =====
 
 ``rst_n`` of the bank is synchronous. It comes from the last stage of the
-top's reset pipeline, a register at the spine, so it takes the same budget as
-the request. The scan ports take it too, because the top's scan controls and
-chains reach the bank along the same spine.
+top's reset pipeline, a register at the spine, so it takes the budget of the
+request controls, as do the scan controls. The scan chains take that of the
+request data, because they reach the bank along the same spine from the
+farthest registers.
 
 Each input is driven by ``BUFx4f_ASAP7_75t_R``, which stands for the top's
 repeater nearest the pin. It is the mid-size buffer of the top's own ports,
@@ -142,29 +135,25 @@ bank's netlist and SPEF once for each of the four slots, so every slot is
 timed with the same bank. Four runs cover the ``func`` and ``shift`` modes,
 each at the slow and the fast corner, with the mode's sign-off constraints.
 
-The worst slack across each bank's boundary in run F06, the release run,
-is given in the following table (functional mode, setup at the slow corner
-and hold at the fast one). F05 read the same on the same scripts.
+The worst slack across each bank's boundary in run F14 is given in the
+following table (functional mode, setup at the slow corner and hold at the
+fast one).
 
 ========= ============ ============= ============ =============
 Bank      Setup in     Setup out     Hold in      Hold out
 ========= ============ ============= ============ =============
-u_bank0   +176.7 ps    +89.7 ps      +58.8 ps     +171.6 ps
-u_bank1   +93.6 ps     +136.7 ps     +50.8 ps     +71.9 ps
-u_bank2   +136.7 ps    +93.4 ps      +42.0 ps     +186.0 ps
-u_bank3   +90.4 ps     +243.1 ps     +51.2 ps     +70.4 ps
+u_bank0   +89.2 ps     +35.1 ps      +30.5 ps     +162.0 ps
+u_bank1   +58.8 ps     +62.3 ps      +50.8 ps     +52.5 ps
+u_bank2   +62.3 ps     +48.0 ps      +33.5 ps     +163.6 ps
+u_bank3   +73.7 ps     +125.2 ps     +49.5 ps     +49.6 ps
 ========= ============ ============= ============ =============
 
-Every bank boundary keeps at least +89.7 ps of setup and +42.0 ps of hold.
-The worst setup path of the flat design is the key input into the top's
-key port register (+17.2 ps), and the worst hold path lies inside the banks
-(+2.1 ps, the same in all four slots). In scan shift, setup passes by
-+1,728 ps at the slow corner and +1,859 ps at the fast one, and hold across
-the boundaries is that of the functional mode. The worst inputs of banks 1
-and 3 are the write data from the broadcast station, and those of banks 0
-and 2 are scan links into the first flop of a chain, timed in the
-functional mode. Run F04, on the earlier grid, kept at least +111.5 ps and
-+39.7 ps.
+Every bank boundary keeps at least +35.1 ps of setup and +30.5 ps of hold.
+The worst setup path of the flat design is a scan link from ``scan_in[1]``
+into the key port register (+16.5 ps), timed in the functional mode, and the
+worst hold path is a scan output (+6.5 ps). In scan shift, setup passes by
++1,751 ps at the slow corner and +1,860 ps at the fast one, and hold across
+the boundaries is that of the functional mode.
 
 4 Scan shift
 ============
@@ -185,7 +174,7 @@ In the flow, paths from ``scan_en`` get two core cycles for setup and keep
 their hold check on one edge. ``scan_en`` is constant in functional
 operation and switches only between shift and capture, on the 10 ns test
 clock, so a single core cycle would size its tree of several thousand loads
-as a 1.2 GHz path for no gain. On the placed bank that single cycle missed
+as a core-clock path for no gain. On the placed bank that single cycle missed
 by 23 ps at placement.
 
 5 Asynchronous paths
@@ -199,18 +188,19 @@ following table.
 ======================================= ========= ===========================
 Paths                                   Bound     Structure at the capture
 ======================================= ========= ===========================
-``apb_pclk`` to ``clk``                 833 ps    two-flop synchronizer, or
+``apb_pclk`` to ``clk``                 769 ps    two-flop synchronizer, or
                                                   held command register
-``clk`` to ``apb_pclk``                 833 ps    two-flop synchronizer, or
+``clk`` to ``apb_pclk``                 769 ps    two-flop synchronizer, or
                                                   held readback register
-Reset pins, functional mode             833 ps    reset synchronizer and the
+Reset pins, functional mode             769 ps    reset synchronizer and the
                                                   other domain's copy
 ======================================= ========= ===========================
 
-The bound is one period of the faster clock. A command toggle that leaves
+The bound is one period of the faster clock, 769.23 ps, which the
+constraints derive from the period of ``clk``. A command toggle that leaves
 the APB domain is seen by the core no earlier than the second ``clk`` edge
 after it reaches the first synchronizer stage, so a command register that
-settles within 833 ps of its own launch is stable for at least one full
+settles within one period of its own launch is stable for at least one full
 period before the core selects it. The readback word and the acknowledge
 toggle face the same bound on a 10 ns capture clock. A longer bound would
 let the layout stretch these wires without limit, and a shorter one would buy
@@ -223,7 +213,7 @@ the bypass in that mode.
 
 Both resets are asserted asynchronously and released through two-flop reset
 synchronizers beside their pins, so release needs no removal check. In the
-functional mode the same 833 ps bounds the path from each reset pin to the
+functional mode the same period bounds the path from each reset pin to the
 flops of its synchronizer, which are the only flops with an asynchronous
 reset. The bypass multiplexers keep timing arcs from the pins into the reset
 logic that no value sensitizes while ``scan_mode`` is 0, and those arcs stay
