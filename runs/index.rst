@@ -99,6 +99,26 @@ S26    tcam_slice_eco sign-off      +45.7   0         +9.0     --         0     
 F12    both           flat          +36.7   0         +9.8     --         --      --           db3012f
 F13    both, 2.1      flat          +28.7   0         +9.8     --         --      --           db3012f
 R06    tcam_slice_eco release       +45.7   0         +9.0     --         0       182,464      db3012f
+B01    both, 2.1      baseline      -35.4   -9,950.9  +33.5    --         --      --           22a9758
+A01    tcam_slice     post-route    +35.6   0         +11.4    8          0       182,464      --
+S27    tcam_bank      sign-off      -1.8    -1.8      +5.5     --         0       38,235       --
+A02    tcam_slice     post-route    +28.3   0         +31.4    8          0       182,464      --
+A03    tcam_slice     post-route    +0.5    0         +31.7    --         0       182,464      --
+S28    tcam_bank      sign-off      +18.8   0         +5.4     --         0       38,235       981d40b
+A04    tcam_slice     post-route    +13.2   0         +34.1    24         0       182,464      981d40b
+S29    tcam_slice     sign-off      +12.8   0         +10.1    --         0       182,464      981d40b
+A05    tcam_slice     post-route    -40.3   --        +26.7    --         0       182,464      --
+A06    tcam_slice     post-route    -5.2    --        +34.9    --         0       182,464      --
+A07    tcam_slice     post-route    -5.2    --        +34.9    --         0       182,464      --
+A08    tcam_slice     post-route    +14.8   0         +33.4    --         0       182,464      --
+A09    tcam_slice     post-route    +8.3    0         +35.0    --         0       182,464      --
+A10    tcam_slice     post-route    -5.3    --        +35.0    --         0       182,464      --
+A11    tcam_slice     post-route    +26.0   0         +42.1    --         0       182,464      --
+A12    tcam_slice     post-route    +25.9   0         +42.1    --         0       182,464      a669ee3
+S30    tcam_bank      sign-off      +21.9   0         +8.8     --         0       38,235       a669ee3
+A13    tcam_slice     post-route    +25.9   0         +42.1    --         0       182,464      b4f9036
+F14    both           flat          +16.5   0         +6.5     --         --      --           b4f9036
+S31    tcam_slice     sign-off      +23.0   0         +9.7     --         0       182,464      b4f9036
 ====== ============== ============= ======= ========= ======== ========== ======= ============ =======
 
 The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed
@@ -157,6 +177,14 @@ The runs are described in the following records.
   checkout with ``SIGNOFF_FLAGS=--record`` (the bank, release 2.0's top and
   release 2.1's top, flat timing of both tops) and the release bars of the
   ECO's configuration (``eco_lock_status.rst``, section 6).
+* B01: release 3.0's baseline, release 2.1's placed and routed levels timed
+  at 769.23 ps with every endpoint class; the row gives flat timing
+  (``release_3_0.rst``, section 1).
+* A01 to A13: release 3.0's closure, each a whole run of the flow (two
+  minutes a level); the row gives the top's own figures at its final stage,
+  hold with the flow's constraints (``release_3_0.rst``, section 2). S27 to
+  S31: sign-off runs of the levels built on the way; F14: flat timing of
+  A13's top with S30's bank.
 
 2 RTL freeze
 ============
