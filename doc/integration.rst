@@ -99,9 +99,9 @@ estimates (section 7).
 ======================================= ========== ===== =================
 Load                                    Power      Run   Current a rail
 ======================================= ========== ===== =================
-``tcam_slice``, the four banks included 501.7 mW   S23   717 mA
-``tcam_bank``, each                     118.3 mW   S22   169 mA
-One bump of the pattern in section 2.3                   6.8 mA
+``tcam_slice``, the four banks included 542.8 mW   S31   775 mA
+``tcam_bank``, each                     128.0 mW   S30   183 mA
+One bump of the pattern in section 2.3                   7.4 mA
 ======================================= ========== ===== =================
 
 2.5 Drop
@@ -112,19 +112,19 @@ the top and 0.8% in each bank (8.4 mV and 5.6 mV at 0.7 V). The figures
 measured against these shares are given in the following table. They are
 estimates.
 
-=============================== ====== ============= =====
-Where                           Share  VDD / VSS     Run
-=============================== ====== ============= =====
-Bank                            0.8%   0.73% / 0.53% S22
-Top, at the banks' supply nodes 1.2%   0.32% / 0.30% S23
-Top, at its own cells           1.2%   1.00% / 0.78% S23
-Bank cells, both levels summed  2.0%   1.04% / 0.83% S22, S23
-=============================== ====== ============= =====
+=============================== ====== =============== ========
+Where                           Share  VDD / VSS       Run
+=============================== ====== =============== ========
+Bank                            0.8%   0.60% / 0.51%   S30
+Top, at the banks' supply nodes 1.2%   0.342% / 0.327% S31
+Top, at its own cells           1.2%   0.98% / 0.85%   S31
+Bank cells, both levels summed  2.0%   0.938% / 0.836% S30, S31
+=============================== ====== =============== ========
 
-The top's worst VDD point lies in the north station band above the column
-gap, 0.2 points inside its share; the bank's at the top of an APT channel
-beside its table's clock buffer. The sum over both levels is measured by ``make
-drop-sum``.
+The top's worst VDD point lies in the north station band at (317.3, 284.3)
+um, 0.22 points inside its share, and its worst VSS point at the east action
+SRAM at (629.3, 114.3) um (run S31). The sum over both levels is measured by
+``make drop-sum``.
 
 3 Clocks
 ========
@@ -132,25 +132,30 @@ drop-sum``.
 3.1 Insertion delay
 -------------------
 
-The slice takes ``clk`` at 1.2 GHz and ``apb_pclk`` at 100 MHz, which are
-asynchronous to each other, and both clocks run at 100 MHz in scan shift
-(Haleakala-TCAM interface datasheet, section 5.1). ``clk`` enters at the
-south-west corner. The top's tree balances each bank's clock pin against
-that bank's own insertion delay, so the registers of both levels share one
-mean arrival, and the chip sees a single insertion delay at the ``clk``
-pin. The ``apb_pclk`` tree is local to the APB region.
+The slice takes ``clk`` at 1.3 GHz (769.23 ps) and ``apb_pclk`` at 100
+MHz, which are asynchronous to each other, and both clocks run at 100 MHz in
+scan shift (Haleakala-TCAM interface datasheet, section 5.1). ``clk`` enters
+at the south-west corner. Each bank's clock pin is fed by a repeater chain
+of its own from the root buffer. The top's register tree waits behind delay
+buffers for the latest bank, and each bank pin is brought to the top's mean
+register arrival less the bank's own latency on the routed tree. The
+registers of both levels therefore share one mean arrival, and the chip sees
+a single insertion delay at the ``clk`` pin. In flat timing of both levels
+(run F14) the banks lie within 11 ps of the top's registers. The
+``apb_pclk`` tree is local to the APB region.
 
 The mean clock arrival at the port registers of each clock, as the
-sign-off command measures it, is given in the following table (runs S23 for
-the top and S22 for the bank, release 2.0). The top's figure of ``clk`` includes the
-bank's own, since the banks' registers share the top's mean arrival.
+sign-off command measures it, is given in the following table (runs S31 for
+the top and S30 for the bank, release 3.0). The top's figure of ``clk``
+includes the bank's own, since the banks' registers share the top's mean
+arrival.
 
 ============ ============== ========== ========== ========== ===================
 Clock        Level          SS         TT         FF         Skew at SS
 ============ ============== ========== ========== ========== ===================
-``clk``      ``tcam_slice`` 757.8 ps   578.8 ps   474.0 ps   64.7 ps
-``apb_pclk`` ``tcam_slice`` 442.8 ps   332.0 ps   268.6 ps   in the top's figure
-``clk``      ``tcam_bank``  362.0 ps   265.2 ps   210.7 ps   99.9 ps
+``clk``      ``tcam_slice`` 663.0 ps   496.9 ps   401.5 ps   41.2 ps
+``apb_pclk`` ``tcam_slice`` 425.2 ps   320.1 ps   260.0 ps   in the top's figure
+``clk``      ``tcam_bank``  367.6 ps   269.2 ps   213.7 ps   38.1 ps
 ============ ============== ========== ========== ========== ===================
 
 3.2 Port budgets
@@ -158,13 +163,14 @@ Clock        Level          SS         TT         FF         Skew at SS
 
 Every input and output delay of the slice counts from the mean clock
 arrival at the port registers of its own clock. The chip's tree must
-therefore treat the ``clk`` pin as a sink with the latency above, so that
-the parser's and the consumer's registers are clocked at the same mean
-arrival. The port registers of ``clk`` lie within 19.3 ps of that mean at
-the slow corner (run S23), against 41.7 ps. The budgets, drivers and loads of every port are
-given in the Haleakala-TCAM timing budgets, section 2 for the functional
-mode and section 4 for scan shift. Each budget is the part of the period
-left to the chip's side of the path.
+therefore treat the ``clk`` pin as a sink with the latency above (663.0 ps
+at the slow corner, run S31), so that the parser's and the consumer's
+registers are clocked at the same mean arrival. The port registers of
+``clk`` lie within 19.6 ps of that mean at the slow corner (run S31),
+against 38.5 ps, 5% of the period. The budgets, drivers and loads of every
+port are given in the Haleakala-TCAM timing budgets, section 2 for the
+functional mode and section 4 for scan shift. Each budget is the part of
+the period left to the chip's side of the path.
 
 4 Resets
 ========
@@ -216,8 +222,38 @@ held at 1 and both clocks run at 100 MHz. ``scan_mode`` also makes each
 reset synchronizer follow its reset pin, so the resets are controlled from
 the pins. In functional operation both must be 0.
 
-The chains are given in the following table, as measured by the scan shift
-simulation of run ``S13``.
+The chains of release 3.0 are given in the following table, as measured by
+the scan shift simulation (``make simulation-checks``) of run A13's build.
+
+======= ===================================== ============ ====== ==========
+Chain   Ports                                 Clock        Flops  Output
+======= ===================================== ============ ====== ==========
+0 to 3  ``scan_in[k]`` to ``scan_out[k]``     ``clk``      2,262  true
+4 to 7  ``scan_in[k]`` to ``scan_out[k]``     ``clk``      2,261  inverted
+8       ``scan_in[8]`` to ``scan_out[8]``     ``apb_pclk`` 449    inverted
+======= ===================================== ============ ====== ==========
+
+Each scan flop passes its bit on inverted, so a chain of odd length returns
+its pattern inverted. The longest chain takes 2,262 shift cycles, 22.62 us
+at 100 MHz. The bank's share of each chain, from the same simulation, is
+given in the following table.
+
+======= ====== ==========
+Chain   Flops  Output
+======= ====== ==========
+0       494    true
+1 to 7  493    inverted
+======= ====== ==========
+
+The two status synchronizers, which carry the error log's flags into the
+APB domain, are ordinary two-flop synchronizers without reset
+(``tcam_sync2`` with its reset tied inactive) and lie outside the chains.
+Chain 8 therefore captures no asynchronous value in scan capture, unlike
+release 2.1's (section 11.2).
+
+The chains of the earlier releases follow, as the record of those parts.
+Release 1.0's chains are given in the following table, as measured by the
+scan shift simulation of run ``S13``.
 
 ======= ===================================== ============ ====== ==========
 Chain   Ports                                 Clock        Flops  Output
@@ -228,9 +264,8 @@ Chain   Ports                                 Clock        Flops  Output
 8       ``scan_in[8]`` to ``scan_out[8]``     ``apb_pclk`` 351    inverted
 ======= ===================================== ============ ====== ==========
 
-Each scan flop passes its bit on inverted, so a chain of odd length returns
-its pattern inverted. The longest chain takes 2,196 shift cycles, 21.96 us
-at 100 MHz. Each bank's share of chains 0 to 7 is 484 or 483 flops.
+In release 1.0 the longest chain takes 2,196 shift cycles, 21.96 us at 100
+MHz, and each bank's share of chains 0 to 7 is 484 or 483 flops.
 ``scan_out[8]`` is unknown after reset in functional mode, because chain 8
 ends at a register without reset. It is a test output, and no control
 output is unknown.
@@ -265,7 +300,8 @@ Chain   Ports                                 Clock        Flops  Output
 8       ``scan_in[8]`` to ``scan_out[8]``     ``apb_pclk`` 448    true
 ======= ===================================== ============ ====== ==========
 
-The longest chain takes 2,262 shift cycles, 22.62 us at 100 MHz.
+In release 2.0 the longest chain takes 2,262 shift cycles, 22.62 us at 100
+MHz. Release 2.1 keeps release 2.0's chains (section 11.2).
 
 6 Latency
 =========
@@ -292,8 +328,8 @@ The following figures are estimates and must be read as such.
 * Every timing figure that rests on the SRAMs. The kit gives typical views
   only, so the SRAM arcs carry a 10% derate at every corner (Haleakala-TCAM
   timing budgets, section 1).
-* The SRAM read power at 1.2 GHz, taken from the specification: 2.0 mW for
-  ``fakeram_256x128``, 1.2 mW for ``fakeram_256x64`` and 0.5 mW for
+* The SRAM read power at 1.3 GHz, taken from the specification: 2.17 mW
+  for ``fakeram_256x128``, 1.30 mW for ``fakeram_256x64`` and 0.542 mW for
   ``fakeram_32x46``.
 * The power figures and currents of section 2.4.
 * The drop figures of section 2.5, and the bump pattern of section 2.3 on
@@ -325,6 +361,8 @@ Spare-cell list                   every spare cell with its region, group,
                                   master, clock, place and orientation
 Stage slack                       the worst setup slack of each register stage,
                                   by logic region (section 10)
+Endpoint slack                    the worst setup slack of each endpoint class,
+                                  by pipeline cycle (section 10.2)
 Flat timing reports               both modes at the slow and the fast corner
 Manifest                          the size and checksum of every file, and the
                                   commit it was built from
@@ -332,11 +370,12 @@ Manifest                          the size and checksum of every file, and the
 
 Each file is named after its level, for example ``tcam_slice_slow.lib``,
 ``tcam_slice_func.sdc``, ``tcam_slice_physical.v`` and
-``tcam_slice_pins.csv``, ``tcam_slice_spares.tsv`` and
-``tcam_slice_stage_slack.tsv``. The flat timing reports, the view check
-(``liberty_check.tsv``), the hop cost (``hop_cost.tsv``, section 10), the
-pin-table comparison with release 1.1 and the manifest (``manifest.tsv``)
-stand in ``build/handoff/`` itself.
+``tcam_slice_pins.csv``, ``tcam_slice_spares.tsv``,
+``tcam_slice_stage_slack.tsv`` and ``tcam_slice_endpoint_slack.rpt``. The
+flat timing reports, the view check (``liberty_check.tsv``), the hop cost
+(``hop_cost.tsv``, section 10), the pin-table comparison with release 2.0
+(``pin_table_compare.txt``) and the manifest (``manifest.tsv``) stand in
+``build/handoff/`` itself.
 
 9 Timing views
 ==============
@@ -386,7 +425,7 @@ Exception         Modes          Slice constraint and port paths
 Reset hold        layout,        ``set_false_path -hold`` from ``rst_n`` and
                   functional,    ``apb_presetn`` to the reset synchronizers
                   shift
-Reset bound       functional     ``set_max_delay 833 -ignore_clock_latency`` on the
+Reset bound       functional     ``set_max_delay 769.23 -ignore_clock_latency`` on the
                                  same paths
 Bypass bound      layout         ``set_max_delay 10000 -ignore_clock_latency`` from
                                  ``scan_mode`` and ``apb_presetn`` to ``clk``,
@@ -436,8 +475,8 @@ the functional mode no port path crosses the clocks.
 
 ``make handoff`` compares the top's view with the routed top at the slow and
 the fast corner, both timed with the sign-off derates, on 20 ports from
-every interface (release 2.0's hand-off: 160 figures, the largest
-difference 0.91 ps). Setup, hold and both clock-to-output arcs are compared, and
+every interface (the hand-off of release 3.0: 160 checks pass, the largest
+difference 0.78 ps). Setup, hold and both clock-to-output arcs are compared, and
 the check fails on a difference over 2 ps. Every compared figure stands in
 ``liberty_check.tsv`` (section 8).
 
@@ -495,6 +534,11 @@ tcam_slice  all                          141     1,974      8.5% of 23,112
                                                             placed cells
 =========== ============================ ======= ========== ================
 
+Release 3.0's routed levels carry the same 38 groups in the bank and 141 in
+the top, 532 spare cells among 20,753 placed cells in the bank (run S30) and
+1,974 among 23,615 in the top (run S31). None of them is used, and the spare
+check passes on both levels.
+
 The top carries more than the bank because its logic stands in thin strips
 and in two clocks' regions over the same ground: the spine carries a core
 and an APB group every 30 um or less, and the west margin, which the wires
@@ -507,54 +551,83 @@ A fix puts a spare gate between a driver and its load, so the driver's wire
 runs out to the spare and the spare's wire runs back. The cost of that hop
 is given in the following table, for a NAND2x1 driver and spare at the slow
 corner with a 50 ps input edge and wires estimated from the kit's values
-(``hop_cost.tsv``, ``flow/handoff/hop_cost.tcl``). These are estimates, not
-routed figures.
+(``hop_cost.tsv``, ``flow/handoff/hop_cost.tcl``, the hand-off of release
+3.0). These are estimates, not routed figures, and they do not depend on the
+period.
 
 ================= ================ =========================
 Distance to the   Hop cost, slow   Of which the spare gate
 spare             corner
 ================= ================ =========================
-5 um              24 ps            20 ps
-15 um             47 ps            30 ps
-30 um             82 ps            47 ps
-45 um             117 ps           62 ps
+5 um              23.9 ps          19.6 ps
+15 um             47.4 ps          30.4 ps
+30 um             82.0 ps          46.5 ps
+45 um             117.2 ps         62.2 ps
 ================= ================ =========================
 
 At the pitch, no logic cell is more than about 15 um from a group of its
 own region, so one hop costs about 50 ps. A core-domain fix in a register
 stage with less than about 60 ps of setup slack is therefore planned
-through a spare flop (a new stage) or is not made with metal alone. The
-worst setup slack of each region's stages on the routed levels of release
-2.0 at the slow corner, with the flow's constraints, is given in the
-following table (``*_stage_slack.tsv``, written by ``make handoff`` in the
-release run's clone); the files list every stage.
+through a spare flop (a new stage) or is not made with metal alone.
 
-=========== ==================== ========= ===================================== ======== =============
-Level       Region               Stages    Worst stage                           Worst    Stages under
-                                                                                 setup    60 ps
-=========== ==================== ========= ===================================== ======== =============
-tcam_bank   logic strip          69        ``u_ingress.stage3_selected``         43.0 ps  2
-tcam_bank   APT channels         6 each    ``default_vector_q`` (channel 0)      99.8 ps  0
-tcam_slice  spine                50        ``u_key_port.key_e1``                 47.3 ps  2
-tcam_slice  west margin          2         ``u_key_port.key_e1``                 52.6 ps  2
-tcam_slice  north station band   1         ``u_header_stations.north``           48.3 ps  1
-tcam_slice  south station band   1         ``u_header_stations.hv_out``          174.8 ps 0
-tcam_slice  east column          7         ``u_header_stations.north``           51.1 ps  1
-tcam_slice  APB area             21        ``u_apb_regs.rdata``                  472.0 ps 0
-=========== ==================== ========= ===================================== ======== =============
+The worst setup slack at 1.3 GHz of each endpoint class, by pipeline cycle,
+is given in the following table for the routed levels of release 3.0. It is
+taken at the slow corner in the functional mode, on the parasitics that the
+flow extracts from each routed level. The figures stand in
+``tcam_slice_endpoint_slack.rpt`` and ``tcam_bank_endpoint_slack.rpt`` of
+the hand-off of release 3.0, and the stage-slack files (section 8) list
+every register stage by region.
 
-The stages under 60 ps are the bank's ingress registers behind the request
-inputs, the top's key ingress registers and the north station's input
-registers, in the band and at the east column's top: each is a port register, whose input budget is the
-specification's, so a fix there goes through a spare flop or waits for a
-new base. The spare flops are clocked from the tree like the rest but not
-balanced for a function: in the bank they arrive from 27 ps before to 72
-ps after the mean (run S22), so a fix that uses one reads its arrival
-from the routed database first.
+=========== ====== =========================================== ============
+Level       Cycle  Endpoint class                              Worst setup
+=========== ====== =========================================== ============
+tcam_slice  1      key port registers (flops)                  +64.5 ps
+tcam_slice  1      gate enables                                +102.5 ps
+tcam_slice  2      broadcast station                           +71.1 ps
+tcam_slice  3      bank pins                                   +76.9 ps
+tcam_slice  11     merge                                       +61.8 ps
+tcam_slice  12     action SRAM pins                            +57.1 ps
+tcam_slice  13     action register                             +99.2 ps
+tcam_slice  14     result registers                            +148.0 ps
+tcam_slice  14     result outputs                              +51.8 ps
+tcam_slice  --     north station                               +30.7 ps
+tcam_slice  --     header output registers                     +121.8 ps
+tcam_slice  --     ``hv_out`` outputs                          +92.4 ps
+tcam_slice  --     spine delay line                            +125.1 ps
+tcam_slice  --     command core                                +34.4 ps
+tcam_slice  --     error log                                   +78.8 ps
+tcam_slice  --     reset control                               +217.9 ps
+tcam_slice  --     APB completer (flops)                       +341.5 ps
+tcam_slice  --     scan links into the banks                   +58.4 ps
+tcam_slice  --     scan outputs                                +111.5 ps
+tcam_bank   3      ingress registers                           +47.5 ps
+tcam_bank   3      ingress gate enables                        +22.8 ps
+tcam_bank   4      BPT SRAM pins                               +71.5 ps
+tcam_bank   5      BPT register                                +262.7 ps
+tcam_bank   6      rank                                        +21.3 ps
+tcam_bank   7      APT SRAM pins                               +53.7 ps
+tcam_bank   8      pair AND                                    +24.5 ps
+tcam_bank   9      match                                       +68.7 ps
+tcam_bank   10     encode registers                            +54.9 ps
+tcam_bank   10     encode outputs                              +83.8 ps
+tcam_bank   --     scan outputs                                +85.0 ps
+=========== ====== =========================================== ============
+
+The header vector's stations, the spine's delay line, the command path,
+the error log, the reset control, the APB domain and the scan chains are
+named apart from the lookup's cycles. The share of registers that can
+still take a hop, and the stages that cannot, are given in section 12.5.
+The spare flops are clocked from the tree like the rest but not balanced
+for a function, so a fix that uses one reads its arrival from the routed
+database first. In release 2.0's bank
+they arrived from 27 ps before to 72 ps after the mean (run S22).
 
 
 11 Release 2.1
 ==============
+
+Release 3.0 folds this function into its RTL (section 12), and the text
+below describes release 2.1's metal-only ECO.
 
 Release 2.1 is release 2.0 with CONTROL (LOCK and REVISION 0x0201) and two
 STATUS bits added to the APB completer (release 2.1's Haleakala-TCAM
@@ -631,3 +704,149 @@ unchanged, the changed layers with their area of difference);
 ``tcam_slice_spares_used.tsv``, the spare list with each used spare's role
 and new nets; and ``pin_table_compare.txt``, release 2.1's pins against
 release 2.0's, all equal.
+
+
+12 Release 3.0, the 1.3 GHz grade
+=================================
+
+12.1 Clock and what changed
+---------------------------
+
+Release 3.0 runs ``clk`` at 1.3 GHz (769.23 ps) on a new base layout of both
+levels, with all masks new. ``apb_pclk`` keeps its 10 ns period, and both
+clocks shift at 100 MHz. The RTL now holds the function that release 2.1
+added with metal: the table lock (LOCK in CONTROL), REVISION 0x0201 and the
+error-log summary in STATUS bits 4 and 5. The two status synchronizers are
+ordinary two-flop synchronizers without reset (``tcam_sync2`` with its reset
+tied inactive) and lie outside the scan chains, so chain 8 no longer
+captures an asynchronous value in scan capture (section 5). The bank
+synthesizes to 12,180 cells and places 20,753 (run S30), and the top
+synthesizes to 6,112 and places 23,615 (run S31).
+
+What the chip sees of the slice is otherwise unchanged from release 2.1, as
+given in the following table.
+
+====================== ====================================================
+Item                   Release 3.0
+====================== ====================================================
+Outline                639.954 x 285.120 um
+Pins and pin order     unchanged: the pin table of the hand-off of release
+                       3.0 matches release 2.0's byte for byte (1,613 pins
+                       compared, none differ)
+Latency                14 cycles key to result, 2 cycles header vector
+Register map           unchanged, REVISION 0x0201
+Port budgets           unchanged in picoseconds: key 333 ps, result 417 ps,
+                       header vector 375 ps, APB 4 ns, scan ports 417 ps
+====================== ====================================================
+
+The port registers of ``clk`` must lie within 38.5 ps of their mean, 5% of
+the new period (section 3.2). A part signed off at 1.3 GHz also meets every
+target at the 1.2 GHz of releases 1.0 to 2.1, because setup eases with the
+longer period, hold does not depend on the period and the drop falls with
+the power.
+
+12.2 Budgets
+------------
+
+The bank's port budgets were derived again at 769.23 ps (Haleakala-TCAM
+timing budgets, section 3). They are given in the following table against
+those of releases 1.0 to 2.1. The top's budgets are unchanged (section
+12.1).
+
+=============================================================== ============ ==============
+Bank ports                                                      Release 3.0  Releases 1.0
+                                                                             to 2.1
+=============================================================== ============ ==============
+``req_data``, ``scan_in`` (input)                               458 ps       458.3 ps
+``req_op``, ``req_table``, ``req_subword``, ``req_row``,        400 ps       458.3 ps
+``req_word``, ``rst_n``, ``scan_en``, ``scan_mode`` (input)
+``rsp_*``, ``scan_out`` (output)                                385 ps       375 ps
+=============================================================== ============ ==============
+
+12.3 Insertion delays, current and drop
+---------------------------------------
+
+The grade's figures are given in the following table against release
+2.1's. Release 2.1's figures come from release 2.0's runs S22 and S23,
+whose layout its ECO changed in metal only (section 11). The bumps are
+those of section 2.3, 105 to a rail as before.
+
+=================================== ================= ======== ================= ========
+Item                                Release 3.0       Run      Release 2.1       Run
+=================================== ================= ======== ================= ========
+``clk`` mean arrival, top, SS       663.0 ps          S31      757.8 ps          S23
+``clk`` mean arrival, top, TT       496.9 ps          S31      578.8 ps          S23
+``clk`` mean arrival, top, FF       401.5 ps          S31      474.0 ps          S23
+``clk`` skew at SS, top             41.2 ps           S31      64.7 ps           S23
+``apb_pclk`` mean arrival, SS       425.2 ps          S31      442.8 ps          S23
+``apb_pclk`` mean arrival, TT       320.1 ps          S31      332.0 ps          S23
+``apb_pclk`` mean arrival, FF       260.0 ps          S31      268.6 ps          S23
+``clk`` mean arrival, bank, SS      367.6 ps          S30      362.0 ps          S22
+``clk`` mean arrival, bank, TT      269.2 ps          S30      265.2 ps          S22
+``clk`` mean arrival, bank, FF      213.7 ps          S30      210.7 ps          S22
+``clk`` skew at SS, bank            38.1 ps           S30      99.9 ps           S22
+Power, top with four banks          542.8 mW          S31      501.7 mW          S23
+Power, bank                         128.0 mW          S30      118.3 mW          S22
+Current a rail, top                 775 mA            S31      717 mA            S23
+Current a rail, bank                183 mA            S30      169 mA            S22
+Current a bump                      7.4 mA            S31      6.8 mA            S23
+Drop VDD / VSS, bank                0.60% / 0.51%     S30      0.73% / 0.53%     S22
+Drop VDD / VSS, top at bank nodes   0.342% / 0.327%   S31      0.32% / 0.30%     S23
+Drop VDD / VSS, top at own cells    0.98% / 0.85%     S31      1.00% / 0.78%     S23
+Drop VDD / VSS, both levels summed  0.938% / 0.836%   S30, S31 1.04% / 0.83%     S22, S23
+=================================== ================= ======== ================= ========
+
+Both levels pass sign-off: the bank with setup +21.9 ps and hold +8.8 ps in
+both modes (run S30), the top with setup +23.0 ps and hold +9.7 ps (run
+S31). Flat timing of both levels, with four copies of the bank and
+extracted parasitics (run F14), gives setup +16.5 ps on a scan link from
+``scan_in[1]`` into the key port register, timed in the functional mode,
+and hold +6.5 ps in both modes on a scan output. Its common mean arrival is
+656.4 ps at the slow corner and 397.3 ps at the fast one, and the port
+registers lie within 20.3 ps of it at the slow corner and 22.0 ps at the
+fast one.
+
+12.4 Stage slack and hop cost
+-----------------------------
+
+The worst setup slack at 1.3 GHz of every endpoint class, by pipeline
+cycle, and the cost of a hop to a spare gate are given in section 10.2. The
+least slack is left in the bank's rank (+21.3 ps), ingress gate enables
+(+22.8 ps) and pair AND (+24.5 ps), and in the top's north station (+30.7
+ps) and command core (+34.4 ps).
+
+12.5 Fixes with metal alone
+---------------------------
+
+A register can still take a metal fix when its stage keeps at least one
+15 um hop (47.4 ps). The share of registers that do is given in the
+following table, counted from the stage-slack files of the hand-off of
+release 3.0, which time the routed levels with the flow's constraints.
+Release 2.0's shares, at its own period, stand beside them.
+
+=========== ========= ================== ============ ===================
+Level       Registers Keep a 15 um hop   Release 2.0  Keep a 30 um hop
+                      (47.4 ps)                       (82.0 ps)
+=========== ========= ================== ============ ===================
+tcam_bank   3,869     3,521 (91.0%)      98.1%        73.3%
+tcam_slice  2,491     1,818 (73.0%)      95.3%        66.3%
+=========== ========= ================== ============ ===================
+
+The stages that keep less than 47.4 ps are given in the following table.
+A fix in one of them is planned through a spare flop or is not made with
+metal alone (section 10.2).
+
+=========== ============================================= ===============
+Level       Stage                                         Worst setup
+=========== ============================================= ===============
+tcam_bank   ``rank_q``                                    21.3 ps
+tcam_bank   ``default_vector_q`` in channel 0             24.5 ps
+tcam_bank   channel readback in channel 5                 43.3 ps
+tcam_slice  north station                                 30.7 and 32.6 ps
+tcam_slice  command core readback                         34.4 ps
+tcam_slice  core reset stage                              26.9 ps
+=========== ============================================= ===============
+
+The bank carries 38 spare groups (532 cells) and the top 141 (1,974 cells).
+Release 3.0 uses none of them, and the spare check passes on both routed
+levels (runs S30 and S31).
