@@ -269,3 +269,25 @@ figure. The gate-level reset-state benches and the bench script take the
 period from the design description, the constraints from
 ``constraints/tcam_core_clock.sdc``, and the flow's port-register goals and
 flat timing's spread limit from the constraints' clock.
+
+6 Fold, and releases 2.0 and 2.1 (G3, G4)
+=========================================
+
+The fold commit (fbb69fc) applied release 2.1's three patches to the RTL,
+the testbench, the model and the interface datasheet, replaced the status
+synchronizers' resetless inverted pair by ``tcam_sync2`` with its reset tied
+inactive (outside the scan chains, by the flow's scan exclusion), moved the
+status crossing into the top's configuration and took the grade's locked
+limits. The bench files are the locked ones byte for byte. On that commit
+``signoff run --only lock,design,bench`` passed at both levels (3, 14 and
+15 items for the bank, 3, 14 and 16 for the top), including the APB run
+that reads STATUS right after an APB reset. Chain 8 holds 449 flops, LOCK
+among them and neither synchronizer stage, and the crossings check passed
+in S31 with the status crossing in the top's configuration.
+
+Releases 2.0 and 2.1 are rebuilt from a clone of db3012f in a folder whose
+parent holds no locked limits (README, section 2.1). There the lock check
+reported that it compared nothing, and the bank's lock, design and bench
+checks passed against release 2.1's own 1.2 GHz limits. The whole ``make
+signoff`` of that commit was not repeated; its record stays S24 to S26 and
+R06.
