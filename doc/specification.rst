@@ -737,14 +737,14 @@ A lookup reads all 24 macros of each bank, so the figures apply in each
 cycle of the workload. The totals are given in the following table, and all
 of them are estimates.
 
-================= ========= =============== ============ ==========
-Macro             Per read  Per bank        Four banks   Top
-================= ========= =============== ============ ==========
+================= ========= =============== ============== ==========
+Macro             Per read  Per bank        Four banks     Top
+================= ========= =============== ============== ==========
 fakeram_256x128   2.17 mW   12, 26.04 mW    104.16 mW
 fakeram_32x46     0.542 mW  12, 6.50 mW     26.02 mW
-fakeram_256x64    1.3 mW                                 2, 2.6 mW
-**Total**                   **32.54 mW**    **130.18 mW** **2.6 mW**
-================= ========= =============== ============ ==========
+fakeram_256x64    1.3 mW                                   2, 2.6 mW
+**Total**                   **32.54 mW**    **130.18 mW**  **2.6 mW**
+================= ========= =============== ============== ==========
 
 The banks' SRAMs draw 4 x (12 x 2.17 + 12 x 0.542) = 130.2 mW, fifty times
 the 2.6 mW of the top's SRAMs. At 0.63 V that is 51.7 mA for each bank. Both
@@ -897,3 +897,34 @@ given in the following table.
        placed path's evidence. The header vector passes two rows of plain
        registers at the edges. The testbench figures hold both latencies in
        all runs.
+
+10 Release 3.0, the 1.3 GHz grade
+=================================
+
+Release 3.0 runs the slice at 1.3 GHz, for a port group whose packets
+arrive faster than 1.2 G per second. It is a new base layout of both levels
+with the function of release 2.1 in its RTL, and it replaces release 2.1 as
+a drop-in part. The figures that change with the grade are given in the
+following table.
+
+=============================== =================== ==================
+Figure                          Releases 1.0 to 2.1 Release 3.0
+=============================== =================== ==================
+Core clock ``clk``, functional  833.33 ps (1.2 GHz) 769.23 ps (1.3 GHz)
+Port registers off the mean     41.7 ps             38.5 ps
+Read power, 256x128 SRAM        2.0 mW              2.17 mW
+Read power, 256x64 SRAM         1.2 mW              1.30 mW
+Read power, 32x46 SRAM          0.5 mW              0.542 mW
+=============================== =================== ==================
+
+Everything else stands: the outline, pins and pin order, the 14-cycle
+latency with its spare cycle unspent, the header vector's two cycles, the
+register map and REVISION, the corners, uncertainty and OCV, the SLVT share,
+the drop shares, and every port budget of the top in picoseconds, so the
+whole 64.1 ps of the shorter period comes out of the slice's side of each
+port stage. The bank's port budgets were derived again (Haleakala-TCAM
+timing budgets, section 3). A part signed off at 1.3 GHz meets every target
+at 1.2 GHz as well. The measured figures of the grade, its insertion
+delays, current and drop, stage slack, hop cost and the share of the design
+that metal alone can still fix are given in the Haleakala-TCAM integration
+datasheet, section 12.
