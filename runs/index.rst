@@ -119,6 +119,11 @@ S30    tcam_bank      sign-off      +21.9   0         +8.8     --         0     
 A13    tcam_slice     post-route    +25.9   0         +42.1    --         0       182,464      b4f9036
 F14    both           flat          +16.5   0         +6.5     --         --      --           b4f9036
 S31    tcam_slice     sign-off      +23.0   0         +9.7     --         0       182,464      b4f9036
+S32    tcam_bank      sign-off      +21.9   0         +8.8     --         0       38,235       399ee9f
+S33    tcam_slice     sign-off      +23.0   0         +9.7     --         0       182,464      399ee9f
+F15    both           flat          +16.5   0         +6.5     --         --      --           399ee9f
+R07    tcam_bank      release       +21.9   0         +8.8     --         0       38,235       399ee9f
+R08    tcam_slice     release       +23.0   0         +9.7     --         0       182,464      399ee9f
 ====== ============== ============= ======= ========= ======== ========== ======= ============ =======
 
 The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed
@@ -185,6 +190,11 @@ The runs are described in the following records.
   hold with the flow's constraints (``release_3_0.rst``, section 2). S27 to
   S31: sign-off runs of the levels built on the way; F14: flat timing of
   A13's top with S30's bank.
+* S32, S33, F15, R07 and R08: release 3.0, ``make signoff`` from a clean
+  checkout of 399ee9f with ``SIGNOFF_FLAGS=--record`` (both levels and
+  every project check) and the release bars of both levels in the same
+  clone (``release_3_0.rst``, section 7). The figures equal S30, S31 and
+  F14.
 
 2 RTL freeze
 ============

@@ -291,3 +291,30 @@ reported that it compared nothing, and the bank's lock, design and bench
 checks passed against release 2.1's own 1.2 GHz limits. The whole ``make
 signoff`` of that commit was not repeated; its record stays S24 to S26 and
 R06.
+
+7 Release run
+=============
+
+A fresh clone of commit 399ee9f with an empty build folder ran ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--record`` in 40 minutes 48 seconds and
+exited 0. Its figures equal the interim runs' to the last digit, since the
+flow repeats exactly at a fixed thread count.
+
+* S32: SIGNOFF PASS ``tcam_bank``, 28 passed (setup +21.9 ps, hold +8.8 ps).
+* S33: SIGNOFF PASS ``tcam_slice``, 29 passed (setup +23.0 ps, hold +9.7 ps,
+  DRC on 372 sampled windows).
+* Every project check passed: scan shift through 8 of 8 chains of the bank
+  and 9 of 9 of the top, reset state of both netlists and of the RTL, flat
+  timing in both modes at both corners (F15: setup +16.5 ps, hold +6.5 ps,
+  port registers within 20.3 and 22.0 ps), the routed-layout targets and
+  the spare check of both levels, and the drop sum (VDD 0.938%, VSS
+  0.836%). Each check's bad case failed as it must.
+* ``runs/signoff.csv`` was renewed by the run and equals the committed one.
+  It still holds release 2.1's rows of ``tcam_slice_eco`` from R06.
+
+In the same clone the release bars passed on the bank (R07: SIGNOFF PASS,
+29 passed, the record check among them) and on the top (R08: SIGNOFF PASS,
+30 passed), and ``make handoff`` (82 seconds) built the grade's views of both levels with the pin table equal
+to release 2.0's (1,613 pins, none differ), the endpoint slack of both
+levels, the hop cost and the view check (160 checks, largest difference
+0.78 ps).
