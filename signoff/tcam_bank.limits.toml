@@ -32,3 +32,8 @@ uncertainty_ns = [0.010, 0.025]
 [[goal]]
 figure = "die_area_um2"
 max = 38236
+
+# Power at the workload, a tenth below release 3.0's 128.0 mW (release 3.1)
+[[goal]]
+figure = "power_mw"
+max = 115.2

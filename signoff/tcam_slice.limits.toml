@@ -107,3 +107,8 @@ max = 2
 [[goal]]
 figure = "die_area_um2"
 max = 182465
+
+# Power at the workload with four banks, a tenth below release 3.0's 542.8 mW (release 3.1)
+[[goal]]
+figure = "power_mw"
+max = 488.5
