@@ -35,22 +35,3 @@ tcam_slice,setup_slack_ns,0.023043
 tcam_slice,synth_cells,6112
 tcam_slice,timed_endpoints,13636
 tcam_slice,wire_length_um,518062
-tcam_slice_eco,bench_hv_latency_max_cycles,2
-tcam_slice_eco,bench_hv_latency_min_cycles,2
-tcam_slice_eco,bench_latency_max_cycles,14
-tcam_slice_eco,bench_latency_min_cycles,14
-tcam_slice_eco,bench_lookup_rate,1
-tcam_slice_eco,cell_area_um2,2807.28
-tcam_slice_eco,core_area_um2,182464
-tcam_slice_eco,die_area_um2,182464
-tcam_slice_eco,excepted_endpoints,1736
-tcam_slice_eco,exceptions,11
-tcam_slice_eco,hold_slack_ns,0.008985
-tcam_slice_eco,latency_spread_cycles,0
-tcam_slice_eco,max_delays_ns,10.833
-tcam_slice_eco,period_ns,0.83333
-tcam_slice_eco,power_mw,501.693
-tcam_slice_eco,setup_slack_ns,0.045683
-tcam_slice_eco,synth_cells,6116
-tcam_slice_eco,timed_endpoints,13634
-tcam_slice_eco,wire_length_um,509258
