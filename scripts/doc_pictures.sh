@@ -23,7 +23,7 @@ convert build/tcam_slice/spares.png    -resize 1000x doc/pictures/tcam_slice_3_0
 # Release 3.0 writes its own names. The pictures of release 2.0's levels
 # (tcam_bank_*.png and tcam_slice_*.png without a release) and of release
 # 2.1's top (tcam_slice_2_1_*.png) were written by this script at those
-# releases' commits and are kept as they are.
+# releases' commits, and those that a document names are kept as they are.
 
 if [ -f build/tcam_slice/drop_map.png ]; then
   cp build/tcam_slice/drop_map.png doc/pictures/tcam_slice_3_0_drop.png
