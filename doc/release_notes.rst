@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release_notes.rst : releases 1.0 to 2.1 of the slice
+.. release_notes.rst : releases 1.0 to 3.0 of the slice
 .. ===========================================================================
 
 ============================
@@ -9,13 +9,15 @@ Haleakala-TCAM release notes
 Haleakala-TCAM is the ternary classifier slice of a 51.2 Tb/s switch in
 ASAP7. Its top level ``tcam_slice`` holds four rule banks ``tcam_bank`` and
 two action SRAMs and returns the best of 512 rules for one 120-bit key in
-every cycle. These notes describe releases 1.0 to 2.1, all at 1.2 GHz.
-Release 1.0 is the first base, release 1.1 adds an error log of the action
-table as a functional ECO, release 2.0 is a new base of both levels with
-the log in its RTL and spare cells for metal-only fixes, and release 2.1
-adds a table lock, an error summary in STATUS and a revision register with
-the metal masks alone. The releases are commits 2d336df, 5448305, 843d26c
-and db3012f, and their sign-off record is runs S12 to S26 and R01 to R06.
+every cycle. These notes describe releases 1.0 to 2.1, all at 1.2 GHz,
+and release 3.0 at 1.3 GHz. Release 1.0 is the first base, release 1.1
+adds an error log of the action table as a functional ECO, release 2.0 is
+a new base of both levels with the log in its RTL and spare cells for
+metal-only fixes, and release 2.1 adds a table lock, an error summary in
+STATUS and a revision register with the metal masks alone. Release 3.0 is
+the 1.3 GHz grade of release 2.1's function, laid out as a new base of
+both levels. The releases are commits 2d336df, 5448305, 843d26c, db3012f
+and 399ee9f, and their sign-off record is runs S12 to S33 and R01 to R08.
 
 1 Release 1.0
 =============
@@ -38,7 +40,7 @@ integration datasheets, the pin plan, the budgets with their derivation and
 the design review record. Its databases, GDS, LEF, Liberty, netlists, SPEF,
 standing SDC, pin tables and flat timing reports are built by ``make
 handoff`` and are not kept in the repository. What is weak or estimated is
-listed in section 6.
+listed in section 7.
 
 2 Release 1.1
 =============
@@ -270,12 +272,83 @@ the log to the completer, and the completer's logic at the spine's west end
 ``pictures/tcam_slice_2_1_final.png`` the routed layout).
 
 Release 3.0 folds the lock, the error summary and the revision into the RTL
-and drops the patches, the ECO stage and the ECO's configuration, so
-releases 2.0 and 2.1 are built from commit db3012f in a folder of their
-own, with that commit's own ``make signoff``.
+and drops the patches, the ECO stage and the ECO's configuration. Releases
+2.0 and 2.1 are therefore rebuilt from e78e18b, the commit that records
+release 2.1's sign-off, in a folder of their own with that commit's own
+``make signoff`` (Haleakala-TCAM README, section 2.1).
 
-5 Targets and results
-=====================
+5 Release 3.0
+=============
+
+Release 3.0 is the 1.3 GHz grade of release 2.1's function, a new base
+layout of both levels, all masks, with the core clock at 769.23 ps. Its
+RTL takes release 2.1's table lock, STATUS bits 4 and 5 and REVISION
+0x0201, so software sees release 2.1's register map. The status
+synchronizers are ``tcam_sync2`` cells with their reset tied inactive,
+outside the scan chains. The outlines, the banks' places and the top's pin
+table stay as in release 2.1. The details are in the run record of release
+3.0.
+
+* Period: every functional mode reads the core clock from one constraints
+  file, and the reset and crossing bounds are derived from it. The bank's
+  port budgets were derived again from release 2.1's routed levels at the
+  new period (Haleakala-TCAM timing budgets, section 3.1).
+* Clock: a skew stage between detailed routing and the repair stage brings
+  every leaf within 18 ps of its tree's mean and the banks' clock pins to
+  the top's mean arrival. Each bank of the top is fed by a repeater chain
+  of its own, and the top's register tree waits for the latest bank.
+* Repair: the last setup repair aims at 20 ps, because sign-off's
+  extraction read the bank's worst path 11 ps slower than the flow's own.
+  Setup is repaired again after the hold trim, and the hold buffers ahead
+  of the top's outputs are kept.
+* The fold: release 2.1's patches, ECO stage and ECO configuration left the
+  repository, and ``make signoff`` signs off the two levels alone.
+
+Release 3.0 is commit 399ee9f, and its sign-off record is commit 1ff3a0e.
+From a clean checkout of 399ee9f with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for ``tcam_bank`` (run S32, 28
+passed) and ``tcam_slice`` (S33, 29 passed) in 41 minutes at eight
+threads, and every project check passed: scan shift through every chain
+of both levels, the reset state, flat timing in both modes at both corners
+(F15), the routed-layout targets with the spare check, and the drop sum.
+The figures equal those of the interim runs S30, S31 and F14. The release
+bars passed at both levels in the same clone (runs R07 and R08), and
+``make handoff`` built the grade's views with the top's pin table equal to
+release 2.0's. The release is rebuilt from commit 1ff3a0e (Haleakala-TCAM
+README, section 2.1).
+
+Release 3.0 against release 2.1 is given in the following table. Release
+2.1's figures were measured at 1.2 GHz (runs S24, S26 and F13, and S22 for
+the bank's clock skew) and release 3.0's at 1.3 GHz (S32, S33 and F15).
+
+=================================== ============== ==============
+Figure                              Release 2.1    Release 3.0
+=================================== ============== ==============
+Core clock                          833.33 ps      769.23 ps
+Setup, slow corner, bank / top      +39.5 / +45.7  +21.9 / +23.0
+                                    ps             ps
+Setup, flat                         +28.7 ps       +16.5 ps
+Hold, fast corner, bank / top       +9.9 / +9.0    +8.8 / +9.7
+                                    ps             ps
+Hold, fast corner, flat, both modes +9.8 ps        +6.5 ps
+Port registers, top                 20.2 ps        19.6 ps
+Port registers, flat, slow corner   39.5 ps        20.3 ps
+Clock skew, bank / top              99.9 / 69 ps   38.1 / 41.2 ps
+Clock latency, top, slow corner     747.0 ps       663 ps
+Static drop, bank                   0.73%          0.60%
+Static drop, top, VDD / VSS         1.00% / 0.78%  0.98% / 0.85%
+Power, bank                         118.3 mW       128.0 mW
+Power, top with four banks          501.7 mW       542.8 mW
+=================================== ============== ==============
+
+The flat port registers lie within 20.3 ps of the mean at the slow corner
+and 22.0 ps at the fast corner, against 38.5 ps, 5% of the new period.
+Both levels keep their clock skew under the project's 60 ps aim. The
+targets of release 3.0 and its open items are given in the Haleakala-TCAM
+README, sections 1 and 5.
+
+6 Targets and results at 1.2 GHz
+================================
 
 The targets of the specification at 1.2 GHz and the measured figures are
 given in the following table, each with the release that it belongs to.
@@ -337,7 +410,7 @@ The routed layouts are in ``pictures/tcam_slice_final.png`` and
 ``pictures/tcam_bank_final.png``, and the top's static drop map in
 ``pictures/tcam_slice_drop.png``.
 
-6 Open items
+7 Open items
 ============
 
 Releases 1.0, 1.1, 2.0 and 2.1 are signed off, with nothing on the pending
@@ -347,7 +420,7 @@ still apply to the current checkout, such as the typical SRAM views, the
 sampled DRC and the bank's surviving mutant, are kept in the open items of
 the Haleakala-TCAM README.
 
-6.1 Release 2.0
+7.1 Release 2.0
 ---------------
 
 * Release 2.0 misses one margin aim: the top's clock skew is 65 ps (aim 60
@@ -375,7 +448,7 @@ the Haleakala-TCAM README.
 * The top's hold is +9.0 ps at sign-off (release 1.0: +13.4 ps), since the
   post-route stage takes hold buffers that routing left idle down to 12 ps.
 
-6.2 Release 2.1
+7.2 Release 2.1
 ---------------
 
 * Release 2.1's new wires couple into the key ingress wires and the clock

@@ -290,7 +290,9 @@ parent holds no locked limits (README, section 2.1). There the lock check
 reported that it compared nothing, and the bank's lock, design and bench
 checks passed against release 2.1's own 1.2 GHz limits. The whole ``make
 signoff`` of that commit was not repeated; its record stays S24 to S26 and
-R06.
+R06. That commit's ``runs/signoff.csv`` predates run S26, so the recipes
+were later moved to the record commits e78e18b and 1ff3a0e (README,
+section 2.1).
 
 7 Release run
 =============
