@@ -477,5 +477,6 @@ clean:
 	rm -rf $(BANK) $(SLICE)
 
 include mk/simulation.mk mk/timing.mk mk/handoff.mk mk/spares.mk
+include mk/power.mk
 
 FORCE:
