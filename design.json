@@ -2,6 +2,7 @@
   "top": "tcam_slice",
   "files": [
     "rtl/common/tcam_clock_gate.sv",
+    "rtl/common/tcam_sram_clock_gate.sv",
     "rtl/common/tcam_sync2.sv",
     "rtl/common/tcam_reset_sync.sv",
     "rtl/common/tcam_sram_bpt.sv",

@@ -149,6 +149,7 @@ module tcam_bank_subword #(
 
   tcam_sram_apt u_apt (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (apt_enable),
     .write      (apt_write),
     .address    (apt_address),

@@ -4,6 +4,7 @@
 
 module tcam_sram_action (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -11,8 +12,19 @@ module tcam_sram_action (
   output logic [63:0] read_data
 );
 
+  logic ram_clk;
+
+  // The SRAM is clocked only in cycles that enable it, and its output holds
+  // in every other cycle, so the gate changes no read.
+  tcam_sram_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

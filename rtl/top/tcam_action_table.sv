@@ -44,6 +44,7 @@ module tcam_action_table (
 
   tcam_sram_action u_action_low (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (access & !high),
     .write      (write),
     .address    (address),
@@ -53,6 +54,7 @@ module tcam_action_table (
 
   tcam_sram_action u_action_high (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (access & high),
     .write      (write),
     .address    (address),

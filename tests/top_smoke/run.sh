@@ -13,7 +13,7 @@ mkdir -p "$out"
 verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 2 \
   --x-initial unique --x-assign unique \
   --top-module top_smoke_tb -Mdir "$out/obj" \
-  tests/models/ICGx1_ASAP7_75t_L.sv models/fakeram_32x46.sv models/fakeram_256x128.sv \
+  tests/models/ICGx1_ASAP7_75t_L.sv tests/models/ICGx5_ASAP7_75t_L.sv models/fakeram_32x46.sv models/fakeram_256x128.sv \
   models/fakeram_256x64.sv rtl/common/*.sv rtl/bank/*.sv rtl/top/*.sv \
   tests/top_smoke/top_smoke_tb.sv > "$out/build.log" 2>&1
 
