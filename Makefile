@@ -95,7 +95,8 @@ $(BANK)/synth/tcam_bank.v: $(BANK)/synth.sum
 	rm -rf $(BANK)/synth && mkdir -p $(BANK)/synth
 	$(call synthesize,tcam_bank,$(BANK)/rtl.f,$(BANK_SDC),$(BANK)/synth,$(BANK_MACRO_LIBS),)
 
-$(BANK)/floorplan.sum: $(BANK)/synth/tcam_bank.v $(BANK_SDC) flow/tcam_bank/floorplan.tcl $(BANK_TCL) FORCE
+$(BANK)/floorplan.sum: $(BANK)/synth/tcam_bank.v $(BANK_SDC) flow/tcam_bank/floorplan.tcl doc/reference/tcam_bank_pins_3_0.csv \
+                       $(BANK_TCL) FORCE
 	$(stamp)
 
 $(BANK)/floorplan.odb: $(BANK)/floorplan.sum

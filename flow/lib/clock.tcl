@@ -66,12 +66,34 @@ proc create_sink_buffer {name master_name x y iterm} {
   return $buffer
 }
 
+# A clock gate that drives one clock pin alone (an SRAM's own gate) stands
+# in for the sink buffer. Returns the gate, or nothing.
+proc sink_gate {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  set gate ""
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      if {[string match ICG* [[[$other getInst] getMaster] getName]]} { set gate [$other getInst] }
+    } else {
+      incr loads
+    }
+  }
+  return [expr {$loads == 1 ? $gate : ""}]
+}
+
+proc sink_input {cell} {
+  return [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+}
+
 # The legalized buffer is fed from the ungated net that brings the sink pin
 # closest to the target arrivals, summed over the scenes of TARGETS (a dict
 # of scene and arrival), since a lone buffer and its wire scale apart from
 # the tree. The nearest few nets that arrive early enough are tried in turn.
 # Returns the error of the best choice, in ps.
 proc feed_sink_buffer {buffer sink_pin nets targets candidates} {
+  set input [sink_input $buffer]
   lassign [inst_center $buffer] px py
   set first [lindex [dict keys $targets] 0]
   set goal [dict get $targets $first]
@@ -86,7 +108,7 @@ proc feed_sink_buffer {buffer sink_pin nets targets candidates} {
   set best_error 0
   foreach entry [lrange [lsort -integer -index 0 $nearest] 0 [expr {$candidates - 1}]] {
     set source [lindex $entry 1]
-    [$buffer findITerm A] connect $source
+    [$buffer findITerm $input] connect $source
     estimate_parasitics -placement
     set error 0.0
     dict for {scene target} $targets {
@@ -96,12 +118,12 @@ proc feed_sink_buffer {buffer sink_pin nets targets candidates} {
       set best $source
       set best_error $error
     }
-    [$buffer findITerm A] disconnect
+    [$buffer findITerm $input] disconnect
   }
   if {$best eq ""} {
     error "clock: no ungated tree net arrives early enough for [get_full_name $sink_pin]"
   }
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm $input] connect $best
   return $best_error
 }
 
@@ -570,6 +592,83 @@ proc bank_clock_balance {early prefix} {
     lappend touched [[[$inst findITerm $sram_clock_pin] getNet] getName] "clock_$label"
     puts [format "clock: %s pin from %.1f to %.1f ps, goal %.1f ps (mean %.1f less view latency %.1f and %.1f), %d delay buffers added, %d taken off" \
       $bank $before $arrival $goal $mean $latency $early $count $removed]
+  }
+  return $touched
+}
+
+# ----------------------------------------------------------------------------
+# Held mean arrival
+# ----------------------------------------------------------------------------
+# The delay buffers named PREFIX*_buffer* ahead of the register tree are
+# resized, and the one nearest the tree taken out where a whole buffer is
+# too much, one change at a time while it brings the slow corner's mean
+# register arrival nearer GOAL. Returns the nets to route again.
+proc hold_register_mean {clock_port goal sizes prefix} {
+  set block [ord::get_db_block]
+  set touched {}
+  for {set round 0} {$round < 20} {incr round} {
+    set mean [mean_clock_arrival $clock_port slow]
+    set error [expr {$mean - $goal}]
+    if {abs($error) <= 1.0} { break }
+    set buffers [lsort -dictionary [lmap inst [$block getInsts] {
+      if {![string match ${prefix}*_buffer* [$inst getName]]} { continue }
+      $inst getName
+    }]]
+    if {[llength $buffers] == 0} { break }
+
+    # One buffer fewer, by its own delay
+    set best ""
+    set best_error [expr {abs($error)}]
+    set first [lindex $buffers 0]
+    set through [expr {[rise_arrival [get_pins $first/Y] slow] - [rise_arrival [get_pins $first/A] slow]}]
+    if {abs($error - $through) < $best_error - 0.5} {
+      set best [list remove $first]
+      set best_error [expr {abs($error - $through)}]
+    }
+
+    # One buffer resized
+    foreach name $buffers {
+      set inst [$block findInst $name]
+      set old [[$inst getMaster] getName]
+      $inst setDoNotTouch 0
+      foreach size $sizes {
+        if {$size eq $old} { continue }
+        replace_cell [get_cells $name] $size
+        set trial [expr {abs([mean_clock_arrival $clock_port slow] - $goal)}]
+        if {$trial < $best_error - 0.5} {
+          set best [list resize $name $size]
+          set best_error $trial
+        }
+      }
+      replace_cell [get_cells $name] $old
+      $inst setDoNotTouch 1
+    }
+    if {$best eq ""} { break }
+
+    lassign $best action name size
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    lappend touched [$input getName] [$output getName]
+    if {$action eq "resize"} {
+      $inst setDoNotTouch 0
+      replace_cell [get_cells $name] $size
+      $inst setDoNotTouch 1
+      puts [format "clock: %s resized to %s, mean %.1f ps for a goal of %.1f ps" $name $size \
+        [mean_clock_arrival $clock_port slow] $goal]
+    } else {
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} { continue }
+        $iterm disconnect
+        $iterm connect $input
+      }
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set touched [lrange $touched 0 end-1]
+      puts [format "clock: %s taken out, mean %.1f ps for a goal of %.1f ps" $name \
+        [mean_clock_arrival $clock_port slow] $goal]
+    }
   }
   return $touched
 }

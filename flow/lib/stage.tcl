@@ -121,6 +121,33 @@ proc adopt_region_cells {} {
   puts "regions: $adopted cells joined the region they stand in or the nearest"
 }
 
+# The tree builder gives its buffers the group of some of their sinks, but
+# sets them down where the tree needs them, often in another region, and
+# legalization then pulled them up to 115 um back (run A14). A movable cell
+# that stands outside its group's region leaves the group, so that
+# adopt_region_cells gives it the region it stands in.
+proc release_stray_cells {} {
+  set released 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || [$inst isFixed]} { continue }
+    set region [$group getRegion]
+    if {$region eq "NULL"} { continue }
+    lassign [$inst getLocation] x y
+    set inside 0
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      $group removeInst $inst
+      incr released
+    }
+  }
+  puts "regions: $released cells outside their group's region left it"
+}
+
 # ----------------------------------------------------------------------------
 # Hold buffers that routing left with no work
 # ----------------------------------------------------------------------------

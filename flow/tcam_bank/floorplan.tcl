@@ -230,17 +230,27 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 # Pins
 # ----------------------------------------------------------------------------
 # Every port lies on the edge that faces the spine, so the top can mirror
-# the bank into its lower row.
-set edges {top bottom left right}
-set excluded {}
-foreach edge $edges {
-  if {$edge ne $pin_edge} {
-    lappend excluded -exclude $edge:*
+# the bank into its lower row. The pins stand where release 3.0 put them,
+# since the pin placer moved the clock pin 8 um for twelve new clock gates
+# (run A14), and the top's placement and trees follow the bank's pins.
+set placed 0
+set in [open $pin_table]
+foreach line [split [read $in] "\n"] {
+  if {$line eq "" || [string match #* $line] || [string match port,* $line]} { continue }
+  lassign [split $line ,] port direction clock edge layer x y
+  if {[$block findBTerm $port] eq "NULL"} {
+    error "floorplan: $pin_table names $port, which the netlist lacks"
   }
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $pin_size
+  incr placed
 }
-lappend excluded -exclude $pin_edge:0-[lindex $pin_span 0] \
-  -exclude $pin_edge:[lindex $pin_span 1]-$core_width
-place_pins -hor_layers M4 -ver_layers $pin_layer {*}$excluded -min_distance $pin_pitch
+close $in
+set ports [llength [lsearch -all -not -regexp [lmap bterm [$block getBTerms] {
+  [$bterm getNet] getSigType
+}] {POWER|GROUND}]]
+if {$placed != $ports} {
+  error "floorplan: $pin_table places $placed of $ports pins"
+}
 
 # ----------------------------------------------------------------------------
 # Scan swap

@@ -44,9 +44,8 @@ set macro_halo_y      1.0
 set bpt_pin_keepout   3.0
 set tap_distance      25
 set pin_layer         M5
-set pin_edge          bottom
-set pin_span          {120.00 180.00}
-set pin_pitch         0.24
+set pin_size          {0.024 0.084}
+set pin_table         doc/reference/tcam_bank_pins_3_0.csv
 set strap_pitch       2.7
 
 # ----------------------------------------------------------------------------
@@ -80,8 +79,10 @@ set port_buffer       BUFx4f_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# With BUFx4 in the trunk the tree came out 30 ps deeper at the slow corner
+# (run A15), and the parent balances against the bank's latency.
 set clock_port        clk
-set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_buffers     {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew    30
 set table_clock_buffer BUFx4_ASAP7_75t_L

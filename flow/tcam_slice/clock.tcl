@@ -16,13 +16,23 @@ set block [ord::get_db_block]
 # some 400 ps down the tree and delayed every register to match, 680 to 810
 # ps in all, and the deeper the tree, the more OCV every port path pays. So
 # both kinds of clock pin are taken off before the tree.
+# An SRAM behind its own gate keeps it, and the gate's clock pin is taken
+# off instead.
 set sinks {}
 set banks {}
+set gates [dict create]
 foreach inst [macro_insts] {
   set pin [$inst findITerm $sram_clock_pin]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { continue }
   if {[[$inst getMaster] getName] eq $action_master} {
     lappend sinks $inst
+    set gate [sink_gate $pin]
+    if {$gate ne ""} {
+      dict set gates $inst $gate
+      $gate setDoNotTouch 0
+      [$gate findITerm CLK] disconnect
+      continue
+    }
   } else {
     lappend banks $inst
   }
@@ -65,8 +75,15 @@ set offset [expr {round(($macro_halo + 0.5) * $dbu)}]
 set buffer_master [[ord::get_db] findMaster $sink_clock_buffer]
 set width [$buffer_master getWidth]
 set height [$buffer_master getHeight]
-proc sink_buffer_point {sink pin} {
-  global offset width height
+proc sink_buffer_point {sink pin {master ""}} {
+  global offset
+  if {$master eq ""} {
+    set width $::width
+    set height $::height
+  } else {
+    set width [$master getWidth]
+    set height [$master getHeight]
+  }
   lassign [iterm_point $pin] px py
   set box [$sink getBBox]
   set distances [list [expr {$py - [$box yMin]}] [expr {[$box yMax] - $py}] \
@@ -114,10 +131,19 @@ foreach bank $banks {
   [$buffer findITerm A] connect $net
 }
 
-# SRAMs get a buffer of their own beside the clock pin, fed later from the
-# ungated register tree net that brings the pin closest to the mean.
+# SRAMs get a buffer of their own beside the clock pin, or have their gate
+# moved there, fed later from the ungated register tree net that brings the
+# pin closest to the mean.
 foreach sink $sinks {
   set pin [$sink findITerm $sram_clock_pin]
+  if {[dict exists $gates $sink]} {
+    set gate [dict get $gates $sink]
+    lassign [sink_buffer_point $sink $pin [$gate getMaster]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    lappend sink_buffers $sink $gate
+    continue
+  }
   lassign [sink_buffer_point $sink $pin] x y
   set name "clock_[regsub -all {[^A-Za-z0-9_]+} [$sink getName] _]"
   lappend sink_buffers $sink [create_sink_buffer $name $sink_clock_buffer $x $y $pin]
@@ -142,13 +168,17 @@ foreach bank $banks {
   set arrival [rise_arrival [get_pins [$bank getName]/$sram_clock_pin] slow]
   set late [expr {max($late, $arrival + [dict get $latencies slow] - $mean)}]
 }
-set wait [expr {$late + $bank_early_share * $mean}]
+set wait [expr {$register_mean_goal - $mean}]
 puts [format "clock: mean register arrival %.1f ps slow, latest bank %.1f ps after it, the registers wait %.1f ps" \
   $mean $late $wait]
+if {$late + $bank_early_share * $mean > $wait} {
+  puts [format "clock: the latest bank stands %.1f ps past the registers' goal less the early share" \
+    [expr {$late + $bank_early_share * $mean - $wait}]]
+}
 
 # Delay buffers between the root and the register tree, one at a time,
 # while the next one brings the mean nearer its goal
-set goal [expr {$mean + $wait}]
+set goal $register_mean_goal
 set step 0.0
 set count 0
 while {$count < $register_delay_limit} {
@@ -171,6 +201,23 @@ while {$count < $register_delay_limit} {
   set mean $now
   incr count
 }
+
+# The last buffer's size sets the mean to within a few picoseconds
+if {$count > 0} {
+  set best ""
+  foreach size $register_delay_sizes {
+    replace_cell [get_cells [$driver getName]] $size
+    estimate_parasitics -placement
+    set error [expr {abs([mean_clock_arrival $clock_port slow] - $goal)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $size
+      set best_error $error
+    }
+  }
+  replace_cell [get_cells [$driver getName]] $best
+  estimate_parasitics -placement
+}
+
 foreach cell $chain_cells {
   $cell setDoNotTouch 1
 }
@@ -188,7 +235,10 @@ foreach {sink buffer} $sink_buffers {
   puts [format "clock: %s at %.1f ps slow, %.1f ps off the means" [$sink getName] \
     [rise_arrival $sink_pin slow] $error]
 }
-puts "clock: [llength $sinks] SRAMs and [llength $banks] banks joined to the tree"
+foreach gate [dict values $gates] {
+  $gate setDoNotTouch 1
+}
+puts "clock: [llength $sinks] SRAMs, [dict size $gates] of them through their own gates, and [llength $banks] banks joined to the tree"
 
 # ----------------------------------------------------------------------------
 # Constraints behind the tree

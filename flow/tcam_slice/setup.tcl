@@ -130,6 +130,14 @@ set bank_feed_buffer  BUFx12_ASAP7_75t_L
 set bank_feed_step    90.0
 set register_delay_buffer BUFx4_ASAP7_75t_L
 set register_delay_limit  12
+set register_delay_sizes  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+# The parent balances its tree against the slice's insertion delay, so the
+# registers wait for a held mean arrival rather than for the latest bank.
+# They are release 3.0's means at the tree stage and on the routed tree (run
+# A13), which sign-off read as 663.0 ps (run S31).
+set register_mean_goal 713.1
+set register_mean_routed_goal 650.1
 set view_edge         20
 set hold_margin       5
 # Registers move only within 11.7 ps of the limit (5% of the period, 38.5

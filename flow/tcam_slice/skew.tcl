@@ -42,6 +42,18 @@ foreach name [leaf_skew_repair $clock_port $skew_early_limit $skew_late_limit $s
 }
 
 # ----------------------------------------------------------------------------
+# Held mean arrival
+# ----------------------------------------------------------------------------
+# The tree step's estimate of the mean came out 40 to 63 ps above the routed
+# one on trees that differ only by placement (runs A13, A17), so the routed
+# mean is brought to the held goal here by the delay buffers ahead of the
+# register tree.
+foreach name [hold_register_mean $clock_port $register_mean_routed_goal \
+    $register_delay_sizes clock_wait_] {
+  dict set touched $name 1
+}
+
+# ----------------------------------------------------------------------------
 # Bank clock pins to the top's mean arrival
 # ----------------------------------------------------------------------------
 # The tree step sets each bank pin's delay from placement estimates. Here,
