@@ -238,10 +238,8 @@ proc worst_setup {pins} {
   return $worst
 }
 
-proc port_skew_repair {clock_port goal reach_um slew_limit root_buffer} {
-  set touched [dict create]
-  set means [dict create slow [mean_clock_arrival $clock_port slow] \
-    fast [mean_clock_arrival $clock_port fast]]
+# Ungated tree nets that clock registers, each with its register clock pins
+proc ungated_register_leaves {clock_port} {
   set leaves {}
   foreach entry [ungated_tree_nets $clock_port slow] {
     set net [lindex $entry 0]
@@ -256,6 +254,14 @@ proc port_skew_repair {clock_port goal reach_um slew_limit root_buffer} {
       lappend leaves [list $net $sinks]
     }
   }
+  return $leaves
+}
+
+proc port_skew_repair {clock_port goal reach_um slew_limit root_buffer} {
+  set touched [dict create]
+  set means [dict create slow [mean_clock_arrival $clock_port slow] \
+    fast [mean_clock_arrival $clock_port fast]]
+  set leaves [ungated_register_leaves $clock_port]
 
   # A late port register mostly sits below a tree buffer that drives a long
   # wire with a slow edge. Such buffers on the way from the port register to
@@ -670,5 +676,51 @@ proc hold_register_mean {clock_port goal sizes prefix} {
         [mean_clock_arrival $clock_port slow] $goal]
     }
   }
+  return $touched
+}
+
+# ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+# The leaf repair leaves spare flops out, and on the bank's routed tree the
+# spares at the channels' ends came 17 ps after the latest register (run
+# S34). A spare flop further than GOAL from the mean is moved to the
+# ungated leaf within reach, or within twice that, that brings it nearest
+# the means. Returns the nets to route again.
+proc spare_skew_repair {clock_port goal reach_um} {
+  set touched {}
+  set means [dict create slow [mean_clock_arrival $clock_port slow] \
+    fast [mean_clock_arrival $clock_port fast]]
+  set leaves [ungated_register_leaves $clock_port]
+  set reach [expr {round($reach_um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    set pin [get_pins [$inst getName]/CLK]
+    set offset [expr {[rise_arrival $pin slow] - [dict get $means slow]}]
+    if {abs($offset) <= $goal} { continue }
+    set error 0.0
+    dict for {scene mean} $means {
+      set error [expr {$error + abs([rise_arrival $pin $scene] - $mean)}]
+    }
+    lassign [best_leaf $inst $leaves $means $reach] best best_error best_arrival
+    if {$best eq "" || $best_error >= $error} {
+      lassign [best_leaf $inst $leaves $means [expr {2 * $reach}]] best best_error best_arrival
+    }
+    if {$best eq "" || $best_error >= $error} {
+      puts [format "clock: %s %.1f ps off the mean, no ungated leaf in reach gains" [$inst getName] $offset]
+      continue
+    }
+    lappend touched [[$clock_iterm getNet] getName] [$best getName]
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    incr moved
+    puts [format "clock: %s %.1f ps off the mean, moved to %s (%.1f ps off the means there, %.1f before)" \
+      [$inst getName] $offset [$best getName] $best_error $error]
+  }
+  puts "clock: $moved spare flops moved"
   return $touched
 }

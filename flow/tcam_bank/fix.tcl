@@ -24,6 +24,65 @@ proc placements {} {
   return $found
 }
 
+# ----------------------------------------------------------------------------
+# Placement of the new and resized cells, and their routes
+# ----------------------------------------------------------------------------
+# Every cell that was there stays where it is, and the nets of each new,
+# resized or moved cell are routed again. Returns the changed cells and
+# the router's markers.
+proc route_changes {before touched} {
+  global block fill_cells route_threads route_iterations top_layer build_dir
+  set after [placements]
+  set changed {}
+  dict for {name place} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $place} {
+      lappend changed $name
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $changed [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  adopt_region_cells
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "fix: [llength $changed] cells new, resized or moved, [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  filler_placement $fill_cells
+  global_connect
+  set_thread_count $route_threads
+  detailed_route -output_drc $build_dir/reports/fix_drc.rpt \
+    -droute_end_iter $route_iterations -top_routing_layer $top_layer -verbose 1
+  drt::check_drc -output_file $build_dir/reports/fix_check.rpt
+  set in [open $build_dir/reports/fix_check.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $in]]
+  close $in
+  puts "fix: $markers violations"
+  return [list $changed $markers]
+}
+
 remove_fillers
 set before [placements]
 global_route -start_incremental
@@ -45,63 +104,7 @@ foreach name [trim_hold_buffers $trim_hold_goal $trim_setup_goal] {
   dict set touched $name 1
 }
 
-# ----------------------------------------------------------------------------
-# Placement of the new and resized cells
-# ----------------------------------------------------------------------------
-# Every cell that was there stays where it is, and the nets of each new,
-# resized or moved cell are routed again.
-set after [placements]
-set changed {}
-dict for {name place} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $place} {
-    lappend changed $name
-  }
-}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $changed [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-adopt_region_cells
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach name $changed {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { continue }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "fix: [llength $changed] cells new, resized or moved, [dict size $touched] nets routed again"
-global_route -end_incremental
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-filler_placement $fill_cells
-global_connect
-set_thread_count $route_threads
-detailed_route -output_drc $build_dir/reports/fix_drc.rpt \
-  -droute_end_iter $route_iterations -top_routing_layer $top_layer -verbose 1
-drt::check_drc -output_file $build_dir/reports/fix_check.rpt
-set in [open $build_dir/reports/fix_check.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $in]]
-close $in
-puts "fix: $markers violations"
-
+lassign [route_changes $before $touched] changed markers
 check_placement
 check_supplies
 save_stage fix
@@ -110,6 +113,32 @@ save_stage fix
 read_extracted_parasitics $build_dir/fix.spef
 read_flow_sdc
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Slew on the routed wires
+# ----------------------------------------------------------------------------
+# A net routed on thin layers can break the slew limit that its estimate
+# met: one of the bank's, 110 um from an AO21x1, reached 327 ps at sign-off
+# (run S34), and 328 ps after a repair with a 20% margin. Such nets are
+# repaired on their extracted wires and routed again.
+for {set round 0} {$round < 2} {incr round} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set over [regexp -all {VIOLATED} $text]
+  if {$over == 0} { break }
+  puts "fix: $over pins over the slew limit on the routed wires"
+  remove_fillers
+  set before [placements]
+  global_route -start_incremental
+  repair_design -slew_margin $route_slew_margin
+  lassign [route_changes $before [dict create]] again markers
+  lappend changed {*}$again
+  check_placement
+  check_supplies
+  save_stage fix
+  read_extracted_parasitics $build_dir/fix.spef
+  read_flow_sdc
+  set_propagated_clock [all_clocks]
+}
 report_stage fix
 set out [open $build_dir/reports/fix.rpt a]
 puts $out [format "%-14s %s" changed [llength $changed]]

@@ -56,6 +56,13 @@ foreach name [port_skew_repair $clock_port $port_skew_goal $port_move_reach $bra
 }
 
 # ----------------------------------------------------------------------------
+# Spare flops to the mean arrival
+# ----------------------------------------------------------------------------
+foreach name [spare_skew_repair $clock_port $skew_late_limit $port_move_reach] {
+  dict set touched $name 1
+}
+
+# ----------------------------------------------------------------------------
 # Placement of the new and resized cells
 # ----------------------------------------------------------------------------
 # Every cell that was there stays where it is, and the nets of each new,
