@@ -72,7 +72,8 @@ bank-final:     $(BANK)/final.odb
 bank-gds:       $(BANK)/final.gds
 bank-abstract:  $(BANK)/tcam_bank.lef $(BANK)/tcam_bank_slow.lib $(BANK)/tcam_bank_typical.lib \
                 $(BANK)/tcam_bank_fast.lib
-bank-pictures:  $(BANK)/place.png $(BANK)/congestion.png $(BANK)/final.png $(BANK)/spares.png
+bank-pictures:  $(BANK)/place.png $(BANK)/congestion.png $(BANK)/final.png $(BANK)/spares.png \
+                $(BANK)/gates.png
 
 BANK_ENV = BUILD_DIR=$(BANK) FLOW_SDC=$(BANK_SDC) FLOW_NETLIST=$(BANK)/synth/tcam_bank.v
 
@@ -393,6 +394,13 @@ $(BANK)/spares.png: $(BANK)/final.odb flow/lib/picture.tcl
 	PICTURE_GROUPS='0 {spare groups} spare_g*' PICTURE_PINS='' PICTURE_LABELS='' \
 	PICTURE_MARGIN=30 PICTURE_TEXT_SIZE=16 \
 	$(call picture,$(BANK)/final.def,$(BANK_LEFS),$@,,,,0.4)
+
+# The address-position SRAMs' clock gates beside their clock pins, and the
+# bit-position SRAMs' own clock buffers
+$(BANK)/gates.png: $(BANK)/final.odb flow/lib/picture.tcl
+	PICTURE_GROUPS='0 {APT clock gates} *u_apt.u_clock_gate.u_icg 2 {BPT clock buffers} clock_gen_channel*_buffer*' \
+	PICTURE_PINS='' PICTURE_LABELS='' PICTURE_MARGIN=30 PICTURE_TEXT_SIZE=16 \
+	$(call picture,$(BANK)/final.def,$(BANK_LEFS),$@,,,,0.1)
 
 # Static drop per rail from the top's sign-off analysis, which it does not run
 slice-drop-map:
