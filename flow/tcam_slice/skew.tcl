@@ -77,6 +77,16 @@ foreach name [port_skew_repair $clock_port $port_skew_goal $port_move_reach $bra
 }
 
 # ----------------------------------------------------------------------------
+# Held mean arrival, once more
+# ----------------------------------------------------------------------------
+# The bank pins' delay buffers and the port registers' moves shift the mean
+# by a few picoseconds (2.6 ps in run A23), which the wait buffers take back.
+foreach name [hold_register_mean $clock_port $register_mean_routed_goal \
+    $register_delay_sizes clock_wait_] {
+  dict set touched $name 1
+}
+
+# ----------------------------------------------------------------------------
 # Placement of the new and resized cells
 # ----------------------------------------------------------------------------
 # Every cell that was there stays where it is, and the nets of each new,
