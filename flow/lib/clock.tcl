@@ -605,10 +605,11 @@ proc bank_clock_balance {early prefix} {
 # ----------------------------------------------------------------------------
 # Held mean arrival
 # ----------------------------------------------------------------------------
-# The delay buffers named PREFIX*_buffer* ahead of the register tree are
-# resized, and the one nearest the tree taken out where a whole buffer is
-# too much, one change at a time while it brings the slow corner's mean
-# register arrival nearer GOAL. Returns the nets to route again.
+# The delay buffers named PREFIX*_buffer* ahead of the register tree and the
+# root buffer are resized, and the delay buffer nearest the tree taken out
+# where a whole buffer is too much, one change at a time while it brings
+# the slow corner's mean register arrival nearer GOAL. Returns the nets to
+# route again.
 proc hold_register_mean {clock_port goal sizes prefix} {
   set block [ord::get_db_block]
   set touched {}
@@ -621,6 +622,7 @@ proc hold_register_mean {clock_port goal sizes prefix} {
       $inst getName
     }]]
     if {[llength $buffers] == 0} { break }
+    set root [[lindex [[[$block findBTerm $clock_port] getNet] getITerms] 0] getInst]
 
     # One buffer fewer, by its own delay
     set best ""
@@ -632,8 +634,8 @@ proc hold_register_mean {clock_port goal sizes prefix} {
       set best_error [expr {abs($error - $through)}]
     }
 
-    # One buffer resized
-    foreach name $buffers {
+    # One buffer resized, the root among them
+    foreach name [concat $buffers [list [$root getName]]] {
       set inst [$block findInst $name]
       set old [[$inst getMaster] getName]
       $inst setDoNotTouch 0

@@ -45,6 +45,53 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 spare_settle
 
 # ----------------------------------------------------------------------------
+# Long tree wires split
+# ----------------------------------------------------------------------------
+# A wire's own delay is the same at every corner, while a buffer's scales
+# by 1.65 to 1.95. The tree builder left wires up to 200 um between its
+# buffers, so with the mean held at the slow corner the fast corner's came
+# out 13 to 22 ps late (runs A19 to A24), the top's registers up to 35 ps
+# after the banks' there in flat timing (run A33). Each tree net whose
+# farthest load lies over clock_split_length from its driver gets one more
+# buffer halfway to its loads.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    lappend loads $iterm
+  }
+  if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]] || [llength $loads] == 0} { continue }
+  lassign [inst_center $driver] dx dy
+  set far 0
+  set sx 0
+  set sy 0
+  foreach iterm $loads {
+    lassign [inst_center [$iterm getInst]] lx ly
+    set far [expr {max($far, abs($lx - $dx) + abs($ly - $dy))}]
+    set sx [expr {$sx + $lx}]
+    set sy [expr {$sy + $ly}]
+  }
+  if {$far < $clock_split_length * $dbu} { continue }
+  set mx [expr {($dx + $sx / [llength $loads]) / 2.0 / $dbu}]
+  set my [expr {($dy + $sy / [llength $loads]) / 2.0 / $dbu}]
+  set pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  set held {}
+  foreach iterm $loads {
+    if {[[$iterm getInst] isDoNotTouch]} { lappend held [$iterm getInst] }
+  }
+  foreach inst $held { $inst setDoNotTouch 0 }
+  insert_buffer -buffer_cell $clock_split_buffer -load_pins $pins -location [list $mx $my] \
+    -buffer_name "clock_split_${split}_buffer" -net_name "clock_split_$split"
+  foreach inst $held { $inst setDoNotTouch 1 }
+  incr split
+}
+puts "clock: $split long tree wires split"
+
+# ----------------------------------------------------------------------------
 # Banks at the mean arrival
 # ----------------------------------------------------------------------------
 # The registers of both levels are to share one mean arrival. A bank's own

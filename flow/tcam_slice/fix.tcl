@@ -109,6 +109,23 @@ foreach name [trim_hold_buffers $trim_hold_goal $trim_setup_goal $kept] {
   dict set touched $name 1
 }
 
+# The north station's window lacks setup (runs A25, A29), while the key
+# port needs the 18 ps of trim_hold_goal for its hold in flat timing, so
+# the station's padding alone is trimmed on to trim_station_goal.
+set station [dict create]
+foreach cell [get_fanin -to [get_pins $north_station_pins] -flat -only_cells] {
+  dict set station [get_full_name $cell] 1
+}
+set others $kept
+foreach inst [$block getInsts] {
+  if {![dict exists $station [$inst getName]]} {
+    dict set others [$inst getName] 1
+  }
+}
+foreach name [trim_hold_buffers $trim_station_goal $trim_setup_goal $others] {
+  dict set touched $name 1
+}
+
 # Hold repair sized nothing back for setup, and the scan links from the
 # south-west pins to the key port came out 5 ps short behind its buffers
 # (run A10), so setup is repaired once more with the hold buffers in place

@@ -68,6 +68,34 @@ insert_spares $spare_regions $macro_halo $macro_halo $scan_enable
 set chains [build_scan_chains $scan_chains $scan_band $scan_buffer]
 write_scan_chains $build_dir/scan_chains.txt $chains
 scan_fix_ends $chains
+
+# ----------------------------------------------------------------------------
+# Port input flops
+# ----------------------------------------------------------------------------
+# A flop that an input port reaches has its setup at the slow corner and
+# its hold at the fast corner in one window, which the port's budgets fix
+# and the hold padding divides. Run A25 missed setup on the north station
+# by 5.2 ps at sign-off, and run A29 on the scan link into the reset stage
+# by 0.3 ps. These flops are LVT: against RVT their setup time at the slow
+# corner is 11 ps shorter, and their hold time at the fast corner 0.5 ps
+# longer. The clocks and the test controls, which reach every flop, are
+# left out.
+set swapped 0
+set db [ord::get_db]
+foreach port [all_inputs] {
+  if {[get_full_name $port] in $port_flop_skip} { continue }
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {[catch {get_cells -of_objects $pin} cell]} { continue }
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {$inst eq "NULL"} { continue }
+    if {[regexp {^(SDFHx[0-9])_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} {
+      $inst swapMaster [$db findMaster ${base}_ASAP7_75t_L]
+      incr swapped
+    }
+  }
+}
+puts "place: $swapped port input flops on LVT"
+
 scan_enable_tree $scan_enable $scan_tile $scan_enable_buffer
 
 # ----------------------------------------------------------------------------

@@ -29,6 +29,7 @@ set macro_corner_libs [dict create \
 set macro_orients   [dict create $bank_master {R0 MX} $action_master {R0 MX}]
 set action_low      *low*
 set sram_clock_pin  clk
+set port_flop_skip  {clk apb_pclk scan_en scan_mode}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -120,6 +121,8 @@ set setup_margin      20
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew    30
+set clock_split_length 110
+set clock_split_buffer BUFx12_ASAP7_75t_L
 set clock_port        clk
 set sink_clock_buffer BUFx4_ASAP7_75t_L
 set sink_candidates   6
@@ -130,7 +133,8 @@ set bank_feed_buffer  BUFx12_ASAP7_75t_L
 set bank_feed_step    90.0
 set register_delay_buffer BUFx4_ASAP7_75t_L
 set register_delay_limit  12
-set register_delay_sizes  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set register_delay_sizes  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                           BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # The parent balances its tree against the slice's insertion delay, so the
 # registers wait for a held mean arrival rather than for the latest bank.
@@ -167,6 +171,12 @@ set route_overflow_limit 50
 set route_setup_margin 0
 set route_slew_margin 5
 set route_hold_margin 10
+# Hold padding on a port input stage divides one window between setup at
+# the slow corner and hold at the fast corner. An RVT delay cell costs 1.93
+# times its fast-corner delay at the slow corner and an LVT one 1.76, so the
+# top pads with LVT delay cells alone: the north station kept 13 ps of
+# window at sign-off with both (run A30).
+set kit_hold_cells    [lsearch -all -inline $kit_hold_cells *_L]
 set route_iterations  64
 set route_threads     8
 # Flat timing reads an output's hold against a reference register inside a
@@ -182,6 +192,8 @@ set fix_setup_margin  20
 # port registers in flat timing (runs A01, A02), so it keeps 18 ps for the
 # 5 ps aimed at there
 set trim_hold_goal    18
+set trim_station_goal 12
+set north_station_pins {u_header_stations.north*/D}
 set trim_setup_goal   90
 set fill_cells        {}
 foreach vt {L R SL} {
