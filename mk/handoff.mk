@@ -3,7 +3,7 @@
 # ============================================================================
 
 HANDOFF             := build/handoff
-HANDOFF_RELEASE     := 3.0
+HANDOFF_RELEASE     := 3.1
 HANDOFF_BAD         := build/handoff_bad
 HANDOFF_LEVELS      := tcam_bank tcam_slice
 HANDOFF_CORNERS     := slow typical fast
@@ -16,6 +16,10 @@ MANIFEST_BAD        := tests/cases/handoff_manifest_bad
 PIN_TABLE_BAD       := tests/cases/pin_table_bad
 PIN_TABLE_BAD_LOGS  := build/pin_table_bad
 PIN_REFERENCE       := doc/reference/tcam_slice_pins_2.0.csv
+INSERTION_REFERENCE := doc/reference/tcam_slice_insertion_3_0.csv
+INSERTION_TOLERANCE := 5
+INSERTION_BAD       := tests/cases/insertion_delay_bad
+INSERTION_BAD_LOGS  := build/insertion_delay_bad
 
 # A few ports of each interface of the top
 LIBERTY_CHECK_PORTS := key_valid key_data[0] key_data[119] key_tag[15] hv_in[0] hv_in[639] \
@@ -23,7 +27,7 @@ LIBERTY_CHECK_PORTS := key_valid key_data[0] key_data[119] key_tag[15] hv_in[0] 
                        res_valid res_hit res_rule[8] res_action[0] res_tag[0] res_error \
                        hv_out[0] hv_out[639] apb_prdata[0] apb_pready apb_pslverr
 
-.PHONY: handoff handoff-bad handoff-pins-bad
+.PHONY: handoff handoff-bad handoff-pins-bad insertion-delay insertion-delay-bad
 
 # ----------------------------------------------------------------------------
 # Files of each level
@@ -38,8 +42,28 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call 
                  $(foreach run,$(FLAT_RUNS),flat_timing/flat_$(run).rpt) liberty_check.tsv \
                  pin_table_compare.txt hop_cost.tsv
 
-handoff: $(HANDOFF)/manifest.tsv handoff-bad handoff-pins-bad
+handoff: $(HANDOFF)/manifest.tsv handoff-bad handoff-pins-bad insertion-delay
 	@grep '^# release' $(HANDOFF)/manifest.tsv; grep -v '^#' $(HANDOFF)/manifest.tsv | column -t
+
+# The top's insertion-delay arcs against release 3.0's, which the parent
+# balances against. The table is kept whatever its verdict.
+insertion-delay: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tcam_slice/tcam_slice_$(corner).lib) \
+    $(INSERTION_REFERENCE) scripts/insertion_delay.py insertion-delay-bad
+	python3 scripts/insertion_delay.py --reference $(INSERTION_REFERENCE) --tolerance $(INSERTION_TOLERANCE) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tcam_slice/tcam_slice_$(corner).lib) \
+	  > $(HANDOFF)/insertion_delay.tsv; \
+	  status=$$?; grep -v '^slow\|^typical\|^fast\|^corner' $(HANDOFF)/insertion_delay.tsv; exit $$status
+
+insertion-delay-bad:
+	@mkdir -p $(INSERTION_BAD_LOGS)
+	@python3 scripts/insertion_delay.py --reference $(INSERTION_BAD)/reference.csv --tolerance $(INSERTION_TOLERANCE) \
+	  $(INSERTION_BAD)/tcam_slice_slow.lib > $(INSERTION_BAD_LOGS)/insertion_delay.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "handoff: the bad insertion delay passed"; exit 1; fi; \
+	  grep -q '^slow.clk.max.rise.40.700.00.706.00.+6.00.FAIL' $(INSERTION_BAD_LOGS)/insertion_delay.log \
+	    && [ "$$(grep -c 'FAIL$$' $(INSERTION_BAD_LOGS)/insertion_delay.log)" -eq 1 ] \
+	    || { echo "handoff: the bad insertion delay failed, but not on its one arc"; \
+	         cat $(INSERTION_BAD_LOGS)/insertion_delay.log; exit 1; }; \
+	  echo "handoff: the bad insertion delay fails as it must:"; tail -n 1 $(INSERTION_BAD_LOGS)/insertion_delay.log
 
 $(HANDOFF)/manifest.tsv: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --release $(HANDOFF_RELEASE) --folder $(HANDOFF) --out $@ $(HANDOFF_FILES)
