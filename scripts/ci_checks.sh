@@ -47,6 +47,8 @@ step equivalence    make ci-equivalence
 step floorplan-bank make ci-floorplan-check
 step early-bank     make ci-early-bank
 step early-slice    make ci-early-slice
+step power-bad      make power-breakdown-bad
+step insertion-bad  make insertion-delay-bad
 
 echo
 for name in "${failures[@]}"; do
