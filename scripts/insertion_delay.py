@@ -72,8 +72,8 @@ def arcs(path):
     return rows
 
 
-def key(row):
-    return (row["corner"], row["pin"], row["kind"], row["edge"], row["slew_ps"])
+def group_of(row):
+    return (row["corner"], row["pin"], row["kind"], row["edge"])
 
 
 def read_reference(path):
@@ -85,16 +85,28 @@ def read_reference(path):
     reader = csv.DictReader(lines)
     if reader.fieldnames != FIELDS:
         raise ViewError(f"{path}: columns {reader.fieldnames}, not {FIELDS}")
-    reference = {}
+    curves = {}
     for number, row in enumerate(reader, start=2):
         try:
-            float(row["delay_ps"])
+            point = (float(row["slew_ps"]), float(row["delay_ps"]))
         except (TypeError, ValueError):
-            raise ViewError(f"{path}: row {number}: unparsed delay {row['delay_ps']!r}")
-        reference[key(row)] = row
-    if not reference:
+            raise ViewError(f"{path}: row {number}: unparsed slew or delay")
+        curves.setdefault(group_of(row), []).append(point)
+    if not curves:
         raise ViewError(f"{path}: no row")
-    return reference
+    return {group: sorted(points) for group, points in curves.items()}
+
+
+# The last slew of a table is the pin's own transition limit, which moves
+# with the design, so the reference is read at the view's slew, linearly
+# between its two nearest points.
+def at_slew(points, slew):
+    if len(points) == 1:
+        return points[0][1]
+    for (low_slew, low), (high_slew, high) in zip(points, points[1:]):
+        if slew <= high_slew or (high_slew, high) == points[-1]:
+            return low + (high - low) * (slew - low_slew) / (high_slew - low_slew)
+    return points[-1][1]
 
 
 def write(views, header):
@@ -112,30 +124,31 @@ def compare(views, reference_path, tolerance):
     seen = set()
     worst = {}
     failed = 0
+    total = 0
     print("corner\tpin\tkind\tedge\tslew_ps\treference_ps\tview_ps\tdifference_ps\tresult")
     for path in views:
         for row in arcs(path):
-            if key(row) not in reference:
-                raise ViewError(f"{path}: {' '.join(key(row))} is not in {reference_path}")
-            seen.add(key(row))
-            old = float(reference[key(row)]["delay_ps"])
+            group = group_of(row)
+            if group not in reference:
+                raise ViewError(f"{path}: {' '.join(group)} is not in {reference_path}")
+            seen.add(group)
+            old = at_slew(reference[group], float(row["slew_ps"]))
             new = float(row["delay_ps"])
             difference = new - old
             result = "pass" if abs(difference) <= tolerance else "FAIL"
             failed += result == "FAIL"
-            group = (row["corner"], row["pin"], row["kind"])
-            if group not in worst or abs(difference) > abs(worst[group]):
-                worst[group] = difference
-            print("\t".join([*key(row)[:4], row["slew_ps"], f"{old:.2f}", f"{new:.2f}",
-                             f"{difference:+.2f}", result]))
-    missing = [entry for entry in reference if entry[0] in {k[0] for k in seen} and entry not in seen]
+            total += 1
+            if group[:3] not in worst or abs(difference) > abs(worst[group[:3]]):
+                worst[group[:3]] = difference
+            print("\t".join([*group, row["slew_ps"], f"{old:.2f}", f"{new:.2f}", f"{difference:+.2f}", result]))
+    corners = {group[0] for group in seen}
+    missing = [group for group in reference if group[0] in corners and group not in seen]
     if missing:
-        raise ViewError(f"{reference_path}: {len(missing)} arcs missing from the views, "
+        raise ViewError(f"{reference_path}: {len(missing)} tables missing from the views, "
                         f"such as {' '.join(missing[0])}")
     print()
     for group, difference in sorted(worst.items()):
         print(f"worst\t{group[0]}\t{group[1]}\t{group[2]}\t{difference:+.2f} ps")
-    total = len(seen)
     print(f"{'FAIL' if failed else 'pass'}  {total - failed} of {total} arcs within {tolerance:g} ps "
           f"of {reference_path}")
     return 1 if failed else 0
