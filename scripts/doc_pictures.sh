@@ -20,7 +20,7 @@ convert build/tcam_slice/floorplan.png -resize 600x  doc/pictures/tcam_slice_3_1
 convert build/tcam_bank/spares.png     -resize 1000x doc/pictures/tcam_bank_3_1_spares.png
 convert build/tcam_slice/spares.png    -resize 1000x doc/pictures/tcam_slice_3_1_spares.png
 convert build/tcam_bank/gates.png      -resize 1000x doc/pictures/tcam_bank_3_1_gates.png
-convert build/tcam_bank/gates.png      -crop 1200x400+300+280 +repage doc/pictures/tcam_bank_3_1_gates_detail.png
+convert build/tcam_bank/gates.png      -crop 700x110+480+310 +repage -scale 200% doc/pictures/tcam_bank_3_1_gates_detail.png
 
 # Releases 3.0 and 3.1 write their own names. The pictures of release
 # 2.0's levels (tcam_bank_*.png and tcam_slice_*.png without a release) and
