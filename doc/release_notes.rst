@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release_notes.rst : releases 1.0 to 3.0 of the slice
+.. release_notes.rst : releases 1.0 to 3.1 of the slice
 .. ===========================================================================
 
 ============================
@@ -10,14 +10,16 @@ Haleakala-TCAM is the ternary classifier slice of a 51.2 Tb/s switch in
 ASAP7. Its top level ``tcam_slice`` holds four rule banks ``tcam_bank`` and
 two action SRAMs and returns the best of 512 rules for one 120-bit key in
 every cycle. These notes describe releases 1.0 to 2.1, all at 1.2 GHz,
-and release 3.0 at 1.3 GHz. Release 1.0 is the first base, release 1.1
+and releases 3.0 and 3.1 at 1.3 GHz. Release 1.0 is the first base, release 1.1
 adds an error log of the action table as a functional ECO, release 2.0 is
 a new base of both levels with the log in its RTL and spare cells for
 metal-only fixes, and release 2.1 adds a table lock, an error summary in
 STATUS and a revision register with the metal masks alone. Release 3.0 is
 the 1.3 GHz grade of release 2.1's function, laid out as a new base of
-both levels. The releases are commits 2d336df, 5448305, 843d26c, db3012f
-and 399ee9f, and their sign-off record is runs S12 to S33 and R01 to R08.
+both levels, and release 3.1 its power recovery, a new base of both levels
+with a clock gate ahead of each address-position and action SRAM. The
+releases are commits 2d336df, 5448305, 843d26c, db3012f, 399ee9f and
+de752c5, and their sign-off record is runs S12 to S37 and R01 to R10.
 
 1 Release 1.0
 =============
@@ -40,7 +42,7 @@ integration datasheets, the pin plan, the budgets with their derivation and
 the design review record. Its databases, GDS, LEF, Liberty, netlists, SPEF,
 standing SDC, pin tables and flat timing reports are built by ``make
 handoff`` and are not kept in the repository. What is weak or estimated is
-listed in section 7.
+listed in section 8.
 
 2 Release 1.1
 =============
@@ -317,6 +319,13 @@ bars passed at both levels in the same clone (runs R07 and R08), and
 release 2.0's. The release is rebuilt from commit 1ff3a0e (Haleakala-TCAM
 README, section 2.1).
 
+The layouts of release 3.0 are in ``pictures/tcam_bank_3_0_final.png``
+and ``pictures/tcam_slice_3_0_final.png`` (routed), with the placements
+(``*_3_0_place.png``), the bank's congestion, the top's floorplan
+(``tcam_slice_3_0_floorplan.png``), small copies (``*_3_0_small.png``), the spare cells of both
+levels (``*_3_0_spares.png``) and the top's static drop map
+(``tcam_slice_3_0_drop.png``).
+
 Release 3.0 against release 2.1 is given in the following table. Release
 2.1's figures were measured at 1.2 GHz (runs S24, S26 and F13, and S22 for
 the bank's clock skew) and release 3.0's at 1.3 GHz (S32, S33 and F15).
@@ -347,7 +356,80 @@ Both levels keep their clock skew under the project's 60 ps aim. The
 targets of release 3.0 and its open items are given in the Haleakala-TCAM
 README, sections 1 and 5.
 
-6 Targets and results at 1.2 GHz
+6 Release 3.1
+=============
+
+Release 3.1 recovers power at release 3.0's grade: 88.5 mW a bank and
+382.8 mW for the slice at the held workload, against release 3.0's 128.0
+and 542.8 mW and the goals of 115.2 and 488.5 mW. Its function, register map, REVISION 0x0201, pins, pin order and
+outlines are release 3.0's, and the bank's pins stand where release 3.0
+put them. The details are in the run record of release 3.1.
+
+* RTL: each address-position SRAM and each action SRAM is clocked through
+  a gate of its own (``tcam_sram_clock_gate``, ICGx5) enabled by its chip
+  enable. The baseline showed the SRAMs' clock pins drawing 87 mW of the
+  bank's 128 mW whatever their enable, while the APTs are enabled in 6.5%
+  of the workload's cycles.
+* Bank: the gates stand beside their SRAMs' clock pins, fed from the tree
+  net that brings the pin nearest the mean. The root buffer stands at the
+  clock pin, tree cells left outside their region join the region they
+  stand in, the trunk uses BUFx8 and BUFx12, spare flops far from the mean
+  move to a nearer leaf, and the repair stage repairs slew again on the
+  routed wires.
+* Top: the registers wait for release 3.0's mean arrival, which the skew
+  stage holds on the routed tree with the wait and root buffers; long tree
+  wires are split so that the fast corner follows; the port input flops
+  are LVT, the hold padding uses LVT delay cells, and the north station's
+  padding is trimmed to 12 ps.
+* Hand-off: the top's insertion-delay arcs are compared with release
+  3.0's, and the insertion-delay check fails on them (section 8).
+
+Release 3.1 is commit de752c5. From a clean checkout with an empty build
+folder, ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for
+``tcam_bank`` (run S36, 28 passed) and ``tcam_slice`` (S37, 29 passed) with
+the power goals in 41 minutes at eight threads, and every project check
+passed, flat timing among them (F17). The release bars were run in the same
+clone (R09 and R10), and ``make handoff`` built the views with the top's
+pin table equal to release 2.0's.
+
+The bank's address-position SRAMs have their gates beside their clock
+pins at the tops of the channels, as the following picture shows for two
+channels (gates in green).
+
+.. image:: pictures/tcam_bank_3_1_gates_detail.png
+   :alt: Tops of two bank channels, with an SRAM clock gate beside each
+         address-position SRAM's clock pin
+
+The layouts of release 3.1 are in ``pictures/tcam_bank_3_1_final.png`` and
+``pictures/tcam_slice_3_1_final.png`` (routed), with the placements
+(``*_3_1_place.png``), the bank's congestion, the top's floorplan
+(``tcam_slice_3_1_floorplan.png``), small copies (``*_3_1_small.png``), the spare cells of both
+levels (``*_3_1_spares.png``), the whole bank with its SRAM gates
+(``tcam_bank_3_1_gates.png``) and the top's static drop map
+(``tcam_slice_3_1_drop.png``).
+
+Release 3.1 against release 3.0 is given in the following table.
+
+=================================== ============== ==============
+Figure                              Release 3.0    Release 3.1
+=================================== ============== ==============
+Power, bank / top                   128.0 / 542.8  88.5 / 382.8
+                                    mW             mW
+Setup, slow corner, bank / top      +21.9 / +23.0  +28.6 / +2.8
+                                    ps             ps
+Setup, flat                         +16.5 ps       +0.7 ps
+Hold, fast corner, bank / top       +8.8 / +9.7    +9.9 / +8.8
+                                    ps             ps
+Hold, fast corner, flat, both modes +6.5 ps        +9.0 ps
+Port registers, flat                20.3 ps        31.6 ps
+Clock skew, bank / top              38.1 / 41.2 ps 38.3 / 64.2 ps
+``clk`` mean arrival, top, SS / FF  663.0 / 401.5  660.7 / 406.4
+                                    ps             ps
+Static drop, bank                   0.60%          0.80%
+Static drop, top, VDD / VSS         0.98% / 0.85%  0.94% / 0.87%
+=================================== ============== ==============
+
+7 Targets and results at 1.2 GHz
 ================================
 
 The targets of the specification at 1.2 GHz and the measured figures are
@@ -410,17 +492,16 @@ The routed layouts are in ``pictures/tcam_slice_final.png`` and
 ``pictures/tcam_bank_final.png``, and the top's static drop map in
 ``pictures/tcam_slice_drop.png``.
 
-7 Open items
+8 Open items
 ============
 
-Releases 1.0, 1.1, 2.0 and 2.1 are signed off, with nothing on the pending
-list. The items of releases 2.0 and 2.1 that were weak, open against the
+Releases 1.0 to 3.1 are signed off, with nothing on the pending list. The items of releases 2.0 and 2.1 that were weak, open against the
 project's own aims, or left unchecked are listed below. The items that
 still apply to the current checkout, such as the typical SRAM views, the
-sampled DRC and the bank's surviving mutant, are kept in the open items of
-the Haleakala-TCAM README.
+sampled DRC and the bank's surviving mutant, and those of releases 3.0 and
+3.1, are kept in the open items of the Haleakala-TCAM README.
 
-7.1 Release 2.0
+8.1 Release 2.0
 ---------------
 
 * Release 2.0 misses one margin aim: the top's clock skew is 65 ps (aim 60
@@ -448,7 +529,7 @@ the Haleakala-TCAM README.
 * The top's hold is +9.0 ps at sign-off (release 1.0: +13.4 ps), since the
   post-route stage takes hold buffers that routing left idle down to 12 ps.
 
-7.2 Release 2.1
+8.2 Release 2.1
 ---------------
 
 * Release 2.1's new wires couple into the key ingress wires and the clock
