@@ -309,3 +309,41 @@ G6    minor    Typed 1.2 GHz figures stood outside the plan's   The period is ty
                periods, bench script, bank budgets and their    derived from it or from the placed top
                documents
 ===== ======== ================================================ =============================================== ==========================================
+
+8 Release 3.1 findings
+======================
+
+The plan of release 3.1 (power recovery at the 1.3 GHz grade, a new base of
+both levels with release 3.0's function) was reviewed against the
+requirements, the rest of the plan, the locked limits with their power
+goals, release 3.0's RTL, testbench, constraints, configurations, run
+records and datasheets, the kit's SRAM views and the sign-off command's
+power computation. The cases in the following table were found, and each
+has its test or run on release 3.1 (``runs/release_3_1.rst``).
+
+===== ======== ================================================ =============================================== ==========================================
+ID    Severity Failing case                                     Fix                                             Test or run
+===== ======== ================================================ =============================================== ==========================================
+P1    serious  The goal table counted the SRAMs at their locked Each APT and action SRAM is clocked through a   Baseline record with power by group, kind,
+               read power alone, but each SRAM's kit view costs gate enabled by its own chip enable; the split  unit and class and each SRAM's enabled
+               1.345 pJ a clock edge whatever its enable, about of release 3.0's bank was measured at 32.5,      share (release record, section 1); sign-off
+               87 mW a bank, so no cell lever meets the goal    87.1 and 8.4 mW                                 power of both levels against the goals
+P2    serious  A shorter insertion delay breaks the parent's    The top's registers wait for release 3.0's      Sign-off mean arrival at SS and FF of the
+               balance: a cut of 7 ps at FF fails the outputs'  mean, held on the routed tree by the wait and   release runs; insertion-delay arcs of the
+               hold, of 17 ps at SS the key input               root buffers; long tree wires are split so that hand-off views against release 3.0's; flat
+                                                                the fast corner follows                         timing
+P3    serious  Release 3.0 rebuilt from 399ee9f, and 2.0 and    Rebuilt from their record commits 1ff3a0e and   README recipes, with lock, design and bench
+               2.1 from db3012f, fail the record check, whose   e78e18b, each in a folder with no locked limits run in each recipe's folder and what was
+               files predate their own runs                     beside it                                       not repeated stated
+P4    serious  Downsizing every path with slack takes most      No sizing recovery was run: the gates met the   Stage-slack and hop-cost tables of the
+               registers out of one 15 um hop to a spare        goals with room, so every stage keeps the       hand-off; the integration datasheet's
+                                                                slack the flow gives it                         metal-only section, release 3.0 beside 3.1
+P5    serious  A gated register that loads zero in idle slots   No register gate was added; ``rsp_*``, the      Held testbench (``tables``,
+               holds its last word, which the top ORs into      merge's and the action stage's hit and rule     ``reset_random``); gate-level reset state of
+               every readback and which survives reset          registers stay ungated                          both levels
+P6    minor    A bench of the project's own cannot reach a      No own bench; each enable is the SRAM's own     Mutant reports of both levels with each
+               power-only enable, and does not count at a       chip enable, and its mutants' verdicts were     drawn mutant of the gates and enables
+               release                                          read at both levels with four draws each        (release record, section 2)
+P7    minor    Register gates barely show on a workload that    Ranked last; each gate's enable-low share was   Baseline record of each gate's enable-low
+               offers keys in 119 of 120 cycles                 counted, and the low ones are gated already     share
+===== ======== ================================================ =============================================== ==========================================

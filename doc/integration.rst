@@ -850,3 +850,148 @@ tcam_slice  core reset stage                              26.9 ps
 The bank carries 38 spare groups (532 cells) and the top 141 (1,974 cells).
 Release 3.0 uses none of them, and the spare check passes on both routed
 levels (runs S30 and S31).
+
+13 Release 3.1, power recovery
+==============================
+
+Release 3.1 keeps release 3.0's function, grade, pins, outline and
+register map, and clocks each address-position and action SRAM through a
+gate of its own, enabled by the SRAM's chip enable (Haleakala-TCAM
+specification, section 11). Its figures come from the release run of
+``make signoff`` at commit de752c5 (runs S36 and S37, flat timing F17) and
+release 3.0's from runs S32, S33 and F15.
+
+13.1 Power
+----------
+
+The power at the held workload, by the sign-off command's groups, is given
+in the following table. Each bank in the top counts the bank's own run.
+
+============================== ============ ============ ============ ============
+Group                          Bank, 3.1    Bank, 3.0    Top, 3.1     Top, 3.0
+============================== ============ ============ ============ ============
+Clock                          3.68 mW      3.98 mW      3.13 mW      2.91 mW
+Sequential                     3.56 mW      3.56 mW      5.46 mW      5.20 mW
+Combinational                  0.85 mW      0.85 mW      15.27 mW     12.76 mW
+Macro (SRAMs and banks)        80.36 mW     119.60 mW    358.91 mW    521.90 mW
+Total                          88.46 mW     128.00 mW    382.77 mW    542.77 mW
+Goal                           115.2 mW     --           488.5 mW     --
+============================== ============ ============ ============ ============
+
+The shares that moved are given in the following table, from
+``scripts/power_breakdown.py`` on the same runs (its tables are kept in
+``runs/release_3_1``).
+
+========================================= ============ ============
+Share                                     Release 3.1  Release 3.0
+========================================= ============ ============
+Bank APTs, kit views (12)                 4.29 mW      43.53 mW
+Bank BPTs, kit views (12)                 43.53 mW     43.53 mW
+Bank SRAMs' locked read power (24)        32.54 mW     32.54 mW
+Bank clock tree and table buffers         3.55 mW      3.86 mW
+Bank clock gates (65 and 53)              0.12 mW      0.11 mW
+Bank standard cells in all                8.10 mW      8.39 mW
+Top action SRAMs, kit views (2)           2.48 mW      7.31 mW
+Top header-vector stations                15.22 mW     12.89 mW
+Top hold buffers (8,950 and 4,722)        4.36 mW      0.89 mW
+Top's own power, banks left out           28.94 mW     30.78 mW
+========================================= ============ ============
+
+The gates took 39.2 mW from each bank's SRAM clocks, as the baseline
+foretold, and 4.8 mW from the action SRAMs. The top's own cells drew
+3.0 mW more, mostly in the hold padding of LVT delay cells that its port
+input stages now use and in the header-vector stations.
+
+The saving rests on the workload's presence rate. With every SRAM read in
+every cycle, the chip's worst case, each SRAM clock runs as in release
+3.0. That power is estimated from the runs above by putting back each gated
+SRAM's clock-pin power at the full rate, with the standard cells as they
+are, and is given in the following table.
+
+================================== ============ ================================
+Level                              Power        Estimate
+================================== ============ ================================
+``tcam_bank``                      127.7 mW     88.46 + 43.53 - 4.29 mW
+``tcam_slice``, four banks         544.6 mW     4 x 127.7 + 28.94 + 7.31 - 2.48
+                                                mW
+================================== ============ ================================
+
+13.2 Insertion delays, current and drop
+---------------------------------------
+
+The mean clock arrival at the port registers of each clock, the currents
+and the drop are given in the following table. The bumps are those of
+section 2.3, 105 to a rail.
+
+=================================== ================= ======== ================= ========
+Item                                Release 3.1       Run      Release 3.0       Run
+=================================== ================= ======== ================= ========
+``clk`` mean arrival, top, SS       660.7 ps          S37      663.0 ps          S33
+``clk`` mean arrival, top, TT       498.6 ps          S37      496.9 ps          S33
+``clk`` mean arrival, top, FF       406.4 ps          S37      401.5 ps          S33
+``clk`` skew at SS, top             64.2 ps           S37      41.2 ps           S33
+``apb_pclk`` mean arrival, SS       430.9 ps          S37      425.2 ps          S33
+``apb_pclk`` mean arrival, TT       317.8 ps          S37      320.1 ps          S33
+``apb_pclk`` mean arrival, FF       254.7 ps          S37      260.0 ps          S33
+``clk`` mean arrival, bank, SS      355.3 ps          S36      367.6 ps          S32
+``clk`` mean arrival, bank, TT      260.1 ps          S36      269.2 ps          S32
+``clk`` mean arrival, bank, FF      206.7 ps          S36      213.7 ps          S32
+``clk`` skew at SS, bank            38.3 ps           S36      38.1 ps           S32
+Current a rail, top                 547 mA            S37      775 mA            S33
+Current a rail, bank                126 mA            S36      183 mA            S32
+Current a bump                      5.2 mA            S37      7.4 mA            S33
+Drop VDD / VSS, bank                0.80% / 0.53%     S36      0.60% / 0.51%     S32
+Drop VDD / VSS, top at bank nodes   0.240% / 0.229%   S37      0.342% / 0.327%   S33
+Drop VDD / VSS, top at own cells    0.94% / 0.87%     S37      0.98% / 0.85%     S33
+Drop VDD / VSS, both levels summed  1.036% / 0.756%   S36, S37 0.938% / 0.836%   S32, S33
+=================================== ================= ======== ================= ========
+
+The chip must still treat the ``clk`` pin as a sink with the top's mean
+arrival: release 3.1's lies 2.3 ps before release 3.0's at the slow corner
+and 4.9 ps after it at the fast one. The insertion-delay arcs of the views,
+which give the earliest and latest sink, moved further: at the slow corner
+the maximum of ``clk`` by up to -18.8 ps and its minimum by +6.8 ps, at the
+fast corner the maximum by up to +9.4 ps, and the minimum of ``apb_pclk``
+by up to -31.0 ps (``build/handoff/insertion_delay.tsv``). The banks' own
+mean arrival fell 12 ps, which the top's bank pins take up.
+
+The bank's drop stands at 0.796% of its 0.8% share, at two clock buffers
+beside a row end at the top of channel 1, although its current fell by a
+third. Only eight nodes of the bank drop more than 0.5%, all beside those
+buffers (run S34, whose drop S36 equals).
+
+13.3 Timing
+-----------
+
+Both levels pass sign-off: the bank with setup +28.6 ps and hold +9.9 ps in
+both modes (run S36), the top with setup +2.8 ps and hold +8.8 ps (run S37),
+both at the north station's ``hv_in`` inputs. Flat timing of both levels
+(run F17) gives setup +0.7 ps and hold +9.0 ps on the same inputs in both
+modes. Its common mean arrival is 652.9 ps at the slow corner and 395.4 ps
+at the fast one, and the port registers lie within 31.6 ps of it at both.
+The top's port input flops are LVT, and its hold padding uses LVT delay
+cells, because the north station's setup at the slow corner and hold at the
+fast corner share one window that the budgets fix.
+
+13.4 Fixes with metal alone
+---------------------------
+
+No sizing recovery was run, so every stage keeps the slack that closure
+gave it. The share of registers whose stage keeps one 15 um hop to a spare
+(47.4 ps) is given in the following table, from the stage-slack files of
+the hand-off of release 3.1.
+
+=========== ========= ================== ============ ===================
+Level       Registers Keep a 15 um hop   Release 3.0  Keep a 30 um hop
+                      (47.4 ps)                       (82.0 ps)
+=========== ========= ================== ============ ===================
+tcam_bank   3,869     3,549 (91.7%)      91.0%        81.5%
+tcam_slice  2,491     1,818 (73.0%)      73.0%        67.2%
+=========== ========= ================== ============ ===================
+
+The stages that keep less than 47.4 ps are the bank's rank (36.2 ps),
+ingress key and write data (26.9 and 27.2 ps) and select (39.4 ps), and the
+top's north station (5.0 ps), command core readback (17.0 ps) and core
+reset stage (35.8 ps). A fix in one of them is planned through a spare flop
+or is not made with metal alone (section 10.2). The spare check passes on
+both routed levels, and release 3.1 uses no spare cell.

@@ -133,7 +133,11 @@ Bank enable      1 x 1        register  the bank can hit
 
 The reserved BPT bits are stored and read back and have no other use. The
 SRAM contents are undefined after power-up and are kept through both resets.
-A core reset clears every default vector and every bank enable.
+A core reset clears every default vector and every bank enable. From release
+3.1 each APT and each half of the action table is clocked only in a cycle
+that reads or writes it, which changes no result, readback or timing at the
+ports, and lowers the slice's power by the share of lookups that find no
+present bit.
 
 3.2 Match rule
 --------------
@@ -353,7 +357,8 @@ Bits   Field    Reset   Description
 
 REVISION names the function and the register map that software programs
 against. Release 3.0, the 1.3 GHz grade, keeps both and reads 0x0201 too; the
-grade is told apart by the part's clock rating, not by this field.
+grade is told apart by the part's clock rating, not by this field. Release
+3.1, which changes only the part's power, reads 0x0201 as well.
 
 A write with ``apb_pstrb[0]`` at 1 and bit 0 at 1 sets LOCK. Any other write
 to CONTROL leaves LOCK unchanged, and bits 31:1 ignore writes.

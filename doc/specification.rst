@@ -368,7 +368,18 @@ open in shift. At both levels, gates are used for the following registers:
 Operation and valid fields, the result registers (which load zero in idle
 slots), the header-vector stations and the synchronizers are never gated. A
 register that is reset is never placed behind a gate whose enable can be low
-during reset, so the enable of such a gate includes the reset.
+during reset, so the enable of such a gate includes the reset. A register
+whose idle zero is read downstream (the bank's ``rsp_*``, the merge's and
+the action stage's hit and rule registers) is never gated either.
+
+From release 3.1 each address-position SRAM and each action SRAM is clocked
+through a gate of its own (``tcam_sram_clock_gate``, ICGx5_ASAP7_75t_L, test
+enable ``scan_en``) whose enable is the SRAM's chip enable, so the SRAM sees
+a clock edge only in a cycle that reads or writes it. The SRAM holds its
+output in every other cycle, so no read changes. The bit-position SRAMs,
+which are read in every lookup slot, stay ungated. The gate drives the
+SRAM's 25 fF clock pin with an edge of about 46 ps at the typical corner,
+under the 60 ps clock-slew limit.
 
 4.6 Clock tree
 --------------
@@ -928,3 +939,40 @@ at 1.2 GHz as well. The measured figures of the grade, its insertion
 delays, current and drop, stage slack, hop cost and the share of the design
 that metal alone can still fix are given in the Haleakala-TCAM integration
 datasheet, section 12.
+
+11 Release 3.1, power recovery
+==============================
+
+Release 3.1 draws a tenth less power than release 3.0 at the same workload,
+with release 3.0's function, grade and interface, as a new base layout of
+both levels that replaces release 3.0 as a drop-in part. The power goals
+are given in the following table.
+
+=========================== ================ ================
+Figure                      Release 3.0      Release 3.1 goal
+=========================== ================ ================
+Power, ``tcam_bank``        128.0 mW         at most 115.2 mW
+Power, ``tcam_slice``       542.8 mW         at most 488.5 mW
+=========================== ================ ================
+
+The power is the sign-off command's figure at its default settings: the
+typical corner, the functional mode and the whole workload run of the held
+testbench. Each SRAM counts its kit view's power, whose clock pin costs
+1.345 pJ an edge whatever its chip enable is, and its locked read power on
+top. Of release 3.0's bank, 87.1 mW was the SRAMs' clock pins and leakage,
+32.5 mW their read power and 8.4 mW the standard cells, so the recovery is
+in the SRAMs' clocks: the gates of section 4.5, the only RTL change of the
+release. In the workload an address-position SRAM is enabled in 6.5% of
+cycles on average (six of twelve never) and the action SRAMs in 13% and
+49%.
+
+Everything else stands: the outline, pins and pin order, the bank's pins,
+the latency of 14 cycles, the header vector's two cycles, the register map
+and REVISION, every timing target and port budget, the SLVT share, the drop
+shares, the spare-cell rules, full scan and the chains, and the mean
+``clk`` arrival at the top's registers, within 5 ps of release 3.0's at the
+slow and fast corners, since the parent balances its tree against it. The
+saving rests on the workload's presence rate, so traffic that hits present
+bits more often draws more. The power with every SRAM read in every cycle
+is given in the Haleakala-TCAM integration datasheet, section 13.
+
