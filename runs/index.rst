@@ -124,6 +124,34 @@ S33    tcam_slice     sign-off      +23.0   0         +9.7     --         0     
 F15    both           flat          +16.5   0         +6.5     --         --      --           399ee9f
 R07    tcam_bank      release       +21.9   0         +8.8     --         0       38,235       399ee9f
 R08    tcam_slice     release       +23.0   0         +9.7     --         0       182,464      399ee9f
+A14    tcam_bank      post-route    -5.8    --        +6.0     --         0       38,235       --
+A15    tcam_bank      post-route    +17.6   0         +5.6     --         0       38,235       --
+A16    tcam_bank      post-route    +12.3   0         +5.1     --         0       38,235       --
+A17    tcam_slice     post-route    +1.5    0         +10.8    --         0       182,464      --
+A18    tcam_slice     post-route    +2.4    0         +11.8    --         0       182,464      --
+A19    tcam_slice     post-route    +3.6    0         +11.4    --         0       182,464      --
+A20    tcam_bank      post-route    +27.4   0         +9.0     --         0       38,235       3a2df3e
+A21    tcam_slice     post-route    +13.3   0         +13.6    --         0       182,464      3a2df3e
+S34    tcam_bank      sign-off      +31.7   0         +10.0    --         0       38,235       3a2df3e
+S35    tcam_slice     sign-off      +25.6   0         +7.3     --         0       182,464      3a2df3e
+F16    both           flat          +5.8    0         +7.9     --         --      --           3a2df3e
+A22    tcam_bank      post-route    +26.9   0         +8.9     --         0       38,235       c46f2d8
+A23    tcam_slice     post-route    -0.1    --        +10.2    --         0       182,464      c46f2d8
+A24    tcam_slice     post-route    -7.4    --        +11.1    --         0       182,464      --
+A25    tcam_slice     post-route    -0.1    --        +10.2    --         0       182,464      --
+A26    tcam_slice     post-route    -0.8    --        +7.2     --         0       182,464      --
+A27    tcam_slice     post-route    -0.3    --        +10.2    --         0       182,464      --
+A28    tcam_slice     post-route    -78.2   --        +7.1     --         0       182,464      --
+A29    tcam_slice     post-route    +4.1    0         +9.5     --         0       182,464      --
+A30    tcam_slice     post-route    +0.4    0         +9.5     --         0       182,464      --
+A31    tcam_slice     post-route    +1.0    0         +12.4    --         0       182,464      --
+A32    tcam_slice     post-route    +5.0    0         +9.1     --         0       182,464      --
+A33    tcam_slice     post-route    +3.7    0         +11.1    --         0       182,464      --
+A34    tcam_slice     post-route    +2.7    0         +11.0    --         0       182,464      --
+A35    tcam_slice     post-route    -3.5    --        +10.8    --         0       182,464      de752c5
+S36    tcam_bank      sign-off      +28.6   0         +9.9     --         0       38,235       de752c5
+S37    tcam_slice     sign-off      +2.8    0         +8.8     --         0       182,464      de752c5
+F17    both           flat          +0.7    0         +9.0     --         --      --           de752c5
 ====== ============== ============= ======= ========= ======== ========== ======= ============ =======
 
 The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed
@@ -195,6 +223,17 @@ The runs are described in the following records.
   every project check) and the release bars of both levels in the same
   clone (``release_3_0.rst``, section 7). The figures equal S30, S31 and
   F14.
+* A14 to A35: release 3.1's closure, each a whole run of the flow; the row
+  gives the level's own figures at its final stage, setup with the flow's
+  constraints and hold from its repair stage, and from A25 on each top was
+  also judged by the sign-off command's slack and clock checks alone
+  (``release_3_1.rst``, section 3). S34 and S35: whole sign-off runs of
+  A20's bank and A21's top (S34 failed the electrical check, S35 then the
+  levels check); F16: flat timing of that pair.
+* S36, S37 and F17: release 3.1, ``make signoff`` from a clean checkout of
+  de752c5 with ``SIGNOFF_FLAGS=--record`` (both levels with the power goals
+  and every project check) (``release_3_1.rst``, section 4). The levels
+  equal A22 and A35.
 
 2 RTL freeze
 ============
