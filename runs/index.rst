@@ -152,6 +152,8 @@ A35    tcam_slice     post-route    -3.5    --        +10.8    --         0     
 S36    tcam_bank      sign-off      +28.6   0         +9.9     --         0       38,235       de752c5
 S37    tcam_slice     sign-off      +2.8    0         +8.8     --         0       182,464      de752c5
 F17    both           flat          +0.7    0         +9.0     --         --      --           de752c5
+R09    tcam_bank      release       +28.6   0         +9.9     --         0       38,235       de752c5
+R10    tcam_slice     release       +2.8    0         +8.8     --         0       182,464      de752c5
 ====== ============== ============= ======= ========= ======== ========== ======= ============ =======
 
 The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed
@@ -230,10 +232,11 @@ The runs are described in the following records.
   (``release_3_1.rst``, section 3). S34 and S35: whole sign-off runs of
   A20's bank and A21's top (S34 failed the electrical check, S35 then the
   levels check); F16: flat timing of that pair.
-* S36, S37 and F17: release 3.1, ``make signoff`` from a clean checkout of
-  de752c5 with ``SIGNOFF_FLAGS=--record`` (both levels with the power goals
-  and every project check) (``release_3_1.rst``, section 4). The levels
-  equal A22 and A35.
+* S36, S37, F17, R09 and R10: release 3.1, ``make signoff`` from a clean
+  checkout of de752c5 with ``SIGNOFF_FLAGS=--record`` (both levels with the
+  power goals and every project check) and the release bars of both levels
+  in the same clone (``release_3_1.rst``, section 4). The levels equal A22
+  and A35.
 
 2 RTL freeze
 ============

@@ -359,6 +359,10 @@ the bank first (``doc/pictures/tcam_bank_3_1_final.png`` and
 .. image:: ../doc/pictures/tcam_slice_3_1_final.png
    :alt: Routed tcam_slice of release 3.1
 
+The release bars passed in the same clone: ``signoff run --release`` gave
+SIGNOFF PASS for the bank (R09, 29 passed, the record check among them)
+and the top (R10, 30 passed).
+
 ``make handoff`` in the same clone built the views of both levels with the
 top's pin table equal to release 2.0's (1,613 pins) and the view check
 passed (160 checks, largest difference 1.20 ps). The insertion-delay
