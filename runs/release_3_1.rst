@@ -230,6 +230,8 @@ stands in: the mean at the tree stage fell to 388.7 ps and the tables came
 within the errors of release 3.0. But the tree was deeper than release
 3.0's, and the view latency rose 46.5 ps. With BUFx4 left out of the trunk
 (A16) the tree stage's mean was 359.8 ps against release 3.0's 374.0 ps.
+The sign-off command's power group alone (``--only power``) read 88.4 mW
+on A16's bank, and the whole runs S34 and S36 88.46 mW.
 
 3.2 The top's mean arrival (A17 to A19, A24, A27, A28, A34, A35)
 -----------------------------------------------------------------
