@@ -92,6 +92,11 @@ from   = ["u_reset.core_rst_n*"]
 reason = "the core reset level enters the APB domain through u_reset.u_core_to_apb"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.u_core_to_apb*"]
+reason = "the APB domain's copy of the core reset returns to the core through u_reset.u_core_return"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_command_core.readback*"]
 reason = "the readback word is loaded before the acknowledge toggles and held until the next command, and RDATA takes it only when the synchronised acknowledge completes the read"

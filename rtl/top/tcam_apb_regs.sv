@@ -79,6 +79,7 @@ module tcam_apb_regs (
   logic [7:0]   check;
   logic         command_clk;
   logic         handshake_rst_n;
+  logic         apb_rst_late_n;
   logic         ack_sync;
   logic         busy;
   logic [1:0]   outcome;
@@ -130,8 +131,19 @@ module tcam_apb_regs (
   // Response
   // --------------------------------------------------------------------------
 
-  assign write_fault = (index == IndexCommand) ? command_fault : (index == IndexStatus) | (index == IndexRdata);
-  assign error       = !in_map | (apb_pwrite & write_fault);
+  // CONTROL is refused while the core is in reset, because LOCK is then
+  // held clear
+  always_comb begin
+    case (index)
+      IndexCommand: write_fault = command_fault;
+      IndexStatus:  write_fault = 1'b1;
+      IndexRdata:   write_fault = 1'b1;
+      IndexControl: write_fault = !core_rst_apb_n;
+      default:      write_fault = 1'b0;
+    endcase
+  end
+
+  assign error = !in_map | (apb_pwrite & write_fault);
 
   assign status  = {26'd0, log_uncorrectable_sync, log_corrected_sync, !core_rst_apb_n, outcome, busy};
   assign control = {Revision, 15'd0, lock};
@@ -251,13 +263,22 @@ module tcam_apb_regs (
 
   assign finish = busy & (ack_sync == request_toggle) & core_rst_apb_n;
 
+  // An APB reset clears the request toggle one edge late. The core's copy of
+  // the reset asserts within three clk edges, so the core is already in reset
+  // when the toggle changes and cannot take the clear for a new request.
+  always_ff @(posedge apb_pclk) begin
+    apb_rst_late_n <= apb_rst_n;
+  end
+
   // A core reset drops the command in flight. One accepted in the same cycle
   // is dropped too, and both report the outcome as unknown.
   always_ff @(posedge apb_pclk) begin
     if (!apb_rst_n) begin
       busy           <= 1'b0;
-      request_toggle <= 1'b0;
       outcome        <= OutcomeNone;
+      if (!apb_rst_late_n) begin
+        request_toggle <= 1'b0;
+      end
     end else if (!core_rst_apb_n) begin
       busy           <= 1'b0;
       request_toggle <= 1'b0;
@@ -277,9 +298,11 @@ module tcam_apb_regs (
   // Table lock
   // --------------------------------------------------------------------------
 
-  // Set in the setup phase of a CONTROL write, and cleared by either reset
-  // so that software can load the tables again after a core reset.
-  assign lock_set = respond & apb_pwrite & in_map & (index == IndexControl) & apb_pstrb[0] & apb_pwdata[0];
+  // Set as a CONTROL write completes, since in the first cycle after an APB
+  // reset the completer's reset still holds LOCK clear at the setup edge.
+  // Cleared by either reset, so that software can load the tables again after
+  // a core reset.
+  assign lock_set = complete & apb_pwrite & !apb_pslverr & (index == IndexControl) & apb_pstrb[0] & apb_pwdata[0];
 
   always_ff @(posedge apb_pclk) begin
     if (!handshake_rst_n) begin

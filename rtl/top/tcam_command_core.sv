@@ -6,6 +6,7 @@ module tcam_command_core (
   input  logic         clk,
   input  logic         core_rst_n,
   input  logic         apb_rst_core_n,
+  input  logic         core_rst_seen_n,
   input  logic         scan_en,
   input  logic         request_toggle,
   input  logic         valid_e1,
@@ -27,6 +28,7 @@ module tcam_command_core (
 );
 
   logic        handshake_rst_n;
+  logic        ack_rst_n;
   logic        request_sync;
   logic        launched;
   logic        pending;
@@ -43,7 +45,10 @@ module tcam_command_core (
   // Request and acknowledge
   // --------------------------------------------------------------------------
 
-  assign handshake_rst_n = core_rst_n & apb_rst_core_n;
+  // The side stays in reset until the APB side has seen a core reset too,
+  // and the acknowledge toggle is cleared only from then on.
+  assign handshake_rst_n = core_rst_n & apb_rst_core_n & core_rst_seen_n;
+  assign ack_rst_n       = apb_rst_core_n & core_rst_seen_n;
 
   tcam_sync2 u_request_sync (
     .clk   (clk),
@@ -53,19 +58,25 @@ module tcam_command_core (
   );
 
   // Launch into a slot without a key
-  assign pending = (request_sync ^ ack_toggle) & !launched;
+  assign pending = (request_sync ^ ack_toggle) & !launched & handshake_rst_n;
   assign launch  = pending & !valid_e1;
 
   // An operation that was launched before an APB reset still reaches its
   // table, but its completion finds launched clear and returns no acknowledge.
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
-      launched   <= 1'b0;
-      ack_toggle <= 1'b0;
+      launched <= 1'b0;
     end else if (launch) begin
-      launched   <= 1'b1;
+      launched <= 1'b1;
     end else if (op_e13 & launched) begin
-      launched   <= 1'b0;
+      launched <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ack_rst_n) begin
+      ack_toggle <= 1'b0;
+    end else if (op_e13 & launched & handshake_rst_n) begin
       ack_toggle <= !ack_toggle;
     end
   end

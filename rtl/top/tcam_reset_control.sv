@@ -12,6 +12,7 @@ module tcam_reset_control (
   output logic       core_rst_n,
   output logic       apb_rst_n,
   output logic       core_rst_apb_n,
+  output logic       core_rst_seen_n,
   output logic       apb_rst_core_n
 );
 
@@ -66,6 +67,16 @@ module tcam_reset_control (
     .rst_n (1'b1),
     .d     (apb_rst_n),
     .q     (apb_rst_core_n)
+  );
+
+  // The APB copy of the core reset, returned to the core. The core clears
+  // its acknowledge toggle only once the APB side has seen the reset, so the
+  // APB side never takes that clear for an acknowledge.
+  tcam_sync2 u_core_return (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_rst_apb_n),
+    .q     (core_rst_seen_n)
   );
 
 endmodule

@@ -40,6 +40,7 @@ module tcam_slice (
   logic             apb_rst_n;
   logic             core_rst_apb_n;
   logic             apb_rst_core_n;
+  logic             core_rst_seen_n;
 
   // Key port and spine
   logic             valid_e1;
@@ -99,16 +100,17 @@ module tcam_slice (
   // --------------------------------------------------------------------------
 
   tcam_reset_control u_reset (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .apb_pclk       (apb_pclk),
-    .apb_presetn    (apb_presetn),
-    .scan_mode      (scan_mode),
-    .bank_rst_n     (bank_rst_n),
-    .core_rst_n     (core_rst_n),
-    .apb_rst_n      (apb_rst_n),
-    .core_rst_apb_n (core_rst_apb_n),
-    .apb_rst_core_n (apb_rst_core_n)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .apb_pclk        (apb_pclk),
+    .apb_presetn     (apb_presetn),
+    .scan_mode       (scan_mode),
+    .bank_rst_n      (bank_rst_n),
+    .core_rst_n      (core_rst_n),
+    .apb_rst_n       (apb_rst_n),
+    .core_rst_apb_n  (core_rst_apb_n),
+    .core_rst_seen_n (core_rst_seen_n),
+    .apb_rst_core_n  (apb_rst_core_n)
   );
 
   // --------------------------------------------------------------------------
@@ -348,27 +350,28 @@ module tcam_slice (
   );
 
   tcam_command_core u_command_core (
-    .clk            (clk),
-    .core_rst_n     (core_rst_n),
-    .apb_rst_core_n (apb_rst_core_n),
-    .scan_en        (scan_en),
-    .request_toggle (request_toggle),
-    .valid_e1       (valid_e1),
-    .op_e10         (op_e10),
-    .op_e13         (op_e13),
-    .op_read        (op_read),
-    .op_action      (op_action),
-    .op_miss        (op_miss),
-    .op_log         (op_log),
-    .op_word_high   (req_word[0]),
-    .bank_rdata     (bank_rdata),
-    .row_e13        (row_e13),
-    .miss_action    (miss_action),
-    .log_word0      (log_word0),
-    .log_word1      (log_word1),
-    .launch         (launch),
-    .ack_toggle     (ack_toggle),
-    .readback       (readback)
+    .clk             (clk),
+    .core_rst_n      (core_rst_n),
+    .apb_rst_core_n  (apb_rst_core_n),
+    .core_rst_seen_n (core_rst_seen_n),
+    .scan_en         (scan_en),
+    .request_toggle  (request_toggle),
+    .valid_e1        (valid_e1),
+    .op_e10          (op_e10),
+    .op_e13          (op_e13),
+    .op_read         (op_read),
+    .op_action       (op_action),
+    .op_miss         (op_miss),
+    .op_log          (op_log),
+    .op_word_high    (req_word[0]),
+    .bank_rdata      (bank_rdata),
+    .row_e13         (row_e13),
+    .miss_action     (miss_action),
+    .log_word0       (log_word0),
+    .log_word1       (log_word1),
+    .launch          (launch),
+    .ack_toggle      (ack_toggle),
+    .readback        (readback)
   );
 
   // --------------------------------------------------------------------------
