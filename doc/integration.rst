@@ -177,7 +177,9 @@ the period left to the chip's side of the path.
 
 Both resets are active low, asserted asynchronously and released through
 two-flop reset synchronizers inside the slice, so the chip may drive them
-without regard to either clock. Either reset may be asserted alone.
+without regard to either clock. Either reset may be asserted alone, and
+neither runs an earlier command again (Haleakala-TCAM interface datasheet,
+section 5.2).
 Both clocks must run for the whole low time of either reset.
 
 The minimum low times are given in the following table (Haleakala-TCAM
@@ -201,10 +203,11 @@ At power-up the sequence is the following.
    sampled high are ignored. Every key from the fifth edge on returns its
    result.
 4. ``apb_pready`` stays low until the APB reset synchronizer has released,
-   two ``apb_pclk`` edges after ``apb_presetn`` rises.
-5. Software polls STATUS until CORE_RESET reads 0, because CMD writes are
-   refused while it is 1. It then loads the tables and sets the bank
-   enables.
+   two ``apb_pclk`` edges after ``apb_presetn`` rises. A transfer started
+   at once is held until then and completes normally.
+5. Software polls STATUS until CORE_RESET reads 0, because CMD and CONTROL
+   writes are refused while it is 1. It then loads the tables, sets the
+   bank enables and writes 1 to CONTROL to lock them.
 
 The SRAM contents are undefined after power-up and are kept through both
 resets. After a core reset every bank is disabled, so every key returns a
@@ -646,9 +649,12 @@ Software loads and locks the tables in the following order.
 1. After both resets, poll STATUS until CORE_RESET reads 0.
 2. Load the BPTs, APTs, default vectors, actions and miss action, and set
    the bank enables, as in release 2.0.
-3. Write CONTROL with bit 0 at 1 (``apb_pstrb[0]`` at 1). Every later table
-   write command is refused with ``apb_pslverr``, and reads, error-log
-   reads with RAW at 1 and staging writes go on.
+3. Write CONTROL with bit 0 at 1 (``apb_pstrb[0]`` at 1), and read CONTROL
+   back. Every later table write command is refused with ``apb_pslverr``,
+   and reads, error-log reads with RAW at 1 and staging writes go on.
+   Releases 2.1 to 3.1 leave LOCK at 0 after such a write in the first
+   ``apb_pclk`` cycle after an APB reset or while CORE_RESET is 1, without
+   an error, so software writes it again while LOCK reads 0.
 4. After a core reset alone, which clears the bank enables, default vectors
    and miss action, and LOCK with them, load those and lock again. An APB
    reset alone also clears LOCK, and the tables stay as they were.

@@ -20,7 +20,7 @@ The slice holds four rule banks of 128 rules each (``RULES`` = 128). Bank 0
 has the highest priority, and within a bank the lowest rule index wins. The
 rule index returned is ``bank * 128 + rule``.
 
-This datasheet specifies release 2.1. Release 1.1 added an action-row error
+This datasheet specifies release 3.2. Release 1.1 added an action-row error
 log (see 3.5), which counts the errors that lookups meet in the action table
 and which software reads and clears through the table commands as table 6.
 Release 1.0 has no error log and refuses a command with TABLE 6 (see 4.2).
@@ -28,7 +28,12 @@ Release 2.0 has the error log and the interface of release 1.1. Release 2.1
 adds the CONTROL register, whose LOCK bit protects the tables against writes
 (see 4.5), and two STATUS bits that show the error log's flags (see 4.1).
 Earlier releases refuse every transfer to CONTROL and read those STATUS bits
-as 0. In every other respect the releases behave alike.
+as 0. Releases 3.0 and 3.1 have the interface of release 2.1 with ``clk`` at
+1.3 GHz. Release 3.2 refuses a CONTROL write while CORE_RESET is 1 (see
+4.2), sets LOCK with a CONTROL write in the first cycle after an APB reset,
+and runs no command again after an APB reset (see 5.2). Releases 2.1 to 3.1
+complete such a CONTROL write without setting LOCK, and an APB reset can run
+their last command again. In every other respect the releases behave alike.
 
 2 Ports
 =======
@@ -38,7 +43,9 @@ as 0. In every other respect the releases behave alike.
 
 The ports of ``tcam_slice`` are listed in the following table. All inputs
 except the clocks, the resets and the APB bus are sampled on the rising edge
-of ``clk``. All outputs are driven from registers.
+of ``clk``. All outputs are driven from registers. ``apb_pready`` falls as
+soon as ``apb_presetn`` falls. Every other output changes only at a rising
+edge of its clock.
 
 ============== ===== ====== ========== ==================================================
 Port           Dir   Width  Clock      Description
@@ -381,18 +388,21 @@ Write to CMD while BUSY is 1                                     write
 Write to CMD while CORE_RESET is 1                               write
 Write to CMD with TABLE 7, or a used field out of range          write
 Write to CMD with READ at 0 while LOCK is 1                      write
+Write to CONTROL while CORE_RESET is 1                           write
 ================================================================ =============
 
 An error-log read with WORD 2 or 3 is therefore refused as out of range.
 Release 1.0 also refuses every CMD write with TABLE 6, and releases before
 2.1 refuse every transfer to CONTROL (0x01C).
 
-``apb_prdata`` is 0 in every transfer that is not a read without error.
+``apb_prdata`` is 0 in the access phase of every transfer that is not a
+read without error.
 The response, error and read data alike, is decided from the state in the
 setup phase of the transfer. A CMD write whose setup phase sees BUSY at 1 is
 refused even if BUSY clears at the end of the access phase. A CMD accepted in
 the cycle in which CORE_RESET rises ends without error, and the command is
-dropped with OUTCOME unknown.
+dropped with OUTCOME unknown. A CONTROL write accepted in that cycle also ends
+without error and leaves LOCK at 0.
 
 4.3 Command sequence
 --------------------
@@ -405,7 +415,10 @@ A command proceeds as follows.
    command register has no reset and is loaded only when a command is
    accepted, so it stays stable until the command completes or is dropped.
 3. The core domain waits for a cycle in which no key is offered, and puts the
-   operation into that slot of the pipeline. Lookups are never delayed.
+   operation into that slot of the pipeline. Lookups are never delayed. It
+   takes the first cycle in which no key is offered, counting from the second
+   ``clk`` rising edge after the ``apb_pclk`` edge that completes the CMD
+   write (the third, if the request's synchronizer takes an extra edge).
 4. When the operation leaves the pipeline, the core domain returns the
    acknowledge, with the read word for a read. The completer then clears
    BUSY, sets OUTCOME to done and, for a read, loads RDATA.
@@ -414,7 +427,9 @@ Software polls STATUS until BUSY is 0 before it reads RDATA or issues the next
 command. The staging registers may be rewritten at any time after CMD has been
 written, because the command register holds its own copy. From CMD write to
 BUSY clear takes about 15 ``clk`` cycles and three ``apb_pclk`` cycles when
-keys leave a free slot, plus the wait for a free slot.
+keys leave a free slot, plus the wait for a free slot. BUSY clears at the
+third ``apb_pclk`` rising edge after the operation leaves stage 14, or the
+fourth if the acknowledge's synchronizer takes an extra edge.
 
 4.4 Ordering against lookups
 ----------------------------
@@ -454,13 +469,15 @@ error-log clear included. It ends with ``apb_pslverr`` at 1, launches no
 operation and changes nothing, and OUTCOME keeps its value. Reads, an
 error-log read with RAW at 1, which clears the word that it returns, and
 writes to the staging registers and to CONTROL proceed as when LOCK is 0. A
-command accepted before LOCK is set completes normally.
+command accepted before LOCK is set completes normally. LOCK is set at the
+``apb_pclk`` edge that completes the CONTROL write.
 
-Software cannot clear LOCK. An APB reset clears it, and so does a core reset
-once the completer sees it (CORE_RESET at 1). A core reset also clears the
-bank enables, the default vectors and the miss action (see 5.2), and LOCK is
-cleared with them so that software can load them again. Software uses the
-following sequence.
+Software cannot clear LOCK. An APB reset clears it. A core reset holds it
+clear from the ``apb_pclk`` edge at which CORE_RESET reads 1 until CORE_RESET
+reads 0 again, and a CONTROL write in that time is refused (see 4.2). A core
+reset also clears the bank enables, the default vectors and the miss action
+(see 5.2), and LOCK is cleared with them so that software can load them
+again. Software uses the following sequence.
 
 1. Clear the error log with a write to table 6, and load the BPT, APT,
    default-vector, action and miss-action tables.
@@ -474,15 +491,6 @@ following sequence.
 
 While the tables are locked, the error log can still be read and cleared word
 by word with RAW at 1.
-
-A CONTROL write whose setup phase ends in the first or second ``apb_pclk``
-cycle after ``apb_presetn`` rises completes with ``apb_pready`` and without
-an error, but leaves LOCK at 0, because the completer's reset synchronizer
-still holds LOCK clear at the edge that takes the set. This is a known
-deviation of releases 2.1 to 3.2 from the rule above. Writes to the staging
-registers and to CMD in that window complete normally. Software that starts
-the lock sequence at once after an APB reset therefore reads CONTROL after
-the write, as steps 3 and 5 say, and writes 1 again while LOCK reads 0.
 
 5 Clocks and resets
 ===================
@@ -500,7 +508,9 @@ apb_pclk    10 ns      APB completer, staging, command and status registers
 =========== ========== ====================================================
 
 The clocks are asynchronous to each other. Both must run while either reset
-is asserted. In scan shift both clocks run at 100 MHz.
+is asserted. Outside the resets either clock may stop. A command in flight
+then completes once both clocks run. In scan shift both clocks run at
+100 MHz.
 
 5.2 Resets
 ----------
@@ -528,11 +538,15 @@ Error log            cleared                                    kept
 SRAM contents        kept, undefined after power-up             kept
 Staging, STATUS      kept                                       cleared
 STATUS log bits      0, with the log                            follow the log, which is kept
-LOCK                 cleared once CORE_RESET is 1               cleared
+LOCK                 held clear while CORE_RESET is 1           cleared
 RDATA                kept                                       cleared
 Command register     kept                                       kept (no reset)
-Command in flight    dropped or completed, OUTCOME unknown      dropped or completed, not reported
-APB transfers        CMD writes refused (CORE_RESET is 1)       ``apb_pready`` held at 0
+Command in flight    dropped or completed, OUTCOME done if its  dropped or completed, not reported; a
+                     acknowledge reached the completer before   command still waiting for its slot
+                     CORE_RESET read 1, unknown otherwise       takes one within four ``clk`` cycles
+                                                                of the fall or is dropped
+APB transfers        CMD and CONTROL writes refused             ``apb_pready`` held at 0
+                     (CORE_RESET is 1)
 ==================== ========================================== ==========================================
 
 A command caught by a core reset may already have written its row, so its
@@ -577,9 +591,12 @@ fourth cycle on, every result port is 0 until the result of the first key
 accepted after the release.
 
 After ``apb_presetn`` rises, ``apb_pready`` stays 0 until the APB reset
-synchronizer has released, which takes two rising edges of ``apb_pclk``. A
-transfer that starts in the first cycle after ``apb_presetn`` rises is held
-in its access phase for one to three cycles and then completes normally.
+synchronizer has released, which takes two rising edges of ``apb_pclk``, or
+three if the synchronizer takes an extra edge. A transfer whose setup phase
+starts at the first rising edge after ``apb_presetn`` rises completes at the
+third edge with no wait state, or at the fourth with one. A transfer that
+starts earlier is held in its access phase until then. Each completes
+normally, and a CONTROL write among them sets LOCK.
 
 STATUS shows CORE_RESET at 1 at the latest six ``apb_pclk`` cycles after
 ``rst_n`` falls, and at 0 at the latest eight ``apb_pclk`` cycles and eight
@@ -600,7 +617,9 @@ power-up.
 The slice accepts a key in every cycle and returns every result exactly 14
 cycles after its key. A table command takes one slot in which no key is
 offered. At line rate about one slot in 120 is free, which limits table
-commands to about ten million per second, more than the APB port can issue.
+commands to one for each free slot, about ten million per second. A read
+command takes eight ``apb_pclk`` cycles of the APB port (12.5 million per
+second), so at line rate commands can wait for a free slot.
 
 8 Test
 ======

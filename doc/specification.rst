@@ -296,37 +296,44 @@ The registers behind the synchronizer use the reset synchronously. Each
 domain also takes a copy of the other domain's reset through a two-flop
 synchronizer, for assertion and release alike. That copy clears the domain's
 side of the handshake (its toggle bits and synchronizer stages) as the
-domain's reset does, so a reset of one domain alone can neither replay
-an old command nor send one built from reset values. The command register
-has no reset, so a command caught by an APB reset is written whole or not at
-all. The effect of each reset alone is given in the Haleakala-TCAM interface
-datasheet, section 5.2. The two status synchronizers have no reset: an
-APB reset leaves STATUS bits 4 and 5 following the log, which the core reset
-alone clears, and the LOCK bit of CONTROL is cleared by either reset.
+domain's reset does. A reset changes its own domain's toggle only once the
+other domain holds its side in reset. An APB reset clears the request toggle
+one ``apb_pclk`` edge after it asserts, when the core's copy has asserted,
+since three ``clk`` periods are shorter than one ``apb_pclk`` period.
+The core clears the acknowledge toggle only when the APB side's copy of the
+core reset returns to it through a third two-flop synchronizer, and its side
+of the handshake stays in reset until that copy releases. A reset of one
+domain alone therefore can neither replay an old command nor send one built
+from reset values. The command register has no reset, so a command caught
+by an APB reset is written whole or not at all. The effect of each reset
+alone is given in the Haleakala-TCAM interface datasheet, section 5.2. The
+two status synchronizers have no reset: an APB reset leaves STATUS bits 4
+and 5 following the log, which the core reset alone clears. An APB reset
+clears the LOCK bit of CONTROL, and a core reset holds it clear.
 
 The core reset reaches the banks as a pipelined copy on their ``rst_n``
 ports. The key port register and the top's pipeline controls are released
 from the last stage of that same reset pipeline, so all stages are out of
 reset before the first accepted key reaches it. The APB completer holds
-``apb_pready`` low until its reset synchronizer has released. No port
-therefore accepts a transfer while the logic behind it is in reset.
+``apb_pready`` low until its reset synchronizer has released, and refuses
+CMD and CONTROL writes while it sees the core reset. No port therefore
+accepts a transfer while the logic behind it is in reset.
 
 The minimum low time of each reset is the sum of a part for each clock,
 which holds whatever the phase between the clocks.
 
 * ``rst_n`` needs four ``apb_pclk`` periods, because the APB side's two-flop
   copy takes up to three ``apb_pclk`` edges to assert and one more edge
-  clears its request toggle, which must happen before the core releases. It
-  also needs four ``clk`` periods, in which the core's synchronous copy
-  passes the two-stage reset pipeline, clears the banks at the following edge
-  and allows one period for the phase of the assertion. The sum is
-  40 ns + 3.08 ns = 43.08 ns.
+  clears its request toggle. It also needs four ``clk`` periods, in which the
+  core's synchronous copy passes the two-stage reset pipeline, clears the
+  banks at the following edge and allows one period for the phase of the
+  assertion. The sum is 40 ns + 3.08 ns = 43.08 ns.
 * ``apb_presetn`` needs two ``apb_pclk`` periods, in which the APB domain's
-  registers are cleared behind its synchronizer, with one period for the
-  phase. It also needs four ``clk`` periods, because the core side's copy
-  takes up to three ``clk`` edges to assert and one more edge clears its
-  acknowledge toggle and synchronizer stages. The sum is
-  20 ns + 3.08 ns = 23.08 ns.
+  registers are cleared behind its synchronizer and its request toggle at
+  the second edge, with one period for the phase. It also needs four
+  ``clk`` periods, because the core side's copy takes up to three ``clk``
+  edges to assert and one more edge clears its acknowledge toggle and
+  synchronizer stages. The sum is 20 ns + 3.08 ns = 23.08 ns.
 
 The Haleakala-TCAM interface datasheet, section 5.3, rounds these up to
 43.4 ns and 23.4 ns, the figures of the 1.2 GHz releases, which also cover
@@ -988,9 +995,11 @@ is given in the Haleakala-TCAM integration datasheet, section 13.
 ================================
 
 Release 3.2 is a new base layout of the top, and of the bank at its drop,
-with release 3.1's RTL, function, grade, interface and power, so that the
-chip can take the slice as a drop-in part for release 3.0. Its aims beyond
-release 3.1's targets are given in the following table.
+with release 3.1's function, grade and power, so that the chip can take the
+slice as a drop-in part for release 3.0. Its RTL differs from release 3.1's
+only in the APB completer, the command handshake and the reset copies, which
+mend three reset faults (section 4.3). Its aims beyond release 3.1's targets
+are given in the following table.
 
 =============================================== ================== ==========================
 Figure                                          Release 3.1        Release 3.2 aim
@@ -1008,7 +1017,7 @@ Power, bank and top                             88.46, 382.77 mW   at most 89.3 
 The flow reads its routed wires on sign-off's extraction basis, so the
 views' arcs of release 3.0 were written again on that basis from release
 3.0 rebuilt at its record commit, and the routed mean that the top holds is
-sign-off's 663.0 ps (SS) and 401.5 ps (FF). The RTL, the register map,
+sign-off's 663.0 ps (SS) and 401.5 ps (FF). The bank's RTL, the register map,
 REVISION, the latency, the pins, the bank's abstract, every port budget and
 the locked limits stand.
 
