@@ -299,14 +299,16 @@ package tcam_model_pkg;
     // Registers
     // ------------------------------------------------------------------------
 
-    // Refusals that follow from the transfer and LOCK; BUSY and CORE_RESET
-    // are added by the bench
-    function bit write_refused(logic [11:0] address, logic [31:0] data, logic [3:0] strobes);
+    // Refusals that follow from the transfer, LOCK and CORE_RESET as the
+    // completer sees it; BUSY is added by the bench. CMD and CONTROL are
+    // refused while CORE_RESET is 1, because LOCK is then held clear.
+    function bit write_refused(logic [11:0] address, logic [31:0] data, logic [3:0] strobes, bit core_reset);
       command_t command;
       command = command_t'(data);
       if (!address_mapped(address)) return 1'b1;
       if (address == ADDR_STATUS || address == ADDR_RDATA) return 1'b1;
-      if (address == ADDR_CMD) return strobes != 4'hF || command_invalid(command) || (lock && !command.read);
+      if (address == ADDR_CMD) return core_reset || strobes != 4'hF || command_invalid(command) || (lock && !command.read);
+      if (address == ADDR_CONTROL) return core_reset;
       return 1'b0;
     endfunction
 
@@ -324,7 +326,8 @@ package tcam_model_pkg;
       end
     endfunction
 
-    // Only bit 0 of lane 0 counts, and only to set LOCK
+    // Only bit 0 of lane 0 counts, and only to set LOCK as the write
+    // completes without an error
     function void write_control(logic [31:0] data, logic [3:0] strobes);
       if (strobes[0] && data[0]) lock = 1'b1;
     endfunction

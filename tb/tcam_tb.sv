@@ -185,6 +185,9 @@ module tcam_tb;
   realtime      core_fall_time     = 0.0;
   realtime      core_rise_time     = 0.0;
   realtime      apb_rise_time      = 0.0;
+  realtime      clk_rise_time      = 0.0;
+  bit           core_reset_shown   = 1'b0;
+  int           request_count      = 0;
   int           traffic_mode       = TRAFFIC_OFF;
   int           key_percent        = 50;
   int           free_period        = 0;
@@ -209,7 +212,9 @@ module tcam_tb;
   longint       old_free           = 0;
 
   // Until these times a STATUS read may show the log bits old or new, and a
-  // CONTROL read LOCK set or clear, while the synchronizers pass a change
+  // CONTROL read LOCK set or clear, while the synchronizers pass a change.
+  // The model clears LOCK as rst_n falls, and the completer only once
+  // CORE_RESET reaches it.
   localparam int STATUS_SYNC_CYCLES = 3;
   localparam int LOCK_CLEAR_CYCLES  = 6;
 
@@ -217,6 +222,8 @@ module tcam_tb;
   realtime      status_settle      = 0.0;
   realtime      lock_either_until  = 0.0;
   realtime      log_touch_time     = 0.0;
+
+  always @(posedge clk) clk_rise_time = $realtime;
 
   always @(negedge clk) begin
     cycle++;
@@ -244,6 +251,8 @@ module tcam_tb;
       core_reset_left = core_reset_request;
       core_reset_request = 0;
       core_fall_time = $realtime;
+      core_reset_shown = 1'b0;
+      request_count = 0;
       drop_in_flight();
       if (model.lock) lock_either_until = $realtime + LOCK_CLEAR_CYCLES * apb_period_ns;
       model.core_reset();
@@ -251,17 +260,28 @@ module tcam_tb;
     end
 
     if (apb_presetn !== 1'b1) begin
-      if (apb_reset_left > 0) apb_reset_left--;
-      if (apb_reset_left == 0) begin
-        apb_presetn = 1'b1;
-        apb_rise_time = $realtime;
+      if (apb_reset_left > 0) begin
+        apb_reset_left--;
+        if (apb_reset_left == 0) apb_reset_release();
       end
     end else if (apb_reset_request > 0) begin
-      apb_presetn = 1'b0;
-      apb_reset_left = apb_reset_request;
+      apb_reset_assert(apb_reset_request);
       apb_reset_request = 0;
-      model.apb_reset();
     end
+  endfunction
+
+  // A length of 0 holds apb_presetn low until the caller releases it
+  function automatic void apb_reset_assert(input int cycles);
+    apb_presetn = 1'b0;
+    apb_reset_left = cycles;
+    request_count = 0;
+    model.apb_reset();
+  endfunction
+
+  function automatic void apb_reset_release();
+    apb_presetn = 1'b1;
+    apb_reset_left = 0;
+    apb_rise_time = $realtime;
   endfunction
 
   // Keys whose results are due after the reset reaches the result registers
@@ -600,7 +620,7 @@ module tcam_tb;
     realtime now;
     now = $realtime;
     if (now - apb_rise_time < 6.0 * apb_period_ns) return 2;
-    if (rst_n !== 1'b1) return (now - core_fall_time >= 6.0 * apb_period_ns) ? 1 : 2;
+    if (rst_n !== 1'b1) return (now - core_fall_time >= 6.0 * apb_period_ns || core_reset_shown) ? 1 : 2;
     if (now - core_rise_time >= 8.0 * apb_period_ns + 8.0 * clk_period_ns) return 0;
     return 2;
   endfunction
@@ -644,13 +664,13 @@ module tcam_tb;
     int          seen_before;
     int          seen_after;
     command_t    command;
-    expect_error = model.write_refused(address, data, strobes);
+    expect_error = model.write_refused(address, data, strobes, 1'b0);
     either = 1'b0;
     seen_before = core_reset_seen();
     if (address == ADDR_CMD && !expect_error && model.busy) expect_error = 1'b1;
     apb_transfer(1'b1, address, data, strobes, start_now, min_waits, max_waits, read_data, error);
     seen_after = core_reset_seen();
-    if (address == ADDR_CMD && !expect_error) begin
+    if (!expect_error && model.write_refused(address, data, strobes, 1'b1)) begin
       if (seen_before == 1 && seen_after == 1) expect_error = 1'b1;
       else if (seen_before != 0 || seen_after != 0) either = 1'b1;
     end
@@ -667,16 +687,22 @@ module tcam_tb;
       ADDR_STAGE2:  model.write_stage(2, data, strobes);
       ADDR_STAGE3:  model.write_stage(3, data, strobes);
       ADDR_CONTROL: begin
-        if (rst_n !== 1'b1 || $realtime - core_rise_time < 8.0 * apb_period_ns + 8.0 * clk_period_ns) begin
-          fail("bench wrote CONTROL while the completer may see a core reset");
+        // Taken before the completer saw a falling rst_n, a set LOCK shows
+        // until the reset clears it
+        if (rst_n !== 1'b1) begin
+          if (lock_either_until < core_fall_time + LOCK_CLEAR_CYCLES * apb_period_ns) begin
+            lock_either_until = core_fall_time + LOCK_CLEAR_CYCLES * apb_period_ns;
+          end
+        end else begin
+          model.write_control(data, strobes);
         end
-        model.write_control(data, strobes);
       end
       ADDR_CMD: begin
         command = command_t'(data);
         if (!command.read && model.pending) fail("bench issued a write before the last caught write was settled");
         model.accept(command, dual);
         command_serial++;
+        request_count++;
       end
       default: ;
     endcase
@@ -713,6 +739,13 @@ module tcam_tb;
     if (status[31:6] !== '0) fail($sformatf("STATUS reads %h, bits 31:6 set", status));
     if (seen_before == seen_after && seen_before != 2 && status[3] !== 1'(seen_before)) begin
       fail($sformatf("STATUS CORE_RESET is %b, expected %0d", status[3], seen_before));
+    end
+
+    // Once shown, CORE_RESET stays at 1 until rst_n rises. A fall soon after
+    // the last release may still show that release's tail.
+    if (status[3] === 1'b1 && rst_n !== 1'b1 && apb_sample_time > core_fall_time &&
+        core_fall_time - core_rise_time >= 8.0 * apb_period_ns + 8.0 * clk_period_ns) begin
+      core_reset_shown = 1'b1;
     end
     check_log_status(status);
     if (!model.busy) begin
@@ -1722,6 +1755,36 @@ module tcam_tb;
     stimulus.pool = '{key_default, key_rule5, key_miss, key_rule40};
     stimulus.push_pool(40);
     wait_script();
+
+    lock_in_core_reset();
+  endtask
+
+  // CONTROL writes are refused while CORE_RESET is 1 and LOCK stays clear
+  // for the whole reset, then a write after it locks the tables
+  task automatic lock_in_core_reset();
+    logic [31:0] word;
+    int          polls;
+
+    set_traffic(TRAFFIC_OFF, 0);
+    core_reset_request = core_reset_cycles + int'($ceil(12.0 * apb_period_ns / clk_period_ns));
+    while (rst_n === 1'b1) @(negedge clk);
+    polls = 0;
+    do begin
+      status_read(word);
+      polls++;
+    end while (word[3] !== 1'b1 && polls < 8);
+    if (word[3] !== 1'b1) fail("STATUS never showed CORE_RESET");
+    register_write(ADDR_CONTROL, 32'd1);
+    register_read(ADDR_CONTROL, word);
+    register_write(ADDR_CONTROL, 32'hFFFF_FFFF, 4'b0001);
+    register_read(ADDR_CONTROL, word);
+    while (rst_n !== 1'b1) @(negedge clk);
+    recover_core();
+    register_read(ADDR_CONTROL, word);
+
+    register_write(ADDR_CONTROL, 32'd1);
+    register_read(ADDR_CONTROL, word);
+    locked_write(TABLE_MISS, 0, 0, 0, stimulus.random_vector());
   endtask
 
   // --------------------------------------------------------------------------
@@ -1790,6 +1853,101 @@ module tcam_tb;
     for (int offset = 0; offset <= 64; offset += sweep_step) apb_sweep_step(offset, offset % SWEEP_KINDS);
     stimulus.push_pool(40);
     wait_script();
+
+    // No replay of the last command, a log clear or a read-and-clear
+    replay_setup();
+    replay_case(1'b0);
+    replay_case(1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // No replay after an APB reset
+  // --------------------------------------------------------------------------
+
+  // The reset falls this long before an apb_pclk edge, with no clk edge
+  // between them. The core then takes the cleared request toggle at the same
+  // edge as the reset, which a toggle cleared at once makes look like a new
+  // request.
+  localparam real REPLAY_LEAD_NS = 0.2;
+
+  // First apb_pclk rising edge from the given time whose last clk rising
+  // edge lies more than the lead before it. Both clocks keep their periods
+  // from the start, so the clk edges are counted from the last one seen.
+  function automatic realtime edge_with_lead(input realtime from, input real lead);
+    realtime edge_at;
+    real     gap;
+    edge_at = apb_edge_after(from, 1);
+    for (int n = 0; n < 100000; n++) begin
+      gap = edge_at - clk_rise_time;
+      gap = gap - $floor(gap / clk_period_ns) * clk_period_ns;
+      if (gap > lead + 0.005) return edge_at;
+      edge_at = edge_at + apb_period_ns;
+    end
+    fail($sformatf("no apb_pclk edge has a clk edge more than %0.3f ns before it", lead));
+    return apb_edge_after(from, 1);
+  endfunction
+
+  // Bank 0 only, key 0 reaching rule 0 through the default vectors, and
+  // action row 0 with one data bit flipped, so each hit is logged corrected
+  task automatic replay_setup();
+    set_traffic(TRAFFIC_OFF, 0);
+    wait_cycles(LATENCY + 8);
+    core_reset_request = core_reset_cycles;
+    apb_reset_pulse(apb_reset_cycles, 0);
+    while (rst_n !== 1'b1) @(negedge clk);
+    recover_core();
+    for (int i = 0; i < SUBWORDS; i++) begin
+      table_write(TABLE_BPT, 0, i, 0, '0);
+      table_write(TABLE_DEFAULT, 0, i, 0, '1);
+    end
+    table_write(TABLE_ACTION, 0, 0, 0, stimulus.corrupted_action(64'd1 << $urandom_range(55)), 1'b1);
+    table_write(TABLE_ENABLE, 0, 0, 0, 128'd1);
+  endtask
+
+  // The last command is accepted with the request toggle going to 1 and
+  // completes, five errors are logged after it, and then an APB reset alone
+  // falls at the phase above. The log must keep the five errors.
+  task automatic replay_case(input bit raw_read);
+    logic [31:0] word;
+    logic [31:0] expected_word;
+    realtime     edge_at;
+    realtime     fall_at;
+
+    // An odd count of accepted commands since the reset
+    if (raw_read) log_clear();
+    if (request_count % 2 == 1) table_read(TABLE_ENABLE, 0, 0, 0, 0, word);
+    if (raw_read) log_read(1, 1'b1, word);
+    else log_clear();
+    if (request_count % 2 != 1) fail("bench left the request toggle at 0");
+
+    repeat (5) stimulus.push_key('0);
+    wait_script();
+    wait_cycles(LATENCY + 8);
+    expected_word = model.log_word(1);
+    if (expected_word !== 32'd5) fail($sformatf("bench expected log word 1 at %h, not 5 corrected errors", expected_word));
+
+    edge_at = edge_with_lead($realtime + apb_period_ns, REPLAY_LEAD_NS);
+    #(edge_at - REPLAY_LEAD_NS - $realtime);
+    fall_at = $realtime;
+    apb_reset_assert(0);
+    @(posedge apb_pclk);
+    if ($realtime - edge_at > 0.002 || edge_at - $realtime > 0.002 || clk_rise_time >= fall_at) begin
+      fail($sformatf("bench missed the reset phase: fall %0.3f ns, apb_pclk edge %0.3f ns, clk edge %0.3f ns",
+                     fall_at, $realtime, clk_rise_time));
+    end
+    $display("run %s: APB reset %0.3f ns before the apb_pclk edge at %0.3f ns, the last clk edge %0.3f ns before it",
+             test_name, $realtime - fall_at, $realtime, $realtime - clk_rise_time);
+    #(fall_at + 40.0 - $realtime);
+    apb_reset_release();
+
+    // STATUS shows the log flags kept; word 1 read without clearing it
+    status_read(word, 1'b1, 1, 3);
+    status_read(word);
+    table_read(TABLE_LOG, 0, 0, 0, 1, word, 1'b0);
+    if (word !== expected_word) begin
+      fail($sformatf("log word 1 reads %h after an APB reset that followed a %0s, expected %h", word,
+                     raw_read ? "read-and-clear of word 1" : "log clear", expected_word));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2374,6 +2532,20 @@ module tcam_tb;
     refused_command(stimulus.make_command(1'b0, table_id, bank, subword, row, 0, raw));
   endtask
 
+  // A CONTROL write after an APB reset at the minimum length, whose setup
+  // phase starts as apb_presetn rises (edges 0) or at the given apb_pclk
+  // edge after it. The first two are sampled while the completer's reset
+  // synchronizer still holds its state.
+  task automatic lock_after_release(input int edges);
+    logic [31:0] word;
+    apb_reset_request = apb_reset_cycles;
+    @(posedge apb_presetn);
+    repeat (edges) @(posedge apb_pclk);
+    register_write(ADDR_CONTROL, 32'd1, 4'hF, 1'b1, edges == 0, 0, 1);
+    if (last_refused) fail($sformatf("CONTROL write at edge %0d after an APB reset was refused", edges));
+    register_read(ADDR_CONTROL, word);
+  endtask
+
   task automatic test_lock();
     logic [31:0]  word;
     logic [127:0] data;
@@ -2492,6 +2664,12 @@ module tcam_tb;
     register_read(ADDR_CONTROL, word);
     table_write(TABLE_MISS, 0, 0, 0, stimulus.random_vector());
     log_check();
+
+    // LOCK set by a write at the first cycles after an APB reset, cleared
+    // by the next reset
+    for (int edges = 0; edges < 3; edges++) lock_after_release(edges);
+    apb_reset_pulse(apb_reset_cycles, 0);
+    register_read(ADDR_CONTROL, word);
     register_write(ADDR_CONTROL, 32'hFFFF_FFFF, 4'b0001);
     register_read(ADDR_CONTROL, word);
     locked_write(TABLE_ENABLE, 0, 0, 0, 128'd0);
