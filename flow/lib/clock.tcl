@@ -266,6 +266,7 @@ proc port_skew_repair {clock_port goal reach_um slew_limit root_buffer} {
   # A late port register mostly sits below a tree buffer that drives a long
   # wire with a slow edge. Such buffers on the way from the port register to
   # the root are sized up first, which moves every register of the branch.
+  # The wait buffers, which hold the mean, are left as they are.
   set upsized [dict create]
   foreach inst [port_registers $clock_port] {
     set offset [expr {[rise_arrival [get_pins [$inst getName]/CLK] slow] - [dict get $means slow]}]
@@ -279,7 +280,7 @@ proc port_skew_repair {clock_port goal reach_um slew_limit root_buffer} {
       if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} { break }
       set slew [get_property [get_pins [$driver getName]/Y] slew_max]
       if {$slew > $slew_limit && [[$driver getMaster] getName] ne $root_buffer
-          && ![dict exists $upsized [$driver getName]]} {
+          && ![$driver isDoNotTouch] && ![dict exists $upsized [$driver getName]]} {
         dict set upsized [$driver getName] [format %.1f $slew]
       }
       set net [[$driver findITerm A] getNet]
@@ -535,9 +536,10 @@ proc leaf_skew_repair {clock_port early_limit late_limit slew_limit delay_buffer
 # bank's view latency and less EARLY: an early one gets delay buffers beside
 # it, named from PREFIX, and a late one loses those of an earlier step.
 # Returns the nets to route again.
-proc bank_clock_balance {early prefix} {
+proc bank_clock_balance {early prefix {even 0}} {
   global bank_dir bank_master view_edge clock_port sram_clock_pin bank_delay_buffer bank_delay_limit
   set block [ord::get_db_block]
+  set arrivals {}
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set latency [view_tree_latency $bank_dir/${bank_master}_slow.lib $view_edge]
   set mean [mean_clock_arrival $clock_port slow]
@@ -633,6 +635,17 @@ proc bank_clock_balance {early prefix} {
     lappend touched [[[$inst findITerm $sram_clock_pin] getNet] getName] "clock_$label"
     puts [format "clock: %s pin from %.1f to %.1f ps, goal %.1f ps (mean %.1f less view latency %.1f and %.1f), %d delay buffers added, %d taken off%s" \
       $bank $before $arrival $goal $mean $latency $early $count $removed $sized]
+    lappend arrivals $arrival
+  }
+
+  # With EVEN, a bank pin that stays more than EVEN after the goal, having
+  # no delay buffer left to lose, sets the goal of the others, so that the
+  # banks keep one arrival
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  if {$even > 0 && $latest - $goal > $even} {
+    puts [format "clock: the latest bank pin stands %.1f ps after the goal, which the others follow" \
+      [expr {$latest - $goal}]]
+    lappend touched {*}[bank_clock_balance [expr {$mean - $latency - $latest}] ${prefix}_even]
   }
   return $touched
 }

@@ -39,9 +39,14 @@ foreach inst [macro_insts] {
   $pin disconnect
 }
 
+# The tree is built without reading the data paths. Timed, the builder
+# chose a tree 4 levels and 93 ps deeper for a netlist that differed by
+# three registers of the reset handshake, too late for the held mean with
+# no wait left (run A48), and joined its far cells in twos to fours only
+# for the other.
 spare_lift
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew -no_timing
 spare_settle
 
 # ----------------------------------------------------------------------------

@@ -218,6 +218,12 @@ set spare_skew_reach  20
 # A44), and at 10 ps before it within 7 ps, with 13 ps of setup left into
 # the banks (run A45). The last delay buffer at a pin is sized to the goal.
 set bank_routed_early 6
+# The banks make up 87% of the registers of flat timing, so a bank pin
+# left late by its feed while the others stand at the goal moved the mean
+# of both levels 10 ps below the top's at the fast corner, which the north
+# station's input hold paid for (run A49). Within 3 ps the banks follow the
+# latest pin.
+set bank_even_limit   3
 set bank_delay_sizes  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                        BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 

@@ -82,8 +82,9 @@ foreach name [hold_branch_mean $clock_port $north_station_pattern [station_root]
 # The tree step sets each bank pin's delay from placement estimates. Here,
 # on the routed tree, each pin is brought to the top's mean register
 # arrival less the bank's view latency and bank_routed_early, by delay
-# buffers added or taken off.
-foreach name [bank_clock_balance $bank_routed_early clock_late] {
+# buffers added or taken off. A pin that cannot come that early sets the
+# goal of the other three.
+foreach name [bank_clock_balance $bank_routed_early clock_late $bank_even_limit] {
   dict set touched $name 1
 }
 
