@@ -381,3 +381,50 @@ Q5    serious  The top's grid cannot move the bank's drop,      The VDD strap be
                which the bank's own pins feed                   is put back after the bank's clock tree, with   placement and tree equal to release 3.1's
                                                                 its vias, so cells and tree stay
 ===== ======== ================================================ =============================================== ==========================================
+
+10 Release 3.2 reset handshake
+==============================
+
+Three faults of the APB completer and the command handshake were reported
+against release 3.1's RTL, each with a failing case at the slice's ports
+and legal input. The mended RTL of release 3.2 was then reviewed against
+the specification (section 4.3) and the interface datasheet (sections 4.2
+to 5.3) by working each reset alone and both together, at the minimum
+lengths and at every phase of both clocks, with any synchronizer allowed
+one extra edge, in a simulation of the whole slice outside the bench,
+which is not kept in the repository. It found no fault in the mended RTL.
+The cases are given in the following table.
+
+===== ======== ================================================ =============================================== ==========================================
+ID    Severity Failing case                                     Fix                                             Test or run
+===== ======== ================================================ =============================================== ==========================================
+H1    serious  ``apb_presetn`` falls after the last ``clk``     The request toggle is cleared one ``apb_pclk``  Bench, ``apb_reset`` run: the fall placed
+               edge before an ``apb_pclk`` edge, with the       edge after the APB reset asserts, when the      200 ps before an ``apb_pclk`` edge with no
+               request toggle at 1: the core sees the toggle's  core's copy has asserted; ``pending`` is gated  ``clk`` edge between, after a log clear and
+               clear with its copy of the reset and runs the    by the core's handshake reset                   after a RAW read of word 1; word 1 must
+               last command again (a log clear erases the                                                       read 5
+               count)
+H2    serious  The acknowledge toggle is cleared one ``clk``    The core clears it only once the APB side's     Review simulation (reset phases with an
+               cycle after the core reset, as the APB side's    copy of the core reset returns through a third  extra synchronizer edge); bench runs
+               copy asserts; an extra synchronizer edge would   synchronizer, and holds its side in reset until ``core_reset``, ``both_reset`` and
+               let the completer take the clear for an          then                                            ``reset_random``
+               acknowledge
+H3    serious  A CONTROL write in the first cycle after an APB  LOCK is set at the edge that completes the      Bench, ``apb`` run: CONTROL written with
+               reset completes but leaves LOCK at 0, since the  write without error                             its setup phase at the release and one and
+               set was taken at the setup edge                                                                  two cycles later; LOCK must read 1
+H4    serious  A CONTROL write while CORE_RESET is 1 completes  CONTROL writes are refused with                 Bench, ``core_reset`` run: two CONTROL
+               without error and is lost                        ``apb_pslverr`` while CORE_RESET is 1, and the  writes refused in a core reset, LOCK 0
+                                                                interface datasheet's error table lists them    after it, then set by a new write
+H5    minor    A CONTROL write whose setup phase ends as        None in the RTL, since the core reset clears    Interface datasheet, section 4.2
+               CORE_RESET rises ends without error and leaves   LOCK and software locks again after it; the
+               LOCK at 0                                        datasheet states the case
+H6    minor    The late clear rests on three ``clk`` periods    The specification states the bound              Specification, section 4.3
+               being shorter than one ``apb_pclk`` period
+===== ======== ================================================ =============================================== ==========================================
+
+The guards of H1 and H2 overlap: the late toggle clear and the gate on
+``pending`` each stop the replay in a simulation without metastability, so
+a mutant that removes one of them alone, or ``core_rst_seen_n`` from the
+handshake reset, is not caught by any test at the ports. They are kept
+because each covers a synchronizer that takes an extra edge, which no
+simulator of the bench models.

@@ -1001,3 +1001,80 @@ top's north station (5.0 ps), command core readback (17.0 ps) and core
 reset stage (35.8 ps). A fix in one of them is planned through a spare flop
 or is not made with metal alone (section 10.2). The spare check passes on
 both routed levels, and release 3.1 uses no spare cell.
+
+14 Release 3.2, reset handshake and hand-off layout
+===================================================
+
+Release 3.2 keeps release 3.1's grade, pins, outline, register map and
+REVISION, and mends the reset handshake of the APB completer (Haleakala-TCAM
+interface datasheet, sections 1, 4.2, 4.5 and 5.2 to 5.3). An APB reset
+alone never runs the last command again, a CONTROL write in the first cycle
+after an APB reset sets LOCK, and a CONTROL write while CORE_RESET is 1 is
+refused with ``apb_pslverr``. Software that reads CONTROL back after the
+lock write, as section 11.1 has it, works with every release. Its figures
+come from the release run of ``make signoff`` at commit a4883ec (runs S44
+and S45, flat timing F19).
+
+14.1 Insertion delays and drop
+------------------------------
+
+The mean clock arrival at the port registers of each clock and the drop
+are given in the following table.
+
+=================================== ================= ======== ================= ========
+Item                                Release 3.2       Run      Release 3.1       Run
+=================================== ================= ======== ================= ========
+``clk`` mean arrival, top, SS       663.1 ps          S45      660.7 ps          S37
+``clk`` mean arrival, top, TT       503.4 ps          S45      498.6 ps          S37
+``clk`` mean arrival, top, FF       412.3 ps          S45      406.4 ps          S37
+``clk`` skew at SS, top             52.6 ps           S45      64.2 ps           S37
+``apb_pclk`` mean arrival, SS       481.9 ps          S45      430.9 ps          S37
+``apb_pclk`` mean arrival, TT       356.5 ps          S45      317.8 ps          S37
+``apb_pclk`` mean arrival, FF       285.6 ps          S45      254.7 ps          S37
+``clk`` mean arrival, bank, SS      356.7 ps          S44      355.3 ps          S36
+``clk`` mean arrival, bank, TT      261.0 ps          S44      260.1 ps          S36
+``clk`` mean arrival, bank, FF      207.3 ps          S44      206.7 ps          S36
+``clk`` skew at SS, bank            39.8 ps           S44      38.3 ps           S36
+Drop VDD / VSS, bank                0.39% / 0.53%     S44      0.80% / 0.53%     S36
+Drop VDD / VSS, top at bank nodes   0.240% / 0.229%   S45      0.240% / 0.229%   S37
+Drop VDD / VSS, top at own cells    0.99% / 0.65%     S45      0.94% / 0.87%     S37
+Drop VDD / VSS, both levels summed  0.630% / 0.756%   S44, S45 1.036% / 0.756%   S36, S37
+=================================== ================= ======== ================= ========
+
+The top's tree is built without reading the data paths, and its ``clk``
+mean stays within 0.1 ps of release 3.0's at the slow corner but lies
+10.8 ps after it at the fast one. The ``apb_pclk`` tree comes 57 ps later
+than release 3.0's at SS. Of the 192 insertion-delay arcs of the top's
+views, 53 lie within 5 ps of release 3.0's
+(``build/handoff/insertion_delay.tsv``): every ``apb_pclk`` arc is 9 to
+41 ps later, and the minimum ``clk`` arc at SS is 13 to 45 ps earlier, at
+the action SRAMs' clock pins, which stand 54 ps before the top's mean. The
+chip's parent therefore balances against release 3.2's own views.
+
+14.2 Timing and fixes with metal alone
+--------------------------------------
+
+Both levels pass sign-off: the bank with setup +29.4 ps and hold +4.0 ps
+(run S44), the top with setup +10.4 ps and hold +8.9 ps (run S45). Flat
+timing of both levels (F19) gives setup +2.2 ps, at the functional mode's
+``scan_in[0]`` input, and hold +3.2 ps, at the north station's ``hv_in``
+inputs at FF, in both modes. Its common mean arrival is 668.3 ps at SS and
+407.9 ps at FF, and the port registers lie within 23.5 ps of it.
+
+The share of registers whose stage keeps one 15 um hop to a spare
+(47.4 ps) is given in the following table, from the stage-slack files of
+the hand-off of release 3.2.
+
+=========== ========= ================== ============ ===================
+Level       Registers Keep a 15 um hop   Release 3.1  Keep a 30 um hop
+                      (47.4 ps)                       (82.0 ps)
+=========== ========= ================== ============ ===================
+tcam_bank   3,869     3,561 (92.0%)      91.7%        3,404 (88.0%)
+tcam_slice  2,494     1,874 (75.1%)      73.0%        1,779 (71.3%)
+=========== ========= ================== ============ ===================
+
+The stages that keep less than 47.4 ps are the bank's ingress write data
+and key (29.4 and 30.3 ps) and rank (32.2 ps), and the top's north station
+(39.7 ps, against 5.0 ps in release 3.1) and core reset stage (13.4 ps). A
+fix in one of them is planned through a spare flop or is not made with
+metal alone (section 10.2). Release 3.2 uses no spare cell.

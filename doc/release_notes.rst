@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release_notes.rst : releases 1.0 to 3.1 of the slice
+.. release_notes.rst : releases 1.0 to 3.2 of the slice
 .. ===========================================================================
 
 ============================
@@ -10,16 +10,18 @@ Haleakala-TCAM is the ternary classifier slice of a 51.2 Tb/s switch in
 ASAP7. Its top level ``tcam_slice`` holds four rule banks ``tcam_bank`` and
 two action SRAMs and returns the best of 512 rules for one 120-bit key in
 every cycle. These notes describe releases 1.0 to 2.1, all at 1.2 GHz,
-and releases 3.0 and 3.1 at 1.3 GHz. Release 1.0 is the first base, release 1.1
+and releases 3.0 to 3.2 at 1.3 GHz. Release 1.0 is the first base, release 1.1
 adds an error log of the action table as a functional ECO, release 2.0 is
 a new base of both levels with the log in its RTL and spare cells for
 metal-only fixes, and release 2.1 adds a table lock, an error summary in
 STATUS and a revision register with the metal masks alone. Release 3.0 is
 the 1.3 GHz grade of release 2.1's function, laid out as a new base of
 both levels, and release 3.1 its power recovery, a new base of both levels
-with a clock gate ahead of each address-position and action SRAM. The
-releases are commits 2d336df, 5448305, 843d26c, db3012f, 399ee9f and
-de752c5, and their sign-off record is runs S12 to S37 and R01 to R10.
+with a clock gate ahead of each address-position and action SRAM. Release
+3.2 mends the reset handshake of the APB completer and is a new base of
+the top. The releases are commits 2d336df, 5448305, 843d26c, db3012f,
+399ee9f, de752c5 and a4883ec, and their sign-off record is runs S12 to S45
+and R01 to R12.
 
 1 Release 1.0
 =============
@@ -42,7 +44,7 @@ integration datasheets, the pin plan, the budgets with their derivation and
 the design review record. Its databases, GDS, LEF, Liberty, netlists, SPEF,
 standing SDC, pin tables and flat timing reports are built by ``make
 handoff`` and are not kept in the repository. What is weak or estimated is
-listed in section 8.
+listed in section 9.
 
 2 Release 1.1
 =============
@@ -382,7 +384,7 @@ put them. The details are in the run record of release 3.1.
   are LVT, the hold padding uses LVT delay cells, and the north station's
   padding is trimmed to 12 ps.
 * Hand-off: the top's insertion-delay arcs are compared with release
-  3.0's, and the insertion-delay check fails on them (section 8).
+  3.0's, and the insertion-delay check fails on them (section 9).
 
 Release 3.1 is commit de752c5. From a clean checkout with an empty build
 folder, ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for
@@ -429,7 +431,83 @@ Static drop, bank                   0.60%          0.80%
 Static drop, top, VDD / VSS         0.98% / 0.85%  0.94% / 0.87%
 =================================== ============== ==============
 
-7 Targets and results at 1.2 GHz
+7 Release 3.2
+=============
+
+Release 3.2 mends three faults of the APB completer and the command
+handshake, and is a new base layout of the top, with the bank of the same
+flow. Its function, register map, REVISION 0x0201, pins, pin order,
+outlines and grade are release 3.1's, and the bank's pins stand where
+release 3.0 put them. Software sees the following (interface datasheet,
+sections 1, 4.2, 4.5 and 5.2 to 5.3).
+
+* An APB reset alone never runs the last command again. In releases 2.1
+  to 3.1 an APB reset that fell after the last ``clk`` edge before an
+  ``apb_pclk`` edge, with an odd number of commands accepted since the
+  handshake was last reset, ran the last command again, about 3% of such
+  resets. A log clear or RAW log read run again erased the errors counted
+  since, without a report.
+* A CONTROL write in the first cycle after an APB reset sets LOCK. Releases
+  2.1 to 3.1 completed it without error and left LOCK at 0.
+* A CONTROL write while CORE_RESET is 1 ends with ``apb_pslverr``. Releases
+  2.1 to 3.1 completed it without error, and LOCK stayed 0.
+
+The details are in the run record of release 3.2, section 6, and the
+design review record, section 10.
+
+* RTL: an APB reset clears the request toggle one ``apb_pclk`` edge late,
+  once the core's copy of the reset has asserted, and the core's launch is
+  gated by its handshake reset. The core clears its acknowledge toggle
+  only when the APB side's copy of the core reset returns to it through a
+  third two-flop synchronizer, and keeps its side of the handshake in
+  reset until then. LOCK is set at the edge that completes a CONTROL
+  write, and CONTROL writes are refused while CORE_RESET is 1.
+* Bench: a test of each fault, each of which fails on release 3.1's RTL.
+* Top: the clock tree is built without reading the data paths, since the
+  builder's timed choice gave a tree 93 ps deeper for the mended netlist;
+  a bank pin left late by its feed sets the goal of the other banks, so
+  that flat timing's common mean stays with the top's. The top's north
+  station branch, the bank's restored straps and the flow's extraction on
+  sign-off's basis are release 3.2's from its closure (same record,
+  sections 1 and 2).
+
+Release 3.2 is commit a4883ec. From a clean checkout with an empty build
+folder, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS
+for ``tcam_bank`` (run S44, 28 passed) and ``tcam_slice`` (S45, 29 passed)
+with the power goals, and every project check passed, flat timing among
+them (F19). The release bars passed in the same clone (R11 and R12).
+``make handoff`` built the views with the top's pin table equal to release
+2.0's, but only 53 of the 192 insertion-delay arcs of the top's views lie
+within 5 ps of release 3.0's, so it exited 2 after writing the views and
+the manifest, and that comparison stands in the pending list. The chip's
+parent takes release 3.2's own views (integration datasheet, section 14).
+
+Release 3.2 against release 3.1 is given in the following table.
+
+=================================== ============== ==============
+Figure                              Release 3.1    Release 3.2
+=================================== ============== ==============
+Power, bank / top                   88.5 / 382.8   88.5 / 381.4
+                                    mW             mW
+Setup, slow corner, bank / top      +28.6 / +2.8   +29.4 / +10.4
+                                    ps             ps
+Setup, flat                         +0.7 ps        +2.2 ps
+Hold, fast corner, bank / top       +9.9 / +8.8    +4.0 / +8.9
+                                    ps             ps
+Hold, fast corner, flat, both modes +9.0 ps        +3.2 ps
+Port registers, flat                31.6 ps        23.5 ps
+Clock skew, bank / top              38.3 / 64.2 ps 39.8 / 52.6 ps
+``clk`` mean arrival, top, SS / FF  660.7 / 406.4  663.1 / 412.3
+                                    ps             ps
+Static drop, bank, VDD / VSS        0.80%          0.39% / 0.53%
+Static drop, top, VDD / VSS         0.94% / 0.87%  0.99% / 0.65%
+Hold padding, top                   8,950 cells    5,548 cells
+=================================== ============== ==============
+
+The layouts of release 3.2 are in ``pictures/tcam_bank_3_2_final.png`` and
+``pictures/tcam_slice_3_2_final.png``.
+
+8 Targets and results at 1.2 GHz
 ================================
 
 The targets of the specification at 1.2 GHz and the measured figures are
@@ -492,16 +570,17 @@ The routed layouts are in ``pictures/tcam_slice_final.png`` and
 ``pictures/tcam_bank_final.png``, and the top's static drop map in
 ``pictures/tcam_slice_drop.png``.
 
-8 Open items
+9 Open items
 ============
 
-Releases 1.0 to 3.1 are signed off, with nothing on the pending list. The items of releases 2.0 and 2.1 that were weak, open against the
-project's own aims, or left unchecked are listed below. The items that
-still apply to the current checkout, such as the typical SRAM views, the
-sampled DRC and the bank's surviving mutant, and those of releases 3.0 and
-3.1, are kept in the open items of the Haleakala-TCAM README.
+Releases 1.0 to 3.2 are signed off. The items of releases 2.0 and 2.1
+that were weak, open against the project's own aims, or left unchecked are
+listed below. The items that still apply to the current checkout, such as
+the typical SRAM views, the sampled DRC and the bank's surviving mutant,
+and those of releases 3.0 to 3.2, are kept in the open items of the
+Haleakala-TCAM README.
 
-8.1 Release 2.0
+9.1 Release 2.0
 ---------------
 
 * Release 2.0 misses one margin aim: the top's clock skew is 65 ps (aim 60
@@ -529,7 +608,7 @@ sampled DRC and the bank's surviving mutant, and those of releases 3.0 and
 * The top's hold is +9.0 ps at sign-off (release 1.0: +13.4 ps), since the
   post-route stage takes hold buffers that routing left idle down to 12 ps.
 
-8.2 Release 2.1
+9.2 Release 2.1
 ---------------
 
 * Release 2.1's new wires couple into the key ingress wires and the clock

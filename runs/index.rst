@@ -174,6 +174,15 @@ F18    both           flat          -10.3   -10.3     +31.1    --         --    
 S42    tcam_bank      sign-off      +29.4   0         +4.0     --         0       38,235       967bac1
 S43    tcam_slice     sign-off      +15.2   0         +5.9     --         --      182,464      967bac1
 A47    both           flat          -11.3   -11.3     +31.5    --         --      --           --
+A48    both           flat          -22.7   -703.2    --       --         --      --           315fad0
+A49    both           flat          +3.0    0         -1.7     --         --      --           --
+A50    both           flat          +20.7   0         --       --         --      --           --
+A51    both           flat          +2.2    0         +3.2     --         --      --           --
+S44    tcam_bank      sign-off      +29.4   0         +4.0     --         0       38,235       a4883ec
+S45    tcam_slice     sign-off      +10.4   0         +8.9     --         0       182,464      a4883ec
+F19    both           flat          +2.2    0         +3.2     --         --      --           a4883ec
+R11    tcam_bank      release       +29.4   0         +4.0     --         0       38,235       a4883ec
+R12    tcam_slice     release       +10.4   0         +8.9     --         0       182,464      a4883ec
 ====== ============== ============= ======= ========= ======== ========== ======= ============ =======
 
 The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed
@@ -277,7 +286,16 @@ The runs are described in the following records.
   chain. S42 and S43: RC3 at 967bac1; S43 failed the clock check and was
   stopped before its DRC. Hold in S38 to S43 is the worst of both modes at
   FF, the flat hold of F18 the slow corner's. A47: the flow and flat timing
-  of RC2 with the spare flops kept in their domain, the current checkout.
+  of RC2 with the spare flops kept in their domain.
+* A48 to A51: the top laid out again on the mended reset handshake of
+  release 3.2 (``release_3_2.rst``, section 6), each the whole flow of the
+  top and flat timing of both levels in the functional mode. A48 and A50
+  ran flat timing at the slow corner alone, which failed (A48 on setup and
+  the port window, A50 on the port window); A49 failed hold at the fast
+  corner. S44, S45 and F19: release 3.2's release run, a ``make signoff``
+  from a clean checkout of a4883ec, which passed at both levels with every
+  project check; hold is the worst of both modes at FF. R11 and R12: the
+  release bars in the same clone, both SIGNOFF PASS.
 
 2 RTL freeze
 ============

@@ -7,7 +7,8 @@ Release 3.2: hand-off closure of the top at 1.3 GHz
 =====================================================
 
 Release 3.2 is a new base layout of the top, and of the bank at its drop,
-with release 3.1's RTL, function, grade, interface and power. It corrects
+with release 3.1's function, grade and power, and the reset handshake of
+the APB completer mended (section 6). It corrects
 the flow's timing to sign-off's basis, gives the north station a clock
 branch of its own, restores the top's view arcs against release 3.0's and
 adds the bench's tests for release 3.1's mutant survivors. Run names are
@@ -359,7 +360,8 @@ slice showed LOCK at 0 for writes started in those two cycles and at 1 for
 later ones. The RTL is held in this release, so the datasheet now states
 the deviation and has software read CONTROL back after the write (section
 4.5), and the fix stays open for the next RTL change. A bench test of the
-stated rule would fail on the held RTL, so none was added.
+stated rule would fail on the held RTL, so none was added. The RTL was
+mended later in release 3.2, with its test (section 6).
 
 The bank smoke test (``tests/bank_smoke/run.sh``) had not built since
 release 3.1, which added the SRAM clock gate's file that it lacked. It
@@ -488,3 +490,171 @@ wire. The release bars and ``make handoff`` were not run on a candidate; only
 within 5 ps, ``clk`` maximum 5 to 19 ps early at every corner, ``apb_pclk``
 maximum up to 10 ps early at FF), so the north station's stage slack and
 the metal-only reach (Q1) were not measured.
+
+6 Reset handshake mend and the new base
+=======================================
+
+6.1 Faults and mend
+-------------------
+
+Three faults of the APB completer and the command handshake were reported
+against the RTL with failing cases at the slice's ports.
+
+* An APB reset that fell after the last ``clk`` edge before an
+  ``apb_pclk`` edge, with the request toggle at 1, ran the last command
+  again: the core took the toggle's clear, made at that ``apb_pclk`` edge,
+  in the same ``clk`` edge as its own copy of the reset, whose synchronous
+  clear acted one edge later. A log clear or RAW log read run again erased
+  the errors counted since.
+* A CONTROL write in the first cycle after an APB reset completed but left
+  LOCK at 0 (section 3.1).
+* A CONTROL write while CORE_RESET read 1 completed without error and was
+  lost, as LOCK is held clear for the whole core reset.
+
+The request toggle is now cleared one ``apb_pclk`` edge after the reset
+asserts, and ``pending`` is gated by the core's handshake reset. The
+acknowledge toggle, which the core reset cleared one ``clk`` cycle after
+its own reset, in the window in which the APB side's copy asserts, is now
+cleared only once that copy returns to the core through a third two-flop
+synchronizer (``u_reset.u_core_return``), and the core's side stays in
+reset until then. LOCK is set at the edge that completes the write without
+error, and CONTROL writes are refused while CORE_RESET is 1. The bench
+holds a test of each fault in its ``apb_reset``, ``apb`` and
+``core_reset`` runs, each of which fails on the old RTL with the lines
+below and passes on the mended one. The sign-off command's lock, design,
+bench, coverage and mutant checks passed on the mended RTL, with lines and
+branches at 100% and 30 of 30 and 20 of 20 mutants caught.
+
+::
+
+   read of 01c returned 02010000, expected 02010001
+   write of 00000001 to 01c strobes 1111: apb_pslverr 0, expected 1
+   log word 1 reads 00000000 after an APB reset that followed a log clear, expected 00000005
+
+Six mutants of the changed lines were also tried by hand. Removing the
+``!apb_pslverr`` term of the LOCK set or the returned copy from the
+acknowledge clear is caught. The late toggle clear, the gate on
+``pending``, the handshake reset's term on the acknowledge toggle and the
+returned copy in the handshake reset each survive alone, because each
+guards against a synchronizer that takes an extra edge, which the
+simulator does not model, and the first two overlap (design review record,
+section 10).
+
+6.2 Layout runs
+---------------
+
+The mended RTL adds three registers to the top, and its layout runs are
+given in the following table (the flow's final stage, flat timing of both
+levels in the functional mode, and the mean ``clk`` arrival of the top's
+registers in the flow).
+
+====== ============================================================ ========== ========== ============= ===============
+Run    Change                                                       Flat setup Flat hold  Port window   Mean SS / FF
+====== ============================================================ ========== ========== ============= ===============
+A48    release 3.1's flow on the mended RTL                         -22.7 ps   not run    75.3 ps       697.0 / 432.0
+A49    tree built with ``-no_timing``                               +3.0 ps    -1.7 ps    33.8 ps       662.4 / 411.9
+A50    also ``-sink_clustering_size 32``                            +20.7 ps   not run    63.1 ps       655.5 / 398.1
+A51    ``-no_timing``; the banks follow the latest bank pin         +2.2 ps    +3.2 ps    23.5 ps       663.0 / 412.3
+====== ============================================================ ========== ========== ============= ===============
+
+A48: on the mended netlist the tree builder, which chooses its way of
+building from the data paths, no longer joined far cells in twos to fours
+(the note ``CTS-0995`` was missing from its log) and built 297 buffers 12
+to 15 levels deep, with 607 to 616 ps of latency, against 235 buffers, 9
+to 11 levels and 514 to 524 ps for release 3.1's netlist on the same
+machine. The registers' mean came 34 ps past the pre-route goal with no
+wait buffer to give back, so the routed mean stood at 697 ps, and flat
+timing failed by 22.7 ps with 28 port registers out of the window, the
+broadcast station's among them. Trees built by the same call with single
+changes (a scratch session on A48's placement) gave 553 to 563 ps with
+``-no_timing``, 536 to 556 ps with ``-sink_clustering_size 32`` and 606 to
+625 ps with a skew limit of 65 ps, so the tree is now built without the
+data paths, and its depth no longer follows the data paths of a small
+RTL change.
+
+A49 met flat setup but failed hold at the north station's inputs by 1.7
+ps at the fast corner. ``u_bank1`` and ``u_bank3`` stood 21 to 25 ps after
+their pins' goal with no delay buffer to lose, while ``u_bank0`` and
+``u_bank2`` met it. The banks hold 87% of the registers of flat timing, so
+the common mean at FF came 10 ps below the top's (401.6 against 411.9 ps),
+and the input budgets, which count from it, took that from the station's
+hold. A50 added smaller leaf clusters and spread the banks 46 ps either
+way, with the south station 45 ps after the common mean. A51 lets a bank
+pin that stays over 3 ps late set the goal of the others: ``u_bank0`` and
+``u_bank2`` took one delay buffer each (317 to 341 ps), the common mean
+rose to within 4.4 ps of the top's at FF, and flat timing passed in both
+modes at both corners. The sign-off command's slack and clock checks on
+A51's build passed with setup +10.4 ps and hold +8.9 ps. The routed mean
+is 663.0 ps at SS but 412.3 ps at FF, 10.8 ps over the 401.5 ps held from
+release 3.0: the new tree left one wait buffer ahead of the registers,
+and resizing it and the root could not bring both corners to their
+goals.
+
+A50 first stopped in the skew stage: the port-register repair, walking up
+from a late port register, reached a wait buffer and tried to size it,
+which the database refuses for a protected cell. The repair now leaves
+protected cells as they are.
+
+6.3 Release run
+---------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of
+a4883ec with an empty build folder gave SIGNOFF PASS for both levels, and
+every project check passed: scan shift through every chain, the reset
+state, flat timing in both modes at both corners (F19, equal to A51), the
+layout targets with the APB chain on its own clock, the spare check and the
+summed drop. The release bars passed in the same clone (R11 and R12), and
+``make handoff`` built the views of both levels with the top's pin table
+equal to release 2.0's (1,613 pins) and the view check within 1.49 ps (160
+figures), but the insertion-delay comparison failed, so ``make handoff``
+exited 2 after writing the views and the manifest. The lines are the
+following.
+
+::
+
+   SIGNOFF PASS tcam_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tcam_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   func slow: setup 2.19 ps (TNS 0.00, 0 failing), hold 33.36 ps (0 failing), ... port registers within 23.5 ps of the mean, pass
+   func fast: setup 158.62 ps (TNS 0.00, 0 failing), hold 3.16 ps (0 failing), ... port registers within 18.1 ps of the mean, pass
+   SIGNOFF PASS tcam_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tcam_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   pin table compare: pass  1613 pins compared, release 3.2 against release 2.0, none differ
+   FAIL  53 of 192 arcs within 5 ps of doc/reference/tcam_slice_insertion_3_0.csv
+
+The aims of the plan against release 3.2's release run are given in the
+following table.
+
+=================================== ================= ================================== ==========
+Aim                                 Release 3.1       Release 3.2 (S44, S45, F19, R12)   State
+=================================== ================= ================================== ==========
+Top setup at sign-off (>= +15 ps)   +2.8 ps           +10.4 ps                           open
+Flat setup (>= +15 ps)              +0.7 ps           +2.2 ps                            open
+Hold, sign-off (>= +5 ps)           +8.8 ps           +8.9 ps                            met
+Hold, flat (>= +5 ps)               +9.0 ps           +3.2 ps                            open
+``clk`` mean within 5 ps of 663.0   660.7 / 406.4 ps  663.1 / 412.3 ps                   open at FF
+and 401.5 ps
+View arcs within 5 ps (all 192)     103 of 192        53 of 192                          open
+Top clock skew (<= 60 ps)           64.2 ps           52.6 ps                            met
+Top hold padding (<= 4,722 cells)   8,950             5,548                              open
+Bank drop, VDD (<= 0.75%)           0.796%            0.39%                              met
+Power (<= 89.3 and 386.6 mW)        88.46, 382.77 mW  88.47, 381.43 mW                   met
+North station stage slack (>= 30.7  5.0 ps            39.7 ps                            met
+ps)
+Top registers keeping a 15 um hop   73.0%             75.1% (bank 92.0%)                 met
+(>= 73.0%)
+=================================== ================= ================================== ==========
+
+The views' arcs moved with the tree built without the data paths: every
+``apb_pclk`` arc lies 9 to 41 ps after release 3.0's, since the APB tree
+now comes 482 ps at SS against 425 ps, and the minimum ``clk`` arc at SS 13
+to 45 ps before it, at the action SRAMs' early clock pins, while the
+maximum ``clk`` arcs stay within 5 ps in 35 of 48 cases. The chip's
+parent must therefore take this release's views, not release 3.0's, and
+the comparison stands in the pending list. The layout pictures of
+release 3.2 are those of the release run (``doc/pictures/*_3_2_*.png``).
+
+.. image:: ../doc/pictures/tcam_bank_3_2_final.png
+   :alt: Routed tcam_bank of release 3.2
+
+.. image:: ../doc/pictures/tcam_slice_3_2_final.png
+   :alt: Routed tcam_slice of release 3.2
