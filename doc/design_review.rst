@@ -326,7 +326,7 @@ ID    Severity Failing case                                     Fix             
 ===== ======== ================================================ =============================================== ==========================================
 P1    serious  The goal table counted the SRAMs at their locked Each APT and action SRAM is clocked through a   Baseline record with power by group, kind,
                read power alone, but each SRAM's kit view costs gate enabled by its own chip enable; the split  unit and class and each SRAM's enabled
-               1.345 pJ a clock edge whatever its enable, about of release 3.0's bank was measured at 32.5,      share (release record, section 1); sign-off
+               1.345 pJ a clock edge whatever its enable, about of release 3.0's bank was measured at 32.5,     share (release record, section 1); sign-off
                87 mW a bank, so no cell lever meets the goal    87.1 and 8.4 mW                                 power of both levels against the goals
 P2    serious  A shorter insertion delay breaks the parent's    The top's registers wait for release 3.0's      Sign-off mean arrival at SS and FF of the
                balance: a cut of 7 ps at FF fails the outputs'  mean, held on the routed tree by the wait and   release runs; insertion-delay arcs of the
