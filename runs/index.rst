@@ -183,6 +183,7 @@ S45    tcam_slice     sign-off      +10.4   0         +8.9     --         0     
 F19    both           flat          +2.2    0         +3.2     --         --      --           a4883ec
 R11    tcam_bank      release       +29.4   0         +4.0     --         0       38,235       a4883ec
 R12    tcam_slice     release       +10.4   0         +8.9     --         0       182,464      a4883ec
+A52    both           flat          -2.4    -2.4      --       --         --      --           --
 ====== ============== ============= ======= ========= ======== ========== ======= ============ =======
 
 The WNS of P04 is the placed figure. P06, P09, P10, P12 and P13 are timed
@@ -295,7 +296,9 @@ The runs are described in the following records.
   corner. S44, S45 and F19: release 3.2's release run, a ``make signoff``
   from a clean checkout of a4883ec, which passed at both levels with every
   project check; hold is the worst of both modes at FF. R11 and R12: the
-  release bars in the same clone, both SIGNOFF PASS.
+  release bars in the same clone, both SIGNOFF PASS. A52: an experiment
+  after the release run, A51 with smaller leaf clusters, whose flat timing
+  at the slow corner failed on setup and the port window.
 
 2 RTL freeze
 ============

@@ -555,6 +555,7 @@ A48    release 3.1's flow on the mended RTL                         -22.7 ps   n
 A49    tree built with ``-no_timing``                               +3.0 ps    -1.7 ps    33.8 ps       662.4 / 411.9
 A50    also ``-sink_clustering_size 32``                            +20.7 ps   not run    63.1 ps       655.5 / 398.1
 A51    ``-no_timing``; the banks follow the latest bank pin         +2.2 ps    +3.2 ps    23.5 ps       663.0 / 412.3
+A52    A51 with ``-sink_clustering_size 32``, after the release run -2.4 ps    not run    43.9 ps       655.7 / 398.2
 ====== ============================================================ ========== ========== ============= ===============
 
 A48: on the mended netlist the tree builder, which chooses its way of
@@ -589,6 +590,14 @@ is 663.0 ps at SS but 412.3 ps at FF, 10.8 ps over the 401.5 ps held from
 release 3.0: the new tree left one wait buffer ahead of the registers,
 and resizing it and the root could not bring both corners to their
 goals.
+
+A52 tried A50's smaller leaf clusters again with the banks following the
+latest pin, since they had brought the APB tree to 420 to 445 ps, near
+release 3.0's, in the scratch session. The ``clk`` tree's registers came
+44 ps before ``u_bank1`` and ``u_bank3``, the others followed those, and
+the common mean stood 22 ps after the top's: the south station's east end
+lay 38.5 ps before it and an input missed setup by 2.4 ps at SS. The
+APB arcs therefore need a lever of their own tree, and A51 stands.
 
 A50 first stopped in the skew stage: the port-register repair, walking up
 from a late port register, reached a wait buffer and tried to size it,
